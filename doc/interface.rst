@@ -1,0 +1,652 @@
+Seafarer-L2PC interface
+=======================
+
+Seafarer-L2PC holds the logical-to-physical map of an SSD in compressed form. The map comes in from DRAM one segment of
+1,024 entries at a time, is cut into extents, and is kept in eight banks. You look up the physical page of one logical page
+through the lookup port, change one page through the update port, and receive dirty segments through the write-back port.
+This document gives what you see at each port and register, fully enough to build a testbench against. The plan in the
+specification gives the structure behind it.
+
+Data formats
+------------
+
+A logical page address (LPA) is 32 bits. Its segment number is LPA[31:10] and its offset is LPA[9:0]. The bank of a segment
+is segment[2:0], and its tag inside the bank is segment[21:3]. A physical page address (PPA) is 32 bits.
+
+A segment is held as a list of extents in start order. Each extent covers a run of offsets whose PPAs rise by one from
+offset to offset, and the extents tile offsets 0 to 1023 without a gap.
+
+.. list-table:: Extent word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [9:0]
+     - start
+     - first offset of the extent
+   * - [20:10]
+     - length
+     - number of offsets, 1 to 1,024 (0 marks an empty entry)
+   * - [52:21]
+     - ppa
+     - PPA of the start offset
+   * - [63:53]
+     - zero
+     -
+
+The PPA of offset ``o`` in the extent that contains it is ``ppa + (o - start)``, modulo 2\ :sup:`32`.
+
+Encoding
+~~~~~~~~
+
+A segment is encoded as follows. Entry ``i + 1`` continues the run of entry ``i`` when its PPA equals the PPA of entry
+``i`` plus one, modulo 2\ :sup:`32`. Every entry that does not continue a run starts a new extent, so the extent list
+of a segment is unique. A segment with more than 64 extents is incompressible and is not cached.
+
+Update rule
+~~~~~~~~~~~
+
+An update sets offset ``o`` of a resident segment to PPA ``P``. Let ``E = (s, L, p)`` be the extent that contains ``o``,
+``W`` the extent before it and ``R`` the extent after it. The first rule that applies is used.
+
+1. ``P`` equals ``p + (o - s)``. The list is unchanged.
+2. ``o = s``, ``W`` exists and ``P`` equals ``W.ppa + W.length``. ``W`` grows by one, and ``E`` loses its first offset
+   (``s``, ``p`` rise by one, ``L`` falls by one). ``E`` is deleted if it is empty.
+3. ``o = s + L - 1``, ``R`` exists and ``P + 1`` equals ``R.ppa``. ``R`` grows by one at its start (``R.start`` and
+   ``R.ppa`` fall by one), and ``E`` loses its last offset. ``E`` is deleted if it is empty.
+4. Otherwise ``E`` is split into up to three extents: ``(s, o - s, p)`` if ``o > s``, then ``(o, 1, P)``, then
+   ``(o + 1, s + L - 1 - o, p + o + 1 - s)`` if ``o < s + L - 1``.
+
+The extent count therefore changes by -1, 0, +1 or +2. An update that would leave more than 64 extents is not applied
+and is answered OVERFLOW. Note that two extents that become contiguous are not merged, except by rules 2 and 3.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - logic
+   * - ``core_clk``
+     - 1.0 ns (10 ns in scan shift)
+     - banks, encoder, crossbar, lookup, update, fill and write-back ports
+   * - ``hclk``
+     - 2.5 ns (10 ns in scan shift)
+     - AHB-Lite slave and the fabric registers
+
+The clocks are asynchronous to each other. ``core_rst_n`` and ``hresetn`` are active low and may be asserted at any time,
+without a clock. Each enters a reset synchronizer (two stages with asynchronous clear) followed by two plain flops, and
+every other flop of that domain takes its reset synchronously from the second plain flop. A reset is therefore seen by the
+logic two to three clock edges after it is asserted, and released three to four edges after it is removed.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it must cover
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles and 8 ``hclk`` cycles
+     - synchronizer and reset pipeline (4 edges), the bank's registered reset input (2 edges), and the core reset status
+       crossing into ``hclk`` (3 edges of ``hclk``) so that AHB accesses to core registers are answered ERROR
+   * - ``hresetn``
+     - 8 ``hclk`` cycles and 32 ``core_clk`` cycles
+     - synchronizer and reset pipeline (4 edges of ``hclk``), and the register request crossing into ``core_clk``
+       (3 edges of ``core_clk``)
+
+A shorter reset may leave part of the logic out of reset and is not supported.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While the core logic is in reset, ``lookup_req_ready``, ``update_req_ready`` and ``fill_ready`` are 0 and
+``lookup_rsp_valid``, ``update_rsp_valid``, ``fill_done_valid`` and ``writeback_valid`` are 0. A core reset invalidates every
+slot of every bank, drops every lookup, update, fill and write-back in progress without a response, and clears the event
+counters and the flush state. A write-back segment cut by the reset is never completed, so the receiver must discard a
+segment that has not reached ``writeback_last``. After ``core_rst_n`` rises, the ready outputs rise within 16 ``core_clk``
+cycles, and a transfer in the first cycle in which a ready is 1 is accepted normally. Every lookup then returns MISS until
+a segment has been filled. The fabric registers keep their values. An AHB transfer to a core register during a core reset
+gets an ERROR response.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+A fabric reset returns the fabric registers to their defaults and ends any AHB transfer in progress. Core traffic goes on.
+A register request that has already crossed into the core when ``hresetn`` falls is completed in the core, and its answer
+is discarded. Neither reset creates a register request or an acknowledge on the other side.
+
+Ports
+-----
+
+Every input is sampled at the rising edge of its clock, and every output is driven from a flop. A transfer takes place at
+the rising edge at which both valid and ready are 1. Valid must not wait for ready, and once valid is 1 the payload must
+stay unchanged until the transfer.
+
+.. list-table:: Top-level ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``lookup_req_valid``, ``lookup_req_ready``
+     - in, out
+     - 1, 1
+     - core
+     - lookup request handshake
+   * - ``lookup_req_lpa``
+     - in
+     - 32
+     - core
+     - LPA to translate
+   * - ``lookup_rsp_valid``
+     - out
+     - 1
+     - core
+     - lookup response, one cycle, no ready
+   * - ``lookup_rsp_status``
+     - out
+     - 2
+     - core
+     - 0 HIT, 1 MISS, 2 RETRY
+   * - ``lookup_rsp_ppa``
+     - out
+     - 32
+     - core
+     - PPA for HIT, 0 otherwise
+   * - ``update_req_valid``, ``update_req_ready``
+     - in, out
+     - 1, 1
+     - core
+     - update request handshake
+   * - ``update_req_lpa``, ``update_req_ppa``
+     - in
+     - 32, 32
+     - core
+     - page to change and its new PPA
+   * - ``update_req_id``
+     - in
+     - 4
+     - core
+     - tag returned with the response
+   * - ``update_rsp_valid``
+     - out
+     - 1
+     - core
+     - update response, one cycle, no ready
+   * - ``update_rsp_id``
+     - out
+     - 4
+     - core
+     - the request's ``update_req_id``
+   * - ``update_rsp_status``
+     - out
+     - 2
+     - core
+     - 0 APPLIED, 1 MISS, 2 OVERFLOW, 3 RETRY
+   * - ``fill_valid``, ``fill_ready``
+     - in, out
+     - 1, 1
+     - core
+     - fill beat handshake
+   * - ``fill_first``
+     - in
+     - 1
+     - core
+     - first beat of a segment
+   * - ``fill_segment``
+     - in
+     - 22
+     - core
+     - segment number, the same on all 128 beats
+   * - ``fill_data``
+     - in
+     - 256
+     - core
+     - eight PPAs; bits [32i+31:32i] hold entry 8b+i of beat b
+   * - ``fill_done_valid``
+     - out
+     - 1
+     - core
+     - fill status, one cycle, no ready
+   * - ``fill_done_segment``
+     - out
+     - 22
+     - core
+     - segment of the status
+   * - ``fill_done_status``
+     - out
+     - 2
+     - core
+     - 0 CACHED, 1 INCOMPRESSIBLE, 2 RESIDENT
+   * - ``fill_done_extents``
+     - out
+     - 7
+     - core
+     - extent count for CACHED, 0 otherwise
+   * - ``writeback_valid``, ``writeback_ready``
+     - out, in
+     - 1, 1
+     - core
+     - write-back beat handshake
+   * - ``writeback_first``, ``writeback_last``
+     - out
+     - 1, 1
+     - core
+     - header beat, last beat of a segment
+   * - ``writeback_data``
+     - out
+     - 128
+     - core
+     - header or two extents
+   * - ``ahb_hsel`` ... ``ahb_hresp``
+     - 
+     - 
+     - fabric
+     - AHB-Lite slave (below)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - scan shift enable, test mode (0 in functional mode)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - shift
+     - scan chains
+
+Lookup port
+~~~~~~~~~~~
+
+A lookup is accepted when ``lookup_req_valid`` and ``lookup_req_ready`` are both 1 at a rising edge of ``core_clk``
+(edge 0). Its response is driven in the cycle after edge 10, so that you sample ``lookup_rsp_valid`` at edge 11: the
+latency is 11 cycles whatever the bank. Responses come in request order, one for every accepted lookup, and
+``lookup_rsp_valid`` has no ready. ``lookup_req_ready`` is 1 in every cycle outside reset, except that it falls for one
+cycle when a lookup waits at dispatch for an SRAM cycle that its bank has reserved. A stream of lookups with no fill,
+update or write-back in progress is accepted at one per cycle.
+
+.. list-table:: Lookup status
+   :header-rows: 1
+
+   * - status
+     - when
+   * - HIT (0)
+     - the segment is resident and none of the RETRY conditions holds; ``lookup_rsp_ppa`` is the page's PPA
+   * - MISS (1)
+     - the segment is not resident and none of the RETRY conditions holds
+   * - RETRY (2)
+     - the segment is being filled (from the acceptance of its first fill beat until its fill status has been driven),
+       has an update accepted but not yet answered, or is being evicted after OVERFLOW (until its last write-back beat has
+       been accepted)
+
+Update port
+~~~~~~~~~~~
+
+An update is accepted when ``update_req_valid`` and ``update_req_ready`` are both 1. ``update_req_ready`` is 1 outside
+reset, except when the response buffer is nearly full; it never waits for a bank. Each accepted update gets exactly one
+response with its ``update_req_id``. Responses of different banks can leave in any order, and those of one bank leave in
+the order of acceptance. ``update_rsp_valid`` has no ready.
+
+.. list-table:: Update status
+   :header-rows: 1
+
+   * - status
+     - when
+   * - APPLIED (0)
+     - the page has its new PPA, and the slot is dirty
+   * - MISS (1)
+     - the segment is not resident; nothing was changed. Write the page to the map in DRAM.
+   * - OVERFLOW (2)
+     - the update would leave more than 64 extents. It was not applied. The segment was written back if dirty, and is no
+       longer resident. The response follows the acceptance of its last write-back beat. Write the page to the map in DRAM.
+   * - RETRY (3)
+     - the segment is being filled or evicted, or the bank's queue of four updates is full. Nothing was changed.
+       Send the update again.
+
+You must have at most one unanswered update for any one LPA, and must send a retried update again before any newer update
+to that LPA. Otherwise a retried older update can overwrite a newer one. Updates to different pages of one segment may be
+outstanding together, and are applied in the order of acceptance.
+
+Fill port
+~~~~~~~~~
+
+A segment is sent as exactly 128 beats, in order, with ``fill_first`` on the first and ``fill_segment`` on every beat.
+The next segment starts only after the 128th beat. A clean segment is accepted in 128 consecutive cycles when its bank has a
+victim slot ready. For each segment one fill status is driven on ``fill_done_*`` after its last beat.
+
+.. list-table:: Fill status
+   :header-rows: 1
+
+   * - status
+     - when
+   * - CACHED (0)
+     - the segment has 64 extents or fewer and is now resident, clean; ``fill_done_extents`` is its count. A lookup
+       accepted in the cycle after ``fill_done_valid`` or later sees it.
+   * - INCOMPRESSIBLE (1)
+     - the segment has more than 64 extents; it is not cached and its slot is freed
+   * - RESIDENT (2)
+     - the segment was already resident; the beats are consumed and dropped
+
+``fill_ready`` is registered and falls while the encoder waits for a victim slot in the target bank. A bank has no victim
+when every slot is dirty, locked by an update, or waiting for a write-back to be accepted. A bank cleans a dirty slot
+ahead of need by writing it back, so this happens only while ``writeback_ready`` is held low. Fill data must be read from
+DRAM after every earlier write-back of that segment and every earlier MISS or OVERFLOW update of it has been written to
+DRAM.
+
+Write-back port
+~~~~~~~~~~~~~~~
+
+A written-back segment is a header beat followed by its extents, two per beat, from one bank at a time. The next segment
+starts only after the beat with ``writeback_last``.
+
+.. list-table:: Write-back beats
+   :header-rows: 1
+
+   * - beat
+     - ``writeback_data``
+   * - header (``writeback_first``)
+     - [21:0] segment, [28:22] extent count ``n``, [127:29] zero
+   * - ``k`` = 1 to ceil(n/2)
+     - [63:0] extent 2k-2, [127:64] extent 2k-1 (zero beyond ``n``)
+
+A segment is written back when it is dirty and one of the following happens: its bank has no clean or invalid slot left
+(it stays resident and becomes clean), a flush names it (the same), or an update to it overflows (it is no longer
+resident). Writing it back clears the dirty mark when the extents have been read, so an update applied after that sets
+it again, and the slot cannot be a victim until the last beat has been accepted.
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit single transfers (``ahb_hsize`` = 2). Another size, or an address outside the map, gets a
+two-cycle ERROR response. ``ahb_hburst`` and ``ahb_hprot`` are ignored. Fabric registers answer with no wait state. A
+core register answers after its request has crossed into the core and back, in about six ``hclk`` cycles, and
+``ahb_hreadyout`` is 0 meanwhile. During a core reset a core register answers ERROR.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - domain
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - fabric
+     - 0x4C325043
+     - constant
+   * - 0x004
+     - SCRATCH
+     - RW
+     - fabric
+     - 0
+     - free for software
+   * - 0x008
+     - FLUSH
+     - RW
+     - core
+     - 0
+     - write: [31] GO, [30] ALL, [21:0] segment; read: [31] BUSY
+   * - 0x00C
+     - STATUS
+     - RO
+     - core
+     - 
+     - [0] 1 when the core is out of reset, [1] flush busy, [2] fill in progress
+   * - 0x010
+     - LOOKUPS
+     - RO
+     - core
+     - 0
+     - lookups answered
+   * - 0x014
+     - HITS
+     - RO
+     - core
+     - 0
+     - lookups answered HIT
+   * - 0x018
+     - RETRIES
+     - RO
+     - core
+     - 0
+     - lookups answered RETRY
+   * - 0x01C
+     - UPDATES
+     - RO
+     - core
+     - 0
+     - updates answered APPLIED
+   * - 0x020
+     - FILLS
+     - RO
+     - core
+     - 0
+     - fills answered CACHED
+   * - 0x024
+     - WRITEBACKS
+     - RO
+     - core
+     - 0
+     - segments written back (last beat accepted)
+   * - 0x028
+     - COUNTER_CLEAR
+     - WO
+     - core
+     -
+     - a write of 1 in bit 0 clears every counter
+
+A write with GO in FLUSH starts a flush of one segment, or of every dirty slot when ALL is set. BUSY stays 1 until every
+segment that the flush writes back has had its last beat accepted. A flush keeps the segments resident and clean. A write
+to FLUSH while BUSY is 1 is ignored. Writes to read-only registers are ignored. Counters wrap at 2\ :sup:`32`.
+
+Collisions
+----------
+
+The ordering point of every port is the rising edge that accepts its request. The following outcomes hold wherever two
+requests meet on one segment, slot, bank queue or SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first
+     - then
+     - outcome
+   * - fill of segment S, from its first beat's acceptance until its fill status
+     - lookup of S
+     - RETRY
+   * - fill of S, same window
+     - update to S
+     - RETRY, answered at once
+   * - update U to S accepted
+     - lookup of S accepted in the same cycle or later
+     - RETRY until U is answered, then the PPA that U gave. Never the PPA from before U.
+   * - lookup of S accepted
+     - update U to S accepted later
+     - the PPA from before U
+   * - update to S
+     - update to S
+     - applied in port order
+   * - update to S queued in its bank
+     - first fill beat of S accepted
+     - the update is answered RETRY when it reaches the head of the queue
+   * - eviction of S after OVERFLOW
+     - update or lookup of S
+     - RETRY, then MISS once the last write-back beat is accepted
+   * - write-back of S after a flush or to clean a slot
+     - update to S
+     - held in the bank queue until the extents of S have been read, then applied; S is dirty again
+   * - write-back of S after a flush or to clean a slot
+     - lookup of S
+     - HIT with the current PPA
+   * - S resident
+     - fill of S
+     - the beats are dropped, status RESIDENT
+   * - bank queue full
+     - update to any segment of that bank
+     - RETRY, answered at once
+   * - update rewriting slot k
+     - fill that needs a victim in that bank
+     - slot k is not chosen until the rewrite has ended
+   * - fill group of one bank
+     - SRAM cycle that the bank reserved for its own access in the same dispatch cycle
+     - the fill group gets the cycle; the bank reserves another
+   * - lookup of T in flight
+     - fill retags T's slot for S
+     - the lookup returns T's data or MISS, never S's data
+
+Bank partition ports
+--------------------
+
+``l2pc_bank`` is hardened once and placed eight times. Each bank serves the segments whose segment[2:0] is its index,
+and has no parameter that differs between copies. Every input is captured by a flop at the bank edge, and every output is
+driven by one. In the timing rules below, cycle ``t`` is the rising edge at which the bank's input flops capture a value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's reset pipeline, active low
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 2, 2
+     - scan
+   * - ``lookup_req_valid``
+     - in
+     - 1
+     - lookup for this bank
+   * - ``lookup_req_tag``, ``lookup_req_offset``
+     - in
+     - 19, 10
+     - segment[21:3] and offset of the lookup
+   * - ``lookup_req_retry``
+     - in
+     - 1
+     - the top has already found a RETRY condition; the bank answers RETRY
+   * - ``lookup_rsp_valid``, ``lookup_rsp_status``, ``lookup_rsp_ppa``
+     - out
+     - 1, 2, 32
+     - response, driven from edge ``t + 6`` for a lookup captured at ``t``
+   * - ``lookup_hold``
+     - out
+     - 1
+     - requests one reserved SRAM cycle
+   * - ``lookup_hold_grant``
+     - in
+     - 1
+     - the request made two cycles earlier was granted
+   * - ``update_req_valid``
+     - in
+     - 1
+     - update for this bank; the top never sends a fifth while four are unanswered
+   * - ``update_req_tag``, ``update_req_offset``, ``update_req_ppa``, ``update_req_id``
+     - in
+     - 19, 10, 32, 4
+     - update fields
+   * - ``update_rsp_valid``, ``update_rsp_id``, ``update_rsp_status``
+     - out
+     - 1, 4, 2
+     - update response, one cycle, always taken by the top
+   * - ``group_open_valid``, ``group_open_tag``
+     - in
+     - 1, 19
+     - a fill of this tag starts
+   * - ``group_open_ack``, ``group_open_resident``
+     - out
+     - 1, 1
+     - one-cycle answer: a victim slot now holds the tag (resident 0), or the tag was already resident (resident 1)
+   * - ``group_valid``, ``group_index``, ``group_data``
+     - in
+     - 1, 3, 512
+     - one group of eight extents of the open fill, extent ``j`` in bits [64j+63:64j]
+   * - ``group_last``, ``group_count``
+     - in
+     - 1, 7
+     - with ``group_valid``: the last group, and the segment's extent count
+   * - ``group_abort``
+     - in
+     - 1
+     - the open fill is incompressible; free its slot (no SRAM cycle needed)
+   * - ``group_done``
+     - out
+     - 1
+     - one cycle: the open fill is valid, or freed after an abort
+   * - ``writeback_request``
+     - out
+     - 1
+     - the bank has a segment to write back
+   * - ``writeback_ready``
+     - in
+     - 1
+     - the bank may drive one beat in the next cycle
+   * - ``writeback_valid``, ``writeback_first``, ``writeback_last``, ``writeback_data``
+     - out
+     - 1, 1, 1, 128
+     - write-back beats; the header's segment[2:0] is 0 and the top adds the bank index
+   * - ``writeback_done``
+     - in
+     - 1
+     - one cycle: the last beat of this bank's segment was accepted at the write-back port
+   * - ``control_flush_valid``, ``control_flush_all``, ``control_flush_tag``
+     - in
+     - 1, 1, 19
+     - flush request
+   * - ``status_flush_busy``
+     - out
+     - 1
+     - flush in progress, from the cycle after the request until its last write-back is done
+   * - ``status_victim_ready``
+     - out
+     - 1
+     - a victim slot is available for the next fill
+
+Reserved SRAM cycles
+~~~~~~~~~~~~~~~~~~~~
+
+A lookup captured at ``t`` reads the pivot SRAMs at edge ``t + 2`` and the extent SRAMs at edge ``t + 4``. A cycle ``t``
+in which no lookup is captured therefore leaves both SRAM cycles free, and the top hands each such free cycle to exactly
+one owner. The top dispatches to each bank, in each cycle, at most one of a lookup, a grant of the bank's own hold, or a
+fill group's reservation.
+
+- The bank uses an SRAM cycle for its own access (update rewrite, write-back read, pivot write of a fill) only when the
+  cycle was granted: ``lookup_hold`` is 1 at the output at ``t - 2`` and ``lookup_hold_grant`` is 1 at ``t``.
+- A fill group reserved at ``t`` is captured with ``group_valid`` at ``t + 3`` and written to the extent SRAMs at
+  ``t + 4``, directly from the input flops. A group and the bank's hold never get the same cycle: the group wins and the
+  hold is not granted.
+- A lookup that has waited one cycle for a hold goes before the next hold. Fill reservations are never refused.
