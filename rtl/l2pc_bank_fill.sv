@@ -1,0 +1,209 @@
+// Bank fill writer
+module l2pc_bank_fill #(
+  parameter int SLOTS = 32
+) (
+  input  logic             clk,
+  input  logic             reset,
+
+  // Fill open and groups from the input flops
+  input  logic             open_valid,
+  input  logic [18:0]      open_tag,
+  input  logic             group_valid,
+  input  logic [2:0]       group_index,
+  input  logic [9:0]       group_start,
+  input  logic             group_last,
+  input  logic [6:0]       group_count,
+  input  logic             group_abort,
+
+  // Directory
+  output logic [18:0]      tag,
+  input  logic [SLOTS-1:0] match,
+  input  logic [SLOTS-1:0] victim_candidate,
+  input  logic [SLOTS-1:0] slot_invalid,
+  input  logic [SLOTS-1:0] slot_reference,
+  input  logic [SLOTS-1:0] deciding_mask,
+  output logic             retag_valid,
+  output logic [4:0]       retag_slot,
+  output logic             finish_valid,
+  output logic [6:0]       finish_count,
+  output logic             free_valid,
+  output logic             reference_clear,
+  output logic [4:0]       slot,
+
+  // Pivot write
+  output logic             want,
+  output logic [87:0]      pivot_write_data,
+  input  logic             granted,
+  input  logic             pivot_ready,
+
+  // Fill state for the other units
+  output logic             busy,
+  output logic             writing,
+
+  // Answers at the bank edge
+  output logic             open_ack,
+  output logic             open_resident,
+  output logic             done,
+  output logic             victim_ready
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    PENDING,
+    ACKNOWLEDGE,
+    OPEN,
+    PIVOT_WRITE,
+    PIVOT_WAIT
+  } state_t;
+
+  state_t state;
+
+  // Pick a victim: an invalid slot, else an unreferenced clean slot, else any clean slot
+  logic [SLOTS-1:0] available;
+  logic [SLOTS-1:0] available_invalid;
+  logic [SLOTS-1:0] available_fresh;
+  logic             any_available;
+  logic             any_invalid;
+  logic             any_fresh;
+  logic [4:0]       lowest_available;
+  logic [4:0]       lowest_invalid;
+  logic [4:0]       lowest_fresh;
+  logic [4:0]       victim;
+  logic             resident;
+
+  assign available         = victim_candidate & ~deciding_mask;
+  assign available_invalid = available & slot_invalid;
+  assign available_fresh   = available & ~slot_reference;
+
+  always_comb begin
+    any_available    = 1'b0;
+    any_invalid      = 1'b0;
+    any_fresh        = 1'b0;
+    lowest_available = 5'd0;
+    lowest_invalid   = 5'd0;
+    lowest_fresh     = 5'd0;
+    resident         = 1'b0;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      if (available[k]) begin
+        lowest_available = 5'(k);
+        any_available    = 1'b1;
+      end
+      if (available_invalid[k]) begin
+        lowest_invalid = 5'(k);
+        any_invalid    = 1'b1;
+      end
+      if (available_fresh[k]) begin
+        lowest_fresh = 5'(k);
+        any_fresh    = 1'b1;
+      end
+      resident = resident || match[k];
+    end
+  end
+
+  always_comb begin
+    if (any_invalid) begin
+      victim = lowest_invalid;
+    end else if (any_fresh) begin
+      victim = lowest_fresh;
+    end else begin
+      victim = lowest_available;
+    end
+  end
+
+  // Sequence the fill
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (open_valid) begin
+            state <= PENDING;
+          end
+        end
+        PENDING: begin
+          if (resident) begin
+            state <= IDLE;
+          end else if (any_available) begin
+            state <= ACKNOWLEDGE;
+          end
+        end
+        ACKNOWLEDGE: begin
+          state <= OPEN;
+        end
+        OPEN: begin
+          if (group_abort) begin
+            state <= IDLE;
+          end else if (group_valid && group_last) begin
+            state <= PIVOT_WRITE;
+          end
+        end
+        PIVOT_WRITE: begin
+          if (granted) begin
+            state <= PIVOT_WAIT;
+          end
+        end
+        PIVOT_WAIT: begin
+          if (pivot_ready) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && open_valid) begin
+      tag <= open_tag;
+    end
+    if ((state == PENDING) && !resident && any_available) begin
+      slot <= victim;
+    end
+    if ((state == OPEN) && group_valid && group_last) begin
+      finish_count <= group_count;
+    end
+  end
+
+  // Record the start of each group as its pivot
+  logic [7:0][10:0] pivots;
+
+  always_ff @(posedge clk) begin
+    if (state == ACKNOWLEDGE) begin
+      pivots <= {8{11'd1024}};
+    end else if ((state == OPEN) && group_valid) begin
+      pivots[group_index] <= {1'b0, group_start};
+    end
+  end
+
+  assign pivot_write_data = pivots;
+
+  // Retag the victim in PENDING and answer one cycle later, so that every lookup that read the old tag
+  // has passed its extent read before the first group can be reserved after the answer
+  assign retag_valid     = (state == PENDING) && !resident && any_available;
+  assign retag_slot      = victim;
+  assign reference_clear = retag_valid && !any_invalid && !any_fresh;
+  assign finish_valid    = (state == PIVOT_WAIT) && pivot_ready;
+  assign free_valid      = (state == OPEN) && group_abort;
+  assign want            = (state == PIVOT_WRITE);
+  assign busy            = (state != IDLE);
+  assign writing         = (state == OPEN);
+
+  // Drive the answers from flops
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_ack      <= 1'b0;
+      open_resident <= 1'b0;
+      done          <= 1'b0;
+      victim_ready  <= 1'b0;
+    end else begin
+      open_ack      <= (state == ACKNOWLEDGE) || ((state == PENDING) && resident);
+      open_resident <= (state == PENDING) && resident;
+      done          <= finish_valid || free_valid;
+      victim_ready  <= |victim_candidate;
+    end
+  end
+
+endmodule
