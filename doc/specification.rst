@@ -9,9 +9,7 @@ status registers sit on an AHB-Lite slave in the fabric clock domain.
 
 The design runs at 1.0 GHz in ASAP7. It is built as the top level ``l2pc_top`` with eight copies (``u_bank0`` to
 ``u_bank7``) of one hardened partition, ``l2pc_bank``. What you see at the ports and registers is given in the document
-*Seafarer-L2PC interface*, and where this specification and that document differ, the interface document holds. This
-specification gives the structure behind the ports and the derivation of the floorplan, budgets, power grid, clocks and
-test.
+*Seafarer-L2PC interface*, and where this specification and that document differ, the interface document holds.
 
 Design
 ------
@@ -169,9 +167,8 @@ leaves two stages in reserve for timing repair. A stage added there must be adde
 order relies on equal pipeline lengths.
 
 The two spine stages give a whole cycle to each route between the north strip and the spine, and between the spine and
-the farthest bank. The bank stages
-from edge 2 to edge 8 match the bank's port timing in the interface document (a lookup captured at ``t`` is answered
-from edge ``t + 6``).
+the farthest bank. The bank stages from edge 2 to edge 8 match the bank's port timing in the interface document (a
+lookup captured at ``t`` is answered from edge ``t + 6``).
 
 RETRY is decided in three places. The dispatch compares the lookup's segment with the segment being filled and with
 every update between the update port and the bank queues. The bank input compares it with an update that arrives in the
@@ -213,7 +210,8 @@ read the directory before the retag has passed its extent read, so such a lookup
 A fill must not cache map data older than an update that was answered MISS. Two rules prevent it. An update still queued
 in its bank when the first beat of its segment is accepted is answered RETRY when it reaches the head of the queue,
 rather than MISS. The requester reads fill data from DRAM only after every earlier write-back of the segment, and every
-earlier update of it answered MISS or OVERFLOW, has been written to DRAM (interface document, section Fill port).
+earlier update of it answered MISS or OVERFLOW, has been written to DRAM (interface document, section Fill port). A
+requester meets this by sending no update to the segment from its DRAM read until the first fill beat is accepted.
 
 Update
 ------
@@ -307,23 +305,39 @@ Protocol model
 ~~~~~~~~~~~~~~
 
 The slot states and the messages that meet on one segment are model-checked in Murphi (``make model``). The model holds
-one bank with two slots, three segments, a queue of two updates, and versions 0 to 2 of each segment's map. It checks
-ownership (one slot for each segment, and a running update's or fill's slot still holds its segment), data (a hit
-returns the newest version, a clean slot equals its DRAM copy, a fill carries the newest version, and DRAM holds the
-newest version of a segment outside the cache), order (updates apply in port order and DRAM never goes back to an older
-version), and that every request can complete.
+one bank with two slots, three segments, a queue of two updates, and versions 0 to 2 of each segment's map, and it
+plays the requester and the controller's DRAM as well. It checks ownership (one slot for each segment, and a running
+update's or fill's slot still holds its segment), data (a hit returns the newest version, a clean slot equals its DRAM
+copy, a fill carries the newest version, and DRAM holds the newest version of a segment outside the cache), order
+(updates apply in port order and DRAM never goes back to an older version), and that every request can complete.
 
-Each rule below was needed for the model to pass, and the model fails when any one of them is turned off:
+Each rule that the model needed has a switch, and turning it off gives a counterexample.
 
-- at most one unanswered update for an LPA, and a retried update sent again before a newer one
-- dirty cleared when the read of a flushed slot ends
-- a flushed slot excluded from victim choice until its last beat is accepted
-- a queued update answered RETRY when its segment has started filling
-- a slot locked from an update's search to its dirty mark
-- an OVERFLOW on a slot with a flush still in the port waits for its last beat
+.. list-table:: Rules found by the slot model
+   :header-rows: 1
+
+   * - rule
+     - what fails without it
+   * - at most one unanswered update for an LPA, and a retried update sent again before a newer one
+     - the controller takes a MISS update older than one that it already wrote
+   * - dirty cleared when the read of a flushed slot ends
+     - a clean slot differs from its DRAM copy
+   * - a flushed slot kept from victim choice until its last beat is accepted
+     - a lookup gets MISS while the segment's write-back is still in the port
+   * - a slot locked from an update's search to its dirty mark
+     - the slot of a running update no longer holds its segment
+   * - an OVERFLOW on a slot whose flush is still in the port waits for the last beat
+     - a lookup gets MISS while the segment's write-back is still in the port
+   * - no update to a segment from the requester's DRAM read for a fill until the fill's first beat is accepted
+     - the fill carries an older version than the newest applied
+
+The last rule is how a requester meets the fill ordering rule of the interface document, since an update answered MISS
+between its DRAM read and the first beat would otherwise be written to DRAM after the read. With it in place, the RETRY
+of a queued update whose segment starts filling is not needed by the model. The RTL keeps it, as the interface states,
+so that a requester that breaks the hold still gets RETRY instead of a MISS that leaves a stale fill.
 
 The model leaves out the lookup pipeline's timing, the SRAM schedule, the encoder, resets, other banks and the extent
-contents, which are covered by the testbench.
+contents. The testbench covers them.
 
 Clocks, resets and modes
 ------------------------
@@ -387,28 +401,33 @@ Floorplan
 The die holds two rows of four banks on either side of a spine that runs from west to east. The spine holds the
 crossbar, the encoder, the write-back chain, the AHB slave and the clock-domain crossings. A north strip holds the lookup
 and update port flops under their pins, and a south strip holds the AHB and test port buffers. The fill and write-back
-pins are on the west edge at the spine's end, with their flops next to them.
+pins are on the west edge at the spine's end, with their flops next to them. Banks 0 to 3 form the north row and banks
+4 to 7 the south row, both numbered from west to east, so banks ``b`` and ``b + 4`` share a column.
 
 ::
 
-   +------------------------------------------------------------+
-   |   north strip: lookup and update port flops (10 um)         |
+   +-------------------------------------------------------------+
+   |  north strip: lookup flops and pins, update flops and pins  |
    |  +---------+    +---------+    +---------+    +---------+   |
-   |  | bank R0 | 12 | bank R0 | 12 | bank R0 | 12 | bank R0 |   |
-   |  +---pins--+    +---pins--+    +---pins--+    +---pins--+   |
-   |  spine: encoder, crossbar, write-back chain, AHB (50 um)    |
-   |  +---pins--+    +---pins--+    +---pins--+    +---pins--+   |
-   |  | bank MX |    | bank MX |    | bank MX |    | bank MX |   |
+   |  | bank 0  |    | bank 1  |    | bank 2  |    | bank 3  |   |
+   |  |   R0    | 12 |   R0    | 12 |   R0    | 12 |   R0    |   |
+   |  +--pins---+    +--pins---+    +--pins---+    +--pins---+   |
+   |  spine: fill port and encoder, crossbar, write-back chain,  |
+   |         AHB slave, crossings                                |
+   |  +--pins---+    +--pins---+    +--pins---+    +--pins---+   |
+   |  |   MX    |    |   MX    |    |   MX    |    |   MX    |   |
+   |  | bank 4  |    | bank 5  |    | bank 6  |    | bank 7  |   |
    |  +---------+    +---------+    +---------+    +---------+   |
-   |   south strip: AHB and test ports (6 um)                    |
-   +------------------------------------------------------------+
-    west edge: fill, write-back, core_clk, core_rst_n at the spine
+   |  south strip: AHB, hclk, hresetn, scan and test pins        |
+   +-------------------------------------------------------------+
+   fill, write-back, core_clk and core_rst_n pins: west edge, at the spine
 
 Bank outline
 ~~~~~~~~~~~~
 
-The bank's outline follows from its planned cell count and macro area at the start utilization of 52%. Cells, scan
-flops included, average about 0.13 µm² in ASAP7, and the macros count in the utilization.
+The bank's core is sized from its synthesized cell area, with the scan flops already swapped in, and its macro area, at
+the start utilization of 52% and an aspect of 1.54 (height over width). A margin of 1.08 µm surrounds the core. The plan's
+figures give the first estimate. Cells average about 0.13 µm² in ASAP7, and the macros count in the utilization.
 
 .. list-table:: Bank area (plan estimate)
    :header-rows: 1
@@ -428,21 +447,35 @@ flops included, average about 0.13 µm² in ASAP7, and the macros count in the u
    * - total
      -
      - 8,614 µm²
-   * - outline at 52%
+   * - core at 52%
      - 8,614 / 0.52
      - 16,566 µm²
+   * - core at aspect 1.54
+     - width √(16,566 / 1.54)
+     - 103.7 × 159.8 µm
 
-The outline is 104 × 160 µm (16,640 µm², 51.8%). The extent SRAMs set its shape. They stand along the bank's outer edge
-in two facing pairs, each pair placed MY and R0 so that their pins (all on one side, on M4) face each other, with the
-extent compare logic between them. Their 84 µm height leaves 76 µm between the SRAMs and the crossbar pins for the pivot
-SRAMs, the directory and the pipeline control. The four SRAMs take 4 × 16.72 = 66.9 µm of the width, and the two
-compare columns share the remaining 37 µm. Room for about five hold buffers is kept at every SRAM input.
+That is the plan's outline of about 104 × 160 µm. The core width is never less than 4 × 16.72 + 2 × 12 = 90.9 µm, which
+keeps at least 12 µm for each column of extent compare logic.
 
-The bank's crossbar pins are all on its south edge, with the clock pin in the middle of that edge. There are 672 inputs
-(the 512-bit group bus is most of them) and 182 outputs, 854 signal pins in all along 104 µm, against 2,166 M5 tracks.
+The extent SRAMs set the bank's shape. They stand along the outer edge in two pairs. In each pair the west SRAM is
+placed MY and the east one R0, so that their pins (all on one edge, on M4) face each other across the compare logic,
+and the two middle SRAMs stand back to back. At a width of 104 µm the SRAMs take 66.9 µm and each pair's gap is about
+18.5 µm. Their 84 µm height leaves about 76 µm between the SRAMs and the crossbar pins. The two pivot SRAMs face each
+other in the middle of the bank, 8 µm below the extent SRAMs and 10 µm apart, and the directory and pipeline control fill
+the rest. Along every SRAM pin edge, a band 4 µm wide, 1 µm from the macro, is kept at 50% density, which leaves room
+for about five hold buffers at each SRAM input.
+
+The crossbar pins are all on the bank's south edge, on M3 and M5 in turn, with ``core_clk`` in the middle between the
+reset, scan and test pins. The write-back port and the lower half of the group data lie in the west half, and the upper
+half of the group data, the fill controls, the lookup, update, control and status ports in the east half. There are 672
+inputs (the 512-bit group bus is most of them) and 182 outputs, 854 signal pins in all, about one for every 0.12 µm of
+edge. Each of the two layers then carries a pin every 0.24 µm, five M5 or six M3 tracks apart.
 
 Die outline
 ~~~~~~~~~~~
+
+The top's die follows from the bank's outline, the strips, the spine and the channels, and is fixed from the
+synthesized bank at RTL freeze.
 
 .. list-table:: Die outline (plan estimate)
    :header-rows: 1
@@ -460,20 +493,21 @@ Die outline
      - 452 / 386
      - 1.17 (limit 1.3)
 
-The channels between the banks of a row are 12 µm, the most that the requirements allow. The banks sit against the east
-and west edges of the die, and the west edge carries its pins at the spine's end.
+The strips and the spine are rounded up to whole rows of 0.27 µm (10.26, 6.21 and 50.22 µm). The channels between the
+banks of a row are 12 µm, the most that the requirements allow. The banks sit against the east and west edges of the
+die, and the west edge carries its pins at the spine's end.
 
 The spine's 50 µm are set by routing, not by cells. The top's 17,000 cells need about 2,200 µm², about a tenth of the
 spine's 22,600 µm². The spine offers 50 / 0.048 = 1,041 tracks on M4 and 50 / 0.064 = 781 on M6, 1,822 horizontal
 tracks in all. The cut beside the west end carries the group bus (about 560 wires with its controls), one write-back bus
-(131), the lookup and update buses to the outer banks and the per-bank controls, about 900 wires. That is about half of
-the tracks, an estimate until the top's global route reports its congestion. A central write-back multiplexer at the
-west end would have added six more 128-bit buses at that cut, which is why the write-back path is a chain.
+(131), the lookup and update buses to the banks and the per-bank controls, about 900 wires. That is about half of the
+tracks, an estimate until the top's global route reports its congestion. A central write-back multiplexer at the west
+end would have added six more 128-bit buses at that cut, which is why the write-back path is a chain.
 
-The north row is placed R0 and the south row MX, so the crossbar pins of every bank face the spine at the same distance
-and each path from the spine to a bank has the same vertical length. Top-level wires from the north and south strips
-cross the banks on M7, which the banks leave free. The bank is 104 / 0.064 = 1,625 M7 tracks wide, against about 150
-lookup and update wires that cross the north row.
+The north row is placed R0 and the south row MX, so the crossbar pins of every bank face the spine and each path from
+the spine to a bank crosses the same distance. Top-level wires between the strips and the spine cross the banks on M7,
+which the banks leave free. A bank is 104 / 0.064 = 1,625 M7 tracks wide, the top's M7 supply straps take about 11% of
+them, and about 150 lookup and update wires cross the north row.
 
 Top pins
 ~~~~~~~~
@@ -483,16 +517,49 @@ Top pins
 
    * - edge
      - ports
+     - place
+     - layers
      - signal pins
    * - north
-     - lookup (69) and update (77)
-     - 146
-   * - west, at the spine
-     - fill (313), write-back (132), ``core_clk``, ``core_rst_n``
-     - 447
+     - lookup (69)
+     - 25% to 49% of the width from the west
+     - M5
+     - 69
+   * - north
+     - update (77)
+     - 51% to 75% of the width
+     - M5
+     - 77
+   * - west
+     - fill (313)
+     - upper half of the spine's end
+     - M4, M6
+     - 313
+   * - west
+     - write-back (132)
+     - lower half of the spine's end
+     - M4, M6
+     - 132
+   * - west
+     - ``core_clk``, ``core_rst_n``
+     - middle of the spine's end
+     - M6
+     - 2
    * - south
-     - AHB-Lite (93), ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``, ``hclk``, ``hresetn``
-     - 137
+     - AHB-Lite (93)
+     - 30% to 55% of the width
+     - M5
+     - 93
+   * - south
+     - ``hclk``, ``hresetn``
+     - 56% to 60% of the width
+     - M5
+     - 2
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 62% to 80% of the width
+     - M5
+     - 42
 
 Port budgets
 ------------
@@ -539,18 +606,92 @@ the spine, 170 µm from the south pins across the south row, which the 1,220 ps 
 Bank ports
 ~~~~~~~~~~
 
-Every bank input and output is registered at the bank edge, so each path between the top and a bank runs from a flop in
-one level to a flop in the other. The bank's budget is the part of that cycle that the bank may use inside its pins. The
-top's budget to each bank is the period less the bank's share and the uncertainty. Because the rows are mirrored, the
-vertical distance from the spine is the same for every bank, and the budgets are set by the outer columns, whose pins
-lie farthest along the spine from the dispatch and merge registers. A budget that holds there holds in all eight
+Every bank input and output is registered at the bank edge, so each path between the top and a bank is one
+register-to-register path of one cycle, split between the levels at the bank pin. The bank keeps a fixed share of the
+cycle on its side of each pin, and the top gets the period less that share and the setup uncertainty. Because the rows
+are mirrored, the distance across the spine is the same for every bank, and the budgets are set by the banks whose pins
+lie farthest along the spine from the registers that talk to them. A budget that holds there holds in all eight
 placements.
+
+.. list-table:: Bank port budgets
+   :header-rows: 1
+
+   * - mode
+     - period
+     - bank's share
+     - uncertainty
+     - top's budget to each bank pin
+   * - func
+     - 1,000 ps
+     - 350 ps
+     - 30 ps
+     - 1,000 - 350 - 30 = 620 ps
+   * - shift
+     - 10 ns
+     - 7,470 ps
+     - 30 ps
+     - 2,500 ps (25% of the period, as at the top's ports)
+
+The bank's timing therefore carries an input and output delay of 620 ps (minimum 0) on every port except ``core_clk``,
+counted from the mean clock arrival at the bank's registers, with the top's port driver and load (``BUFx4_ASAP7_75t_L``,
+10 fF). The minimum of 0 means that neither side changes a signal before the clock edge, so each level repairs its own
+hold.
+
+The bank's share is the same in every copy, since its pins, port registers and clock tree do not change with placement.
+At the slow corner (SS, 0.63 V, 100 °C, LVT, 5% OCV) an input needs a buffer, up to about 100 µm of wire and the
+register's setup, about 110 ps. An output needs the register's clock-to-output (about 110 ps for SDFHx1 into 10 fF), a
+buffer and the wire, about 150 ps. That leaves about 200 ps of the 350 ps for a port register that sits away from its
+pin, as the group data registers do when they lean toward the extent SRAMs.
+
+Only the top's side changes with placement, so the 620 ps are sized for the worst copy. The longest route runs from the
+west end of the spine (the encoder and write-back registers) to the pins of the two eastmost banks, about 430 µm. A
+repeated route on M5 to M7 takes about 50 ps per 100 µm at the slow corner, so the route takes about 260 ps.
+
+.. list-table:: Top's side of the longest bank input path (estimate)
+   :header-rows: 1
+
+   * - part
+     - delay
+   * - launching register
+     - 80 ps
+   * - bank-valid gating
+     - 30 ps
+   * - 430 µm repeated route
+     - 260 ps
+   * - skew between top and bank registers
+     - 40 ps
+   * - 5% OCV
+     - about 20 ps
+   * - total, against 620 ps
+     - about 430 ps (190 ps to spare)
+
+Responses travel at most about 250 µm from a bank to the response merge and write-back chain registers in the spine,
+and need about 290 ps. The split does not change the lookup latency, since each crossing between the levels (edges 1 to
+2 and 8 to 9) is already a whole cycle. Flat timing of the top with the bank netlists shows whether every copy meets
+its 620 ps.
 
 Power
 -----
 
 The requirements set 3 mW for each 256 × 128 SRAM and 0.5 mW for each 32 × 46 SRAM, which is 4 × 3 + 2 × 0.5 = 13 mW a
-bank and 104 mW for the eight banks. The logic's power comes from the workload run on the final netlist.
+bank and 104 mW for the eight banks. For the grid, the logic is planned at 1.5 µW a cell at 1 GHz, until the workload
+run on the final netlist gives its activity.
+
+.. list-table:: Planned power (estimate)
+   :header-rows: 1
+
+   * - part
+     - calculation
+     - power
+   * - one bank
+     - 22,000 × 1.5 µW + 13 mW
+     - 46 mW
+   * - top's own logic
+     - 17,000 × 1.5 µW
+     - 25.5 mW
+   * - block
+     - 8 × 46 mW + 25.5 mW
+     - 394 mW (562 mA at 0.7 V, 2.3 W/mm² over the die)
 
 Grid
 ~~~~
@@ -569,19 +710,24 @@ Grid
    * - bank
      - M5
      - vertical
-     - straps over the whole core, joining the rails and the SRAMs' M4 supply stripes
+     - straps 0.12 µm wide over the whole core, joining the rails, and straps of their own over each SRAM, joining its
+       M4 supply stripes
    * - bank
      - M6
      - horizontal
-     - straps that are the bank's supply pins
+     - straps 0.288 µm wide, which are the bank's supply pins
+   * - top
+     - M1, M2, M5, M6
+     - as in the bank
+     - rails and straps at a 10.8 µm pitch in the spine, strips and channels
    * - top
      - M7
      - vertical
-     - straps over the banks, reaching their M6 pins, and over the spine
+     - straps 0.544 µm wide at a 10.8 µm pitch, over the banks and the spine, joined to the banks' M6 pins
    * - top
      - M8, M9
      - horizontal, vertical
-     - mesh fed from the bump pattern
+     - mesh of 1.6 µm straps at a 40 µm pitch, fed from the bumps
 
 IR drop
 ~~~~~~~
@@ -590,8 +736,36 @@ The static drop limit of 3% on each rail is split as 1% inside a bank and 2% at 
 lie in series on every supply path. Current to a cell in a bank flows from a bump through the M9 and M8 mesh and the M7
 straps to the bank's M6 pins, and only then through the bank's own M6, M5 and rails. The top's analysis sees a bank as a
 load on its pins, and the bank's analysis takes its pins as ideal sources, so the worst cell sees the top's drop at its
-bank's pins plus the bank's own drop. At the typical supply of 0.7 V the shares are 14 mV and 7 mV. The split holds only
-with the bump feeds modelled on the straps about 50 µm apart, as a bump array provides.
+bank's pins plus the bank's own drop. At the typical supply of 0.7 V the shares are 14 mV and 7 mV.
+
+The bank's strap pitch is the widest whose drop stays within half of the bank's 7 mV, which leaves the other half for
+the M6 straps and the vias. A bank at 46 mW over 16,566 µm² draws about 4.0 µA/µm². A strap or rail fed at both ends
+with a uniform load drops ``i × r × L² / 8``, where ``i`` is the current per µm of its length and ``L`` the distance
+between the straps that feed it.
+
+.. list-table:: Bank strap pitch (estimate)
+   :header-rows: 1
+
+   * - M5 and M6 pitch
+     - M5 strap drop
+     - rail drop
+     - total, against 3.5 mV
+   * - 16.2 µm
+     - 8.1 mV
+     - 1.0 mV
+     - 9.1 mV
+   * - 10.8 µm
+     - 2.4 mV
+     - 0.4 mV
+     - 2.8 mV
+
+The M5 strap (3.9 Ω/µm at 0.12 µm) carries the current of a 10.8 µm wide column, and the rail (27.9 Ω/µm) that of one
+row of 0.27 µm. The bank's grid therefore uses a 10.8 µm pitch on M5 and M6.
+
+The top's share holds only when the bumps feed the mesh at points about 50 µm apart for each rail, spread over the
+straps under each bump. The sign-off command's notes for ASAP7 (section closing) give about 1.3% for such a mesh at
+1.6 W/mm², fed under 16 µm pads 50 µm apart. Scaled to the planned 2.3 W/mm², that is about 1.8%, inside the 2% share (an estimate until the top's IR analysis runs on the workload's
+power).
 
 Clock plan
 ----------
@@ -610,7 +784,8 @@ lose it, and they come straight from flops with most of the cycle to spare.
 Scan
 ----
 
-Every flop except the synchronizer stages is on a scan chain. Chains stay in one clock domain and are stitched in
+Every flop is on a scan chain except those inside the synchronizer and reset-synchronizer wrappers, whose plain flops
+would otherwise shift data into every synchronous reset. Chains stay in one clock domain and are stitched in
 placement order. Clock gates use the ICG cell with its test enable on ``scan_en``. Shift runs at 100 MHz in both
 domains.
 
