@@ -776,10 +776,13 @@ for the bank's insertion delay from its timing view, so top flops that talk to a
 flops. The port registers at the north and west edges stay near the mean clock arrival. ``hclk`` enters from the south
 and serves only the AHB region of the spine.
 
-Inside a bank, the SRAM clock pins are clocked early by a planned offset. The SRAMs need 50 ps of hold at their inputs,
-and an early SRAM clock turns most of it into time that the launching flop and its wire already provide, so few hold
-buffers are needed. The read paths from the SRAM outputs gain the same time. The write and address paths into the SRAMs
-lose it, and they come straight from flops with most of the cycle to spare.
+Inside a bank, the SRAM clock pins are clocked early by a planned offset. Every SRAM input needs 50 ps of hold, plus the
+8 ps hold uncertainty. At the fast corner an LVT scan flop switches its output about 30 ps after its clock, so with the
+SRAM clocked together with its flops each input needs about 30 ps of added delay, three or four buffers. Clocking the
+SRAMs about 30 ps early removes most of them (the offset is an estimate until the clock tree is built). The read paths
+from the SRAM outputs gain the same 30 ps, which matters because the SRAMs' clock-to-output of 218 ps (240 ps with the
+10% derate of a typical-only view) starts the pivot and extent compare stages. The address and write paths into the
+SRAMs lose the 30 ps, and they come straight from flops with most of the cycle to spare.
 
 Scan
 ----
@@ -812,10 +815,24 @@ inverted for every flop between it and the chain's end.
 Sizing parameter
 ----------------
 
-``SLOTS`` is the number of directory slots in a bank. The architecture accepts 16 to 32, and the plan uses 32. Every
-bank uses the same value. The directory grows with ``SLOTS`` in tags, state and the parallel tag compare, and is the
+``SLOTS`` is the number of directory slots in a bank, a parameter of ``l2pc_bank``. The architecture accepts 16 to 32,
+and the plan uses 32. The top sets no override, so every bank uses the same value. The directory grows with ``SLOTS`` in tags, state and the parallel tag compare, and is the
 unit that moves the bank's cell count most. The SRAMs keep their size, so at 16 slots half of each extent SRAM is
 unused. The cache holds 8 × ``SLOTS`` segments of 1,024 pages, which is 262,144 pages at 32 slots and 131,072 at 16.
+
+Implementation
+--------------
+
+Each level is built by the project's own Yosys and OpenROAD Tcl, one script for each stage, and each stage saves a
+checkpoint in the level's build folder. Make runs the stages in order and reruns a stage only when the content of its
+inputs changes. The bank is built first. The top reads the bank's abstract (its LEF and its Liberty at the slow and
+fast corners) and places the eight copies as macros.
+
+Synthesis maps for 1,000 ps at the slow corner, with LVT as the main flavour and RVT and SLVT available, and SLVT is
+held under 32% of the cells. Flops are mapped to DFFHQN cells and swapped for their SDFH scan twins before the
+floorplan, so that the core is sized with the scan flops, and the chains are stitched during placement. The flops of
+the synchronizer wrappers keep their plain cells. The bank routes on M2 to M6 and the top on M2 to M7, with M1 used
+inside the cells and M8 and M9 kept for power.
 
 Estimates and measured figures
 ------------------------------

@@ -1,0 +1,131 @@
+Seafarer-L2PC integration notes
+===============================
+
+Seafarer-L2PC is the logical-to-physical map cache of the SSD controller. It is delivered as a hard block, the top level
+``l2pc_top`` with eight placed copies of the hardened bank partition ``l2pc_bank``, routed in ASAP7 on M1 to M7 with its
+power mesh on M8 and M9. The ports and their behaviour are specified in the document *Seafarer-L2PC interface*, and the
+structure, floorplan and budgets in the *Seafarer-L2PC specification*. These notes give what you need to place the block
+in the chip and connect it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - func mode
+     - shift mode
+     - notes
+   * - ``core_clk``
+     - 1.0 GHz
+     - 100 MHz
+     - enters on the west edge at the spine
+   * - ``hclk``
+     - 400 MHz
+     - 100 MHz
+     - enters on the south edge, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - asynchronous, active low
+     -
+     - west edge, next to ``core_clk``
+   * - ``hresetn``
+     - asynchronous, active low
+     -
+     - south edge
+
+The two clocks need no phase relation, and you may assert either reset at any time, without a running clock. Each reset
+is synchronized inside the block. Hold each reset low for at least the minimum length given in the interface document
+(section Clocks and resets), with both clocks running, since it must clear logic and crossings in both domains. The
+block's timing views constrain the reset ports with a bound of one period of their own clock and no hold or removal
+check.
+
+Ports and budgets
+-----------------
+
+Every port is registered inside the block, within about 10 µm of its pin for the north-edge ports. The outside delays
+below are what the block was closed against, counted from the mean clock arrival at the block's port registers. Your
+logic must meet them at both corners.
+
+.. list-table:: Top ports by edge
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - input delay (max)
+     - output delay (max)
+   * - lookup (``lookup_*``)
+     - north
+     - ``core_clk``
+     - 650 ps
+     - 650 ps
+   * - update (``update_*``)
+     - north
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - fill (``fill_*``)
+     - west, at the spine
+     - ``core_clk``
+     - 450 ps
+     - 450 ps
+   * - write-back (``writeback_*``)
+     - west, at the spine
+     - ``core_clk``
+     - 450 ps
+     - 450 ps
+   * - AHB-Lite (``ahb_*``)
+     - south
+     - ``hclk``
+     - 1.25 ns
+     - 1.25 ns
+   * - scan and test
+     - south
+     - shift clock
+     - 2.5 ns
+     - 2.5 ns
+
+Minimum input and output delays are 0 ps. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a
+10 fF load. The lookup budget is tight because the command processor launches the request from a deep stage and
+captures the response directly into command issue. Place the command processor's flops for this port close to the
+block's north edge.
+
+Power
+-----
+
+The block has one supply and one ground net. Its top power grid ends in an M8 and M9 mesh that covers the whole die and
+is meant to be fed from bumps directly above it. The static IR limit of 3% on each rail is shared as 2% in the block's
+top level and 1% in each bank, and it assumes bump feeds on the straps about 50 µm apart for each rail. The drop in your
+package and bump grid comes on top of the block's 3%. Nothing in the block needs a second supply or a power switch.
+
+The SRAMs draw 13 mW in each bank, 104 mW in all. The logic's power is measured by the workload run on the final
+netlist.
+
+Scan
+----
+
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Chains 2b and 2b+1 run through bank ``b``,
+chains 16 to 18 through the top's core-domain logic, and chain 19 through the fabric domain. In shift mode, drive
+``scan_en`` and ``test_mode`` to 1 and run both clocks at 100 MHz. In functional mode both are 0. Every clock gate opens
+while ``scan_en`` is 1.
+
+ASAP7's scan flops have only an inverted output, so each flop inverts the bit that it passes on. Your pattern generator
+must take the number of flops between a bit and the end of its chain into account.
+
+What you must do
+----------------
+
+The block relies on its requester in the following ways. The interface document gives each rule in full.
+
+- Hold valid and the payload steady until the transfer, and never let valid wait for ready.
+- Take every lookup response, update response and fill status in the cycle that it is driven. None of them has a ready.
+  Lookup responses come in request order, and update responses carry the request's ``update_req_id``.
+- Have at most one unanswered update for any LPA, and send a retried update again before any newer update to that LPA.
+- Write the page to the map in DRAM yourself when an update is answered MISS or OVERFLOW.
+- Send a segment's fill as exactly 128 beats, with ``fill_first`` on the first. Read the fill data from DRAM only after
+  every earlier write-back of that segment, and every earlier MISS or OVERFLOW update of it, has been written to DRAM.
+- Keep ``writeback_ready`` high often enough for the banks to clean slots, or fills stall. Discard a written-back
+  segment that a core reset cut off before ``writeback_last``.
+- Use 32-bit single AHB transfers.
+- Hold each reset for at least its minimum length.
