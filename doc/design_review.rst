@@ -50,7 +50,7 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
      - serious
      - The update port never waits. An update to a filling or evicting segment, or to a full bank queue, is answered
        RETRY at once.
-     - update
+     - collisions
    * - R6. Slot valid flops behind a clock gate enabled only by slot writes and ``scan_en`` get no clock during a core
        reset. The slots stay valid and return data from before the reset.
      - serious
@@ -101,7 +101,7 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
      - serious
      - The interface document requires at most one unanswered update for an LPA, and a retried update sent again
        before any newer update to that LPA.
-     - update, make model
+     - make model, collisions
    * - R15. The synchronizer's output falls at any point in the cycle when a reset is asserted, and reaches
        synchronous reset inputs between edges. Flops of one domain enter reset in different cycles or go metastable.
      - serious
