@@ -1,0 +1,94 @@
+# Continuous integration checks
+CI_DIR      = $(BUILD)/ci
+CI_FLOW     = $(CI_DIR)/flow
+CI_THREADS  = 4
+CI_BANK     = $(CI_FLOW)/l2pc_bank
+CI_TOP      = $(CI_FLOW)/l2pc_top
+CI_TOP_CHECKS  = lock,design,bench,mutants
+CI_BANK_CHECKS = lock,design,bench
+CI_OPENROAD = LEVEL=l2pc_bank RESULTS=$(CI_BANK) timeout 1800 openroad -threads $(CI_THREADS) -no_init -no_splash -exit
+
+.PHONY: test ci-steps ci-top-function ci-bank-function ci-bank-flow ci-bank-placed ci-bank-placed-faults \
+        ci-bank-floorplan ci-bank-floorplan-faults ci-bank-early ci-top-flow ci-top-early
+
+# Run one step into its log, and record whether it passed
+define ci_step
+@mkdir -p $(CI_DIR)/logs $(CI_DIR)/results
+@echo "start: $(1)"
+@start=$$(date +%s); \
+if ( $(2) ) > $(CI_DIR)/logs/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+touch $(CI_DIR)/results/$(1).$$result; \
+tail -n 3 $(CI_DIR)/logs/$(1).log | sed 's/^/  $(1): /'; \
+echo "$$result: $(1) in $$(( $$(date +%s) - start )) s"
+endef
+
+test:
+	@rm -rf $(CI_DIR)/results $(CI_DIR)/logs
+	@$(MAKE) --no-print-directory -j 3 ci-steps
+	@passed=$$(find $(CI_DIR)/results -name '*.passed' | wc -l); \
+	failed=$$(find $(CI_DIR)/results -name '*.failed' | wc -l); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-steps: ci-top-function ci-bank-function ci-bank-placed ci-bank-placed-faults ci-bank-floorplan \
+          ci-bank-floorplan-faults ci-bank-early ci-top-early
+
+# Lock, design and bench of both levels, mutants at the top
+ci-top-function:
+	$(call ci_step,top_function,timeout 5400 signoff run signoff/l2pc_top.toml -j $(CI_THREADS) --only $(CI_TOP_CHECKS) --out $(CI_DIR)/top_function)
+
+ci-bank-function:
+	$(call ci_step,bank_function,timeout 3600 signoff run signoff/l2pc_bank.toml -j $(CI_THREADS) --only $(CI_BANK_CHECKS) --out $(CI_DIR)/bank_function)
+
+# Bank flow through placement
+ci-bank-flow:
+	$(call ci_step,bank_flow,timeout 5400 $(MAKE) --no-print-directory BUILD=$(CI_FLOW) THREADS=$(CI_THREADS) bank-place)
+
+# Constraints, macros and supplies of the placed bank
+ci-bank-placed: ci-bank-flow
+	$(call ci_step,bank_placed,CHECK_DB=$(CI_BANK)/4_place.odb CHECK_SDC=$(BANK_SDC) $(CI_OPENROAD) scripts/check_placed.tcl)
+
+# check_placed.tcl must fail on a copy with an unclocked register, a misplaced SRAM, a cell without supply and an
+# SDC that names a missing port
+ci-bank-placed-faults: ci-bank-flow
+	$(call ci_step,bank_placed_faults,CHECK_FAULT=placed CHECK_DB=$(CI_BANK)/4_place.odb CHECK_SDC=$(BANK_SDC) \
+	  FAULT_DIR=$(CI_DIR)/faults $(CI_OPENROAD) scripts/check_faults.tcl && \
+	  ! CHECK_DB=$(CI_DIR)/faults/placed.odb CHECK_SDC=$(CI_DIR)/faults/placed.sdc $(CI_OPENROAD) \
+	  scripts/check_placed.tcl > $(CI_DIR)/faults/placed.log 2>&1 && \
+	  grep -E 'FAIL (sdc|timing|macro|supply pin)' $(CI_DIR)/faults/placed.log && \
+	  grep -q 'FAIL sdc: .*lookup_request_missing' $(CI_DIR)/faults/placed.log && \
+	  grep -q 'FAIL timing' $(CI_DIR)/faults/placed.log && \
+	  grep -q 'FAIL macro .* overlap' $(CI_DIR)/faults/placed.log && \
+	  grep -q 'FAIL macro .* off the manufacturing grid' $(CI_DIR)/faults/placed.log && \
+	  grep -q 'FAIL supply pin' $(CI_DIR)/faults/placed.log)
+
+# Floorplan and scan targets of the placed bank
+ci-bank-floorplan: ci-bank-flow
+	$(call ci_step,bank_floorplan,CHECK_DB=$(CI_BANK)/4_place.odb CHECK_FLOORPLAN_DB=$(CI_BANK)/2_floorplan.odb \
+	  $(CI_OPENROAD) scripts/check_floorplan.tcl)
+
+# check_floorplan.tcl must fail on a copy with a turned SRAM, a cut chain, a pin on the wrong edge and a wrong layer
+ci-bank-floorplan-faults: ci-bank-flow
+	$(call ci_step,bank_floorplan_faults,CHECK_FAULT=floorplan CHECK_DB=$(CI_BANK)/4_place.odb FAULT_DIR=$(CI_DIR)/faults \
+	  $(CI_OPENROAD) scripts/check_faults.tcl && \
+	  ! CHECK_DB=$(CI_DIR)/faults/floorplan.odb CHECK_FLOORPLAN_DB=$(CI_BANK)/2_floorplan.odb BANK_MAX_LAYER=M7 \
+	  $(CI_OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/faults/floorplan.log 2>&1 && \
+	  grep FAIL $(CI_DIR)/faults/floorplan.log && \
+	  grep -q 'FAIL setting BANK_MAX_LAYER' $(CI_DIR)/faults/floorplan.log && \
+	  grep -q 'FAIL extent SRAM .* the pairs need' $(CI_DIR)/faults/floorplan.log && \
+	  grep -q 'FAIL chain 0' $(CI_DIR)/faults/floorplan.log && \
+	  grep -q 'FAIL pin lookup_req_valid is not on the bottom edge' $(CI_DIR)/faults/floorplan.log)
+
+# Early sign-off of the placed bank
+ci-bank-early: ci-bank-flow
+	$(call ci_step,bank_early,timeout 3600 signoff run signoff/l2pc_bank.toml -j $(CI_THREADS) --early $(CI_BANK)/4_place.odb \
+	  --out $(CI_DIR)/bank_early)
+
+# Bank abstract and top synthesis
+ci-top-flow: ci-bank-flow
+	$(call ci_step,top_flow,timeout 5400 $(MAKE) --no-print-directory BUILD=$(CI_FLOW) THREADS=$(CI_THREADS) bank-abstract top-synth)
+
+# Early sign-off of the synthesized top, with the bank's abstract
+ci-top-early: ci-top-flow
+	$(call ci_step,top_early,timeout 3600 signoff run signoff/l2pc_top.toml -j $(CI_THREADS) -D bank=$(CI_BANK) \
+	  --early $(CI_TOP)/1_synth.v --out $(CI_DIR)/top_early)

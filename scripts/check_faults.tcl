@@ -1,0 +1,98 @@
+# Damaged copies for the own checks
+set fault $::env(CHECK_FAULT)
+set output $::env(FAULT_DIR)
+file mkdir $output
+
+# Read the placed database
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set macros {}
+set flops {}
+set cells {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[string match SDFH* [$master getName]]} {
+    lappend flops $inst
+  } elseif {[$master getType] eq "CORE"} {
+    lappend cells $inst
+  }
+}
+puts "check_faults: [llength $macros] macros, [llength $flops] scan registers, [llength $cells] other cells"
+
+if {$fault eq "placed"} {
+  # Leave one register without its clock
+  set victim [lindex $flops 0]
+  [$victim findITerm CLK] disconnect
+  puts "check_faults: [$victim getName] has no clock"
+
+  # Push one SRAM off the grid and onto its neighbour
+  set moved [lindex $macros 0]
+  set other [[lindex $macros 1] getBBox]
+  $moved setPlacementStatus PLACED
+  $moved setLocation [expr {[$other xMin] + 1}] [$other yMin]
+  $moved setPlacementStatus FIRM
+  puts "check_faults: [$moved getName] overlaps [[lindex $macros 1] getName] off the grid"
+
+  # Cut one cell from its supply
+  set victim [lindex $cells 0]
+  foreach iterm [$victim getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+      $iterm disconnect
+      puts "check_faults: [$victim getName]/[[$iterm getMTerm] getName] has no supply"
+    }
+  }
+
+  # Name a port that does not exist
+  set sdc [open $output/placed.sdc w]
+  puts $sdc "source $::env(CHECK_SDC)"
+  puts $sdc "set_false_path -from \[get_ports lookup_request_missing\]"
+  close $sdc
+  puts "check_faults: $output/placed.sdc names a missing port"
+} elseif {$fault eq "floorplan"} {
+  # Turn one extent SRAM away from its pair
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      $inst setPlacementStatus PLACED
+      $inst setOrient [expr {[$inst getOrient] eq "R0" ? "MY" : "R0"}]
+      $inst setPlacementStatus FIRM
+      puts "check_faults: [$inst getName] turned to [$inst getOrient]"
+      break
+    }
+  }
+
+  # Cut chain 0 after its first register
+  set first ""
+  foreach iterm [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set first [$iterm getInst]
+    }
+  }
+  foreach load [[[$first findITerm QN] getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "SI"} {
+      $load disconnect
+      puts "check_faults: chain 0 cut at [[$load getInst] getName]"
+      break
+    }
+  }
+
+  # Move one pin to the wrong edge
+  set die [$block getDieArea]
+  foreach pin [[$block findBTerm lookup_req_valid] getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      set left [$box xMin]
+      set right [$box xMax]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $pin $layer $left [expr {[$die yMax] - $height}] $right [$die yMax]
+    }
+  }
+  puts "check_faults: lookup_req_valid moved to the north edge"
+} else {
+  error "unknown fault $fault"
+}
+
+write_db $output/$fault.odb
+puts "check_faults: wrote $output/$fault.odb"

@@ -1,0 +1,46 @@
+# Bank partition sign-off
+include = "signoff/l2pc_bank.limits.toml"
+design = "designs/l2pc_bank.json"
+
+[files]
+synth = "build/l2pc_bank/1_synth.v"
+odb = "build/l2pc_bank/4_place.odb"
+gds = "build/l2pc_bank/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_32x46"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2pc_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2pc_bank.sdc"]
+
+# Port budgets: the bank keeps 350 ps of each cycle at its registered edge, the top gets the rest less the uncertainty
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the placement flow, so the RTL's scan outputs are tied low"
