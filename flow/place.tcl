@@ -1,0 +1,74 @@
+# Placement
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+file mkdir $results/reports
+
+read_db $results/3_pdn.odb
+source flow/libraries.tcl
+read_sdc $::env(SDC_FILE)
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+if {$level eq "l2pc_bank"} {
+  set_routing_layers -signal $::env(BANK_MIN_LAYER)-$::env(BANK_MAX_LAYER)
+  set density $::env(BANK_PLACE_DENSITY)
+} else {
+  set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+  set density $::env(TOP_PLACE_DENSITY)
+}
+
+# Place globally, driven by timing and routability
+global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+
+# Drop the low-density bands at the SRAM pin edges once global placement has kept them sparse.
+# The detailed placer takes every blockage as a hard one.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Stitch the scan chains in placement order
+source flow/scan_stitch.tcl
+
+# Repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+set report $results/reports/4_place
+proc write_report {file command} {
+  sta::redirect_file_begin $file
+  uplevel 1 $command
+  sta::redirect_file_end
+}
+write_report $report.setup.rpt {
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
+}
+write_report $report.hold.rpt {
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+}
+write_report $report.drv.rpt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+write_report $report.area.rpt {
+  report_design_area
+}
+write_report $report.cells.rpt {
+  report_cell_usage -verbose
+}
+
+# Summarize
+write_report $report\_summary.rpt {
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  puts "failing setup endpoints [sta::endpoint_violation_count max]"
+  report_design_area
+}
+
+# Draw the placement
+save_image -width 1600 $results/reports/4_place.png
+write_db $results/4_place.odb
