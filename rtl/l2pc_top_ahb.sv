@@ -1,0 +1,211 @@
+// AHB-Lite slave and fabric registers
+module l2pc_top_ahb (
+  input  logic         hclk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  // AHB-Lite
+  input  logic         ahb_hsel,
+  input  logic [11:0]  ahb_haddr,
+  input  logic         ahb_transfer,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+
+  // Register request to the core domain
+  output logic         request,
+  output logic [3:0]   request_address,
+  output logic         request_write,
+  output logic [23:0]  request_wdata,
+  input  logic         acknowledge_async,
+  input  logic [31:0]  core_rdata,
+  input  logic         core_active_async
+);
+
+  localparam logic [31:0] IdValue = 32'h4C32_5043;
+
+  localparam logic [3:0] AddressId      = 4'd0;
+  localparam logic [3:0] AddressScratch = 4'd1;
+  localparam logic [3:0] AddressLast    = 4'd10;
+
+  // Synchronize the acknowledge and the core reset status
+  logic acknowledge;
+  logic core_active;
+
+  l2pc_sync #(
+    .WIDTH(2)
+  ) u_sync (
+    .clk(hclk),
+    .d  ({acknowledge_async, core_active_async}),
+    .q  ({acknowledge, core_active})
+  );
+
+  // Decode the address phase
+  logic       select;
+  logic       mapped;
+  logic       core_register;
+  logic [3:0] word;
+
+  assign select        = ahb_hsel && ahb_transfer && ahb_hready;
+  assign word          = ahb_haddr[5:2];
+  assign mapped        = (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00) && (ahb_haddr[11:6] == 6'd0)
+                      && (word <= AddressLast);
+  assign core_register = (word != AddressId) && (word != AddressScratch);
+
+  // Data phase state
+  typedef enum logic [2:0] {
+    IDLE,
+    SCRATCH_WRITE,
+    CORE_START,
+    CORE_WAIT,
+    ERROR_FIRST,
+    ERROR_SECOND
+  } state_t;
+
+  state_t      state;
+  logic [3:0]  phase_word;
+  logic        phase_write;
+  logic [31:0] scratch;
+  logic        handshake_free;
+  logic        start_request;
+  logic        scratch_clk;
+  logic        request_clk;
+  logic        read_clk;
+  logic        read_load;
+  logic [31:0] read_value;
+
+  assign handshake_free = !request && !acknowledge;
+  assign start_request  = !reset && (state == CORE_START) && handshake_free && core_active;
+
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      state         <= IDLE;
+      request       <= 1'b0;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b0;
+    end else begin
+      case (state)
+        IDLE, SCRATCH_WRITE, ERROR_SECOND: begin
+          ahb_hresp <= 1'b0;
+          state     <= IDLE;
+          if (select) begin
+            if (!mapped || (core_register && !core_active)) begin
+              state         <= ERROR_FIRST;
+              ahb_hreadyout <= 1'b0;
+              ahb_hresp     <= 1'b1;
+            end else if (core_register) begin
+              state         <= CORE_START;
+              ahb_hreadyout <= 1'b0;
+            end else if (ahb_hwrite && (word == AddressScratch)) begin
+              state <= SCRATCH_WRITE;
+            end
+          end
+        end
+        CORE_START: begin
+          if (!core_active) begin
+            state     <= ERROR_FIRST;
+            ahb_hresp <= 1'b1;
+          end else if (handshake_free) begin
+            state   <= CORE_WAIT;
+            request <= 1'b1;
+          end
+        end
+        CORE_WAIT: begin
+          if (acknowledge) begin
+            state         <= IDLE;
+            request       <= 1'b0;
+            ahb_hreadyout <= 1'b1;
+          end else if (!core_active) begin
+            state     <= ERROR_FIRST;
+            request   <= 1'b0;
+            ahb_hresp <= 1'b1;
+          end
+        end
+        ERROR_FIRST: begin
+          state         <= ERROR_SECOND;
+          ahb_hreadyout <= 1'b1;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (select) begin
+      phase_word  <= word;
+      phase_write <= ahb_hwrite;
+    end
+  end
+
+  // Scratch register, written at the end of the data phase
+  l2pc_clock_gate u_scratch_gate (
+    .clk         (hclk),
+    .enable      (state == SCRATCH_WRITE),
+    .reset_active(reset),
+    .scan_en     (scan_en),
+    .gated_clk   (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
+    if (reset) begin
+      scratch <= '0;
+    end else begin
+      scratch <= ahb_hwdata;
+    end
+  end
+
+  // Hold the request fields stable while the request is raised
+  l2pc_clock_gate u_request_gate (
+    .clk         (hclk),
+    .enable      (start_request),
+    .reset_active(1'b0),
+    .scan_en     (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_address <= phase_word;
+    request_write   <= phase_write;
+    request_wdata   <= {ahb_hwdata[31:30], ahb_hwdata[21:0]};
+  end
+
+  // Read data, taken from the core when its acknowledge is seen
+  always_comb begin
+    if ((state == CORE_WAIT) && acknowledge) begin
+      read_value = core_rdata;
+    end else if (word == AddressId) begin
+      read_value = IdValue;
+    end else if (state == SCRATCH_WRITE) begin
+      read_value = ahb_hwdata;
+    end else begin
+      read_value = scratch;
+    end
+  end
+
+  assign read_load = ((state == CORE_WAIT) && acknowledge)
+                  || (select && mapped && !core_register && !ahb_hwrite && (state != CORE_START)
+                      && (state != CORE_WAIT) && (state != ERROR_FIRST));
+
+  l2pc_clock_gate u_read_gate (
+    .clk         (hclk),
+    .enable      (read_load),
+    .reset_active(reset),
+    .scan_en     (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      ahb_hrdata <= '0;
+    end else begin
+      ahb_hrdata <= read_value;
+    end
+  end
+
+endmodule
