@@ -198,6 +198,7 @@ module l2pc_top_encoder (
   logic [7:0]       s3_next;
   logic [7:0]       s3_over;
   logic             s3_abort;
+  logic             open_full;
   logic             s4_valid;
   beat_info_t       s4_info;
   logic [7:0][31:0] s4_data;
@@ -215,10 +216,15 @@ module l2pc_top_encoder (
   assign base      = s3_info.first ? 7'd0 : extent_count;
   assign dead_base = !s3_info.first && segment_dead;
 
+  // A full open group waits for the next start to close it, so every start of the beat then goes to the next group
+  assign open_full = (base[2:0] == 3'd0) && (base != 7'd0);
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      {s3_next[i], s3_slot[i]} = {1'b0, base[2:0]} + {1'b0, s3_prefix[i]};
-      s3_over[i] = s3_start[i] && (base[6] || ((base[5:3] == 3'd7) && s3_next[i]));
+      logic carry;
+      {carry, s3_slot[i]} = {1'b0, base[2:0]} + {1'b0, s3_prefix[i]};
+      s3_next[i] = carry || open_full;
+      s3_over[i] = s3_start[i] && (base[6] || ((base[5:3] == 3'd7) && carry));
     end
   end
 
@@ -255,7 +261,7 @@ module l2pc_top_encoder (
     s4_closes <= !dead_base && (|(s3_start & s3_next));
     s4_abort  <= s3_abort;
     s4_dead   <= dead_base;
-    s4_group  <= base[5:3];
+    s4_group  <= base[5:3] - 3'(open_full);
     s4_count  <= base + 7'(s3_total);
   end
 
