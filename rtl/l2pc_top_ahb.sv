@@ -160,7 +160,8 @@ module l2pc_top_ahb (
     end
   end
 
-  // Hold the request fields stable while the request is raised
+  // Hold the request fields stable while the request is raised. This gate stays closed in a fabric reset, so that a
+  // request that has already crossed is completed in the core with its own fields.
   l2pc_clock_gate u_request_gate (
     .clk         (hclk),
     .enable      (start_request),
