@@ -1,26 +1,64 @@
 {
   "top": "l2pc_bank",
-  "files": ["rtl/l2pc_bank*.sv", "rtl/l2pc_sram_256x128.sv", "rtl/l2pc_sram_32x46.sv", "rtl/l2pc_clock_gate.sv", "rtl/l2pc_sync.sv"],
+  "files": [
+    "rtl/l2pc_bank*.sv",
+    "rtl/l2pc_sram_256x128.sv",
+    "rtl/l2pc_sram_32x46.sv",
+    "rtl/l2pc_clock_gate.sv",
+    "rtl/l2pc_sync.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "l2pc_tb",
-    "files": ["rtl/l2pc_top.sv", "tb/*.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "rtl/l2pc_top*.sv",
+      "rtl/l2pc_reset_sync.sv",
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/l2pc_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/l2pc_bank.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/l2pc_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -80,7 +80,7 @@ Clocks and resets
 The clocks are asynchronous to each other. ``core_rst_n`` and ``hresetn`` are active low and may be asserted at any time,
 without a clock. Each enters a reset synchronizer (two stages with asynchronous clear) followed by two plain flops, and
 every other flop of that domain takes its reset synchronously from the second plain flop. A reset is therefore seen by the
-logic two to three clock edges after it is asserted, and released three to four edges after it is removed.
+logic two to three clock edges after it is asserted, and released four to five edges after it is removed.
 
 .. list-table:: Minimum reset length
    :header-rows: 1
@@ -263,11 +263,31 @@ stay unchanged until the transfer.
      - 128
      - core
      - header or two extents
-   * - ``ahb_hsel`` ... ``ahb_hresp``
-     - 
-     - 
+   * - ``ahb_hsel``, ``ahb_hready``, ``ahb_hwrite``
+     - in
+     - 1, 1, 1
      - fabric
-     - AHB-Lite slave (below)
+     - slave select, transfer done on the bus, write
+   * - ``ahb_haddr``, ``ahb_htrans``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``
+     - in
+     - 12, 2, 3, 3, 4
+     - fabric
+     - address and control of the address phase
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fabric
+     - write data
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fabric
+     - read data
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 1, 1
+     - fabric
+     - slave ready, ERROR response
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -286,8 +306,9 @@ A lookup is accepted when ``lookup_req_valid`` and ``lookup_req_ready`` are both
 (edge 0). Its response is driven in the cycle after edge 10, so that you sample ``lookup_rsp_valid`` at edge 11: the
 latency is 11 cycles whatever the bank. Responses come in request order, one for every accepted lookup, and
 ``lookup_rsp_valid`` has no ready. ``lookup_req_ready`` is 1 in every cycle outside reset, except that it falls for one
-cycle when a lookup waits at dispatch for an SRAM cycle that its bank has reserved. A stream of lookups with no fill,
-update or write-back in progress is accepted at one per cycle.
+cycle when a lookup waits at dispatch for an SRAM cycle that its bank has reserved. A waiting lookup goes before the
+bank's next hold but not before a fill group, so it waits at most nine cycles in a row (eight groups of one segment
+and one hold). A stream of lookups with no fill, update or write-back in progress is accepted at one per cycle.
 
 .. list-table:: Lookup status
    :header-rows: 1
@@ -307,7 +328,9 @@ Update port
 ~~~~~~~~~~~
 
 An update is accepted when ``update_req_valid`` and ``update_req_ready`` are both 1. ``update_req_ready`` is 1 outside
-reset, except when the response buffer is nearly full; it never waits for a bank. Each accepted update gets exactly one
+reset, except when the response buffer is nearly full and in the cycles in which ``lookup_req_ready`` is 0 because a
+lookup waits at dispatch. It never waits for a bank. Lookups and updates accepted at one edge are dispatched together, so
+an update never reaches its bank ahead of a lookup accepted before it. Each accepted update gets exactly one
 response with its ``update_req_id``. Responses of different banks can leave in any order, and those of one bank leave in
 the order of acceptance. ``update_rsp_valid`` has no ready.
 
@@ -338,6 +361,11 @@ A segment is sent as exactly 128 beats, in order, with ``fill_first`` on the fir
 The next segment starts only after the 128th beat. A clean segment is accepted in 128 consecutive cycles when its bank has a
 victim slot ready. For each segment one fill status is driven on ``fill_done_*`` after its last beat.
 
+Fill data and updates of one segment must be ordered by the requester. Read segment S from DRAM for a fill only when
+every write-back of S has been written to DRAM and no update to S is unanswered, with every MISS or OVERFLOW update of S
+written to DRAM. From that read until the first fill beat of S is accepted, send no update to S. Otherwise the fill can
+cache a map older than an update.
+
 .. list-table:: Fill status
    :header-rows: 1
 
@@ -353,9 +381,7 @@ victim slot ready. For each segment one fill status is driven on ``fill_done_*``
 
 ``fill_ready`` is registered and falls while the encoder waits for a victim slot in the target bank. A bank has no victim
 when every slot is dirty, locked by an update, or waiting for a write-back to be accepted. A bank cleans a dirty slot
-ahead of need by writing it back, so this happens only while ``writeback_ready`` is held low. Fill data must be read from
-DRAM after every earlier write-back of that segment and every earlier MISS or OVERFLOW update of it has been written to
-DRAM.
+ahead of need by writing it back, so this happens only while ``writeback_ready`` is held low.
 
 Write-back port
 ~~~~~~~~~~~~~~~
@@ -416,9 +442,9 @@ core register answers after its request has crossed into the core and back, in a
    * - 0x00C
      - STATUS
      - RO
-     - core
-     - 
-     - [0] 1 when the core is out of reset, [1] flush busy, [2] fill in progress
+     - fabric
+     - 0
+     - [0] core out of reset, [1] flush busy, [2] fill in progress, each synchronized from the core
    * - 0x010
      - LOOKUPS
      - RO
@@ -464,7 +490,8 @@ core register answers after its request has crossed into the core and back, in a
 
 A write with GO in FLUSH starts a flush of one segment, or of every dirty slot when ALL is set. BUSY stays 1 until every
 segment that the flush writes back has had its last beat accepted. A flush keeps the segments resident and clean. A write
-to FLUSH while BUSY is 1 is ignored. Writes to read-only registers are ignored. Counters wrap at 2\ :sup:`32`.
+to FLUSH while BUSY is 1 is ignored. Writes to read-only registers are ignored. Counters wrap at 2\ :sup:`32`. STATUS
+answers without a wait state, also during a core reset, and its bits lag the core by up to three ``hclk`` cycles.
 
 Collisions
 ----------
@@ -494,8 +521,9 @@ requests meet on one segment, slot, bank queue or SRAM.
      - update to S
      - applied in port order
    * - update to S queued in its bank
-     - first fill beat of S accepted
-     - the update is answered RETRY when it reaches the head of the queue
+     - first fill beat of S accepted (the requester rules of the fill port forbid this)
+     - the update is answered RETRY if its bank has opened the fill when the update reaches the head of the queue, and
+       MISS otherwise
    * - eviction of S after OVERFLOW
      - update or lookup of S
      - RETRY, then MISS once the last write-back beat is accepted
