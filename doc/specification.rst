@@ -361,17 +361,18 @@ Clocks, resets and modes
      - 10 ns
      - AHB-Lite slave and the fabric registers
 
-The two clocks are asynchronous. Signals between them pass two-stage synchronizers, and data crosses inside request
-and acknowledge handshakes. The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by
-case analysis, and in ``shift`` both are held at 1.
+The two clocks are asynchronous. Signals between them pass two-stage synchronizers, and data crosses inside request and
+acknowledge handshakes. The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and ``test_mode`` are held at 0
+by case analysis, and in ``shift`` both are held at 1.
 
 ``core_rst_n`` and ``hresetn`` are asserted asynchronously. Each enters a reset synchronizer of two stages with
 asynchronous clear, followed by two plain flops, and every synchronous reset input and clock-gate override of the domain
 comes from the second plain flop. The synchronizer's output falls as soon as the reset is asserted, at any point of the
 cycle. Fed straight to synchronous reset inputs, it would violate their setup and hold, and flops of one domain could
-enter reset in different cycles or go metastable. The bank registers its ``core_rst_n`` input like every other input, which adds two edges there. No flop
-other than the synchronizer stages has an asynchronous reset, since no ASAP7 scan flop has one. The clock-gate wrapper
-opens its clock while the reset is asserted, so that every gated flop sees the reset.
+enter reset in different cycles or go metastable. The bank registers its ``core_rst_n`` input like every other input,
+which adds two edges there. No flop other than the synchronizer stages has an asynchronous reset, since no ASAP7 scan
+flop has one. The clock-gate wrapper opens its clock while the reset is asserted, so that every gated flop sees the
+reset.
 
 The minimum reset lengths are those of the interface document, and they include the delay of the two plain flops.
 
@@ -426,41 +427,41 @@ Bank outline
 ~~~~~~~~~~~~
 
 The bank's core is sized from its synthesized cell area, with the scan flops already swapped in, and its macro area, at
-the start utilization of 52% and an aspect of 1.54 (height over width). A margin of 1.08 µm surrounds the core. The plan's
-figures give the first estimate. Cells average about 0.13 µm² in ASAP7, and the macros count in the utilization.
+the start utilization of 52% and an aspect of 1.54 (height over width). The width is rounded up to 0.432 µm and the
+height to four rows (1.08 µm), and a margin of 1.08 µm surrounds the core. The plan's figures gave the first estimate,
+and the first bank run to placement gives the measured one.
 
-.. list-table:: Bank area (plan estimate)
+.. list-table:: Bank area
    :header-rows: 1
 
    * - item
-     - calculation
-     - area
+     - plan estimate
+     - first bank run
    * - standard cells
-     - 22,000 × 0.13 µm²
-     - 2,860 µm²
-   * - extent SRAMs
-     - 4 × 16.72 × 84.0 µm
-     - 5,618 µm²
-   * - pivot SRAMs
-     - 2 × 6.08 × 11.2 µm
-     - 136 µm²
-   * - total
-     -
-     - 8,614 µm²
+     - 22,000 × 0.13 µm² = 2,860 µm²
+     - 29,364 cells, 4,148 µm² (0.141 µm² a cell)
+   * - SRAMs (4 × 16.72 × 84.0 µm, 2 × 6.08 × 11.2 µm)
+     - 5,754 µm²
+     - 5,754 µm²
    * - core at 52%
-     - 8,614 / 0.52
-     - 16,566 µm²
-   * - core at aspect 1.54
-     - width √(16,566 / 1.54)
+     - 8,614 / 0.52 = 16,566 µm²
+     - 9,902 / 0.52 = 19,042 µm²
+   * - core at aspect 1.54, rounded
      - 103.7 × 159.8 µm
+     - 111.456 × 171.720 µm (19,139 µm², 51.7%)
+   * - bank outline with margins
+     - about 104 × 160 µm
+     - 113.616 × 173.880 µm
 
-That is the plan's outline of about 104 × 160 µm. The core width is never less than 4 × 16.72 + 2 × 12 = 90.9 µm, which
-keeps at least 12 µm for each column of extent compare logic.
+The bank came out a third larger in cells than planned, and its outline 9% wider and taller. The macros are two thirds of the
+occupied area at the plan's count and 58% at the measured one, so the outline grows more slowly than the cell count. The
+core width is never less than 4 × 16.72 + 2 × 12 = 90.9 µm, which keeps at least 12 µm for each column of extent
+compare logic.
 
 The extent SRAMs set the bank's shape. They stand along the outer edge in two pairs. In each pair the west SRAM is
 placed MY and the east one R0, so that their pins (all on one edge, on M4) face each other across the compare logic,
-and the two middle SRAMs stand back to back. At a width of 104 µm the SRAMs take 66.9 µm and each pair's gap is about
-18.5 µm. Their 84 µm height leaves about 76 µm between the SRAMs and the crossbar pins. The two pivot SRAMs face each
+and the two middle SRAMs stand back to back. The SRAMs take 66.9 µm of the 111.5 µm core width, so each pair's gap is
+22.3 µm. Their 84 µm height leaves about 88 µm between the SRAMs and the crossbar pins. The two pivot SRAMs face each
 other in the middle of the bank, 8 µm below the extent SRAMs and 10 µm apart, and the directory and pipeline control fill
 the rest. Along every SRAM pin edge, a band 4 µm wide, 1 µm from the macro, is kept at 50% density, which leaves room
 for about five hold buffers at each SRAM input.
@@ -468,37 +469,42 @@ for about five hold buffers at each SRAM input.
 The crossbar pins are all on the bank's south edge, on M3 and M5 in turn, with ``core_clk`` in the middle between the
 reset, scan and test pins. The write-back port and the lower half of the group data lie in the west half, and the upper
 half of the group data, the fill controls, the lookup, update, control and status ports in the east half. There are 672
-inputs (the 512-bit group bus is most of them) and 182 outputs, 854 signal pins in all, about one for every 0.12 µm of
-edge. Each of the two layers then carries a pin every 0.24 µm, five M5 or six M3 tracks apart.
+inputs (the 512-bit group bus is most of them) and 182 outputs, 854 signal pins in all. In the first bank run they stand
+0.133 µm apart in the west half and 0.114 µm apart in the east half, so each layer carries a pin every 0.23 to 0.27 µm,
+about five M5 or six M3 tracks apart.
 
 Die outline
 ~~~~~~~~~~~
 
 The top's die follows from the bank's outline, the strips, the spine and the channels, and is fixed from the
-synthesized bank at RTL freeze.
+synthesized bank at RTL freeze. The strips and the spine are rounded up to whole rows of 0.27 µm (10.26, 6.21 and
+50.22 µm).
 
-.. list-table:: Die outline (plan estimate)
+.. list-table:: Die outline
    :header-rows: 1
 
    * - direction
      - calculation
-     - size
+     - plan estimate
+     - from the first bank run
    * - width
-     - 4 banks × 104 µm + 3 channels × 12 µm
-     - 452 µm
+     - 4 banks + 3 channels of 12 µm
+     - 4 × 104 + 36 = 452 µm
+     - 4 × 113.616 + 36 = 490.5 µm
    * - height
-     - 2 banks × 160 µm + spine 50 µm + north strip 10 µm + south strip 6 µm
-     - 386 µm
+     - 2 banks + spine + north strip + south strip
+     - 2 × 160 + 50 + 10 + 6 = 386 µm
+     - 2 × 173.88 + 50.22 + 10.26 + 6.21 = 414.5 µm
    * - aspect
-     - 452 / 386
-     - 1.17 (limit 1.3)
+     - width / height
+     - 1.17
+     - 1.18 (limit 1.3)
 
-The strips and the spine are rounded up to whole rows of 0.27 µm (10.26, 6.21 and 50.22 µm). The channels between the
-banks of a row are 12 µm, the most that the requirements allow. The banks sit against the east and west edges of the
-die, and the west edge carries its pins at the spine's end.
+The channels between the banks of a row are 12 µm, the most that the requirements allow. The banks sit against the east
+and west edges of the die, and the west edge carries its pins at the spine's end.
 
-The spine's 50 µm are set by routing, not by cells. The top's 17,000 cells need about 2,200 µm², about a tenth of the
-spine's 22,600 µm². The spine offers 50 / 0.048 = 1,041 tracks on M4 and 50 / 0.064 = 781 on M6, 1,822 horizontal
+The spine's 50 µm are set by routing, not by cells. The top's 17,000 cells need about 2,400 µm², about a tenth of the
+spine's 24,600 µm². The spine offers 50 / 0.048 = 1,041 tracks on M4 and 50 / 0.064 = 781 on M6, 1,822 horizontal
 tracks in all. The cut beside the west end carries the group bus (about 560 wires with its controls), one write-back bus
 (131), the lookup and update buses to the banks and the per-bank controls, about 900 wires. That is about half of the
 tracks, an estimate until the top's global route reports its congestion. A central write-back multiplexer at the west
@@ -506,7 +512,7 @@ end would have added six more 128-bit buses at that cut, which is why the write-
 
 The north row is placed R0 and the south row MX, so the crossbar pins of every bank face the spine and each path from
 the spine to a bank crosses the same distance. Top-level wires between the strips and the spine cross the banks on M7,
-which the banks leave free. A bank is 104 / 0.064 = 1,625 M7 tracks wide, the top's M7 supply straps take about 11% of
+which the banks leave free. A bank is 113.6 / 0.064 = 1,775 M7 tracks wide, the top's M7 supply straps take about 11% of
 them, and about 150 lookup and update wires cross the north row.
 
 Top pins
@@ -644,26 +650,35 @@ buffer and the wire, about 150 ps. That leaves about 200 ps of the 350 ps for a 
 pin, as the group data registers do when they lean toward the extent SRAMs.
 
 Only the top's side changes with placement, so the 620 ps are sized for the worst copy. The longest route runs from the
-west end of the spine (the encoder and write-back registers) to the pins of the two eastmost banks, about 430 µm. A
-repeated route on M5 to M7 takes about 50 ps per 100 µm at the slow corner, so the route takes about 260 ps.
+west end of the spine (the encoder and write-back registers) to the group pins of the two eastmost banks. On the plan's
+452 µm die that is about 430 µm. On the 490.5 µm die of the first bank run, the upper group data and fill controls of
+banks 3 and 7 end about 470 µm from the west edge, so the route is about 490 µm with the crossing of the spine. A
+repeated route on M5 to M7 takes 50 to 60 ps per 100 µm at the slow corner, depending on the repeater size.
 
 .. list-table:: Top's side of the longest bank input path (estimate)
    :header-rows: 1
 
    * - part
-     - delay
+     - plan's die
+     - die from the first bank run
    * - launching register
+     - 80 ps
      - 80 ps
    * - bank-valid gating
      - 30 ps
-   * - 430 µm repeated route
-     - 260 ps
+     - 30 ps
+   * - repeated route
+     - 430 µm, 260 ps
+     - 490 µm, 295 ps
    * - skew between top and bank registers
      - 40 ps
+     - 40 ps
    * - 5% OCV
-     - about 20 ps
+     - 20 ps
+     - 20 ps
    * - total, against 620 ps
-     - about 430 ps (190 ps to spare)
+     - 430 ps (190 ps to spare)
+     - 465 ps (155 ps to spare)
 
 Responses travel at most about 250 µm from a bank to the response merge and write-back chain registers in the spine,
 and need about 290 ps. The split does not change the lookup latency, since each crossing between the levels (edges 1 to
@@ -681,17 +696,19 @@ run on the final netlist gives its activity.
    :header-rows: 1
 
    * - part
-     - calculation
-     - power
+     - plan's cell count
+     - first bank run's instance count
    * - one bank
-     - 22,000 × 1.5 µW + 13 mW
-     - 46 mW
+     - 22,000 × 1.5 µW + 13 mW = 46 mW
+     - 61.1 mW
    * - top's own logic
-     - 17,000 × 1.5 µW
-     - 25.5 mW
+     - 17,000 × 1.5 µW = 25.5 mW
+     - 25.5 mW (no top run yet)
    * - block
-     - 8 × 46 mW + 25.5 mW
-     - 394 mW (562 mA at 0.7 V, 2.3 W/mm² over the die)
+     - 394 mW, 562 mA at 0.7 V, 2.3 W/mm²
+     - 514 mW, 735 mA at 0.7 V, 2.5 W/mm²
+
+The first bank run counts every placed instance, taps and repair buffers included, so its figure is on the safe side.
 
 Grid
 ~~~~
@@ -739,11 +756,12 @@ load on its pins, and the bank's analysis takes its pins as ideal sources, so th
 bank's pins plus the bank's own drop. At the typical supply of 0.7 V the shares are 14 mV and 7 mV.
 
 The bank's strap pitch is the widest whose drop stays within half of the bank's 7 mV, which leaves the other half for
-the M6 straps and the vias. A bank at 46 mW over 16,566 µm² draws about 4.0 µA/µm². A strap or rail fed at both ends
-with a uniform load drops ``i × r × L² / 8``, where ``i`` is the current per µm of its length and ``L`` the distance
-between the straps that feed it.
+the M6 straps and the vias. A strap or rail fed at both ends with a uniform load drops ``i × r × L² / 8``, where ``i``
+is the current per µm of its length and ``L`` the distance between the straps that feed it. The M5 strap (3.9 Ω/µm at
+0.12 µm) carries the current of a column as wide as the pitch, and the rail (27.9 Ω/µm) that of one row of 0.27 µm. In
+the first bank run the power grid stage found 61.1 mW over 19,139 µm², 4.56 µA/µm².
 
-.. list-table:: Bank strap pitch (estimate)
+.. list-table:: Bank strap pitch at 4.56 µA/µm² (first bank run)
    :header-rows: 1
 
    * - M5 and M6 pitch
@@ -751,21 +769,21 @@ between the straps that feed it.
      - rail drop
      - total, against 3.5 mV
    * - 16.2 µm
-     - 8.1 mV
-     - 1.0 mV
-     - 9.1 mV
+     - 9.4 mV
+     - 1.1 mV
+     - 10.5 mV
    * - 10.8 µm
-     - 2.4 mV
-     - 0.4 mV
      - 2.8 mV
+     - 0.5 mV
+     - 3.3 mV
 
-The M5 strap (3.9 Ω/µm at 0.12 µm) carries the current of a 10.8 µm wide column, and the rail (27.9 Ω/µm) that of one
-row of 0.27 µm. The bank's grid therefore uses a 10.8 µm pitch on M5 and M6.
+The bank's grid therefore uses a 10.8 µm pitch on M5 and M6. At the plan's 4.0 µA/µm² the same pitch gave 2.8 mV.
 
 The top's share holds only when the bumps feed the mesh at points about 50 µm apart for each rail, spread over the
 straps under each bump. The sign-off command's notes for ASAP7 (section closing) give about 1.3% for such a mesh at
-1.6 W/mm², fed under 16 µm pads 50 µm apart. Scaled to the planned 2.3 W/mm², that is about 1.8%, inside the 2% share (an estimate until the top's IR analysis runs on the workload's
-power).
+1.6 W/mm², fed under 16 µm pads 50 µm apart. Scaled to the plan's 2.3 W/mm², that is about 1.8%, inside the 2% share.
+Scaled to the 2.5 W/mm² of the first bank run, it is about 2.1%, just over the share, so the top's IR analysis on the
+workload's power decides whether the bump feeds must be closer or the M9 straps wider. Both figures are estimates.
 
 Clock plan
 ----------
@@ -816,9 +834,10 @@ Sizing parameter
 ----------------
 
 ``SLOTS`` is the number of directory slots in a bank, a parameter of ``l2pc_bank``. The architecture accepts 16 to 32,
-and the plan uses 32. The top sets no override, so every bank uses the same value. The directory grows with ``SLOTS`` in tags, state and the parallel tag compare, and is the
-unit that moves the bank's cell count most. The SRAMs keep their size, so at 16 slots half of each extent SRAM is
-unused. The cache holds 8 × ``SLOTS`` segments of 1,024 pages, which is 262,144 pages at 32 slots and 131,072 at 16.
+and the plan uses 32. The top sets no override, so every bank uses the same value. The directory grows with ``SLOTS`` in
+tags, state and the parallel tag compare, and is the unit that moves the bank's cell count most. The SRAMs keep their
+size, so at 16 slots half of each extent SRAM is unused. The cache holds 8 × ``SLOTS`` segments of 1,024 pages, which is
+262,144 pages at 32 slots and 131,072 at 16.
 
 Implementation
 --------------
