@@ -95,7 +95,8 @@ The cell counts below are the plan's estimates, made before synthesis. The sizin
      - 3,500
 
 The top's own units add up to 17,000 cells and a bank's to 22,000, so the design is about 8 × 22,000 + 17,000 = 193,000
-cells. Each bank holds four ``fakeram_256x128`` macros (16.72 × 84.0 µm) and two ``fakeram_32x46`` macros
+cells. The first bank run synthesized the bank to 29,364 cells, 4,529 of them flops, a third more than planned, which
+would put the design at about 8 × 29,364 + 17,000 = 252,000 cells. Each bank holds four ``fakeram_256x128`` macros (16.72 × 84.0 µm) and two ``fakeram_32x46`` macros
 (6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and synchronizers are used only through the wrappers
 ``l2pc_sram_256x128``, ``l2pc_sram_32x46``, ``l2pc_clock_gate``, ``l2pc_sync`` and ``l2pc_reset_sync``.
 
@@ -805,9 +806,8 @@ SRAMs lose the 30 ps, and they come straight from flops with most of the cycle t
 Scan
 ----
 
-Every flop is on a scan chain except those inside the synchronizer and reset-synchronizer wrappers, whose plain flops
-would otherwise shift data into every synchronous reset. Chains stay in one clock domain and are stitched in
-placement order. Clock gates use the ICG cell with its test enable on ``scan_en``. Shift runs at 100 MHz in both
+Every flop is on a scan chain except those inside the synchronizer and reset-synchronizer wrappers. Chains stay in one
+clock domain and are stitched in placement order. Clock gates use the ICG cell with its test enable on ``scan_en``. Shift runs at 100 MHz in both
 domains.
 
 .. list-table:: Scan chains at the top
@@ -830,6 +830,9 @@ ASAP7's scan flops (SDFH) have only an inverted output (QN), so each flop invert
 shifted through ``n`` flops leaves the chain inverted when ``n`` is odd, and a pattern or an expected value must be
 inverted for every flop between it and the chain's end.
 
+In the first bank run the bank's 4,529 flops form two chains of 2,264 and 2,265 flops. A full load of the longest
+chain then takes 2,265 shift cycles, 22.7 µs at 100 MHz.
+
 Sizing parameter
 ----------------
 
@@ -847,8 +850,8 @@ checkpoint in the level's build folder. Make runs the stages in order and reruns
 inputs changes. The bank is built first. The top reads the bank's abstract (its LEF and its Liberty at the slow and
 fast corners) and places the eight copies as macros.
 
-Synthesis maps for 1,000 ps at the slow corner, with LVT as the main flavour and RVT and SLVT available, and SLVT is
-held under 32% of the cells. Flops are mapped to DFFHQN cells and swapped for their SDFH scan twins before the
+Synthesis maps for 1,000 ps at the slow corner with LVT, RVT and SLVT cells, and SLVT is held under 32% of the cells.
+The first bank run mapped 16.8% of its cells to LVT, 68.9% to RVT and 14.3% to SLVT. Flops are mapped to DFFHQN cells and swapped for their SDFH scan twins before the
 floorplan, so that the core is sized with the scan flops, and the chains are stitched during placement. The flops of
 the synchronizer wrappers keep their plain cells. The bank routes on M2 to M6 and the top on M2 to M7, with M1 used
 inside the cells and M8 and M9 kept for power.
@@ -857,7 +860,8 @@ Estimates and measured figures
 ------------------------------
 
 Figures from the plan rest on estimates until a run replaces them. The SRAM views are typical-only, so any timing or
-power figure that includes an SRAM is an estimate as well.
+power figure that includes an SRAM is an estimate as well. The measured figures below come from the first bank run,
+which reached placement. The top has not been built yet, and no figure comes from a routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -865,18 +869,44 @@ power figure that includes an SRAM is an estimate as well.
    * - figure
      - plan estimate
      - measured
-   * - cells a bank
+     - run
+   * - cells in a bank
      - 22,000
-     - no run yet
+     - 29,364 (4,529 flops)
+     - first bank run, synthesis
+   * - SLVT share in a bank
+     - under 32%
+     - 14.3%
+     - first bank run, synthesis
+   * - bank outline
+     - 104 × 160 µm
+     - 113.616 × 173.880 µm
+     - first bank run, floorplan
+   * - bank utilization at the floorplan
+     - 52%
+     - 51.7%
+     - first bank run, floorplan
+   * - bank current density for the grid
+     - 4.0 µA/µm²
+     - 4.56 µA/µm²
+     - first bank run, power grid
+   * - bank strap pitch and estimated drop
+     - 10.8 µm, 2.8 mV
+     - 10.8 µm, 3.3 mV of 3.5 mV
+     - first bank run, power grid
+   * - bank scan chains
+     - two
+     - 2,264 and 2,265 flops
+     - first bank run, placement
    * - cells at the top
      - 17,000
      - no run yet
-   * - bank utilization at 104 × 160 µm
-     - 51.8%
-     - no run yet
+     -
    * - die outline
      - 452 × 386 µm
-     - no run yet
+     - 490.5 × 414.5 µm, computed from the bank outline
+     -
    * - lookup latency
      - 11 cycles
      - no run yet
+     -
