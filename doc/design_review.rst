@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by work
 recomputing its budgets. Each row below is a case that broke the plan as first written, with the fix that the
 specification now carries and the bench run, model or flow run that covers it. Rows R1 to R13 come from the review of
 the plan. Rows R14 to R19 come from a second review of the update, write-back, reset and SRAM schedule rules, and every
-decision there is settled in the specification and the interface document.
+decision there is settled in the specification and the interface document. Rows R20 to R27 are faults found in the interface document and the design
+descriptions while the RTL and the testbench were written against them.
 
 Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi model of the slot protocol.
 
@@ -131,3 +132,50 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
      - The top grants each bank at most one of a lookup, a bank hold or a fill reservation in a cycle. The fill wins and
        the bank requests again.
      - reservations
+   * - R20. The interface document said a reset is released three to four edges after it is removed, but the
+       synchronizer and the two plain flops release it after four to five.
+     - minor
+     - The interface document states four to five edges. The minimum reset lengths already covered the extra edge.
+     - reset_core, reset_fabric
+   * - R21. STATUS was a core register, and core registers answer ERROR during a core reset, so STATUS[0] ("core out of
+       reset") could never be read as 0.
+     - minor
+     - STATUS is a fabric register of bits synchronized from the core. It answers during a core reset, and its bits lag
+       the core by up to three ``hclk`` cycles.
+     - registers, reset_core
+   * - R22. The interface document gave no direction or width for the AHB-Lite ports, so a testbench could not be built
+       from it.
+     - minor
+     - The port table lists every AHB-Lite port with its direction and width.
+     - registers
+   * - R23. A segment whose groups close on consecutive beats reserves up to eight consecutive SRAM cycles of one bank,
+       and fill reservations are never refused, so ``lookup_req_ready`` could stay low longer than the one cycle stated.
+     - minor
+     - A waiting lookup goes before the bank's next hold but not before a fill group, so it waits at most nine cycles
+       in a row. The interface document states the bound.
+     - reservations, workload
+   * - R24. The requester reads S from DRAM, sends an update to S that is answered MISS and written to DRAM, and then
+       sends the fill of S with the data read before. S is cached with the old PPA.
+     - serious
+     - The requester reads S only when no update of S is unanswered and every MISS, OVERFLOW and write-back of S is in
+       DRAM, and sends no update to S from that read until the first fill beat is accepted.
+     - make model, collisions
+   * - R25. Lookups and updates are dispatched together so that an update never overtakes an older lookup that waits
+       for a reserved cycle, which makes ``update_req_ready`` fall with ``lookup_req_ready``. The interface document
+       said it fell only for a full response buffer.
+     - minor
+     - The interface document states that ``update_req_ready`` also falls while a lookup waits at dispatch.
+     - collisions, reservations
+   * - R26. The bank's design description built its testbench from the top's file alone, without the top's units and
+       the reset synchronizer, so the bank's bench did not elaborate.
+     - minor
+     - The bank's design description names the top's units and the reset synchronizer.
+     - bank sign-off run (bench)
+   * - R27. A bank learns of a fill only when the top opens it, after the bank's previous fill has ended. When two
+       segments of one bank are filled back to back, an update to the second that waits in the queue is answered MISS
+       instead of RETRY for up to about 20 cycles after the second fill's first beat.
+     - serious
+     - The requester rule of R24 leaves no update of S unanswered when the first beat of S is accepted, so the case
+       cannot arise. The collision table states RETRY if the bank has opened the fill when the update reaches the head
+       of the queue, and MISS otherwise.
+     - collisions, make model

@@ -121,10 +121,13 @@ The block relies on its requester in the following ways. The interface document 
 - Hold valid and the payload steady until the transfer, and never let valid wait for ready.
 - Take every lookup response, update response and fill status in the cycle that it is driven. None of them has a ready.
   Lookup responses come in request order, and update responses carry the request's ``update_req_id``.
+- Expect ``lookup_req_ready`` and ``update_req_ready`` to fall together while a lookup waits for a reserved SRAM cycle,
+  for at most nine cycles in a row.
 - Have at most one unanswered update for any LPA, and send a retried update again before any newer update to that LPA.
 - Write the page to the map in DRAM yourself when an update is answered MISS or OVERFLOW.
-- Send a segment's fill as exactly 128 beats, with ``fill_first`` on the first. Read the fill data from DRAM only after
-  every earlier write-back of that segment, and every earlier MISS or OVERFLOW update of it, has been written to DRAM.
+- Send a segment's fill as exactly 128 beats, with ``fill_first`` on the first. Read segment S from DRAM for a fill
+  only when every write-back of S is in DRAM and no update of S is unanswered, with every MISS or OVERFLOW update of S
+  written to DRAM. From that read until the first fill beat of S is accepted, send no update to S.
 - Keep ``writeback_ready`` high often enough for the banks to clean slots, or fills stall. Discard a written-back
   segment that a core reset cut off before ``writeback_last``.
 - Use 32-bit single AHB transfers.

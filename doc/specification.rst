@@ -208,18 +208,22 @@ The top records the segment being filled from the acceptance of its first beat u
 updates to that segment get RETRY in that window. A slot retagged for a fill gets no SRAM write until every lookup that
 read the directory before the retag has passed its extent read, so such a lookup returns the old segment's data or MISS.
 
-A fill must not cache map data older than an update that was answered MISS. Two rules prevent it. An update still queued
-in its bank when the first beat of its segment is accepted is answered RETRY when it reaches the head of the queue,
-rather than MISS. The requester reads fill data from DRAM only after every earlier write-back of the segment, and every
-earlier update of it answered MISS or OVERFLOW, has been written to DRAM (interface document, section Fill port). A
-requester meets this by sending no update to the segment from its DRAM read until the first fill beat is accepted.
+A fill must not cache map data older than an update. The requester orders them (interface document, section Fill
+port). It reads segment S from DRAM only when every write-back of S is in DRAM and no update of S is unanswered, with
+every update of S answered MISS or OVERFLOW written to DRAM, and it sends no update to S from that read until the first
+fill beat of S is accepted. The block adds a check of its own. An update still queued in its bank when the bank opens a
+fill of its segment is answered RETRY when it reaches the head of the queue, rather than MISS. An update that reaches the
+head before the bank opens the fill is answered MISS, which the requester's rule makes harmless, since no such update
+can be unanswered when the first beat is accepted.
 
 Update
 ------
 
 The top dispatches each update to a queue of four in its bank. The update port never waits for a bank. An update whose
 segment is being filled or evicted after OVERFLOW, or whose bank queue is full, is answered RETRY at once, so no bank
-can stall the updates of another. Updates of one bank are answered in acceptance order, and those of different banks can
+can stall the updates of another. The lookups and updates accepted at one edge are dispatched together, so an update
+never reaches its bank ahead of a lookup accepted before it. When a lookup waits at dispatch, ``update_req_ready``
+therefore falls with ``lookup_req_ready``. Updates of one bank are answered in acceptance order, and those of different banks can
 be answered in any order, each with its ``update_req_id``.
 
 The update unit takes the head of its queue and searches for the segment through the lookup path, in granted SRAM
@@ -286,8 +290,9 @@ hold, or a fill group's reservation.
 
 The encoder raises a group's reservation as many cycles before the group reaches the extent SRAMs as a lookup takes
 from dispatch to its extent read, so the group needs no buffer. When a fill reservation and a bank's hold meet, the fill
-gets the cycle and the bank requests again. A lookup that has waited one cycle for a hold goes before the next hold,
-and fill reservations are never refused.
+gets the cycle and the bank requests again. Fill reservations are never refused. A lookup that waits goes before the
+bank's next hold but not before a fill group, so it waits at most nine cycles in a row (eight groups of one segment and
+one hold).
 
 The lookup stream stays in order. A reservation stalls the port for one cycle only when the lookup at dispatch is for
 the reserving bank, and lookups to other banks then wait that cycle too. The port takes one lookup per cycle whenever no
@@ -329,13 +334,14 @@ Each rule that the model needed has a switch, and turning it off gives a counter
      - the slot of a running update no longer holds its segment
    * - an OVERFLOW on a slot whose flush is still in the port waits for the last beat
      - a lookup gets MISS while the segment's write-back is still in the port
-   * - no update to a segment from the requester's DRAM read for a fill until the fill's first beat is accepted
+   * - no update of a segment unanswered at the requester's DRAM read for a fill, and none sent until the fill's first
+       beat is accepted
      - the fill carries an older version than the newest applied
 
-The last rule is how a requester meets the fill ordering rule of the interface document, since an update answered MISS
-between its DRAM read and the first beat would otherwise be written to DRAM after the read. With it in place, the RETRY
-of a queued update whose segment starts filling is not needed by the model. The RTL keeps it, as the interface states,
-so that a requester that breaks the hold still gets RETRY instead of a MISS that leaves a stale fill.
+The last rule is the requester's fill ordering rule of the interface document. Without it, an update answered MISS
+between the DRAM read and the first beat is written to DRAM after the read, and the fill caches the older map. With it
+in place, the RETRY of a queued update whose segment starts filling is not needed by the model. The RTL keeps that RETRY
+for an update that finds the fill opened in its bank.
 
 The model leaves out the lookup pipeline's timing, the SRAM schedule, the encoder, resets, other banks and the extent
 contents. The testbench covers them.
