@@ -119,7 +119,8 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
        segment, read from DRAM before the controller's write, has already started. The fill caches the older map.
      - serious
      - A queued update that finds its segment filling is answered RETRY. The interface document requires fill data to
-       be read from DRAM after every earlier write-back and MISS or OVERFLOW update of that segment is written there.
+       be read from DRAM after every earlier write-back and MISS or OVERFLOW update of that segment is written there
+       (made exact in R24).
      - collisions, make model
    * - R18. A fill chooses a clean slot as victim while an update is between its directory search and its SRAM writes
        on that slot. The update writes into the new segment.

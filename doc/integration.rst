@@ -7,6 +7,48 @@ power mesh on M8 and M9. The ports and their behaviour are specified in the docu
 structure, floorplan and budgets in the *Seafarer-L2PC specification*. These notes give what you need to place the block
 in the chip and connect it.
 
+Hand-off views
+--------------
+
+Make builds each level in its own folder under ``build/`` (``build/l2pc_bank`` and ``build/l2pc_top``), one stage at a
+time, and rebuilds a stage only when the content of its inputs has changed. The bank must be built before the top.
+
+.. list-table:: Views and where they are built
+   :header-rows: 1
+
+   * - view
+     - level
+     - file
+     - make target
+   * - netlist (synthesized, scan flops not yet swapped)
+     - bank, top
+     - ``build/LEVEL/1_synth.v``
+     - ``bank-synth``, ``top-synth``
+   * - placed database
+     - bank, top
+     - ``build/LEVEL/4_place.odb``
+     - ``bank-place``, ``top`` (``top-place``)
+   * - LEF abstract
+     - bank
+     - ``build/l2pc_bank/abstract/l2pc_bank.lef``
+     - ``bank``
+   * - Liberty timing model, slow and fast corner
+     - bank
+     - ``build/l2pc_bank/abstract/l2pc_bank_slow.lib``, ``l2pc_bank_fast.lib``
+     - ``bank``
+   * - SDC, modes ``func`` and ``shift``
+     - bank, top
+     - ``constraints/l2pc_bank.sdc``, ``constraints/l2pc_top.sdc``
+     - in the repository
+
+One SDC file serves both modes. It reads the mode from the environment variable ``SIGNOFF_MODE`` and then holds
+``scan_en`` and ``test_mode`` at 0 (``func``) or 1 (``shift``) by case analysis. Without the variable it times ``func``
+with both left free, as the flow does, so that shift paths get hold repair. The bank's timing views are written from a copy of its SDC
+without ``set_driving_cell``, because the timing model would otherwise count the driver into every arc.
+
+The flow now ends at placement, and the bank's abstract is written from the placed bank. The routed layout (GDS), the
+extracted parasitics (SPEF), the final netlists of both levels and the top's own LEF and Liberty are not built yet.
+
 Clocks and resets
 -----------------
 
