@@ -30,8 +30,8 @@ Four streams pass through the top:
 Levels and units
 ~~~~~~~~~~~~~~~~
 
-The cell counts below are the plan's estimates, made before synthesis. The sizing parameter ``SLOTS`` (see
-`Sizing parameter`_) moves the bank's count most.
+The cell counts below are the plan's estimates, made before synthesis. The sizing parameter ``SLOTS`` (see `Sizing
+parameter`_) moves the bank's count most.
 
 .. list-table:: Units and planned cell counts
    :header-rows: 1
@@ -96,21 +96,22 @@ The cell counts below are the plan's estimates, made before synthesis. The sizin
 
 The top's own units add up to 17,000 cells and a bank's to 22,000, so the design is about 8 × 22,000 + 17,000 = 193,000
 cells. The first bank run synthesized the bank to 29,364 cells, 4,529 of them flops, a third more than planned, which
-would put the design at about 8 × 29,364 + 17,000 = 252,000 cells. Each bank holds four ``fakeram_256x128`` macros (16.72 × 84.0 µm) and two ``fakeram_32x46`` macros
-(6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and synchronizers are used only through the wrappers
-``l2pc_sram_256x128``, ``l2pc_sram_32x46``, ``l2pc_clock_gate``, ``l2pc_sync`` and ``l2pc_reset_sync``.
+would put the design at about 8 × 29,364 + 17,000 = 252,000 cells. Each bank holds four ``fakeram_256x128`` macros
+(16.72 × 84.0 µm) and two ``fakeram_32x46`` macros (6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and
+synchronizers are used only through the wrappers ``l2pc_sram_256x128``, ``l2pc_sram_32x46``, ``l2pc_clock_gate``,
+``l2pc_sync`` and ``l2pc_reset_sync``.
 
 Storage in a bank
 ~~~~~~~~~~~~~~~~~
 
 A slot holds one segment as eight groups of eight extents in start order. Extent SRAM ``k`` (``k`` = 0 to 3) holds
 extents 2k and 2k+1 of every group at address {slot[4:0], group[2:0]}, so one access to all four extent SRAMs reads or
-writes a whole group of 512 bits. Pivot SRAM 0 holds the start offsets of groups 0 to 3 and pivot SRAM 1 those of
-groups 4 to 7, both at address ``slot``. A pivot word is four 11-bit start offsets and two zero bits, and the value 1024
-marks an unused group.
+writes a whole group of 512 bits. Pivot SRAM 0 holds the start offsets of groups 0 to 3 and pivot SRAM 1 those of groups
+4 to 7, both at address ``slot``. A pivot word is four 11-bit start offsets and two zero bits, and the value 1024 marks
+an unused group.
 
-The sizes fit the macros exactly. 32 slots of 64 extents of 64 bits are 131,072 bits, which is four 256 × 128 arrays.
-32 slots of eight 11-bit pivots are 2,816 bits, held in 2 × 32 words of 46 bits with two bits of each word unused.
+The sizes fit the macros exactly. 32 slots of 64 extents of 64 bits are 131,072 bits, which is four 256 × 128 arrays. 32
+slots of eight 11-bit pivots are 2,816 bits, held in 2 × 32 words of 46 bits with two bits of each word unused.
 
 Because the extents of a resident segment cover offsets 0 to 1023 without a gap, the extent that holds an offset is the
 last valid one whose start is not above it. The same rule applied to the pivots picks the group. The page is then the
@@ -194,9 +195,9 @@ or fewer is taken in 128 cycles.
 The first beat of a segment opens the fill in its bank with ``group_open_valid`` and the tag. The bank answers with
 ``group_open_ack`` once a victim slot holds the tag, or with ``group_open_resident`` if the tag is already resident. In
 the second case the beats are consumed and dropped, and the status is RESIDENT. At the 65th extent the encoder sends
-``group_abort``, consumes the rest of the segment and reports INCOMPRESSIBLE, and the bank frees the slot. After the last
-group (``group_last`` with ``group_count``), the bank writes both pivot words in a granted cycle, marks the slot valid and
-clean, and raises ``group_done``. The status on ``fill_done_*`` follows.
+``group_abort``, consumes the rest of the segment and reports INCOMPRESSIBLE, and the bank frees the slot. After the
+last group (``group_last`` with ``group_count``), the bank writes both pivot words in a granted cycle, marks the slot
+valid and clean, and raises ``group_done``. The status on ``fill_done_*`` follows.
 
 The bank takes an invalid slot as victim, else a clean slot in reference-bit order. A slot that is dirty, locked by an
 update, or waiting for the last beat of its write-back is never a victim. ``fill_ready`` is registered, and the port has
@@ -208,11 +209,11 @@ The top records the segment being filled from the acceptance of its first beat u
 updates to that segment get RETRY in that window. A slot retagged for a fill gets no SRAM write until every lookup that
 read the directory before the retag has passed its extent read, so such a lookup returns the old segment's data or MISS.
 
-A fill must not cache map data older than an update. The requester orders them (interface document, section Fill
-port). It reads segment S from DRAM only when every write-back of S is in DRAM and no update of S is unanswered, with
-every update of S answered MISS or OVERFLOW written to DRAM, and it sends no update to S from that read until the first
-fill beat of S is accepted. The block adds a check of its own. An update still queued in its bank when the bank opens a
-fill of its segment is answered RETRY when it reaches the head of the queue, rather than MISS. An update that reaches the
+A fill must not cache map data older than an update. The requester orders them (interface document, section Fill port).
+It reads segment S from DRAM only when every write-back of S is in DRAM and no update of S is unanswered, with every
+update of S answered MISS or OVERFLOW written to DRAM, and it sends no update to S from that read until the first fill
+beat of S is accepted. The block adds a check of its own. An update still queued in its bank when the bank opens a fill
+of its segment is answered RETRY when it reaches the head of the queue, rather than MISS. An update that reaches the
 head before the bank opens the fill is answered MISS, which the requester's rule makes harmless, since no such update
 can be unanswered when the first beat is accepted.
 
@@ -223,8 +224,8 @@ The top dispatches each update to a queue of four in its bank. The update port n
 segment is being filled or evicted after OVERFLOW, or whose bank queue is full, is answered RETRY at once, so no bank
 can stall the updates of another. The lookups and updates accepted at one edge are dispatched together, so an update
 never reaches its bank ahead of a lookup accepted before it. When a lookup waits at dispatch, ``update_req_ready``
-therefore falls with ``lookup_req_ready``. Updates of one bank are answered in acceptance order, and those of different banks can
-be answered in any order, each with its ``update_req_id``.
+therefore falls with ``lookup_req_ready``. Updates of one bank are answered in acceptance order, and those of different
+banks can be answered in any order, each with its ``update_req_id``.
 
 The update unit takes the head of its queue and searches for the segment through the lookup path, in granted SRAM
 cycles. The slot is locked from this directory search until its last SRAM write and dirty mark. Victim choice and the
@@ -254,12 +255,12 @@ overflowing update evicts its slot. A cleaned or flushed slot stays resident, an
 
 The bank raises ``writeback_request``, and the top's write-back port serves one bank at a time through
 ``writeback_ready``. A segment leaves as a header beat and then two extents a beat, which is at most 1 + 32 = 33 beats.
-The reader needs one granted SRAM cycle for each group, and each group gives four beats. The top puts the bank index into
-the header's segment[2:0] and returns ``writeback_done`` when the last beat has been accepted.
+The reader needs one granted SRAM cycle for each group, and each group gives four beats. The top puts the bank index
+into the header's segment[2:0] and returns ``writeback_done`` when the last beat has been accepted.
 
-The dirty mark is cleared when the read of the segment ends, before a held update is applied. An update that reaches
-its segment during the read is held in the queue until the read ends, and then applied, so the slot is dirty again and
-no update is lost. The slot cannot be a victim until the last beat has been accepted at the port.
+The dirty mark is cleared when the read of the segment ends, before a held update is applied. An update that reaches its
+segment during the read is held in the queue until the read ends, and then applied, so the slot is dirty again and no
+update is lost. The slot cannot be a victim until the last beat has been accepted at the port.
 
 The write-back path is an AND-OR chain along the spine with one register stage for each bank column. A bank that is not
 being served drives zero, so every cut of the spine carries one 128-bit bus instead of eight.
@@ -269,8 +270,8 @@ SRAM access schedule
 
 The SRAMs are single-ported. A lookup captured at the bank input at cycle ``t`` reads the pivot SRAMs at ``t + 2`` and
 the extent SRAMs at ``t + 4``. A cycle without a lookup therefore leaves both SRAM cycles free, and the top gives each
-free cycle to exactly one owner. In each cycle the top sends each bank at most one of a lookup, a grant of the bank's own
-hold, or a fill group's reservation.
+free cycle to exactly one owner. In each cycle the top sends each bank at most one of a lookup, a grant of the bank's
+own hold, or a fill group's reservation.
 
 .. list-table:: Owners of an SRAM cycle
    :header-rows: 1
@@ -288,15 +289,15 @@ hold, or a fill group's reservation.
      - reservation at the dispatch stage, with no lookup captured at ``t``
      - captured with ``group_valid`` at ``t + 3``, written at ``t + 4`` from the input flops
 
-The encoder raises a group's reservation as many cycles before the group reaches the extent SRAMs as a lookup takes
-from dispatch to its extent read, so the group needs no buffer. When a fill reservation and a bank's hold meet, the fill
-gets the cycle and the bank requests again. Fill reservations are never refused. A lookup that waits goes before the
-bank's next hold but not before a fill group, so it waits at most nine cycles in a row (eight groups of one segment and
-one hold).
+The encoder raises a group's reservation as many cycles before the group reaches the extent SRAMs as a lookup takes from
+dispatch to its extent read, so the group needs no buffer. When a fill reservation and a bank's hold meet, the fill gets
+the cycle and the bank requests again. Fill reservations are never refused. A lookup that waits goes before the bank's
+next hold but not before a fill group, so it waits at most nine cycles in a row (eight groups of one segment and one
+hold).
 
-The lookup stream stays in order. A reservation stalls the port for one cycle only when the lookup at dispatch is for
-the reserving bank, and lookups to other banks then wait that cycle too. The port takes one lookup per cycle whenever no
-reservation meets a lookup at dispatch.
+The lookup stream stays in order. Each reservation that meets a lookup for the reserving bank at dispatch stalls the
+port for one cycle, and the lookups to other banks behind it wait that cycle too. The port takes one lookup per cycle
+whenever no reservation meets a lookup at dispatch.
 
 Ordering and collisions
 -----------------------
@@ -311,11 +312,11 @@ Protocol model
 ~~~~~~~~~~~~~~
 
 The slot states and the messages that meet on one segment are model-checked in Murphi (``make model``). The model holds
-one bank with two slots, three segments, a queue of two updates, and versions 0 to 2 of each segment's map, and it
-plays the requester and the controller's DRAM as well. It checks ownership (one slot for each segment, and a running
-update's or fill's slot still holds its segment), data (a hit returns the newest version, a clean slot equals its DRAM
-copy, a fill carries the newest version, and DRAM holds the newest version of a segment outside the cache), order
-(updates apply in port order and DRAM never goes back to an older version), and that every request can complete.
+one bank with two slots, three segments, a queue of two updates, and versions 0 to 2 of each segment's map, and it plays
+the requester and the controller's DRAM as well. It checks ownership (one slot for each segment, and a running update's
+or fill's slot still holds its segment), data (a hit returns the newest version, a clean slot equals its DRAM copy, a
+fill carries the newest version, and DRAM holds the newest version of a segment outside the cache), order (updates apply
+in port order and DRAM never goes back to an older version), and that every request can complete.
 
 Each rule that the model needed has a switch, and turning it off gives a counterexample.
 
@@ -399,18 +400,18 @@ The minimum reset lengths are those of the interface document, and they include 
 
 The deepest path of the core reset is 4 + 2 = 6 core edges against 32 cycles, and the fabric reset needs 4 ``hclk``
 edges against 8 cycles, so both lengths leave more than their own depth in reserve. A reset of one domain alone behaves
-as the interface document states (sections Core reset alone and Fabric reset alone). A register request that has
-crossed before a reset completes in the core, and the handshake flops are arranged so that a reset of either side never
-creates a request or an acknowledge.
+as the interface document states (sections Core reset alone and Fabric reset alone). A register request that has crossed
+before a reset completes in the core, and the handshake flops are arranged so that a reset of either side never creates
+a request or an acknowledge.
 
 Floorplan
 ---------
 
 The die holds two rows of four banks on either side of a spine that runs from west to east. The spine holds the
-crossbar, the encoder, the write-back chain, the AHB slave and the clock-domain crossings. A north strip holds the lookup
-and update port flops under their pins, and a south strip holds the AHB and test port buffers. The fill and write-back
-pins are on the west edge at the spine's end, with their flops next to them. Banks 0 to 3 form the north row and banks
-4 to 7 the south row, both numbered from west to east, so banks ``b`` and ``b + 4`` share a column.
+crossbar, the encoder, the write-back chain, the AHB slave and the clock-domain crossings. A north strip holds the
+lookup and update port flops under their pins, and a south strip holds the AHB and test port buffers. The fill and
+write-back pins are on the west edge at the spine's end, with their flops next to them. Banks 0 to 3 form the north row
+and banks 4 to 7 the south row, both numbered from west to east, so banks ``b`` and ``b + 4`` share a column.
 
 ::
 
@@ -460,18 +461,18 @@ and the first bank run to placement gives the measured one.
      - about 104 × 160 µm
      - 113.616 × 173.880 µm
 
-The bank came out a third larger in cells than planned, and its outline 9% wider and taller. The macros are two thirds of the
-occupied area at the plan's count and 58% at the measured one, so the outline grows more slowly than the cell count. The
-core width is never less than 4 × 16.72 + 2 × 12 = 90.9 µm, which keeps at least 12 µm for each column of extent
-compare logic.
+The bank came out a third larger in cells than planned, and its outline 9% wider and taller. The macros are two thirds
+of the occupied area at the plan's count and 58% at the measured one, so the outline grows more slowly than the cell
+count. The core width is never less than 4 × 16.72 + 2 × 12 = 90.9 µm, which keeps at least 12 µm for each column of
+extent compare logic.
 
 The extent SRAMs set the bank's shape. They stand along the outer edge in two pairs. In each pair the west SRAM is
-placed MY and the east one R0, so that their pins (all on one edge, on M4) face each other across the compare logic,
-and the two middle SRAMs stand back to back. The SRAMs take 66.9 µm of the 111.5 µm core width, so each pair's gap is
-22.3 µm. Their 84 µm height leaves about 88 µm between the SRAMs and the crossbar pins. The two pivot SRAMs face each
-other in the middle of the bank, 8 µm below the extent SRAMs and 10 µm apart, and the directory and pipeline control fill
-the rest. Along every SRAM pin edge, a band 4 µm wide, 1 µm from the macro, is kept at 50% density, which leaves room
-for about five hold buffers at each SRAM input.
+placed MY and the east one R0, so that their pins (all on one edge, on M4) face each other across the compare logic, and
+the two middle SRAMs stand back to back. The SRAMs take 66.9 µm of the 111.5 µm core width, so each pair's gap is 22.3
+µm. Their 84 µm height leaves about 88 µm between the SRAMs and the crossbar pins. The two pivot SRAMs face each other
+in the middle of the bank, 8 µm below the extent SRAMs and 10 µm apart, and the directory and pipeline control fill the
+rest. Along every SRAM pin edge, a band 4 µm wide, 1 µm from the macro, is kept at 50% density, which leaves room for
+about five hold buffers at each SRAM input.
 
 The crossbar pins are all on the bank's south edge, on M3 and M5 in turn, with ``core_clk`` in the middle between the
 reset, scan and test pins. The write-back port and the lower half of the group data lie in the west half, and the upper
@@ -483,9 +484,8 @@ about five M5 or six M3 tracks apart.
 Die outline
 ~~~~~~~~~~~
 
-The top's die follows from the bank's outline, the strips, the spine and the channels, and is fixed from the
-synthesized bank at RTL freeze. The strips and the spine are rounded up to whole rows of 0.27 µm (10.26, 6.21 and
-50.22 µm).
+The top's die follows from the bank's outline, the strips, the spine and the channels, and is fixed from the synthesized
+bank at RTL freeze. The strips and the spine are rounded up to whole rows of 0.27 µm (10.26, 6.21 and 50.22 µm).
 
 .. list-table:: Die outline
    :header-rows: 1
@@ -511,11 +511,11 @@ The channels between the banks of a row are 12 µm, the most that the requiremen
 and west edges of the die, and the west edge carries its pins at the spine's end.
 
 The spine's 50 µm are set by routing, not by cells. The top's 17,000 cells need about 2,400 µm², about a tenth of the
-spine's 24,600 µm². The spine offers 50 / 0.048 = 1,041 tracks on M4 and 50 / 0.064 = 781 on M6, 1,822 horizontal
-tracks in all. The cut beside the west end carries the group bus (about 560 wires with its controls), one write-back bus
-(131), the lookup and update buses to the banks and the per-bank controls, about 900 wires. That is about half of the
-tracks, an estimate until the top's global route reports its congestion. A central write-back multiplexer at the west
-end would have added six more 128-bit buses at that cut, which is why the write-back path is a chain.
+spine's 24,600 µm². The spine offers 50 / 0.048 = 1,041 tracks on M4 and 50 / 0.064 = 781 on M6, 1,822 horizontal tracks
+in all. The cut beside the west end carries the group bus (about 560 wires with its controls), one write-back bus (131),
+the lookup and update buses to the banks and the per-bank controls, about 900 wires. That is about half of the tracks,
+an estimate until the top's global route reports its congestion. A central write-back multiplexer at the west end would
+have added six more 128-bit buses at that cut, which is why the write-back path is a chain.
 
 The north row is placed R0 and the south row MX, so the crossbar pins of every bank face the spine and each path from
 the spine to a bank crosses the same distance. Top-level wires between the strips and the spine cross the banks on M7,
@@ -687,10 +687,10 @@ repeated route on M5 to M7 takes 50 to 60 ps per 100 µm at the slow corner, dep
      - 430 ps (190 ps to spare)
      - 465 ps (155 ps to spare)
 
-Responses travel at most about 250 µm from a bank to the response merge and write-back chain registers in the spine,
-and need about 290 ps. The split does not change the lookup latency, since each crossing between the levels (edges 1 to
-2 and 8 to 9) is already a whole cycle. Flat timing of the top with the bank netlists shows whether every copy meets
-its 620 ps.
+Responses travel at most about 250 µm from a bank to the response merge and write-back chain registers in the spine, and
+need about 290 ps. The split does not change the lookup latency, since each crossing between the levels (edges 1 to 2
+and 8 to 9) is already a whole cycle. Flat timing of the top with the bank netlists shows whether every copy meets its
+620 ps.
 
 Power
 -----
@@ -787,19 +787,19 @@ the first bank run the power grid stage found 61.1 mW over 19,139 µm², 4.56 µ
 The bank's grid therefore uses a 10.8 µm pitch on M5 and M6. At the plan's 4.0 µA/µm² the same pitch gave 2.8 mV.
 
 The top's share holds only when the bumps feed the mesh at points about 50 µm apart for each rail, spread over the
-straps under each bump. The sign-off command's notes for ASAP7 (section closing) give about 1.3% for such a mesh at
-1.6 W/mm², fed under 16 µm pads 50 µm apart. Scaled to the plan's 2.3 W/mm², that is about 1.8%, inside the 2% share.
-Scaled to the 2.5 W/mm² of the first bank run, it is about 2.1%, just over the share, so the top's IR analysis on the
+straps under each bump. The sign-off command's notes for ASAP7 (section closing) give about 1.3% for such a mesh at 1.6
+W/mm², fed under 16 µm pads 50 µm apart. Scaled to the plan's 2.3 W/mm², that is about 1.8%, inside the 2% share. Scaled
+to the 2.5 W/mm² of the first bank run, it is about 2.1%, just over the share, so the top's IR analysis on the
 workload's power decides whether the bump feeds must be closer or the M9 straps wider. Both figures are estimates.
 
 Clock plan
 ----------
 
 ``core_clk`` enters at the west end of the spine and runs east along the spine as a trunk. It feeds the eight bank clock
-pins, which face the spine in the middle of each bank's crossbar edge, and the top's own registers. The top's tree allows
-for the bank's insertion delay from its timing view, so top flops that talk to a bank are clocked close to the bank's
-flops. The port registers at the north and west edges stay near the mean clock arrival. ``hclk`` enters from the south
-and serves only the AHB region of the spine.
+pins, which face the spine in the middle of each bank's crossbar edge, and the top's own registers. The top's tree
+allows for the bank's insertion delay from its timing view, so top flops that talk to a bank are clocked close to the
+bank's flops. The port registers at the north and west edges stay near the mean clock arrival. ``hclk`` enters from the
+south and serves only the AHB region of the spine.
 
 Inside a bank, the SRAM clock pins are clocked early by a planned offset. Every SRAM input needs 50 ps of hold, plus the
 8 ps hold uncertainty. At the fast corner an LVT scan flop switches its output about 30 ps after its clock, so with the
@@ -813,8 +813,8 @@ Scan
 ----
 
 Every flop is on a scan chain except those inside the synchronizer and reset-synchronizer wrappers. Chains stay in one
-clock domain and are stitched in placement order. Clock gates use the ICG cell with its test enable on ``scan_en``. Shift runs at 100 MHz in both
-domains.
+clock domain and are stitched in placement order. Clock gates use the ICG cell with its test enable on ``scan_en``.
+Shift runs at 100 MHz in both domains.
 
 .. list-table:: Scan chains at the top
    :header-rows: 1
@@ -836,8 +836,8 @@ ASAP7's scan flops (SDFH) have only an inverted output (QN), so each flop invert
 shifted through ``n`` flops leaves the chain inverted when ``n`` is odd, and a pattern or an expected value must be
 inverted for every flop between it and the chain's end.
 
-In the first bank run the bank's 4,529 flops form two chains of 2,264 and 2,265 flops. A full load of the longest
-chain then takes 2,265 shift cycles, 22.7 µs at 100 MHz.
+In the first bank run the bank's 4,529 flops form two chains of 2,264 and 2,265 flops. A full load of the longest chain
+then takes 2,265 shift cycles, 22.7 µs at 100 MHz.
 
 Sizing parameter
 ----------------
@@ -853,14 +853,14 @@ Implementation
 
 Each level is built by the project's own Yosys and OpenROAD Tcl, one script for each stage, and each stage saves a
 checkpoint in the level's build folder. Make runs the stages in order and reruns a stage only when the content of its
-inputs changes. The bank is built first. The top reads the bank's abstract (its LEF and its Liberty at the slow and
-fast corners) and places the eight copies as macros.
+inputs changes. The bank is built first. The top reads the bank's abstract (its LEF and its Liberty at the slow and fast
+corners) and places the eight copies as macros.
 
 Synthesis maps for 1,000 ps at the slow corner with LVT, RVT and SLVT cells, and SLVT is held under 32% of the cells.
-The first bank run mapped 16.8% of its cells to LVT, 68.9% to RVT and 14.3% to SLVT. Flops are mapped to DFFHQN cells and swapped for their SDFH scan twins before the
-floorplan, so that the core is sized with the scan flops, and the chains are stitched during placement. The flops of
-the synchronizer wrappers keep their plain cells. The bank routes on M2 to M6 and the top on M2 to M7, with M1 used
-inside the cells and M8 and M9 kept for power.
+The first bank run mapped 16.8% of its cells to LVT, 68.9% to RVT and 14.3% to SLVT. Flops are mapped to DFFHQN cells
+and swapped for their SDFH scan twins before the floorplan, so that the core is sized with the scan flops, and the
+chains are stitched during placement. The flops of the synchronizer wrappers keep their plain cells. The bank routes on
+M2 to M6 and the top on M2 to M7, with M1 used inside the cells and M8 and M9 kept for power.
 
 Estimates and measured figures
 ------------------------------
