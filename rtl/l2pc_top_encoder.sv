@@ -278,6 +278,8 @@ module l2pc_top_encoder (
   logic [7:0]          s5_placed_next;
   logic                s5_closes;
   logic                s5_abort;
+  logic                s5_group_event;
+  logic                s5_abort_event;
   logic                s5_dead;
   logic [2:0]          s5_group;
   logic [6:0]          s5_count;
@@ -319,6 +321,8 @@ module l2pc_top_encoder (
     s5_placed_next    <= s4_placed_next;
     s5_closes         <= s4_closes;
     s5_abort          <= s4_abort;
+    s5_group_event    <= !s4_dead && s4_closes && !s4_abort;
+    s5_abort_event    <= !s4_dead && s4_abort;
     s5_dead           <= s4_dead;
     s5_group          <= s4_group;
     s5_count          <= s4_count;
@@ -350,9 +354,9 @@ module l2pc_top_encoder (
   logic             final_segment_record;
   logic [6:0]       final_segment_count;
   logic             final_segment_dead;
+  logic             final_group_pending;
 
   // Find the event at the reservation point
-  logic       live;
   logic       event_abort;
   logic       event_group;
   logic       event_final;
@@ -361,10 +365,9 @@ module l2pc_top_encoder (
   logic       send;
   logic [2:0] event_bank;
 
-  assign live         = s5_valid && !s5_dead;
-  assign event_abort  = live && s5_abort;
-  assign event_group  = live && s5_closes && !s5_abort;
-  assign event_final  = final_pending && !final_segment_dead;
+  assign event_abort  = s5_valid && s5_abort_event;
+  assign event_group  = s5_valid && s5_group_event;
+  assign event_final  = final_group_pending;
   assign event_record = final_pending ? final_segment_record : s5_info.record;
   assign event_bank   = record_bank[event_record];
   assign needs_ack    = event_abort || event_group || event_final;
@@ -397,8 +400,9 @@ module l2pc_top_encoder (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      open_valid    <= '0;
-      final_pending <= 1'b0;
+      open_valid          <= '0;
+      final_pending       <= 1'b0;
+      final_group_pending <= 1'b0;
     end else if (advance) begin
       if (s5_valid) begin
         if (s5_dead || s5_abort) begin
@@ -408,12 +412,14 @@ module l2pc_top_encoder (
         end else begin
           open_valid <= base_valid | s5_placed_current;
         end
-        final_pending <= s5_info.last;
+        final_pending       <= s5_info.last;
+        final_group_pending <= s5_info.last && !s5_dead && !s5_abort;
       end else begin
         if (final_pending) begin
           open_valid <= '0;
         end
-        final_pending <= 1'b0;
+        final_pending       <= 1'b0;
+        final_group_pending <= 1'b0;
       end
     end
   end

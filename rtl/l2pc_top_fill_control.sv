@@ -43,24 +43,8 @@ module l2pc_top_fill_control (
   localparam logic [1:0] StatusIncompressible = 2'd1;
   localparam logic [1:0] StatusResident       = 2'd2;
 
-  // Capture the bank answers at the spine
-  logic [7:0] ack_capture;
-  logic [7:0] resident_capture;
-  logic [7:0] done_capture;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ack_capture      <= '0;
-      resident_capture <= '0;
-      done_capture     <= '0;
-    end else begin
-      ack_capture      <= bank_open_ack;
-      resident_capture <= bank_open_resident;
-      done_capture     <= bank_group_done;
-    end
-  end
-
-  // Record state
+  // Record state. The bank answers are taken straight into the record flops at the spine, which saves the cycle
+  // that the encoder's depth would otherwise have to hide.
   logic [1:0]      opened;
   logic [1:0]      acked;
   logic [1:0]      resident;
@@ -73,8 +57,8 @@ module l2pc_top_fill_control (
 
   for (genvar r = 0; r < 2; r++) begin : g_record_view
     assign record_bank[r]     = record_segment[r][2:0];
-    assign record_acked[r]    = acked[r] || (opened[r] && ack_capture[record_bank[r]]);
-    assign record_resident[r] = acked[r] ? resident[r] : resident_capture[record_bank[r]];
+    assign record_acked[r]    = acked[r];
+    assign record_resident[r] = resident[r];
   end
 
   assign allocate_free    = !record_valid[allocate_pointer];
@@ -145,11 +129,11 @@ module l2pc_top_fill_control (
           if (open_now && (open_pointer == 1'(r))) begin
             opened[r] <= 1'b1;
           end
-          if (opened[r] && !acked[r] && ack_capture[record_bank[r]]) begin
+          if (opened[r] && !acked[r] && bank_open_ack[record_bank[r]]) begin
             acked[r]    <= 1'b1;
-            resident[r] <= resident_capture[record_bank[r]];
+            resident[r] <= bank_open_resident[record_bank[r]];
           end
-          if (acked[r] && !resident[r] && done_capture[record_bank[r]]) begin
+          if (acked[r] && !resident[r] && bank_group_done[record_bank[r]]) begin
             done[r] <= 1'b1;
           end
           if ((abort_event && (abort_record == 1'(r))) || (final_event && (final_record == 1'(r)) && final_dead)) begin

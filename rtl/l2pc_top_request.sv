@@ -210,10 +210,16 @@ module l2pc_top_request (
     queue[queue_write] <= port_slot;
   end
 
-  // Register the ready outputs
-  logic slot_room;
+  // Register the ready outputs, with the stall applied last
+  logic [1:0] queue_after_dispatch;
+  logic       room_after_dispatch;
+  logic       room_after_stall;
+  logic       slot_room;
 
-  assign slot_room = (2'(queue_count_next) + 2'(port_valid_next)) <= 2'd1;
+  assign queue_after_dispatch = (queue_count != 2'd0) ? (queue_count - 2'd1 + 2'(port_valid)) : 2'd0;
+  assign room_after_dispatch  = (queue_after_dispatch + 2'(port_valid_next)) <= 2'd1;
+  assign room_after_stall     = (3'(queue_count) + 3'(port_valid) + 3'(port_valid_next)) <= 3'd1;
+  assign slot_room            = stall ? room_after_stall : room_after_dispatch;
 
   always_ff @(posedge clk) begin
     if (reset) begin
