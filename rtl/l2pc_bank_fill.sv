@@ -58,55 +58,58 @@ module l2pc_bank_fill #(
 
   state_t state;
 
+  // Keep the lowest set bit of a slot vector
+  function automatic logic [SLOTS-1:0] lowest_one_hot(logic [SLOTS-1:0] vector);
+    logic [SLOTS-1:0] below;
+    below = vector << 1;
+    for (int d = 1; d < SLOTS; d = d * 2) begin
+      below = below | (below << d);
+    end
+    return vector & ~below;
+  endfunction
+
   // Pick a victim: an invalid slot, else an unreferenced clean slot, else any clean slot
   logic [SLOTS-1:0] available;
   logic [SLOTS-1:0] available_invalid;
   logic [SLOTS-1:0] available_fresh;
-  logic             any_available;
-  logic             any_invalid;
-  logic             any_fresh;
-  logic [4:0]       lowest_available;
-  logic [4:0]       lowest_invalid;
-  logic [4:0]       lowest_fresh;
-  logic [4:0]       victim;
+  logic [SLOTS-1:0] victim_next;
+  logic             victim_next_stale;
   logic             resident;
 
   assign available         = victim_candidate & ~deciding_mask;
   assign available_invalid = available & slot_invalid;
   assign available_fresh   = available & ~slot_reference;
+  assign resident          = |match;
 
   always_comb begin
-    any_available    = 1'b0;
-    any_invalid      = 1'b0;
-    any_fresh        = 1'b0;
-    lowest_available = 5'd0;
-    lowest_invalid   = 5'd0;
-    lowest_fresh     = 5'd0;
-    resident         = 1'b0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (available[k]) begin
-        lowest_available = 5'(k);
-        any_available    = 1'b1;
-      end
-      if (available_invalid[k]) begin
-        lowest_invalid = 5'(k);
-        any_invalid    = 1'b1;
-      end
-      if (available_fresh[k]) begin
-        lowest_fresh = 5'(k);
-        any_fresh    = 1'b1;
-      end
-      resident = resident || match[k];
+    victim_next_stale = 1'b0;
+    if (available_invalid != '0) begin
+      victim_next = lowest_one_hot(available_invalid);
+    end else if (available_fresh != '0) begin
+      victim_next = lowest_one_hot(available_fresh);
+    end else begin
+      victim_next       = lowest_one_hot(available);
+      victim_next_stale = 1'b1;
     end
   end
 
+  // Register the pick one cycle ahead to keep the retag path short, and check it against the live state when used
+  logic [SLOTS-1:0] victim_pick;
+  logic             victim_pick_stale;
+  logic             any_available;
+  logic [4:0]       victim;
+
+  always_ff @(posedge clk) begin
+    victim_pick       <= victim_next;
+    victim_pick_stale <= victim_next_stale;
+  end
+
+  assign any_available = |(victim_pick & available);
+
   always_comb begin
-    if (any_invalid) begin
-      victim = lowest_invalid;
-    end else if (any_fresh) begin
-      victim = lowest_fresh;
-    end else begin
-      victim = lowest_available;
+    victim = 5'd0;
+    for (int k = 0; k < SLOTS; k++) begin
+      victim = victim | (victim_pick[k] ? 5'(k) : 5'd0);
     end
   end
 
@@ -184,7 +187,7 @@ module l2pc_bank_fill #(
   // has passed its extent read before the first group can be reserved after the answer
   assign retag_valid     = (state == PENDING) && !resident && any_available;
   assign retag_slot      = victim;
-  assign reference_clear = retag_valid && !any_invalid && !any_fresh;
+  assign reference_clear = retag_valid && victim_pick_stale;
   assign finish_valid    = (state == PIVOT_WAIT) && pivot_ready;
   assign free_valid      = (state == OPEN) && group_abort;
   assign want            = (state == PIVOT_WRITE);

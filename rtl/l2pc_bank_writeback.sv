@@ -79,14 +79,23 @@ module l2pc_bank_writeback #(
     end
   end
 
+  // Keep the lowest set bit of a slot vector
+  function automatic logic [SLOTS-1:0] lowest_one_hot(logic [SLOTS-1:0] vector);
+    logic [SLOTS-1:0] below;
+    below = vector << 1;
+    for (int d = 1; d < SLOTS; d = d * 2) begin
+      below = below | (below << d);
+    end
+    return vector & ~below;
+  endfunction
+
   // Choose the next slot: an eviction, then a flushed slot, then a slot to clean when no victim is left
   logic [SLOTS-1:0] ready_to_read;
   logic [SLOTS-1:0] flush_choice;
   logic [SLOTS-1:0] clean_choice;
-  logic             any_flush;
-  logic             any_clean;
-  logic [4:0]       lowest_flush;
-  logic [4:0]       lowest_clean;
+  logic [SLOTS-1:0] pick;
+  logic [SLOTS-1:0] evict_vector;
+  logic [SLOTS-1:0] start_vector;
   logic             choose;
   logic             evict_mode;
   logic             flush_mode;
@@ -95,35 +104,28 @@ module l2pc_bank_writeback #(
   assign flush_choice  = ready_to_read & flag;
   assign clean_choice  = (|victim_candidate) ? '0 : ready_to_read;
 
-  always_comb begin
-    any_flush    = 1'b0;
-    any_clean    = 1'b0;
-    lowest_flush = 5'd0;
-    lowest_clean = 5'd0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (flush_choice[k]) begin
-        lowest_flush = 5'(k);
-        any_flush    = 1'b1;
-      end
-      if (clean_choice[k]) begin
-        lowest_clean = 5'(k);
-        any_clean    = 1'b1;
-      end
+  // Register the pick one cycle ahead to keep the start path short, and check it against the live state when used
+  always_ff @(posedge clk) begin
+    if (flush_choice != '0) begin
+      pick <= lowest_one_hot(flush_choice);
+    end else begin
+      pick <= lowest_one_hot(clean_choice);
     end
   end
 
-  always_comb begin
-    choose     = (state == IDLE) && (evict_request || any_flush || any_clean);
-    start_slot = lowest_clean;
-    if (evict_request) begin
-      start_slot = evict_slot;
-    end else if (any_flush) begin
-      start_slot = lowest_flush;
-    end
+  for (genvar k = 0; k < SLOTS; k++) begin : g_evict
+    assign evict_vector[k] = (evict_slot == 5'(k));
   end
 
-  for (genvar k = 0; k < SLOTS; k++) begin : g_start
-    assign start_here[k] = choose && (start_slot == 5'(k));
+  assign start_vector = evict_request ? evict_vector : (pick & ready_to_read);
+  assign choose       = (state == IDLE) && (start_vector != '0);
+  assign start_here   = choose ? start_vector : '0;
+
+  always_comb begin
+    start_slot = 5'd0;
+    for (int k = 0; k < SLOTS; k++) begin
+      start_slot = start_slot | (start_vector[k] ? 5'(k) : 5'd0);
+    end
   end
 
   assign start_valid  = choose;
