@@ -432,13 +432,29 @@ module l2pc_top_encoder (
     .gated_clk   (open_clk)
   );
 
-  always_ff @(posedge open_clk) begin
-    for (int j = 0; j < 8; j++) begin
-      if (open_write[j]) begin
-        open_start[j] <= placed_start[j];
-        open_ppa[j]   <= placed_ppa[j];
-      end
+  for (genvar j = 0; j < 8; j++) begin : g_open_slot
+    logic       slot_clk;
+    logic [9:0] slot_start;
+    logic [31:0] slot_ppa;
+
+    l2pc_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (s5_move && open_write[j]),
+      .reset_active(reset),
+      .scan_en     (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_start <= placed_start[j];
+      slot_ppa   <= placed_ppa[j];
     end
+
+    assign open_start[j] = slot_start;
+    assign open_ppa[j]   = slot_ppa;
+  end
+
+  always_ff @(posedge open_clk) begin
     open_group <= s5_group + 3'(s5_closes);
     if (s5_info.last) begin
       final_segment_record <= s5_info.record;

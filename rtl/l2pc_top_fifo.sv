@@ -19,7 +19,6 @@ module l2pc_top_fifo #(
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [PointerBits-1:0]      read_pointer;
   logic [PointerBits-1:0]      write_pointer;
-  logic                        entry_clk;
 
   // Move the pointers
   always_ff @(posedge clk) begin
@@ -34,17 +33,24 @@ module l2pc_top_fifo #(
     end
   end
 
-  // Write the entries
-  l2pc_clock_gate u_entry_gate (
-    .clk         (clk),
-    .enable      (push),
-    .reset_active(reset),
-    .scan_en     (scan_en),
-    .gated_clk   (entry_clk)
-  );
+  // Write the entries, one clock gate each
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] value;
 
-  always_ff @(posedge entry_clk) begin
-    entry[write_pointer] <= push_data;
+    l2pc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer == PointerBits'(k))),
+      .reset_active(reset),
+      .scan_en     (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign entry[k] = value;
   end
 
   assign head  = entry[read_pointer];

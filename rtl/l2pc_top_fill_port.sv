@@ -95,7 +95,6 @@ module l2pc_top_fill_port (
   logic       push;
   logic       pop;
   logic [1:0] skid_count_next;
-  logic       skid_clk;
   beat_t      head;
 
   assign head            = (skid_count != 2'd0) ? skid[skid_read] : port_beat;
@@ -116,16 +115,23 @@ module l2pc_top_fill_port (
     end
   end
 
-  l2pc_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (push),
-    .reset_active(reset),
-    .scan_en     (scan_en),
-    .gated_clk   (skid_clk)
-  );
+  for (genvar k = 0; k < 2; k++) begin : g_skid
+    logic  entry_clk;
+    beat_t entry;
 
-  always_ff @(posedge skid_clk) begin
-    skid[skid_write] <= port_beat;
+    l2pc_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (push && (skid_write == 1'(k))),
+      .reset_active(reset),
+      .scan_en     (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= port_beat;
+    end
+
+    assign skid[k] = entry;
   end
 
   assign beat_data   = head.data;

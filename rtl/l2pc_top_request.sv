@@ -179,7 +179,6 @@ module l2pc_top_request (
   logic       pop;
   logic [1:0] queue_count_next;
   logic       port_valid_next;
-  logic       queue_clk;
 
   assign pop              = dispatch && (queue_count != 2'd0);
   assign push             = port_valid && !(dispatch && (queue_count == 2'd0));
@@ -198,16 +197,23 @@ module l2pc_top_request (
     end
   end
 
-  l2pc_clock_gate u_queue_gate (
-    .clk         (clk),
-    .enable      (push),
-    .reset_active(reset),
-    .scan_en     (scan_en),
-    .gated_clk   (queue_clk)
-  );
+  for (genvar k = 0; k < 2; k++) begin : g_queue
+    logic  entry_clk;
+    slot_t entry;
 
-  always_ff @(posedge queue_clk) begin
-    queue[queue_write] <= port_slot;
+    l2pc_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (push && (queue_write == 1'(k))),
+      .reset_active(reset),
+      .scan_en     (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= port_slot;
+    end
+
+    assign queue[k] = entry;
   end
 
   // Register the ready outputs, with the stall applied last
