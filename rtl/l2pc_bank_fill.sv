@@ -183,8 +183,9 @@ module l2pc_bank_fill #(
 
   assign pivot_write_data = pivots;
 
-  // Retag the victim in PENDING and answer one cycle later, so that every lookup that read the old tag
-  // has passed its extent read before the first group can be reserved after the answer
+  // Retag the victim at edge R and drive the answer from edge R + 1. A lookup that matched the old tag did so
+  // by edge R and reads its extents by edge R + 3, while the first group reserved after the answer is written
+  // at edge R + 6 or later, so no group reaches the slot before those lookups have read it.
   assign retag_valid     = (state == PENDING) && !resident && any_available;
   assign retag_slot      = victim;
   assign reference_clear = retag_valid && victim_pick_stale;
