@@ -768,6 +768,8 @@ module l2pc_top (
   logic        register_acknowledge;
   logic [31:0] register_rdata;
   logic        core_active;
+  logic        status_flush_busy;
+  logic        status_fill_busy;
 
   l2pc_top_ahb u_ahb (
     .hclk             (hclk),
@@ -789,7 +791,9 @@ module l2pc_top (
     .request_wdata    (register_wdata),
     .acknowledge_async(register_acknowledge),
     .core_rdata       (register_rdata),
-    .core_active_async(core_active)
+    .core_active_async(core_active),
+    .flush_busy_async (status_flush_busy),
+    .fill_busy_async  (status_fill_busy)
   );
 
   l2pc_top_registers u_registers (
@@ -803,6 +807,8 @@ module l2pc_top (
     .acknowledge      (register_acknowledge),
     .rdata            (register_rdata),
     .core_active      (core_active),
+    .status_flush_busy(status_flush_busy),
+    .status_fill_busy (status_fill_busy),
     .lookup_answered  (lookup_rsp_valid),
     .lookup_hit       (lookup_rsp_valid && (lookup_rsp_status == 2'd0)),
     .lookup_retry     (lookup_rsp_valid && (lookup_rsp_status == 2'd2)),

@@ -23,25 +23,30 @@ module l2pc_top_ahb (
   output logic [23:0]  request_wdata,
   input  logic         acknowledge_async,
   input  logic [31:0]  core_rdata,
-  input  logic         core_active_async
+  input  logic         core_active_async,
+  input  logic         flush_busy_async,
+  input  logic         fill_busy_async
 );
 
   localparam logic [31:0] IdValue = 32'h4C32_5043;
 
   localparam logic [3:0] AddressId      = 4'd0;
   localparam logic [3:0] AddressScratch = 4'd1;
+  localparam logic [3:0] AddressStatus  = 4'd3;
   localparam logic [3:0] AddressLast    = 4'd10;
 
-  // Synchronize the acknowledge and the core reset status
+  // Synchronize the acknowledge and the core status bits
   logic acknowledge;
   logic core_active;
+  logic flush_busy;
+  logic fill_busy;
 
   l2pc_sync #(
-    .WIDTH(2)
+    .WIDTH(4)
   ) u_sync (
     .clk(hclk),
-    .d  ({acknowledge_async, core_active_async}),
-    .q  ({acknowledge, core_active})
+    .d  ({acknowledge_async, core_active_async, flush_busy_async, fill_busy_async}),
+    .q  ({acknowledge, core_active, flush_busy, fill_busy})
   );
 
   // Decode the address phase
@@ -54,7 +59,7 @@ module l2pc_top_ahb (
   assign word          = ahb_haddr[5:2];
   assign mapped        = (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00) && (ahb_haddr[11:6] == 6'd0)
                       && (word <= AddressLast);
-  assign core_register = (word != AddressId) && (word != AddressScratch);
+  assign core_register = (word != AddressId) && (word != AddressScratch) && (word != AddressStatus);
 
   // Data phase state
   typedef enum logic [2:0] {
@@ -182,6 +187,8 @@ module l2pc_top_ahb (
       read_value = core_rdata;
     end else if (word == AddressId) begin
       read_value = IdValue;
+    end else if (word == AddressStatus) begin
+      read_value = {29'd0, fill_busy, flush_busy, core_active};
     end else if (state == SCRATCH_WRITE) begin
       read_value = ahb_hwdata;
     end else begin

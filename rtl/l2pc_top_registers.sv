@@ -12,6 +12,8 @@ module l2pc_top_registers (
   output logic         acknowledge,
   output logic [31:0]  rdata,
   output logic         core_active,
+  output logic         status_flush_busy,
+  output logic         status_fill_busy,
 
   // Events
   input  logic         lookup_answered,
@@ -30,7 +32,6 @@ module l2pc_top_registers (
 );
 
   localparam logic [3:0] AddressFlush   = 4'd2;
-  localparam logic [3:0] AddressStatus  = 4'd3;
   localparam logic [3:0] AddressCounter = 4'd4;
   localparam logic [3:0] AddressClear   = 4'd10;
 
@@ -119,6 +120,17 @@ module l2pc_top_registers (
     end
   end
 
+  // Register the status bits that cross into the fabric domain
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_flush_busy <= 1'b0;
+      status_fill_busy  <= 1'b0;
+    end else begin
+      status_flush_busy <= flush_busy;
+      status_fill_busy  <= fill_in_progress;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (flush_start) begin
       bank_flush_all <= write_all;
@@ -169,8 +181,6 @@ module l2pc_top_registers (
     read_value = '0;
     if (address == AddressFlush) begin
       read_value[31] = flush_busy;
-    end else if (address == AddressStatus) begin
-      read_value[2:0] = {fill_in_progress, flush_busy, 1'b1};
     end else if ((address >= AddressCounter) && (address < AddressClear)) begin
       read_value = counter[counter_index];
     end
