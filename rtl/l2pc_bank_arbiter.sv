@@ -270,9 +270,23 @@ module l2pc_bank_arbiter (
   end
 
   // Check the schedule
-  assert property (@(posedge clk) disable iff (reset) !(lookup_valid && hold_grant));
-  assert property (@(posedge clk) disable iff (reset) !(lookup_extent_request && own_valid[1]));
-  assert property (@(posedge clk) disable iff (reset) !(group_write && (extent_enable != 4'd0)));
-  assert property (@(posedge clk) disable iff (reset) !(group_valid && $past(hold_grant, 3)));
+  logic [2:0] grant_history;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_history <= 3'd0;
+    end else begin
+      grant_history <= {grant_history[1:0], hold_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(lookup_valid && hold_grant));
+      assert (!(lookup_extent_request && own_valid[1]));
+      assert (!(group_write && (extent_enable != 4'd0)));
+      assert (!(group_valid && grant_history[2]));
+    end
+  end
 
 endmodule

@@ -533,15 +533,19 @@ module l2pc_bank_update #(
           state <= GROUP_WRITE;
         end
         GROUP_WRITE: begin
-          if (write_skip) begin
-            state <= loop_end ? PIVOT_WRITE : GROUP_READ;
+          if (write_skip && loop_end) begin
+            state <= PIVOT_WRITE;
+          end else if (write_skip) begin
+            state <= GROUP_READ;
           end else if (granted) begin
             state <= GROUP_WRITE_WAIT;
           end
         end
         GROUP_WRITE_WAIT: begin
-          if (extent_ready) begin
-            state <= loop_end ? PIVOT_WRITE : GROUP_READ;
+          if (extent_ready && loop_end) begin
+            state <= PIVOT_WRITE;
+          end else if (extent_ready) begin
+            state <= GROUP_READ;
           end
         end
         PIVOT_WRITE: begin
@@ -647,11 +651,22 @@ module l2pc_bank_update #(
     .gated_clk   (neighbor_clk)
   );
 
+  // Select whole words first, since the upper eleven bits of an extent are zero and are dropped below
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] word_here;
+  logic [63:0] word_left;
+  logic [63:0] word_right;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign word_here  = current[search_index];
+  assign word_left  = current[search_index - 3'd1];
+  assign word_right = current[search_index + 3'd1];
+
   always_ff @(posedge neighbor_clk) begin
     if (search_done) begin
-      extent_here  <= current[search_index][52:0];
-      extent_left  <= current[search_index - 3'd1][52:0];
-      extent_right <= current[search_index + 3'd1][52:0];
+      extent_here  <= word_here[52:0];
+      extent_left  <= word_left[52:0];
+      extent_right <= word_right[52:0];
     end else begin
       if (need_left) begin
         extent_left <= extent_data[500:448];
