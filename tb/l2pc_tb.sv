@@ -1,0 +1,2372 @@
+// Seafarer-L2PC top-level testbench
+`timescale 1ns/1ps
+module l2pc_tb;
+  import l2pc_ref_pkg::*;
+  import l2pc_tb_pkg::*;
+
+  // Run options
+  string test_name = "traffic";
+  int unsigned seed = 1;
+  real core_period = 1.0;
+  real fabric_period = 2.5;
+  real fabric_phase;
+  random_source rng;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // Design ports
+  logic         lookup_req_valid = 1'b0;
+  logic         lookup_req_ready;
+  logic [31:0]  lookup_req_lpa = '0;
+  logic         lookup_rsp_valid;
+  logic [1:0]   lookup_rsp_status;
+  logic [31:0]  lookup_rsp_ppa;
+  logic         update_req_valid = 1'b0;
+  logic         update_req_ready;
+  logic [31:0]  update_req_lpa = '0;
+  logic [31:0]  update_req_ppa = '0;
+  logic [3:0]   update_req_id = '0;
+  logic         update_rsp_valid;
+  logic [3:0]   update_rsp_id;
+  logic [1:0]   update_rsp_status;
+  logic         fill_valid = 1'b0;
+  logic         fill_ready;
+  logic         fill_first = 1'b0;
+  logic [21:0]  fill_segment = '0;
+  logic [255:0] fill_data = '0;
+  logic         fill_done_valid;
+  logic [21:0]  fill_done_segment;
+  logic [1:0]   fill_done_status;
+  logic [6:0]   fill_done_extents;
+  logic         writeback_valid;
+  logic         writeback_ready = 1'b1;
+  logic         writeback_first;
+  logic         writeback_last;
+  logic [127:0] writeback_data;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [2:0]   ahb_hburst = '0;
+  logic [3:0]   ahb_hprot = 4'b0011;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
+
+  // Single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  l2pc_top dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .lookup_req_valid  (lookup_req_valid),
+    .lookup_req_ready  (lookup_req_ready),
+    .lookup_req_lpa    (lookup_req_lpa),
+    .lookup_rsp_valid  (lookup_rsp_valid),
+    .lookup_rsp_status (lookup_rsp_status),
+    .lookup_rsp_ppa    (lookup_rsp_ppa),
+    .update_req_valid  (update_req_valid),
+    .update_req_ready  (update_req_ready),
+    .update_req_lpa    (update_req_lpa),
+    .update_req_ppa    (update_req_ppa),
+    .update_req_id     (update_req_id),
+    .update_rsp_valid  (update_rsp_valid),
+    .update_rsp_id     (update_rsp_id),
+    .update_rsp_status (update_rsp_status),
+    .fill_valid        (fill_valid),
+    .fill_ready        (fill_ready),
+    .fill_first        (fill_first),
+    .fill_segment      (fill_segment),
+    .fill_data         (fill_data),
+    .fill_done_valid   (fill_done_valid),
+    .fill_done_segment (fill_done_segment),
+    .fill_done_status  (fill_done_status),
+    .fill_done_extents (fill_done_extents),
+    .writeback_valid   (writeback_valid),
+    .writeback_ready   (writeback_ready),
+    .writeback_first   (writeback_first),
+    .writeback_last    (writeback_last),
+    .writeback_data    (writeback_data),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hburst        (ahb_hburst),
+    .ahb_hprot         (ahb_hprot),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // Generate the clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    fabric_phase = 0.13 + 0.011 * real'(seed % 97);
+    #(fabric_phase);
+    forever #(fabric_period / 2.0) hclk = ~hclk;
+  end
+
+  // ------------------------------------------------------------------
+  // Scoreboard state
+  // ------------------------------------------------------------------
+
+  localparam int RESET_DRAIN = 5;
+  localparam int RELEASE_LIMIT = 17;
+  localparam int WRITEBACK_MATCH_LIMIT = 200;
+
+  dram_map dram = new();
+  segment_state state[int unsigned];
+  int bank_resident[8];
+  int bank_evicting[8];
+  longint bank_evict_done[8];
+  int next_version_id = 1;
+
+  longint cycle = 0;
+  int errors = 0;
+  int core_reset_edges = 0;
+  int core_release_edges = 0;
+  int stall_limit = 6000;
+
+  lookup_expect_t lookup_expect[$];
+  update_record_t update_outstanding[$];
+  int bank_update_count[8];
+  int lpa_done[logic [31:0]];
+  logic [1:0] last_update_status[logic [31:0]];
+  int update_retry_count[logic [31:0]];
+
+  // Fill records
+  typedef struct {
+    int unsigned segment;
+    raw_segment raw;
+    int beats;
+    longint first_accept;
+    longint last_accept;
+    bit needs_victim;
+  } fill_record_t;
+  fill_record_t fill_records[$];
+  longint last_fill_span = 0;
+  logic [1:0] last_fill_status;
+
+  // Write-back receiver
+  bit writeback_active = 0;
+  int unsigned writeback_segment;
+  int writeback_count;
+  int writeback_beats;
+  extent_list writeback_list;
+  bit writeback_waiting = 0;
+  logic [130:0] writeback_held;
+  typedef struct {
+    int unsigned segment;
+    extent_list list;
+    longint done;
+  } writeback_pending_t;
+  writeback_pending_t writeback_pending[$];
+  int writebacks_of[int unsigned];
+
+  // Counters as the design should count them
+  int unsigned count_lookups = 0;
+  int unsigned count_hits = 0;
+  int unsigned count_retries = 0;
+  int unsigned count_updates = 0;
+  int unsigned count_fills = 0;
+  int unsigned count_writebacks = 0;
+
+  // Measurements
+  longint last_lookup_latency = 0;
+  int lookup_wait_edges = 0;
+  int lookup_wait_history[3];
+  int lookup_wait_run = 0;
+  longint last_lookup_accept = 0;
+  int lookup_accepts = 0;
+  longint last_update_accept = 0;
+  int update_accepts = 0;
+  int update_stall_cycles = 0;
+  int lookup_stall_cycles = 0;
+
+  // Flush expectations: segment and the version it must have written
+  typedef struct {
+    int unsigned segment;
+    int version_id;
+  } flush_expect_t;
+  flush_expect_t flush_expect[$];
+
+  // Requester state
+  lookup_item_t lookup_queue[$];
+  bit resend_lookups = 0;
+  update_item_t update_queue[$];
+  bit lpa_busy[logic [31:0]];
+  bit id_busy[16];
+  int next_id = 0;
+  int lpa_issued[logic [31:0]];
+  int update_presented_sequence;
+  int retry_gap = 4;
+  fill_item_t fill_queue[$];
+  bit fill_busy = 0;
+  int fill_beat = 0;
+  raw_segment fill_raw;
+  int unsigned fill_current;
+
+  // Driver handshakes seen by the monitor
+  bit lookup_taken = 0;
+  bit update_taken = 0;
+  bit fill_taken = 0;
+  bit fill_abort = 0;
+
+  // ------------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------------
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 8) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Model helpers
+  // ------------------------------------------------------------------
+
+  function automatic segment_state state_of(int unsigned segment);
+    if (!state.exists(segment)) state[segment] = new(segment);
+    return state[segment];
+  endfunction
+
+  function automatic int possible_in_bank(int bank);
+    int total = 0;
+    foreach (state[s]) if (bank_of(s) == bank && state[s].possible) total++;
+    return total;
+  endfunction
+
+  // Mark every segment of the bank certain once no eviction is unaccounted for
+  function automatic void settle_bank(int bank);
+    if (possible_in_bank(bank) == bank_resident[bank] && bank_evicting[bank] == 0)
+      foreach (state[s]) if (bank_of(s) == bank && state[s].possible) state[s].certain = 1;
+  endfunction
+
+  function automatic void mark_uncertain(int bank, int unsigned except);
+    foreach (state[s]) if (bank_of(s) == bank && s != except && state[s].possible) state[s].certain = 0;
+  endfunction
+
+  function automatic void add_version(segment_state st, extent_list list);
+    st.version.push_back(list);
+    st.version_id.push_back(next_version_id);
+    next_version_id++;
+  endfunction
+
+  function automatic void drop_core_state();
+    foreach (state[s]) begin
+      state[s].forget();
+      state[s].outstanding = 0;
+      state[s].fill_open = 0;
+      state[s].generation++;
+    end
+    foreach (bank_resident[b]) begin
+      bank_resident[b] = 0;
+      bank_evicting[b] = 0;
+      bank_update_count[b] = 0;
+    end
+    foreach (update_outstanding[k]) begin
+      lpa_done[update_outstanding[k].lpa] = update_outstanding[k].sequence_number + 1;
+      update_release(update_outstanding[k].lpa, update_outstanding[k].id);
+    end
+    update_outstanding.delete();
+    lookup_expect.delete();
+    fill_records.delete();
+    writeback_active = 0;
+    writeback_waiting = 0;
+    writeback_pending.delete();
+    flush_expect.delete();
+    fill_abort = 1;
+    count_lookups = 0;
+    count_hits = 0;
+    count_retries = 0;
+    count_updates = 0;
+    count_fills = 0;
+    count_writebacks = 0;
+    note("core reset seen: model cleared");
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Write-back receiver
+  // ------------------------------------------------------------------
+
+  function automatic bit match_writeback(int unsigned segment, extent_list list);
+    segment_state st = state_of(segment);
+    for (int k = st.version.size() - 1; k >= 1; k--) begin
+      if (st.version[k].same(list)) begin
+        for (int j = 0; j < k; j++) begin
+          void'(st.version.pop_front());
+          void'(st.version_id.pop_front());
+        end
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void writeback_complete();
+    segment_state st = state_of(writeback_segment);
+    count_writebacks++;
+    if (!writebacks_of.exists(writeback_segment)) writebacks_of[writeback_segment] = 0;
+    writebacks_of[writeback_segment]++;
+    if (!writeback_list.well_formed())
+      fail($sformatf("write-back of segment %0h: extents do not tile the segment", writeback_segment));
+    if (!st.possible)
+      fail($sformatf("write-back of segment %0h, which is not resident", writeback_segment));
+    dram.write_back(writeback_segment, writeback_list);
+    if (st.possible && !match_writeback(writeback_segment, writeback_list)) begin
+      if (st.outstanding == 0 && st.version.size() > 0 && st.version[0].same(writeback_list))
+        fail($sformatf("write-back of segment %0h, which is clean", writeback_segment));
+      else
+        writeback_pending.push_back('{segment: writeback_segment, list: writeback_list, done: cycle});
+    end
+  endfunction
+
+  function automatic void retry_pending_writebacks(int unsigned segment);
+    for (int k = 0; k < writeback_pending.size(); k++) begin
+      if (writeback_pending[k].segment == segment && match_writeback(segment, writeback_pending[k].list)) begin
+        writeback_pending.delete(k);
+        k--;
+      end
+    end
+  endfunction
+
+  function automatic bit writeback_pending_for(int unsigned segment);
+    foreach (writeback_pending[k]) if (writeback_pending[k].segment == segment) return 1;
+    return 0;
+  endfunction
+
+  function automatic void sample_writeback();
+    logic [130:0] now = {writeback_valid, writeback_first, writeback_last, writeback_data};
+
+    // Check that an offered beat stays until it is taken
+    if (writeback_waiting && now != writeback_held)
+      fail("writeback beat changed or withdrawn before it was accepted");
+    writeback_waiting = writeback_valid && !writeback_ready;
+    writeback_held = now;
+    if (!(writeback_valid && writeback_ready)) return;
+
+    if (!writeback_active) begin
+      if (!writeback_first) begin
+        fail("write-back beat without a header");
+        return;
+      end
+      writeback_segment = int'(writeback_data[21:0]);
+      writeback_count = int'(writeback_data[28:22]);
+      writeback_beats = 0;
+      writeback_list = new();
+      writeback_active = 1;
+      if (writeback_data[127:29] != '0) fail("write-back header has bits set above 28");
+      if (writeback_count == 0 || writeback_count > MAX_EXTENTS)
+        fail($sformatf("write-back header with %0d extents", writeback_count));
+      if (writeback_last) fail("write-back header marked last");
+      return;
+    end
+
+    if (writeback_first) fail("write-back header inside a segment");
+    for (int half = 0; half < 2; half++) begin
+      int index = 2 * writeback_beats + half;
+      logic [63:0] word = writeback_data[64*half +: 64];
+      if (index < writeback_count) begin
+        if (word[63:53] != '0) fail("write-back extent has bits set above 52");
+        writeback_list.item.push_back(word_extent(word));
+      end else if (word != '0) begin
+        fail("write-back beat carries data beyond the extent count");
+      end
+    end
+    writeback_beats++;
+    if (writeback_beats == (writeback_count + 1) / 2) begin
+      if (!writeback_last) fail("write-back last beat not marked last");
+      writeback_active = 0;
+      writeback_complete();
+    end else if (writeback_last) begin
+      fail("write-back segment ended early");
+      writeback_active = 0;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Update responses
+  // ------------------------------------------------------------------
+
+  function automatic void sample_update_response();
+    int index = -1;
+    update_record_t record;
+    segment_state st;
+    int unsigned segment;
+    int bank;
+    int offset;
+    bit retry_ok;
+    bit filling;
+    extent_list trial;
+
+    if (!update_rsp_valid) return;
+    foreach (update_outstanding[k]) if (index < 0 && update_outstanding[k].id == update_rsp_id) index = k;
+    if (index < 0) begin
+      fail($sformatf("update response with id %0d and no request", update_rsp_id));
+      return;
+    end
+    record = update_outstanding[index];
+    segment = segment_of(record.lpa);
+    bank = bank_of(segment);
+    offset = int'(record.lpa[9:0]);
+    for (int k = 0; k < index; k++)
+      if (bank_of(segment_of(update_outstanding[k].lpa)) == bank)
+        fail($sformatf("update id %0d answered before an older update of bank %0d", record.id, bank));
+    update_outstanding.delete(index);
+    bank_update_count[bank]--;
+    st = state_of(segment);
+    st.outstanding--;
+    st.last_answer = cycle;
+    update_release(record.lpa, record.id);
+
+    filling = st.fill_open && !st.fill_on_resident;
+    retry_ok = record.bank_outstanding >= QUEUE_DEPTH || st.fill_open || st.fill_done >= record.accept ||
+               st.overflow_answer >= record.accept;
+
+    case (update_rsp_status)
+      UPDATE_RETRY: begin
+        if (!retry_ok)
+          fail($sformatf("update %08h answered RETRY with no fill, eviction or full queue", record.lpa));
+        if (!update_retry_count.exists(record.lpa)) update_retry_count[record.lpa] = 0;
+        update_retry_count[record.lpa]++;
+        update_requeue(record);
+        return;
+      end
+      UPDATE_MISS: begin
+        if (st.possible && st.certain)
+          fail($sformatf("update %08h answered MISS for a resident segment", record.lpa));
+        if (filling && record.accept > st.fill_start)
+          fail($sformatf("update %08h answered MISS while its segment is filling; RETRY expected", record.lpa));
+        if (st.possible && !st.certain) begin
+          if (st.dirty()) fail($sformatf("segment %0h evicted while dirty", segment));
+          st.forget();
+          settle_bank(bank);
+        end
+        dram.write_page(segment, offset, record.ppa);
+      end
+      UPDATE_APPLIED: begin
+        if (!st.possible) begin
+          fail($sformatf("update %08h APPLIED to a segment that is not resident", record.lpa));
+        end else if (filling) begin
+          fail($sformatf("update %08h APPLIED while its segment is filling", record.lpa));
+        end else begin
+          trial = st.current().copy();
+          if (!trial.update(offset, record.ppa))
+            fail($sformatf("update %08h APPLIED but it leaves more than 64 extents", record.lpa));
+          else
+            add_version(st, trial);
+          st.certain = 1;
+          count_updates++;
+          retry_pending_writebacks(segment);
+        end
+      end
+      UPDATE_OVERFLOW: begin
+        if (!st.possible) begin
+          fail($sformatf("update %08h OVERFLOW for a segment that is not resident", record.lpa));
+        end else begin
+          trial = st.current().copy();
+          if (trial.update(offset, record.ppa))
+            fail($sformatf("update %08h OVERFLOW but the result has %0d extents", record.lpa, trial.count()));
+          if (st.dirty() || writeback_pending_for(segment))
+            fail($sformatf("update %08h OVERFLOW before its dirty segment was written back", record.lpa));
+          st.forget();
+          bank_resident[bank]--;
+          settle_bank(bank);
+        end
+        st.overflow_answer = cycle;
+        dram.write_page(segment, offset, record.ppa);
+      end
+    endcase
+    last_update_status[record.lpa] = update_rsp_status;
+    lpa_done[record.lpa] = record.sequence_number + 1;
+  endfunction
+
+  function automatic void sample_update_accept();
+    update_record_t record;
+    segment_state st;
+    int bank;
+    if (update_req_valid && !update_req_ready && lookup_req_ready) update_stall_cycles++;
+    update_taken = update_req_valid && update_req_ready;
+    if (!update_taken) return;
+    record.lpa = update_req_lpa;
+    record.ppa = update_req_ppa;
+    record.id = update_req_id;
+    record.accept = cycle;
+    record.sequence_number = update_presented_sequence;
+    bank = bank_of(segment_of(update_req_lpa));
+    record.bank_outstanding = bank_update_count[bank];
+    foreach (update_outstanding[k]) begin
+      if (update_outstanding[k].id == update_req_id) fail($sformatf("update id %0d reused while unanswered", update_req_id));
+      if (update_outstanding[k].lpa == update_req_lpa) fail($sformatf("second unanswered update to %08h", update_req_lpa));
+    end
+    if (!lpa_done.exists(update_req_lpa)) lpa_done[update_req_lpa] = 0;
+    if (lpa_done[update_req_lpa] != record.sequence_number)
+      fail($sformatf("update %08h sent out of order: number %0d before %0d is done", update_req_lpa,
+                     record.sequence_number, lpa_done[update_req_lpa]));
+    update_outstanding.push_back(record);
+    bank_update_count[bank]++;
+    st = state_of(segment_of(update_req_lpa));
+    st.outstanding++;
+    last_update_accept = cycle;
+    update_accepts++;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Fill port
+  // ------------------------------------------------------------------
+
+  function automatic void sample_fill_beat();
+    segment_state st;
+    int bank;
+    if (!(fill_valid && fill_ready)) begin
+      fill_taken = 0;
+      return;
+    end
+    fill_taken = 1;
+    if (fill_first) begin
+      fill_record_t record;
+      record.segment = int'(fill_segment);
+      record.raw = new();
+      record.beats = 0;
+      record.first_accept = cycle;
+      st = state_of(record.segment);
+      bank = bank_of(record.segment);
+      record.needs_victim = !st.certain && bank_resident[bank] >= SLOTS;
+      if (record.needs_victim) begin
+        mark_uncertain(bank, record.segment);
+        bank_evicting[bank]++;
+      end
+      st.fill_open = 1;
+      st.fill_on_resident = st.possible;
+      st.fill_start = cycle;
+      st.generation++;
+      fill_records.push_back(record);
+    end
+    if (fill_records.size() == 0) begin
+      fail("fill beat without a first beat");
+      return;
+    end
+    begin
+      int last = fill_records.size() - 1;
+      int beat = fill_records[last].beats;
+      if (beat >= BEATS) begin
+        fail("fill beat beyond the 128th");
+        return;
+      end
+      for (int lane = 0; lane < 8; lane++) fill_records[last].raw.entry[8*beat + lane] = fill_data[32*lane +: 32];
+      fill_records[last].beats = beat + 1;
+      fill_records[last].last_accept = cycle;
+      if (beat + 1 == BEATS) last_fill_span = cycle - fill_records[last].first_accept + 1;
+    end
+  endfunction
+
+  function automatic void sample_fill_done();
+    fill_record_t record;
+    segment_state st;
+    extent_list list;
+    int bank;
+    if (!fill_done_valid) return;
+    if (fill_records.size() == 0) begin
+      fail($sformatf("fill status for segment %0h with no fill", fill_done_segment));
+      return;
+    end
+    record = fill_records.pop_front();
+    if (record.beats != BEATS) fail($sformatf("fill status for segment %0h before its last beat", record.segment));
+    if (int'(fill_done_segment) != record.segment)
+      fail($sformatf("fill status for segment %0h, expected %0h", fill_done_segment, record.segment));
+    st = state_of(record.segment);
+    bank = bank_of(record.segment);
+    list = new();
+    list.encode(record.raw);
+    last_fill_status = fill_done_status;
+    case (fill_done_status)
+      FILL_RESIDENT: begin
+        if (!st.fill_on_resident) fail($sformatf("fill of segment %0h answered RESIDENT but it is not resident", record.segment));
+        if (fill_done_extents != 0) fail("RESIDENT fill status with a nonzero extent count");
+        st.certain = 1;
+        if (record.needs_victim) bank_evicting[bank]--;
+      end
+      FILL_CACHED: begin
+        if (st.fill_on_resident && st.certain)
+          fail($sformatf("fill of resident segment %0h answered CACHED", record.segment));
+        if (list.incompressible())
+          fail($sformatf("fill of segment %0h with %0d extents answered CACHED", record.segment, list.count()));
+        else if (int'(fill_done_extents) != list.count())
+          fail($sformatf("fill of segment %0h: %0d extents reported, %0d expected", record.segment,
+                         fill_done_extents, list.count()));
+        if (st.possible && st.dirty()) fail($sformatf("dirty segment %0h was evicted", record.segment));
+        st.forget();
+        st.possible = 1;
+        st.certain = 1;
+        add_version(st, list);
+        if (!record.needs_victim) bank_resident[bank]++;
+        else bank_evicting[bank]--;
+        count_fills++;
+      end
+      FILL_INCOMPRESSIBLE: begin
+        if (st.fill_on_resident && st.certain)
+          fail($sformatf("fill of resident segment %0h answered INCOMPRESSIBLE", record.segment));
+        if (!list.incompressible())
+          fail($sformatf("fill of segment %0h with %0d extents answered INCOMPRESSIBLE", record.segment, list.count()));
+        if (fill_done_extents != 0) fail("INCOMPRESSIBLE fill status with a nonzero extent count");
+        if (st.possible && st.dirty()) fail($sformatf("dirty segment %0h was evicted", record.segment));
+        st.forget();
+        if (record.needs_victim) begin
+          bank_evicting[bank]--;
+          bank_resident[bank]--;
+        end
+      end
+      default: fail($sformatf("fill status %0d is not defined", fill_done_status));
+    endcase
+    st.fill_open = 0;
+    st.fill_done = cycle;
+    if (record.needs_victim) bank_evict_done[bank] = cycle;
+    settle_bank(bank);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Lookup port
+  // ------------------------------------------------------------------
+
+  function automatic void sample_lookup_accept();
+    lookup_expect_t entry;
+    segment_state st;
+    int offset;
+    if (lookup_req_valid && !lookup_req_ready) lookup_stall_cycles++;
+    lookup_taken = lookup_req_valid && lookup_req_ready;
+    if (!lookup_taken) return;
+    st = state_of(segment_of(lookup_req_lpa));
+    offset = int'(lookup_req_lpa[9:0]);
+    entry.lpa = lookup_req_lpa;
+    entry.accept = cycle;
+    entry.wait_mark = lookup_wait_history[2];
+    entry.generation = st.generation;
+    entry.retry_required = st.outstanding > 0 || (st.fill_open && !st.fill_on_resident && st.fill_start < cycle);
+    entry.retry_allowed = entry.retry_required || st.fill_open || st.fill_done == cycle || st.last_answer == cycle;
+    entry.hit_allowed = st.possible && !(st.fill_open && !st.fill_on_resident);
+    entry.miss_allowed = !st.possible || !st.certain;
+    entry.ppa = st.possible ? st.current().ppa_at(offset) : 32'd0;
+    lookup_expect.push_back(entry);
+    last_lookup_accept = cycle;
+    lookup_accepts++;
+  endfunction
+
+  function automatic void sample_lookup_response();
+    lookup_expect_t entry;
+    segment_state st;
+    int bank;
+    if (!lookup_rsp_valid) begin
+      if (core_rst_n && lookup_expect.size() > 0 &&
+          cycle > lookup_expect[0].accept + LOOKUP_LATENCY + lookup_wait_edges - lookup_expect[0].wait_mark) begin
+        fail($sformatf("no response to lookup %08h", lookup_expect[0].lpa));
+        void'(lookup_expect.pop_front());
+      end
+      return;
+    end
+    if (lookup_expect.size() == 0) begin
+      fail("lookup response with no request");
+      return;
+    end
+    entry = lookup_expect.pop_front();
+    last_lookup_latency = cycle - entry.accept;
+    if (last_lookup_latency < LOOKUP_LATENCY ||
+        last_lookup_latency > LOOKUP_LATENCY + lookup_wait_edges - entry.wait_mark)
+      fail($sformatf("lookup %08h answered after %0d cycles with %0d cycles of waiting at dispatch", entry.lpa,
+                     last_lookup_latency, lookup_wait_edges - entry.wait_mark));
+    count_lookups++;
+    st = state_of(segment_of(entry.lpa));
+    bank = bank_of(segment_of(entry.lpa));
+    case (lookup_rsp_status)
+      LOOKUP_RETRY: begin
+        count_retries++;
+        if (!entry.retry_allowed) fail($sformatf("lookup %08h answered RETRY", entry.lpa));
+        if (lookup_rsp_ppa != 0) fail("RETRY lookup response with a nonzero PPA");
+        if (resend_lookups) lookup_queue.push_back('{lpa: entry.lpa, gap: 6});
+      end
+      LOOKUP_HIT: begin
+        count_hits++;
+        if (entry.retry_required) fail($sformatf("lookup %08h answered HIT; RETRY expected", entry.lpa));
+        else if (!entry.hit_allowed) fail($sformatf("lookup %08h answered HIT for a segment that is not resident", entry.lpa));
+        else if (lookup_rsp_ppa != entry.ppa)
+          fail($sformatf("lookup %08h answered PPA %08h, expected %08h", entry.lpa, lookup_rsp_ppa, entry.ppa));
+        if (st.possible && !st.certain && bank_evicting[bank] == 0 && entry.accept > bank_evict_done[bank] &&
+            st.generation == entry.generation)
+          st.certain = 1;
+      end
+      LOOKUP_MISS: begin
+        if (entry.retry_required) fail($sformatf("lookup %08h answered MISS; RETRY expected", entry.lpa));
+        else if (!entry.miss_allowed)
+          fail($sformatf("lookup %08h answered MISS, expected HIT %08h", entry.lpa, entry.ppa));
+        if (lookup_rsp_ppa != 0) fail("MISS lookup response with a nonzero PPA");
+        if (st.possible && !st.certain && st.generation == entry.generation) begin
+          if (st.dirty()) fail($sformatf("segment %0h evicted while dirty", segment_of(entry.lpa)));
+          st.forget();
+          settle_bank(bank);
+        end
+      end
+      default: fail($sformatf("lookup status %0d is not defined", lookup_rsp_status));
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Monitor
+  // ------------------------------------------------------------------
+
+  function automatic void check_reset_outputs();
+    if (lookup_req_ready || update_req_ready || fill_ready)
+      fail("a ready output is 1 while the core is in reset");
+    if (lookup_rsp_valid || update_rsp_valid || fill_done_valid || writeback_valid)
+      fail("a valid output is 1 while the core is in reset");
+  endfunction
+
+  function automatic void check_stalls();
+    foreach (update_outstanding[k])
+      if (cycle - update_outstanding[k].accept > stall_limit) begin
+        fail($sformatf("update %08h unanswered for %0d cycles", update_outstanding[k].lpa, stall_limit));
+        update_outstanding[k].accept = cycle;
+      end
+    if (fill_records.size() > 0 && fill_records[0].beats == BEATS && cycle - fill_records[0].last_accept > stall_limit) begin
+      fail($sformatf("no fill status for segment %0h", fill_records[0].segment));
+      fill_records[0].last_accept = cycle;
+    end
+    foreach (writeback_pending[k])
+      if (cycle - writeback_pending[k].done > WRITEBACK_MATCH_LIMIT) begin
+        fail($sformatf("write-back of segment %0h matches no version of the segment", writeback_pending[k].segment));
+        writeback_pending[k].done = cycle + 1000000;
+      end
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+      if (core_reset_edges == RESET_DRAIN) drop_core_state();
+    end else if (core_reset_edges > 0) begin
+      core_reset_edges = 0;
+      core_release_edges = 1;
+    end else if (core_release_edges > 0 && core_release_edges < 1000) begin
+      core_release_edges++;
+    end
+
+    // Count the edges at which a lookup waits at dispatch
+    lookup_wait_history[2] = lookup_wait_history[1];
+    lookup_wait_history[1] = lookup_wait_history[0];
+    lookup_wait_history[0] = lookup_wait_edges;
+    if (core_rst_n && core_reset_edges == 0 && (core_release_edges == 0 || core_release_edges > RELEASE_LIMIT)) begin
+      if (!lookup_req_ready) begin
+        lookup_wait_edges++;
+        lookup_wait_run++;
+        if (lookup_wait_run == 10) fail("lookup_req_ready low for more than nine cycles in a row");
+      end else begin
+        lookup_wait_run = 0;
+      end
+    end
+
+    if (core_reset_edges >= RESET_DRAIN) begin
+      check_reset_outputs();
+      lookup_taken = 0;
+      update_taken = 0;
+      fill_taken = 0;
+    end else begin
+      sample_writeback();
+      sample_update_response();
+      sample_fill_done();
+      sample_lookup_response();
+      sample_fill_beat();
+      sample_update_accept();
+      sample_lookup_accept();
+      if (core_rst_n) check_stalls();
+    end
+
+    if (core_release_edges == RELEASE_LIMIT && !(lookup_req_ready && update_req_ready && fill_ready))
+      fail("ready outputs not all 1 sixteen cycles after the core reset");
+  end
+
+  // ------------------------------------------------------------------
+  // Lookup requester
+  // ------------------------------------------------------------------
+
+
+  always @(negedge core_clk) begin
+    if (lookup_req_valid && lookup_taken) lookup_req_valid = 1'b0;
+    lookup_taken = 0;
+    if (!lookup_req_valid && lookup_queue.size() > 0) begin
+      if (lookup_queue[0].gap > 0) begin
+        lookup_queue[0].gap = lookup_queue[0].gap - 1;
+      end else begin
+        lookup_req_lpa = lookup_queue[0].lpa;
+        lookup_req_valid = 1'b1;
+        void'(lookup_queue.pop_front());
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Update requester
+  // ------------------------------------------------------------------
+
+  // The requester keeps one unanswered update per page and sends a retried update again earlier any newer one
+
+  function automatic void update_release(logic [31:0] lpa, logic [3:0] id);
+    lpa_busy[lpa] = 0;
+    id_busy[id] = 0;
+  endfunction
+
+  function automatic void update_requeue(update_record_t record);
+    update_queue.push_front('{lpa: record.lpa, ppa: record.ppa, gap: retry_gap, sequence_number: record.sequence_number});
+  endfunction
+
+  function automatic int pick_update();
+    for (int k = 0; k < update_queue.size(); k++) begin
+      bit blocked = lpa_busy.exists(update_queue[k].lpa) && lpa_busy[update_queue[k].lpa];
+
+      // Hold updates to a segment from its DRAM read until its first fill beat is taken
+      if (fill_busy && fill_beat == 0 && segment_of(update_queue[k].lpa) == fill_current) blocked = 1;
+      for (int j = 0; j < k; j++) if (update_queue[j].lpa == update_queue[k].lpa) blocked = 1;
+      if (!blocked) return k;
+    end
+    return -1;
+  endfunction
+
+  function automatic int free_id();
+    for (int k = 0; k < 16; k++) begin
+      int id = (next_id + k) % 16;
+      if (!id_busy[id]) return id;
+    end
+    return -1;
+  endfunction
+
+  always @(negedge core_clk) begin
+    int pick;
+    int id;
+    if (update_req_valid && update_taken) update_req_valid = 1'b0;
+    update_taken = 0;
+    if (!update_req_valid) begin
+      pick = pick_update();
+      id = free_id();
+      if (pick >= 0 && update_queue[pick].gap > 0) begin
+        update_queue[pick].gap = update_queue[pick].gap - 1;
+      end else if (pick >= 0 && id >= 0) begin
+        update_req_lpa = update_queue[pick].lpa;
+        update_req_ppa = update_queue[pick].ppa;
+        update_req_id = 4'(id);
+        update_presented_sequence = update_queue[pick].sequence_number;
+        update_req_valid = 1'b1;
+        lpa_busy[update_queue[pick].lpa] = 1;
+        id_busy[id] = 1;
+        next_id = (id + 1) % 16;
+        update_queue.delete(pick);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Fill requester
+  // ------------------------------------------------------------------
+
+
+  // Read DRAM only after every update and write-back of the segment has been answered
+  function automatic bit fill_may_start(int unsigned segment);
+    segment_state st = state_of(segment);
+    if (st.outstanding > 0) return 0;
+    if (update_req_valid && segment_of(update_req_lpa) == segment) return 0;
+    if (writeback_active && writeback_segment == segment) return 0;
+    if (writeback_pending_for(segment)) return 0;
+    foreach (update_queue[k]) if (segment_of(update_queue[k].lpa) == segment) return 0;
+    return 1;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (fill_valid && fill_taken) begin
+      fill_beat++;
+      if (fill_beat == BEATS) begin
+        fill_valid = 1'b0;
+        fill_busy = 0;
+      end
+    end
+    fill_taken = 0;
+    if (fill_abort) begin
+      fill_valid = 1'b0;
+      fill_busy = 0;
+      fill_abort = 0;
+    end
+    if (!fill_busy && fill_queue.size() > 0 && core_rst_n) begin
+      if (fill_queue[0].gap > 0) begin
+        fill_queue[0].gap = fill_queue[0].gap - 1;
+      end else if (fill_queue[0].force_start || fill_may_start(fill_queue[0].segment)) begin
+        fill_current = fill_queue[0].segment;
+        fill_raw = dram.read(fill_current).copy();
+        fill_beat = 0;
+        fill_busy = 1;
+        void'(fill_queue.pop_front());
+      end
+    end
+    if (fill_busy) begin
+      fill_valid = 1'b1;
+      fill_first = (fill_beat == 0);
+      fill_segment = fill_current[21:0];
+      for (int lane = 0; lane < 8; lane++) fill_data[32*lane +: 32] = fill_raw.entry[8*fill_beat + lane];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Write-back receiver ready
+  // ------------------------------------------------------------------
+
+  typedef enum {READY_ALWAYS, READY_LOW, READY_RANDOM, READY_ALTERNATE, READY_BURSTS} ready_mode_t;
+  ready_mode_t writeback_mode = READY_ALWAYS;
+  int writeback_percent = 50;
+  int ready_phase = 0;
+
+  always @(negedge core_clk) begin
+    ready_phase++;
+    case (writeback_mode)
+      READY_ALWAYS: writeback_ready = 1'b1;
+      READY_LOW: writeback_ready = 1'b0;
+      READY_RANDOM: writeback_ready = rng.chance(writeback_percent);
+      READY_ALTERNATE: writeback_ready = ready_phase[0];
+      READY_BURSTS: writeback_ready = (ready_phase % 24) < 6;
+    endcase
+  end
+
+  // ------------------------------------------------------------------
+  // AHB-Lite master
+  // ------------------------------------------------------------------
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                              output bit aborted);
+    int waited = 0;
+    bit error_first = 0;
+    read_data = '0;
+    error = 0;
+    aborted = 0;
+
+    // Address phase
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'(rng.range(0, 7));
+    ahb_hprot = 4'(rng.range(0, 15));
+    do begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        aborted = 1;
+        @(negedge hclk);
+        ahb_idle();
+        return;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("AHB address phase to %03h held for 200 cycles", address));
+        ahb_idle();
+        aborted = 1;
+        return;
+      end
+    end while (!ahb_hready);
+
+    // Data phase
+    @(negedge hclk);
+    ahb_idle();
+    ahb_hwdata = write ? write_data : 32'hDEADBEEF;
+    waited = 0;
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        aborted = 1;
+        return;
+      end
+      if (ahb_hreadyout) break;
+      error_first = ahb_hresp;
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("AHB transfer to %03h not answered in 200 cycles", address));
+        aborted = 1;
+        return;
+      end
+    end
+    read_data = ahb_hrdata;
+    error = ahb_hresp;
+    if (error && !error_first) fail($sformatf("AHB ERROR to %03h is not a two-cycle response", address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_transfer(0, address, '0, 3'd2, data, error, aborted);
+    if (error) fail($sformatf("register read of %03h answered ERROR", address));
+    if (aborted) fail($sformatf("register read of %03h cut by reset", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    bit aborted;
+    logic [31:0] unused;
+    ahb_transfer(1, address, data, 3'd2, unused, error, aborted);
+    if (error) fail($sformatf("register write of %03h answered ERROR", address));
+    if (aborted) fail($sformatf("register write of %03h cut by reset", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %s reads %08h, expected %08h", name, data & mask, expected & mask));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string why);
+    bit error;
+    bit aborted;
+    logic [31:0] data;
+    ahb_transfer(write, address, 32'h1234_5678, size, data, error, aborted);
+    if (!error) fail($sformatf("AHB %s %03h size %0d: OKAY, ERROR expected (%s)", write ? "write" : "read", address, size, why));
+  endtask
+
+  task automatic check_counters(input string where);
+    note($sformatf("check counters %s: lookups %0d hits %0d retries %0d updates %0d fills %0d writebacks %0d",
+                   where, count_lookups, count_hits, count_retries, count_updates, count_fills, count_writebacks));
+    reg_expect(REG_LOOKUPS, count_lookups, '1, "LOOKUPS");
+    reg_expect(REG_HITS, count_hits, '1, "HITS");
+    reg_expect(REG_RETRIES, count_retries, '1, "RETRIES");
+    reg_expect(REG_UPDATES, count_updates, '1, "UPDATES");
+    reg_expect(REG_FILLS, count_fills, '1, "FILLS");
+    reg_expect(REG_WRITEBACKS, count_writebacks, '1, "WRITEBACKS");
+  endtask
+
+  task automatic clear_counters();
+    reg_write(REG_COUNTER_CLEAR, 32'd1);
+    count_lookups = 0;
+    count_hits = 0;
+    count_retries = 0;
+    count_updates = 0;
+    count_fills = 0;
+    count_writebacks = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stimulus helpers
+  // ------------------------------------------------------------------
+
+  int unsigned tag_base;
+
+  function automatic int unsigned segment_for(int bank, int index);
+    return ((tag_base + 32'(index)) << 3) | 32'(bank);
+  endfunction
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic lookup(input logic [31:0] lpa, input int gap = 0);
+    lookup_queue.push_back('{lpa: lpa, gap: gap});
+  endtask
+
+  task automatic update(input logic [31:0] lpa, input logic [31:0] ppa, input int gap = 0);
+    if (!lpa_issued.exists(lpa)) lpa_issued[lpa] = 0;
+    update_queue.push_back('{lpa: lpa, ppa: ppa, gap: gap, sequence_number: lpa_issued[lpa]});
+    lpa_issued[lpa]++;
+  endtask
+
+  task automatic fill(input int unsigned segment, input int gap = 0, input bit force_start = 0);
+    fill_queue.push_back('{segment: segment, gap: gap, force_start: force_start});
+  endtask
+
+  task automatic fill_pattern(input int unsigned segment, input raw_segment raw);
+    dram.set(segment, raw);
+    fill(segment);
+  endtask
+
+  task automatic fill_file(input int unsigned segment, input string file);
+    raw_segment raw = new();
+    logic [31:0] entries[ENTRIES];
+    $readmemh(file, entries);
+    raw.entry = entries;
+    fill_pattern(segment, raw);
+  endtask
+
+  function automatic bit core_quiet(bit with_writeback);
+    if (lookup_queue.size() > 0 || lookup_req_valid || lookup_expect.size() > 0) return 0;
+    if (update_queue.size() > 0 || update_req_valid || update_outstanding.size() > 0) return 0;
+    if (fill_queue.size() > 0 || fill_busy || fill_records.size() > 0) return 0;
+    if (with_writeback && (writeback_active || writeback_valid || writeback_pending.size() > 0)) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(input int limit, input bit with_writeback = 1);
+    int waited = 0;
+    while (!core_quiet(with_writeback)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic not finished after %0d cycles (lookups %0d, updates %0d+%0d, fills %0d+%0d)",
+                       limit, lookup_expect.size(), update_queue.size(), update_outstanding.size(),
+                       fill_queue.size(), fill_records.size()));
+        finish_run_failed();
+      end
+    end
+    cycles(2);
+  endtask
+
+  task automatic wait_fill_queue(input int depth);
+    while (fill_queue.size() > depth || (depth == 0 && fill_busy)) @(posedge core_clk);
+  endtask
+
+  task automatic wait_update_queue(input int depth);
+    while (update_queue.size() > depth) @(posedge core_clk);
+  endtask
+
+  function automatic logic [31:0] page_of(int unsigned segment, int offset);
+    segment_state st = state_of(segment);
+    return st.current().ppa_at(offset);
+  endfunction
+
+  // Choose an update that exercises one rule of the update rule
+  function automatic void choose_update(int unsigned segment, int rule, output logic [31:0] lpa, output logic [31:0] ppa);
+    segment_state st = state_of(segment);
+    extent_list list;
+    int k;
+    int offset;
+    extent_t e;
+    if (!st.possible) begin
+      offset = rng.range(0, ENTRIES - 1);
+      lpa = make_lpa(segment, offset);
+      ppa = rng.next();
+      return;
+    end
+    list = st.current();
+    k = rng.range(0, list.count() - 1);
+    e = list.item[k];
+    offset = int'(e.start) + rng.range(0, int'(e.length) - 1);
+    ppa = rng.next();
+    case (rule)
+      1: ppa = e.ppa + 32'(offset - int'(e.start));
+      2: if (k > 0) begin
+           offset = int'(e.start);
+           ppa = list.item[k-1].ppa + 32'(list.item[k-1].length);
+         end
+      3: if (k < list.count() - 1) begin
+           offset = int'(e.start) + int'(e.length) - 1;
+           ppa = list.item[k+1].ppa - 32'd1;
+         end
+      default: ;
+    endcase
+    lpa = make_lpa(segment, offset);
+  endfunction
+
+  // Dirty a segment without changing its extent count
+  task automatic make_dirty(input int unsigned segment);
+    extent_list list = state_of(segment).current();
+    for (int k = 1; k < list.count(); k++) begin
+      if (list.item[k].length >= 2) begin
+        update(make_lpa(segment, int'(list.item[k].start)), list.item[k-1].ppa + 32'(list.item[k-1].length));
+        return;
+      end
+    end
+    fail($sformatf("segment %0h has no extent to extend", segment));
+  endtask
+
+  function automatic int unsigned random_resident(int bank);
+    int unsigned choice[$];
+    foreach (state[s]) if (state[s].possible && (bank < 0 || bank_of(s) == bank)) choice.push_back(s);
+    if (choice.size() == 0) return 32'hFFFFFFFF;
+    return choice[rng.range(0, choice.size() - 1)];
+  endfunction
+
+  // Resolve which segments of a bank were evicted by looking one page of each up
+  task automatic probe_bank(input int bank);
+    foreach (state[s]) if (bank_of(s) == bank && state[s].possible && !state[s].certain) lookup(make_lpa(s, rng.range(0, 1023)));
+    wait_quiet(2000, 0);
+  endtask
+
+  // Look up a spread of pages of one segment
+  task automatic lookup_pages(input int unsigned segment, input int count);
+    segment_state st = state_of(segment);
+    if (st.possible) begin
+      extent_list list = st.current();
+      for (int k = 0; k < list.count() && k < count; k++) begin
+        lookup(make_lpa(segment, int'(list.item[k].start)));
+        lookup(make_lpa(segment, int'(list.item[k].start) + int'(list.item[k].length) - 1));
+      end
+    end
+    for (int k = 0; k < 4; k++) lookup(make_lpa(segment, rng.range(0, 1023)));
+  endtask
+
+  // Flush through FLUSH and check what it must write back
+  task automatic flush_request(input bit all, input int unsigned segment);
+    foreach (state[s])
+      if (state[s].possible && state[s].dirty() && (all || s == segment))
+        flush_expect.push_back('{segment: s, version_id: state[s].version_id[state[s].version_id.size() - 1]});
+    reg_write(REG_FLUSH, {1'b1, all, 8'd0, segment[21:0]});
+  endtask
+
+  task automatic flush_wait(input int limit);
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(REG_FLUSH, data);
+      polls++;
+      if (polls * 8 > limit) begin
+        fail("FLUSH BUSY does not fall");
+        break;
+      end
+    end while (data[31]);
+    cycles(4);
+    foreach (flush_expect[k]) begin
+      segment_state st = state_of(flush_expect[k].segment);
+      if (st.possible && st.version_id[0] < flush_expect[k].version_id)
+        fail($sformatf("flush ended but segment %0h was not written back", flush_expect[k].segment));
+    end
+    flush_expect.delete();
+  endtask
+
+  // Flush everything, check state and counters, and end the run
+  task automatic finish_run();
+    writeback_mode = READY_ALWAYS;
+    wait_quiet(20000);
+    flush_request(1, 0);
+    flush_wait(20000);
+    wait_quiet(20000);
+    foreach (state[s])
+      if (state[s].possible && state[s].dirty()) fail($sformatf("segment %0h still dirty after flushing all", s));
+    check_counters("at the end");
+    note($sformatf("run %s: %0d cycles, %0d lookups, %0d updates, %0d fills, %0d write-backs", test_name, cycle,
+                   lookup_accepts, update_accepts, count_fills, count_writebacks));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic finish_run_failed();
+    $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  function automatic real minimum_reset_ns();
+    real core_time = 32.0 * core_period;
+    real fabric_time = 8.0 * fabric_period;
+    return core_time > fabric_time ? core_time : fabric_time;
+  endfunction
+
+  // Assert a reset away from both clock edges unless an offset is given
+  task automatic core_reset(input real extra_ns = 0.0);
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    note("core reset asserted");
+    core_rst_n = 1'b0;
+    #(minimum_reset_ns() + extra_ns);
+    core_rst_n = 1'b1;
+    note("core reset released");
+  endtask
+
+  task automatic fabric_reset(input real extra_ns = 0.0);
+    @(posedge hclk);
+    #(fabric_period * 0.41);
+    note("fabric reset asserted");
+    hresetn = 1'b0;
+    #(minimum_reset_ns() + extra_ns);
+    hresetn = 1'b1;
+    note("fabric reset released");
+  endtask
+
+  task automatic wait_core_ready();
+    int waited = 0;
+    while (!(lookup_req_ready && update_req_ready && fill_ready)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 100) begin
+        fail("ready outputs do not rise after reset");
+        finish_run_failed();
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Watchdog
+  // ------------------------------------------------------------------
+
+  longint watchdog_cycles = 60000;
+
+  initial begin
+    #1;
+    forever begin
+      @(posedge core_clk);
+      if (cycle > watchdog_cycles) begin
+        $display("BENCH FAIL watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles);
+        $finish;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Shared traffic generator
+  // ------------------------------------------------------------------
+
+  task automatic random_traffic(input int duration, input int lookup_percent, input int update_percent,
+                                input int unsigned pool[$], input int fill_percent);
+    for (int t = 0; t < duration; t++) begin
+      @(posedge core_clk);
+      if (lookup_queue.size() < 2 && rng.chance(lookup_percent)) begin
+        int unsigned s = pool[rng.range(0, pool.size() - 1)];
+        lookup(make_lpa(s, rng.range(0, 1023)));
+      end
+      if (update_queue.size() < 3 && rng.chance(update_percent)) begin
+        int unsigned s = random_resident(-1);
+        logic [31:0] lpa;
+        logic [31:0] ppa;
+        if (s == 32'hFFFFFFFF || rng.chance(10)) s = pool[rng.range(0, pool.size() - 1)];
+        choose_update(s, rng.range(0, 5), lpa, ppa);
+        update(lpa, ppa);
+      end
+      if (fill_queue.size() == 0 && !fill_busy && rng.chance(fill_percent))
+        fill(pool[rng.range(0, pool.size() - 1)], rng.range(0, 20));
+    end
+  endtask
+
+  function automatic void make_pool(ref int unsigned pool[$], input int per_bank, input int first_index,
+                                    input int low, input int high);
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < per_bank; i++) begin
+        int unsigned s = segment_for(b, first_index + i);
+        dram.set(s, make_pattern(rng, rng.range(low, high)));
+        pool.push_back(s);
+      end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------
+
+  task automatic run_traffic();
+    int unsigned pool[$];
+    watchdog_cycles = 40000;
+    make_pool(pool, 5, 0, 2, 70);
+    note("traffic: fill two segments per bank");
+    for (int k = 0; k < 16; k++) fill(pool[(k % 8) * 5 + k / 8]);
+    writeback_mode = READY_RANDOM;
+    writeback_percent = 70;
+    resend_lookups = 1;
+    random_traffic(2400, 60, 0, pool, 0);
+    note("traffic: mixed lookups, updates, fills and write-backs");
+    random_traffic(6000, 70, 25, pool, 60);
+    resend_lookups = 0;
+    wait_quiet(10000, 0);
+    note("traffic: flush one segment");
+    begin
+      int unsigned s = random_resident(-1);
+      if (s != 32'hFFFFFFFF) begin
+        flush_request(0, s);
+        flush_wait(4000);
+      end
+    end
+    random_traffic(1500, 80, 30, pool, 40);
+    finish_run();
+  endtask
+
+  task automatic run_latency();
+    int unsigned segment[8];
+    longint measured[8];
+    watchdog_cycles = 8000;
+    note("latency: fill one segment per bank");
+    for (int b = 0; b < 8; b++) begin
+      segment[b] = segment_for(b, 1);
+      fill_pattern(segment[b], make_pattern(rng, 17));
+    end
+    wait_quiet(4000);
+    for (int b = 0; b < 8; b++) begin
+      lookup(make_lpa(segment[b], rng.range(0, 1023)));
+      wait_quiet(100);
+      measured[b] = last_lookup_latency;
+      lookup(make_lpa(segment_for(b, 2), rng.range(0, 1023)));
+      wait_quiet(100);
+      if (last_lookup_latency != measured[b]) fail($sformatf("bank %0d: MISS latency differs from HIT latency", b));
+    end
+    for (int b = 0; b < 8; b++) $display("FIGURE lookup_latency_bank%0d %0d", b, measured[b]);
+    finish_run();
+  endtask
+
+  task automatic run_workload();
+    int unsigned segment[$];
+    int stream_first;
+    longint first_cycle;
+    longint span;
+    longint fill_span;
+    watchdog_cycles = 20000;
+    note("workload: fill two segments per bank");
+    for (int k = 0; k < 16; k++) segment.push_back(segment_for(k % 8, k / 8));
+    fill_pattern(segment[0], make_pattern(rng, 64));
+    wait_quiet(1000);
+    fill_span = last_fill_span;
+    for (int k = 1; k < 16; k++) begin
+      fill_pattern(segment[k], make_pattern(rng, rng.range(24, 64)));
+      while (fill_queue.size() > 0) begin
+        @(posedge core_clk);
+        if (rng.chance(50) && lookup_queue.size() < 2) lookup(make_lpa(segment[rng.range(0, k - 1)], rng.range(0, 1023)));
+      end
+    end
+    wait_quiet(4000);
+    $display("FIGURE fill_cycles %0d", fill_span);
+
+    note("workload: uncontended lookup stream");
+    stream_first = lookup_accepts + 1;
+    for (int k = 0; k < 2000; k++) lookup(make_lpa(segment[rng.range(0, 15)], rng.range(0, 1023)));
+    while (lookup_accepts < stream_first) @(posedge core_clk);
+    first_cycle = last_lookup_accept;
+    wait_quiet(4000);
+    span = last_lookup_accept - first_cycle + 1;
+    $display("FIGURE lookup_per_cycle %0.3f", 2000.0 / real'(span));
+
+    note("workload: lookups with updates and write-backs");
+    writeback_mode = READY_RANDOM;
+    writeback_percent = 60;
+    random_traffic(1500, 90, 30, segment, 0);
+    finish_run();
+  endtask
+
+  task automatic run_fill_limits();
+    int unsigned s63 = segment_for(1, 0);
+    int unsigned s64 = segment_for(1, 1);
+    int unsigned s65 = segment_for(1, 2);
+    int unsigned late = segment_for(1, 3);
+    int unsigned runs = segment_for(1, 4);
+    int unsigned wrap = segment_for(1, 5);
+    int unsigned dirty = segment_for(2, 0);
+    int unsigned extra;
+    logic [31:0] lpa;
+    logic [31:0] ppa;
+    watchdog_cycles = 30000;
+
+    note("fill_limits: 63, 64 and 65 extents, 1024 runs, one wrapping run");
+    fill_pattern(s63, make_pattern(rng, 63));
+    fill_pattern(s64, make_pattern(rng, 64));
+    fill_pattern(s65, make_pattern(rng, 65));
+    fill_file(late, "tests/cases/late_groups_64.hex");
+    fill_file(runs, "tests/cases/runs_1024.hex");
+    fill_file(wrap, "tests/cases/wrap_1.hex");
+    wait_quiet(3000);
+    lookup_pages(s63, 64);
+    lookup_pages(s64, 64);
+    lookup_pages(s65, 8);
+    lookup_pages(late, 64);
+    lookup_pages(runs, 8);
+    lookup_pages(wrap, 4);
+    lookup(make_lpa(wrap, 511));
+    lookup(make_lpa(wrap, 512));
+    lookup(make_lpa(wrap, 1023));
+    wait_quiet(2000);
+
+    note("fill_limits: RESIDENT for a clean and for a dirty segment");
+    fill(s64);
+    fill_pattern(dirty, make_pattern(rng, 12));
+    wait_quiet(2000);
+    choose_update(dirty, 0, lpa, ppa);
+    update(lpa, ppa);
+    wait_quiet(500);
+    fill(dirty);
+    wait_quiet(2000);
+    lookup(lpa);
+    lookup_pages(dirty, 16);
+    wait_quiet(500);
+
+    note("fill_limits: fill a bank whose every slot is dirty while writeback_ready is low");
+    writeback_mode = READY_LOW;
+    for (int i = 0; i < SLOTS; i++) fill_pattern(segment_for(4, i), make_pattern(rng, 4));
+    wait_quiet(SLOTS * 140 + 500, 0);
+    for (int i = 0; i < SLOTS; i++) begin
+      choose_update(segment_for(4, i), 4, lpa, ppa);
+      update(lpa, ppa);
+    end
+    wait_quiet(4000, 0);
+    extra = segment_for(4, SLOTS);
+    fill_pattern(extra, make_pattern(rng, 30));
+    cycles(300);
+    if (fill_ready) fail("fill_ready is 1 while the bank has no victim slot");
+    if (!fill_busy) fail("fill of a bank with no victim did not wait");
+    note($sformatf("fill_limits: %0d beats taken while waiting for a victim", fill_records.size() ? fill_records[0].beats : 0));
+    lookup(make_lpa(segment_for(4, 3), 100));
+    lookup(make_lpa(segment_for(0, 9), 100));
+    writeback_mode = READY_ALWAYS;
+    wait_quiet(4000);
+    lookup_pages(extra, 30);
+    probe_bank(4);
+    wait_quiet(2000);
+    finish_run();
+  endtask
+
+  task automatic run_update();
+    int unsigned u = segment_for(2, 0);
+    int unsigned v = segment_for(2, 1);
+    int unsigned w = segment_for(3, 0);
+    int unsigned m = segment_for(5, 0);
+    int unsigned r = segment_for(6, 0);
+    segment_state st;
+    extent_list list;
+    int earlier;
+    int k;
+    logic [31:0] lpa;
+    logic [31:0] ppa;
+    bit starts[ENTRIES];
+    watchdog_cycles = 30000;
+
+    // Segment U: extents of at least eight pages with one four-page extent at 508
+    foreach (starts[i]) starts[i] = (i % 64 == 0) || i == 508 || i == 512;
+    fill_pattern(u, pattern_from_starts(rng, starts));
+    fill_pattern(v, make_pattern(rng, 63));
+    fill_pattern(w, make_pattern(rng, 64));
+    fill_pattern(r, make_pattern(rng, 40));
+    wait_quiet(2000);
+    st = state_of(u);
+
+    note("update: split in the middle");
+    list = st.current();
+    earlier = list.count();
+    update(make_lpa(u, 70), ~list.ppa_at(70));
+    wait_quiet(500);
+    if (st.current().count() != earlier + 2) fail("model: middle split did not add two extents");
+
+    note("update: split at the left and the right edge");
+    update(make_lpa(u, 128), ~st.current().ppa_at(128));
+    update(make_lpa(u, 255), ~st.current().ppa_at(255));
+    wait_quiet(500);
+    if (st.current().count() != earlier + 4) fail("model: edge splits did not add one extent each");
+
+    note("update: extend left and extend right");
+    list = st.current();
+    k = list.index_of(320);
+    update(make_lpa(u, 320), list.item[k-1].ppa + 32'(list.item[k-1].length));
+    k = list.index_of(447);
+    update(make_lpa(u, 447), list.item[k+1].ppa - 32'd1);
+    wait_quiet(500);
+    if (st.current().count() != earlier + 4) fail("model: extends changed the extent count");
+
+    note("update: delete an emptied extent from both sides");
+    list = st.current();
+    k = list.index_of(128);
+    update(make_lpa(u, 128), list.item[k-1].ppa + 32'(list.item[k-1].length));
+    wait_quiet(500);
+    list = st.current();
+    k = list.index_of(255);
+    update(make_lpa(u, 255), list.item[k+1].ppa - 32'd1);
+    wait_quiet(500);
+    if (st.current().count() != earlier + 2) fail("model: emptied extents were not deleted");
+
+    note("update: sequential overwrite of offsets 508 to 511");
+    earlier = st.current().count();
+    for (int i = 508; i < 512; i++) begin
+      list = st.current();
+      k = list.index_of(i);
+      update(make_lpa(u, i), list.item[k-1].ppa + 32'(list.item[k-1].length));
+      wait_quiet(500);
+    end
+    if (st.current().count() != earlier - 1) fail("model: sequential overwrite did not remove the extent");
+
+    note("update: sequential overwrite of a run across extents");
+    earlier = st.current().count();
+    ppa = rng.next();
+    for (int i = 600; i < 760; i++) update(make_lpa(u, i), ppa + 32'(i - 600));
+    wait_quiet(6000);
+    note($sformatf("update: extent count %0d before, %0d after", earlier, st.current().count()));
+    if (st.current().count() > earlier + 1) fail("extent count grew during a sequential overwrite");
+    lookup_pages(u, 64);
+    wait_quiet(500);
+    flush_request(0, u);
+    flush_wait(2000);
+
+    note("update: OVERFLOW of a dirty segment");
+    make_dirty(v);
+    wait_quiet(500);
+    list = state_of(v).current();
+    k = 0;
+    while (list.item[k].length < 3) k++;
+    lpa = make_lpa(v, int'(list.item[k].start) + 1);
+    ppa = ~list.ppa_at(int'(list.item[k].start) + 1);
+    update(lpa, ppa);
+    wait_quiet(1000);
+    if (last_update_status[lpa] != UPDATE_OVERFLOW) fail("update that makes 65 extents was not answered OVERFLOW");
+    lookup(lpa);
+    lookup_pages(v, 4);
+    wait_quiet(500);
+    fill(v);
+    wait_quiet(1000);
+    if (last_fill_status != FILL_INCOMPRESSIBLE) fail("refill after OVERFLOW should be INCOMPRESSIBLE");
+
+    note("update: OVERFLOW of a clean segment");
+    list = state_of(w).current();
+    k = 0;
+    while (list.item[k].length < 3) k++;
+    lpa = make_lpa(w, int'(list.item[k].start) + 1);
+    update(lpa, ~list.ppa_at(int'(list.item[k].start) + 1));
+    wait_quiet(1000);
+    if (last_update_status[lpa] != UPDATE_OVERFLOW) fail("update of a clean 64-extent segment was not answered OVERFLOW");
+    lookup(lpa);
+    wait_quiet(200);
+
+    note("update: MISS, then the page is read back through a fill");
+    lpa = make_lpa(m, 333);
+    update(lpa, 32'h0BAD_F00D);
+    wait_quiet(500);
+    if (last_update_status[lpa] != UPDATE_MISS) fail("update of a segment that is not resident was not answered MISS");
+    fill(m);
+    wait_quiet(1000);
+    lookup(lpa);
+    lookup(make_lpa(m, 332));
+    lookup(make_lpa(m, 334));
+    wait_quiet(200);
+
+    note("update: random updates near the 64-extent limit");
+    for (int i = 0; i < 120; i++) begin
+      choose_update(r, rng.range(0, 5), lpa, ppa);
+      update(lpa, ppa, rng.range(0, 3));
+      if (i % 10 == 0) lookup_pages(r, 8);
+      wait_update_queue(2);
+      if (!state_of(r).possible) begin
+        wait_quiet(2000);
+        fill(r);
+        wait_quiet(2000);
+        if (!state_of(r).possible) break;
+      end
+    end
+    finish_run();
+  endtask
+
+  task automatic run_collisions();
+    int unsigned a = segment_for(0, 0);
+    int unsigned b = segment_for(1, 0);
+    int unsigned c = segment_for(2, 0);
+    int unsigned d = segment_for(3, 0);
+    int unsigned e = segment_for(3, 1);
+    int unsigned f = segment_for(4, 0);
+    int unsigned g = segment_for(6, 0);
+    int unsigned t;
+    int unsigned s1;
+    int unsigned s2;
+    logic [31:0] lpa;
+    logic [31:0] ppa;
+    longint accept_update;
+    longint accept_lookup;
+    int bank5[$];
+    watchdog_cycles = 40000;
+
+    for (int i = 0; i < 8; i++) fill_pattern(segment_for(i, 0), make_pattern(rng, 40));
+    wait_quiet(3000);
+
+    note("collisions: lookup and update of one segment in the same cycle, lookups one to five cycles later");
+    lpa = make_lpa(a, 200);
+    update(lpa, 32'h1111_0000);
+    for (int i = 0; i < 40; i++) lookup(lpa);
+    accept_update = 0;
+    @(posedge core_clk);
+    while (update_accepts == 0 || lookup_accepts == 0) @(posedge core_clk);
+    note($sformatf("collisions: update accepted at %0d, first lookup at %0d", last_update_accept, last_lookup_accept));
+    wait_quiet(500);
+
+    note("collisions: lookup accepted one cycle before an update");
+    lpa = make_lpa(a, 201);
+    lookup(lpa);
+    update(lpa, 32'h2222_0000, 1);
+    lookup(lpa, 0);
+    wait_quiet(500);
+
+    note("collisions: updates to one segment in port order");
+    update(make_lpa(b, 10), 32'h3333_0000);
+    update(make_lpa(b, 11), 32'h3333_0001);
+    update(make_lpa(b, 10), 32'h3333_0010);
+    update(make_lpa(b, 12), 32'h3333_0002);
+    wait_quiet(1000);
+    lookup(make_lpa(b, 10));
+    lookup(make_lpa(b, 11));
+    lookup(make_lpa(b, 12));
+    wait_quiet(200);
+
+    note("collisions: fill of S with lookups and updates of S, then updates to other banks without a stall");
+    t = segment_for(0, 1);
+    dram.set(t, make_pattern(rng, 20));
+    fill(t);
+    while (!(fill_records.size() > 0 && fill_records[0].segment == t)) @(posedge core_clk);
+    update_stall_cycles = 0;
+    for (int i = 0; i < 6; i++) update(make_lpa(t, 100 + i), 32'h4444_0000 + 32'(i));
+    for (int i = 1; i < 8; i++) update(make_lpa(segment_for(i, 0), 500 + i), 32'h5555_0000 + 32'(i));
+    update(make_lpa(segment_for(1, 0), 600), 32'h5555_0100);
+    for (int i = 0; i < 20; i++) lookup(make_lpa(t, 100 + i));
+    wait_update_queue(0);
+    cycles(20);
+    if (update_stall_cycles != 0) fail($sformatf("update port stalled %0d cycles", update_stall_cycles));
+    wait_quiet(2000);
+    for (int i = 0; i < 6; i++) lookup(make_lpa(t, 100 + i));
+    wait_quiet(200);
+
+    note("collisions: S resident, fill of S");
+    fill(c);
+    wait_quiet(1000);
+    if (last_fill_status != FILL_RESIDENT) fail("fill of a resident segment not answered RESIDENT");
+
+    note("collisions: full bank queue");
+    for (int i = 0; i < 6; i++) update(make_lpa(g, 64 * i + 3), rng.next());
+    wait_quiet(2000);
+
+    note("collisions: update queued when the first fill beat of its segment is accepted");
+    s1 = segment_for(3, 2);
+    dram.set(s1, make_pattern(rng, 16));
+    update(make_lpa(d, 0), rng.next());
+    update(make_lpa(d, 1), rng.next());
+    update(make_lpa(e, 0), rng.next());
+    update(make_lpa(s1, 77), 32'h6666_0000);
+    fill(s1, 0, 1);
+    wait_quiet(3000);
+    note($sformatf("collisions: queued update retried %0d times", update_retry_count.exists(make_lpa(s1, 77)) ?
+                   update_retry_count[make_lpa(s1, 77)] : 0));
+    lookup(make_lpa(s1, 77));
+    wait_quiet(200);
+
+    note("collisions: eviction after OVERFLOW with a lookup and an update of the segment");
+    t = segment_for(7, 1);
+    fill_pattern(t, make_pattern(rng, 63));
+    wait_quiet(1000);
+    make_dirty(t);
+    wait_quiet(500);
+    writeback_mode = READY_LOW;
+    begin
+      extent_list list = state_of(t).current();
+      int k = 0;
+      while (list.item[k].length < 3) k++;
+      update(make_lpa(t, int'(list.item[k].start) + 1), ~list.ppa_at(int'(list.item[k].start) + 1));
+    end
+    cycles(3);
+    update(make_lpa(t, 900), 32'h7777_0000);
+    for (int i = 0; i < 10; i++) lookup(make_lpa(t, 900), 3);
+    cycles(100);
+    writeback_mode = READY_ALWAYS;
+    wait_quiet(2000);
+    lookup(make_lpa(t, 900));
+    wait_quiet(200);
+
+    note("collisions: update during a flush write-back stalled by writeback_ready");
+    choose_update(f, 0, lpa, ppa);
+    update(lpa, ppa);
+    wait_quiet(500);
+    writeback_mode = READY_LOW;
+    flush_request(0, f);
+    choose_update(f, 0, lpa, ppa);
+    update(lpa, ppa);
+    lookup(make_lpa(f, 5));
+    for (int i = 0; i < 8; i++) lookup(lpa, 4);
+    cycles(150);
+    writeback_mode = READY_ALWAYS;
+    flush_wait(2000);
+    wait_quiet(1000);
+    if (!state_of(f).dirty()) fail("segment not dirty after an update held behind its flush");
+    flush_request(0, f);
+    flush_wait(2000);
+
+    note("collisions: bank 5 with one clean slot; lookup of T, then a fill that takes its slot");
+    flush_request(1, 0);
+    flush_wait(4000);
+    for (int i = 0; i < SLOTS; i++) begin
+      int unsigned s = segment_for(5, 10 + i);
+      if (i > 0) fill_pattern(s, make_pattern(rng, 3));
+    end
+    t = segment_for(5, 0);
+    wait_quiet(SLOTS * 140 + 500);
+    writeback_mode = READY_LOW;
+    for (int i = 1; i < SLOTS; i++) begin
+      choose_update(segment_for(5, 10 + i), 4, lpa, ppa);
+      update(lpa, ppa);
+    end
+    wait_quiet(4000, 0);
+    s1 = segment_for(5, 60);
+    dram.set(s1, make_pattern(rng, 9));
+    lookup(make_lpa(t, 300));
+    fill(s1);
+    for (int i = 0; i < 20; i++) lookup(make_lpa(t, 300 + i));
+    wait_quiet(1000, 0);
+    if (state_of(t).possible) fail("the only clean segment of a full bank was not evicted");
+    lookup(make_lpa(t, 301));
+    lookup(make_lpa(s1, 301));
+    wait_quiet(200, 0);
+
+    note("collisions: update rewriting the only clean slot while a fill needs a victim");
+    s2 = segment_for(5, 61);
+    dram.set(s2, make_pattern(rng, 9));
+    choose_update(s1, 4, lpa, ppa);
+    update(lpa, ppa);
+    fill(s2);
+    cycles(200);
+    if (!state_of(s1).possible) fail("slot under an update was taken as a victim");
+    writeback_mode = READY_ALWAYS;
+    wait_quiet(4000);
+    lookup(lpa);
+    lookup_pages(s2, 9);
+    probe_bank(5);
+    finish_run();
+  endtask
+
+  task automatic run_reservations();
+    int unsigned resident[$];
+    int unsigned late = segment_for(2, 5);
+    int unsigned victim_free;
+    logic [31:0] lpa;
+    logic [31:0] ppa;
+    watchdog_cycles = 30000;
+
+    note("reservations: fills with lookups over all banks and updates");
+    for (int b = 0; b < 8; b++) begin
+      resident.push_back(segment_for(b, 0));
+      fill_pattern(segment_for(b, 0), make_pattern(rng, rng.range(30, 60)));
+    end
+    wait_quiet(2000);
+    for (int b = 0; b < 8; b++) begin
+      dram.set(segment_for(b, 1), make_pattern(rng, rng.range(40, 64)));
+      fill(segment_for(b, 1));
+    end
+    while (fill_queue.size() > 0 || fill_busy) begin
+      @(posedge core_clk);
+      if (lookup_queue.size() < 2) lookup(make_lpa(resident[rng.range(0, 7)], rng.range(0, 1023)));
+      if (update_queue.size() < 1 && rng.chance(20)) begin
+        choose_update(resident[rng.range(0, 7)], rng.range(0, 5), lpa, ppa);
+        update(lpa, ppa);
+      end
+    end
+    wait_quiet(3000);
+
+    note("reservations: 64-extent segment with groups on consecutive beats, one lookup per cycle to its bank");
+    for (int i = 0; i < 400; i++) lookup(make_lpa(resident[2], rng.range(0, 1023)));
+    cycles(20);
+    fill_file(late, "tests/cases/late_groups_64.hex");
+    wait_quiet(3000);
+    note($sformatf("reservations: fill accepted over %0d cycles", last_fill_span));
+    if (last_fill_span != BEATS) fail($sformatf("fill under lookup load took %0d cycles, 128 expected", last_fill_span));
+    lookup_pages(late, 64);
+    wait_quiet(500);
+
+    note("reservations: fill groups and update rewrites in one bank at once");
+    for (int i = 0; i < 40; i++) begin
+      choose_update(resident[3], i % 2 ? 0 : 5, lpa, ppa);
+      update(lpa, ppa, 2);
+    end
+    fill_file(segment_for(3, 6), "tests/cases/late_groups_64.hex");
+    while (fill_queue.size() > 0 || fill_busy) begin
+      @(posedge core_clk);
+      if (lookup_queue.size() < 2) lookup(make_lpa(rng.chance(50) ? resident[3] : resident[rng.range(0, 7)], rng.range(0, 1023)));
+    end
+    wait_quiet(4000);
+    if (last_fill_span != BEATS) fail($sformatf("fill beside update rewrites took %0d cycles, 128 expected", last_fill_span));
+    lookup_pages(segment_for(3, 6), 64);
+    lookup_pages(resident[3], 64);
+    wait_quiet(500);
+
+    note("reservations: lookups interleaved over all banks with write-backs");
+    writeback_mode = READY_RANDOM;
+    writeback_percent = 50;
+    flush_request(1, 0);
+    for (int i = 0; i < 600; i++) lookup(make_lpa(resident[i % 8], rng.range(0, 1023)));
+    flush_wait(4000);
+    finish_run();
+  endtask
+
+  task automatic run_writeback();
+    int unsigned a = segment_for(0, 0);
+    int unsigned b = segment_for(1, 0);
+    int unsigned pool[$];
+    logic [31:0] lpa;
+    logic [31:0] ppa;
+    int earlier;
+    watchdog_cycles = 40000;
+
+    for (int i = 0; i < 8; i++) begin
+      pool.push_back(segment_for(i, 0));
+      fill_pattern(segment_for(i, 0), make_pattern(rng, rng.range(10, 60)));
+    end
+    wait_quiet(2000);
+
+    note("writeback: flush of one dirty segment");
+    choose_update(a, 0, lpa, ppa);
+    update(lpa, ppa);
+    wait_quiet(500);
+    earlier = count_writebacks;
+    flush_request(0, a);
+    flush_wait(2000);
+    if (count_writebacks != earlier + 1) fail("flush of one dirty segment did not write it back once");
+
+    note("writeback: flush of a clean segment writes nothing");
+    earlier = count_writebacks;
+    flush_request(0, b);
+    flush_wait(2000);
+    cycles(50);
+    if (count_writebacks != earlier) fail("flush of a clean segment wrote it back");
+
+    note("writeback: flush of all with each writeback_ready pattern");
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      for (int i = 0; i < 16; i++) begin
+        choose_update(pool[i % 8], rng.range(0, 5), lpa, ppa);
+        update(lpa, ppa);
+      end
+      wait_quiet(2000);
+      writeback_mode = pattern == 0 ? READY_RANDOM : pattern == 1 ? READY_ALTERNATE : pattern == 2 ? READY_BURSTS : READY_ALWAYS;
+      writeback_percent = 30;
+      flush_request(1, 0);
+      for (int i = 0; i < 100; i++) lookup(make_lpa(pool[i % 8], rng.range(0, 1023)));
+      flush_wait(6000);
+    end
+
+    note("writeback: bank 6 runs out of clean slots");
+    writeback_mode = READY_RANDOM;
+    writeback_percent = 60;
+    for (int i = 1; i < SLOTS; i++) fill_pattern(segment_for(6, i), make_pattern(rng, rng.range(2, 12)));
+    wait_quiet(SLOTS * 140 + 1000);
+    for (int i = 0; i < SLOTS; i++) begin
+      choose_update(segment_for(6, i), 4, lpa, ppa);
+      update(lpa, ppa);
+    end
+    wait_quiet(4000);
+    earlier = count_writebacks;
+    for (int i = SLOTS; i < SLOTS + 6; i++) begin
+      fill_pattern(segment_for(6, i), make_pattern(rng, rng.range(2, 12)));
+      for (int k = 0; k < 4; k++) begin
+        int unsigned s = random_resident(6);
+        choose_update(s, 4, lpa, ppa);
+        update(lpa, ppa, 30);
+      end
+    end
+    wait_quiet(8000);
+    note($sformatf("writeback: %0d write-backs ahead of need", count_writebacks - earlier));
+    if (count_writebacks == earlier) fail("no write-back ahead of need in a bank with no clean slot");
+    probe_bank(6);
+
+    note("writeback: long low writeback_ready during updates");
+    writeback_mode = READY_LOW;
+    flush_request(1, 0);
+    random_traffic(300, 50, 20, pool, 0);
+    writeback_mode = READY_ALWAYS;
+    flush_wait(6000);
+    finish_run();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] scratch_values[4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h1234_5678};
+    logic [11:0] unmapped[5] = '{12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC};
+    logic [31:0] data;
+    int unsigned pool[$];
+    int unsigned s;
+    logic [31:0] lpa;
+    logic [31:0] ppa;
+    watchdog_cycles = 30000;
+
+    note("registers: values after reset");
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    reg_expect(REG_SCRATCH, 0, '1, "SCRATCH");
+    reg_expect(REG_FLUSH, 0, 32'h8000_0000, "FLUSH");
+    reg_expect(REG_STATUS, 1, 32'h7, "STATUS");
+    check_counters("after reset");
+
+    note("registers: SCRATCH and read-only registers");
+    foreach (scratch_values[k]) begin
+      reg_write(REG_SCRATCH, scratch_values[k]);
+      reg_expect(REG_SCRATCH, scratch_values[k], '1, "SCRATCH");
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    reg_write(REG_LOOKUPS, 32'h55);
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, 1, 32'h7, "STATUS after a write");
+    check_counters("after writes to read-only registers");
+
+    note("registers: sizes other than a word and unmapped addresses");
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      expect_error(0, REG_SCRATCH, 3'(size), "size");
+      expect_error(1, REG_SCRATCH, 3'(size), "size");
+      expect_error(0, REG_LOOKUPS, 3'(size), "size");
+    end
+    foreach (unmapped[k]) begin
+      expect_error(0, unmapped[k], 3'd2, "unmapped");
+      expect_error(1, unmapped[k], 3'd2, "unmapped");
+    end
+    reg_expect(REG_SCRATCH, 32'h1234_5678, '1, "SCRATCH after errors");
+
+    note("registers: counters after traffic");
+    make_pool(pool, 2, 0, 5, 60);
+    for (int i = 0; i < 8; i++) fill(pool[2 * i]);
+    wait_quiet(2000);
+    writeback_mode = READY_RANDOM;
+    random_traffic(1500, 70, 25, pool, 30);
+    wait_quiet(4000);
+    check_counters("after traffic");
+
+    note("registers: STATUS during a fill");
+    s = segment_for(7, 9);
+    dram.set(s, make_pattern(rng, 20));
+    fill(s);
+    while (fill_records.size() == 0) @(posedge core_clk);
+    repeat (4) @(posedge hclk);
+    reg_expect(REG_STATUS, 32'h5, 32'h5, "STATUS during a fill");
+    wait_quiet(1000);
+    repeat (4) @(posedge hclk);
+    reg_expect(REG_STATUS, 32'h1, 32'h7, "STATUS after a fill");
+
+    note("registers: FLUSH and BUSY with writeback_ready low, and a second FLUSH while busy");
+    s = random_resident(-1);
+    choose_update(s, 0, lpa, ppa);
+    update(lpa, ppa);
+    choose_update(pool[1], 0, lpa, ppa);
+    if (state_of(pool[1]).possible) update(lpa, ppa);
+    wait_quiet(500);
+    writeback_mode = READY_LOW;
+    flush_request(0, s);
+    cycles(30);
+    reg_expect(REG_FLUSH, 32'h8000_0000, 32'h8000_0000, "FLUSH BUSY");
+    reg_expect(REG_STATUS, 32'h3, 32'h3, "STATUS flush busy");
+    reg_write(REG_FLUSH, {2'b11, 8'd0, 22'd0});
+    cycles(30);
+    writeback_mode = READY_ALWAYS;
+    flush_wait(2000);
+    cycles(50);
+    reg_expect(REG_STATUS, 32'h1, 32'h7, "STATUS after the flush");
+    if (state_of(pool[1]).possible && !state_of(pool[1]).dirty() && pool[1] != s)
+      fail("FLUSH written while BUSY was not ignored");
+
+    note("registers: COUNTER_CLEAR");
+    reg_write(REG_COUNTER_CLEAR, 32'd0);
+    check_counters("after writing 0 to COUNTER_CLEAR");
+    clear_counters();
+    check_counters("after COUNTER_CLEAR");
+    random_traffic(600, 70, 20, pool, 30);
+    wait_quiet(4000);
+    check_counters("after traffic following COUNTER_CLEAR");
+    finish_run();
+  endtask
+
+  task automatic run_reset_core();
+    int unsigned pool[$];
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    watchdog_cycles = 30000;
+
+    make_pool(pool, 1, 0, 4, 50);
+    for (int i = 0; i < 8; i++) fill(pool[i]);
+    reg_write(REG_SCRATCH, 32'hC0DE_0001);
+    writeback_mode = READY_RANDOM;
+    random_traffic(1600, 60, 20, pool, 0);
+
+    note("reset_core: core reset in mid-traffic at its minimum length");
+    fork
+      core_reset();
+      begin
+        #(fabric_period * 5.0);
+        ahb_transfer(0, REG_LOOKUPS, '0, 3'd2, data, error, aborted);
+        if (!error) fail("core register read during a core reset not answered ERROR");
+        ahb_transfer(0, REG_STATUS, '0, 3'd2, data, error, aborted);
+        if (error) fail("STATUS read during a core reset answered ERROR");
+        else if (data[0]) fail("STATUS reads core out of reset during a core reset");
+        reg_expect(REG_SCRATCH, 32'hC0DE_0001, '1, "SCRATCH during a core reset");
+        reg_expect(REG_ID, ID_VALUE, '1, "ID during a core reset");
+      end
+      begin
+        for (int i = 0; i < 60; i++) begin
+          @(posedge core_clk);
+          if (lookup_queue.size() < 2) lookup(make_lpa(pool[rng.range(0, pool.size() - 1)], rng.range(0, 1023)));
+          if (update_queue.size() < 1) update(make_lpa(pool[rng.range(0, pool.size() - 1)], rng.range(0, 1023)), rng.next());
+        end
+      end
+    join
+    wait_core_ready();
+    note($sformatf("reset_core: first lookup after the reset accepted at cycle %0d", last_lookup_accept));
+    wait_quiet(4000, 0);
+    writeback_mode = READY_ALWAYS;
+    wait_quiet(4000);
+
+    note("reset_core: every segment resident before the reset misses");
+    foreach (pool[k]) lookup(make_lpa(pool[k], rng.range(0, 1023)));
+    wait_quiet(500);
+    reg_expect(REG_SCRATCH, 32'hC0DE_0001, '1, "SCRATCH after a core reset");
+    reg_expect(REG_STATUS, 32'h1, 32'h7, "STATUS after a core reset");
+    check_counters("after a core reset");
+
+    note("reset_core: core reset with an AHB transfer in flight, and asserted near a clock edge");
+    for (int i = 0; i < 8; i++) fill(pool[i]);
+    random_traffic(1200, 60, 20, pool, 0);
+    fork
+      begin
+        @(posedge core_clk);
+        #(core_period - 0.02);
+        core_rst_n = 1'b0;
+        note("core reset asserted 20 ps before an edge");
+        #(minimum_reset_ns());
+        core_rst_n = 1'b1;
+      end
+      begin
+        ahb_transfer(0, REG_HITS, '0, 3'd2, data, error, aborted);
+        note($sformatf("reset_core: transfer in flight ended with %s", error ? "ERROR" : "OKAY"));
+      end
+    join
+    wait_core_ready();
+    lookup(make_lpa(pool[0], 1));
+    update(make_lpa(pool[0], 2), 32'h1);
+    fill(pool[0]);
+    wait_quiet(2000);
+    random_traffic(1000, 60, 20, pool, 30);
+    finish_run();
+  endtask
+
+  task automatic run_reset_fabric();
+    int unsigned pool[$];
+    logic [31:0] data;
+    logic [31:0] earlier;
+    bit error;
+    bit aborted;
+    int unsigned s;
+    logic [31:0] lpa;
+    logic [31:0] ppa;
+    watchdog_cycles = 40000;
+
+    make_pool(pool, 2, 0, 4, 50);
+    for (int i = 0; i < 16; i++) fill(pool[i]);
+    reg_write(REG_SCRATCH, 32'hFAB0_0001);
+    random_traffic(1500, 60, 20, pool, 0);
+
+    note("reset_fabric: fabric reset in mid-traffic at its minimum length");
+    fork
+      fabric_reset();
+      random_traffic(200, 70, 20, pool, 30);
+    join
+    @(posedge hclk);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID in the first cycle after a fabric reset");
+    reg_expect(REG_SCRATCH, 32'h0, '1, "SCRATCH after a fabric reset");
+    repeat (4) @(posedge hclk);
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS after a fabric reset");
+    wait_quiet(4000);
+    check_counters("after a fabric reset");
+
+    note("reset_fabric: fabric reset in each cycle of a core register read");
+    for (int k = 0; k < 12; k++) begin
+      fork
+        ahb_transfer(0, REG_LOOKUPS, '0, 3'd2, data, error, aborted);
+        begin
+          @(negedge hclk);
+          repeat (k) @(posedge hclk);
+          #(fabric_period * 0.3);
+          hresetn = 1'b0;
+          #(minimum_reset_ns());
+          hresetn = 1'b1;
+        end
+      join
+      @(posedge hclk);
+      check_counters($sformatf("after a read cut at cycle %0d", k));
+    end
+
+    note("reset_fabric: fabric reset in each cycle of a COUNTER_CLEAR write");
+    for (int k = 0; k < 12; k++) begin
+      lookup(make_lpa(pool[0], k));
+      wait_quiet(100);
+      fork
+        ahb_transfer(1, REG_COUNTER_CLEAR, 32'd1, 3'd2, data, error, aborted);
+        begin
+          @(negedge hclk);
+          repeat (k) @(posedge hclk);
+          #(fabric_period * 0.6);
+          hresetn = 1'b0;
+          #(minimum_reset_ns());
+          hresetn = 1'b1;
+        end
+      join
+      @(posedge hclk);
+      reg_read(REG_LOOKUPS, earlier);
+      if (earlier == 0) begin
+        count_lookups = 0;
+        count_hits = 0;
+        count_retries = 0;
+        count_updates = 0;
+        count_fills = 0;
+        count_writebacks = 0;
+      end
+      note($sformatf("reset_fabric: clear cut at cycle %0d %s", k, earlier == 0 ? "took effect" : "was dropped"));
+      check_counters($sformatf("after a clear cut at cycle %0d", k));
+      lookup(make_lpa(pool[1], k));
+      wait_quiet(100);
+      cycles(40);
+      check_counters("with no false clear");
+    end
+
+    note("reset_fabric: fabric reset in each cycle of a FLUSH write");
+    for (int k = 0; k < 10; k++) begin
+      int wb_before;
+      s = pool[k % pool.size()];
+      if (!state_of(s).possible) continue;
+      choose_update(s, 0, lpa, ppa);
+      update(lpa, ppa);
+      wait_quiet(500);
+      wb_before = writebacks_of.exists(s) ? writebacks_of[s] : 0;
+      fork
+        ahb_transfer(1, REG_FLUSH, {1'b1, 9'd0, s[21:0]}, 3'd2, data, error, aborted);
+        begin
+          @(negedge hclk);
+          repeat (k) @(posedge hclk);
+          #(fabric_period * 0.5);
+          hresetn = 1'b0;
+          #(minimum_reset_ns());
+          hresetn = 1'b1;
+        end
+      join
+      cycles(300);
+      if (writebacks_of.exists(s) && writebacks_of[s] > wb_before + 1) fail("one FLUSH write cut by reset wrote back twice");
+      flush_request(0, s);
+      flush_wait(2000);
+    end
+
+    note("reset_fabric: fabric reset near a clock edge during traffic");
+    fork
+      begin
+        @(posedge hclk);
+        #(fabric_period - 0.01);
+        hresetn = 1'b0;
+        #(minimum_reset_ns());
+        hresetn = 1'b1;
+      end
+      random_traffic(300, 60, 20, pool, 30);
+    join
+    @(posedge hclk);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after a fabric reset near an edge");
+    finish_run();
+  endtask
+
+  task automatic run_reset_both();
+    int unsigned pool[$];
+    int order;
+    real offset;
+    watchdog_cycles = 40000;
+
+    make_pool(pool, 2, 0, 4, 64);
+    for (int i = 0; i < 16; i++) fill(pool[i]);
+    writeback_mode = READY_RANDOM;
+    note("reset_both: random start state");
+    random_traffic(rng.range(400, 2400), 60, 25, pool, 40);
+    order = rng.range(0, 2);
+    offset = real'(rng.range(0, 1000)) / 1000.0 * 20.0;
+    note($sformatf("reset_both: order %0d, offset %0.3f ns", order, offset));
+    fork
+      begin
+        if (order == 2) #(offset);
+        core_rst_n = 1'b0;
+        #(minimum_reset_ns());
+        core_rst_n = 1'b1;
+      end
+      begin
+        if (order == 1) #(offset);
+        hresetn = 1'b0;
+        #(minimum_reset_ns());
+        hresetn = 1'b1;
+      end
+    join
+    wait_core_ready();
+    @(posedge hclk);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after both resets");
+    reg_expect(REG_SCRATCH, 32'h0, '1, "SCRATCH after both resets");
+    wait_quiet(4000, 0);
+    writeback_mode = READY_ALWAYS;
+    wait_quiet(4000);
+    check_counters("after both resets");
+    foreach (pool[k]) lookup(make_lpa(pool[k], rng.range(0, 1023)));
+    wait_quiet(500);
+
+    note("reset_both: both resets together, asserted near the edges");
+    for (int i = 0; i < 8; i++) fill(pool[i]);
+    random_traffic(600, 60, 20, pool, 0);
+    @(posedge core_clk);
+    #(core_period - 0.01);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(minimum_reset_ns());
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    wait_core_ready();
+    writeback_mode = READY_RANDOM;
+    random_traffic(1500, 60, 25, pool, 40);
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main sequence
+  // ------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    tag_base = 32'(rng.range(1, 200000));
+    $display("l2pc_tb: run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+
+    // Apply both resets from time zero
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(minimum_reset_ns() + 3.3);
+    hresetn = 1'b1;
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    note("out of reset");
+
+    case (test_name)
+      "traffic": run_traffic();
+      "latency": run_latency();
+      "workload": run_workload();
+      "fill_limits": run_fill_limits();
+      "update": run_update();
+      "collisions": run_collisions();
+      "reservations": run_reservations();
+      "writeback": run_writeback();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_fabric": run_reset_fabric();
+      "reset_both": run_reset_both();
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_run_failed();
+      end
+    endcase
+  end
+
+endmodule

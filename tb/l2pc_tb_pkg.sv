@@ -1,0 +1,195 @@
+// Seafarer-L2PC testbench records and stimulus
+package l2pc_tb_pkg;
+  import l2pc_ref_pkg::*;
+
+  localparam int SLOTS = 32;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int LOOKUP_LATENCY = 11;
+  localparam int BEATS = 128;
+
+  localparam logic [1:0] LOOKUP_HIT = 2'd0;
+  localparam logic [1:0] LOOKUP_MISS = 2'd1;
+  localparam logic [1:0] LOOKUP_RETRY = 2'd2;
+
+  localparam logic [1:0] UPDATE_APPLIED = 2'd0;
+  localparam logic [1:0] UPDATE_MISS = 2'd1;
+  localparam logic [1:0] UPDATE_OVERFLOW = 2'd2;
+  localparam logic [1:0] UPDATE_RETRY = 2'd3;
+
+  localparam logic [1:0] FILL_CACHED = 2'd0;
+  localparam logic [1:0] FILL_INCOMPRESSIBLE = 2'd1;
+  localparam logic [1:0] FILL_RESIDENT = 2'd2;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_SCRATCH = 12'h004;
+  localparam logic [11:0] REG_FLUSH = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_LOOKUPS = 12'h010;
+  localparam logic [11:0] REG_HITS = 12'h014;
+  localparam logic [11:0] REG_RETRIES = 12'h018;
+  localparam logic [11:0] REG_UPDATES = 12'h01C;
+  localparam logic [11:0] REG_FILLS = 12'h020;
+  localparam logic [11:0] REG_WRITEBACKS = 12'h024;
+  localparam logic [11:0] REG_COUNTER_CLEAR = 12'h028;
+  localparam logic [31:0] ID_VALUE = 32'h4C325043;
+
+  // Pseudo-random numbers independent of the simulator's generator
+  class random_source;
+    logic [63:0] state;
+
+    function new(int unsigned seed);
+      state = 64'h9E3779B97F4A7C15 ^ {32'd0, seed};
+      void'(next());
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[47:16];
+    endfunction
+
+    // Uniform in low to high, both included
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  // Tracked state of one segment
+  class segment_state;
+    int unsigned segment;
+    bit possible;
+    bit certain;
+    extent_list version[$];
+    int version_id[$];
+    int outstanding;
+    longint last_answer = -100;
+    bit fill_open;
+    bit fill_on_resident;
+    longint fill_start = -100;
+    longint fill_done = -100;
+    longint overflow_answer = -100;
+    int generation;
+
+    function new(int unsigned segment);
+      this.segment = segment;
+    endfunction
+
+    function bit dirty();
+      return version.size() > 1;
+    endfunction
+
+    function extent_list current();
+      return version[version.size() - 1];
+    endfunction
+
+    function void forget();
+      possible = 0;
+      certain = 0;
+      version.delete();
+      version_id.delete();
+    endfunction
+  endclass
+
+  // Expected outcome of one accepted lookup
+  typedef struct {
+    logic [31:0] lpa;
+    longint accept;
+    int wait_mark;
+    int generation;
+    bit retry_required;
+    bit retry_allowed;
+    bit hit_allowed;
+    bit miss_allowed;
+    logic [31:0] ppa;
+  } lookup_expect_t;
+
+  // One accepted update
+  typedef struct {
+    logic [31:0] lpa;
+    logic [31:0] ppa;
+    logic [3:0] id;
+    longint accept;
+    int bank_outstanding;
+    int sequence_number;
+  } update_record_t;
+
+  // One update waiting in the requester
+  typedef struct {
+    logic [31:0] lpa;
+    logic [31:0] ppa;
+    int gap;
+    int sequence_number;
+  } update_item_t;
+
+  typedef struct {
+    logic [31:0] lpa;
+    int gap;
+  } lookup_item_t;
+
+  typedef struct {
+    int unsigned segment;
+    int gap;
+    bit force_start;
+  } fill_item_t;
+
+  function automatic logic [31:0] make_lpa(int unsigned segment, int offset);
+    return {segment[21:0], offset[9:0]};
+  endfunction
+
+  function automatic int unsigned segment_of(logic [31:0] lpa);
+    return int'(lpa[31:10]);
+  endfunction
+
+  function automatic int bank_of(int unsigned segment);
+    return int'(segment[2:0]);
+  endfunction
+
+  // Build a raw segment from extent starts and random pages
+  function automatic raw_segment pattern_from_starts(random_source rng, bit starts[ENTRIES]);
+    raw_segment raw = new();
+    logic [31:0] base = rng.next();
+    int run = 0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (i > 0 && starts[i]) begin
+        logic [31:0] next_base = rng.next();
+        if (next_base == raw.entry[i-1] + 32'd1) next_base = next_base + 32'd7;
+        base = next_base;
+        run = 0;
+      end
+      raw.entry[i] = base + 32'(run);
+      run++;
+    end
+    return raw;
+  endfunction
+
+  // Random segment with an exact extent count
+  function automatic raw_segment make_pattern(random_source rng, int extents);
+    bit starts[ENTRIES];
+    int placed = 1;
+    foreach (starts[i]) starts[i] = 0;
+    starts[0] = 1;
+    while (placed < extents) begin
+      int position = rng.range(1, ENTRIES - 1);
+      if (!starts[position]) begin
+        starts[position] = 1;
+        placed++;
+      end
+    end
+    return pattern_from_starts(rng, starts);
+  endfunction
+
+  // Segment whose eight groups close on the last eight beats
+  function automatic raw_segment make_late_groups(random_source rng);
+    bit starts[ENTRIES];
+    foreach (starts[i]) starts[i] = 0;
+    for (int k = 0; k < 8; k++) starts[k * 121] = 1;
+    for (int i = 968; i < ENTRIES; i++) starts[i] = 1;
+    return pattern_from_starts(rng, starts);
+  endfunction
+
+endpackage
