@@ -95,13 +95,23 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Test ports, south edge
 # Give the test ports a quarter of the period in either mode. In functional mode only scan_out is live, from the last
-# register of each chain.
+# register of each chain. Chain 19 shifts on hclk, the bank chains 0 to 15 and the top's 16 to 18 on core_clk.
 set test_budget [expr {0.25 * $core_period}]
-set test_inputs [get_ports {scan_en test_mode scan_in}]
-set_input_delay {*}$core -max $test_budget $test_inputs
-set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max $test_budget [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]
+set core_test_inputs [get_ports {scan_en test_mode}]
+set core_test_outputs {}
+for {set chain 0} {$chain <= 18} {incr chain} {
+  lappend core_test_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_test_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max $test_budget $core_test_inputs
+set_input_delay {*}$core -min 0 $core_test_inputs
+set_output_delay {*}$core -max $test_budget $core_test_outputs
+set_output_delay {*}$core -min 0 $core_test_outputs
+set fabric_test_budget [expr {0.25 * $fabric_period}]
+set_input_delay {*}$fabric -max $fabric_test_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fabric -max $fabric_test_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 
 # Asynchronous resets
 set_input_delay {*}$core -max [expr {0.25 * $core_period}] [get_ports core_rst_n]

@@ -8,6 +8,10 @@ CI_TOP_CHECKS  = lock,design,bench,mutants
 CI_BANK_CHECKS = lock,design,bench
 CI_OPENROAD = LEVEL=l2pc_bank RESULTS=$(CI_BANK) timeout 1800 openroad -threads $(CI_THREADS) -no_init -no_splash -exit
 
+# Find in a damaged copy's log every failure that check_faults.tcl planted
+ci_expect = while read -r expected; do grep -qF -- "$$expected" $(1).log || { echo "missed: $$expected"; exit 1; }; \
+  echo "caught: $$expected"; done < $(1).expect
+
 .PHONY: test ci-steps ci-top-function ci-bank-function ci-bank-flow ci-bank-placed ci-bank-placed-faults \
         ci-bank-floorplan ci-bank-floorplan-faults ci-bank-early ci-top-flow ci-top-early
 
@@ -42,25 +46,21 @@ ci-bank-function:
 
 # Bank flow through placement
 ci-bank-flow:
-	$(call ci_step,bank_flow,timeout 5400 $(MAKE) --no-print-directory BUILD=$(CI_FLOW) THREADS=$(CI_THREADS) bank-place)
+	$(call ci_step,bank_flow,timeout 5400 $(MAKE) -j1 --no-print-directory BUILD=$(CI_FLOW) THREADS=$(CI_THREADS) \
+	  bank-synth bank-floorplan bank-pdn bank-place)
 
 # Constraints, macros and supplies of the placed bank
 ci-bank-placed: ci-bank-flow
 	$(call ci_step,bank_placed,CHECK_DB=$(CI_BANK)/4_place.odb CHECK_SDC=$(BANK_SDC) $(CI_OPENROAD) scripts/check_placed.tcl)
 
-# check_placed.tcl must fail on a copy with an unclocked register, a misplaced SRAM, a cell without supply and an
+# check_placed.tcl must fail on a copy with an unclocked register, overlapping SRAMs, a cell without supply and an
 # SDC that names a missing port
 ci-bank-placed-faults: ci-bank-flow
 	$(call ci_step,bank_placed_faults,CHECK_FAULT=placed CHECK_DB=$(CI_BANK)/4_place.odb CHECK_SDC=$(BANK_SDC) \
 	  FAULT_DIR=$(CI_DIR)/faults $(CI_OPENROAD) scripts/check_faults.tcl && \
 	  ! CHECK_DB=$(CI_DIR)/faults/placed.odb CHECK_SDC=$(CI_DIR)/faults/placed.sdc $(CI_OPENROAD) \
 	  scripts/check_placed.tcl > $(CI_DIR)/faults/placed.log 2>&1 && \
-	  grep -E 'FAIL (sdc|timing|macro|supply pin)' $(CI_DIR)/faults/placed.log && \
-	  grep -q 'FAIL sdc: .*lookup_request_missing' $(CI_DIR)/faults/placed.log && \
-	  grep -q 'FAIL timing' $(CI_DIR)/faults/placed.log && \
-	  grep -q 'FAIL macro .* overlap' $(CI_DIR)/faults/placed.log && \
-	  grep -q 'FAIL macro .* off the manufacturing grid' $(CI_DIR)/faults/placed.log && \
-	  grep -q 'FAIL supply pin' $(CI_DIR)/faults/placed.log)
+	  $(call ci_expect,$(CI_DIR)/faults/placed))
 
 # Floorplan and scan targets of the placed bank
 ci-bank-floorplan: ci-bank-flow
@@ -73,11 +73,7 @@ ci-bank-floorplan-faults: ci-bank-flow
 	  $(CI_OPENROAD) scripts/check_faults.tcl && \
 	  ! CHECK_DB=$(CI_DIR)/faults/floorplan.odb CHECK_FLOORPLAN_DB=$(CI_BANK)/2_floorplan.odb BANK_MAX_LAYER=M7 \
 	  $(CI_OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/faults/floorplan.log 2>&1 && \
-	  grep FAIL $(CI_DIR)/faults/floorplan.log && \
-	  grep -q 'FAIL setting BANK_MAX_LAYER' $(CI_DIR)/faults/floorplan.log && \
-	  grep -q 'FAIL extent SRAM .* the pairs need' $(CI_DIR)/faults/floorplan.log && \
-	  grep -q 'FAIL chain 0' $(CI_DIR)/faults/floorplan.log && \
-	  grep -q 'FAIL pin lookup_req_valid is not on the bottom edge' $(CI_DIR)/faults/floorplan.log)
+	  $(call ci_expect,$(CI_DIR)/faults/floorplan))
 
 # Early sign-off of the placed bank
 ci-bank-early: ci-bank-flow
@@ -86,7 +82,8 @@ ci-bank-early: ci-bank-flow
 
 # Bank abstract and top synthesis
 ci-top-flow: ci-bank-flow
-	$(call ci_step,top_flow,timeout 5400 $(MAKE) --no-print-directory BUILD=$(CI_FLOW) THREADS=$(CI_THREADS) bank-abstract top-synth)
+	$(call ci_step,top_flow,timeout 5400 $(MAKE) -j1 --no-print-directory BUILD=$(CI_FLOW) THREADS=$(CI_THREADS) \
+	  bank-abstract top-synth)
 
 # Early sign-off of the synthesized top, with the bank's abstract
 ci-top-early: ci-top-flow

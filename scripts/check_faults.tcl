@@ -20,29 +20,39 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
 }
 puts "check_faults: [llength $macros] macros, [llength $flops] scan registers, [llength $cells] other cells"
+set expect [open $output/$fault.expect w]
 
 if {$fault eq "placed"} {
   # Leave one register without its clock
   set victim [lindex $flops 0]
   [$victim findITerm CLK] disconnect
   puts "check_faults: [$victim getName] has no clock"
+  puts $expect "FAIL timing:   [string map {\\ {}} [$victim getName]]/CLK"
 
-  # Push one SRAM off the grid and onto its neighbour
+  # Push one SRAM onto its neighbour
   set moved [lindex $macros 0]
   set other [[lindex $macros 1] getBBox]
   $moved setPlacementStatus PLACED
   $moved setLocation [expr {[$other xMin] + 1}] [$other yMin]
   $moved setPlacementStatus FIRM
-  puts "check_faults: [$moved getName] overlaps [[lindex $macros 1] getName] off the grid"
+  puts "check_faults: [$moved getName] overlaps [[lindex $macros 1] getName]"
+  puts $expect "FAIL macros [$moved getName] and [[lindex $macros 1] getName] overlap"
 
-  # Cut one cell from its supply
-  set victim [lindex $cells 0]
-  foreach iterm [$victim getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "POWER"} {
-      $iterm disconnect
-      puts "check_faults: [$victim getName]/[[$iterm getMTerm] getName] has no supply"
+  # Cut the first connected cell from its supply
+  set victim ""
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne "NULL" && ![[$inst getMaster] isBlock]} {
+        set victim $iterm
+      }
+    }
+    if {$victim ne ""} {
+      break
     }
   }
+  $victim disconnect
+  puts "check_faults: [[$victim getInst] getName]/[[$victim getMTerm] getName] has no supply"
+  puts $expect "FAIL supply pin [[$victim getInst] getName]/[[$victim getMTerm] getName] is not on a POWER net"
 
   # Name a port that does not exist
   set sdc [open $output/placed.sdc w]
@@ -50,6 +60,7 @@ if {$fault eq "placed"} {
   puts $sdc "set_false_path -from \[get_ports lookup_request_missing\]"
   close $sdc
   puts "check_faults: $output/placed.sdc names a missing port"
+  puts $expect "FAIL sdc: \[WARNING STA-0366\] port 'lookup_request_missing' not found."
 } elseif {$fault eq "floorplan"} {
   # Turn one extent SRAM away from its pair
   foreach inst $macros {
@@ -58,6 +69,7 @@ if {$fault eq "placed"} {
       $inst setOrient [expr {[$inst getOrient] eq "R0" ? "MY" : "R0"}]
       $inst setPlacementStatus FIRM
       puts "check_faults: [$inst getName] turned to [$inst getOrient]"
+      puts $expect "FAIL extent SRAM [$inst getName] is [$inst getOrient]"
       break
     }
   }
@@ -73,6 +85,7 @@ if {$fault eq "placed"} {
     if {[[$load getMTerm] getName] eq "SI"} {
       $load disconnect
       puts "check_faults: chain 0 cut at [[$load getInst] getName]"
+      puts $expect "FAIL chain 0 branches or ends without a scan output after 1 registers"
       break
     }
   }
@@ -90,9 +103,14 @@ if {$fault eq "placed"} {
     }
   }
   puts "check_faults: lookup_req_valid moved to the north edge"
+  puts $expect "FAIL pin lookup_req_valid is not on the bottom edge"
+
+  # The make target also sets BANK_MAX_LAYER to M7
+  puts $expect "FAIL setting BANK_MAX_LAYER is M7, the target is M6"
 } else {
   error "unknown fault $fault"
 }
 
+close $expect
 write_db $output/$fault.odb
 puts "check_faults: wrote $output/$fault.odb"

@@ -164,14 +164,14 @@ if {$level eq "l2pc_bank"} {
     }
   }
 
-  # A band of low density lies along each SRAM's pin edge
-  set blockages [$block getBlockages]
+  # A band of low density lies along each SRAM's pin edge. The flow drops the blockages before legalizing, so they are
+  # read from the floorplan and the band's density is measured on the placed design.
   foreach inst $macros {
     set box [$inst getBBox]
-    set found 0
-    foreach blockage $blockages {
+    set band ""
+    foreach blockage [$start_block getBlockages] {
       set region [$blockage getBBox]
-      if {[$region yMin] > [$box yMin] || [$region yMax] < [$box yMax]} {
+      if {[$region yMin] > [$box yMin] || [$region yMax] < [$box yMax] || [$blockage getMaxDensity] > 60} {
         continue
       }
       if {[$inst getOrient] eq "MY"} {
@@ -179,12 +179,30 @@ if {$level eq "l2pc_bank"} {
       } else {
         set near [expr {[$region xMax] <= [$box xMin] && [$box xMin] - [$region xMax] <= 2000}]
       }
-      if {$near && [microns [$region dx]] >= 2.0 && [$blockage getMaxDensity] <= 60} {
-        set found 1
+      if {$near && [microns [$region getDX]] >= 2.0} {
+        set band [list [$region xMin] [$region yMin] [$region xMax] [$region yMax]]
       }
     }
-    if {!$found} {
+    if {$band eq ""} {
       fail "SRAM [$inst getName] has no band kept for hold buffers along its pin edge"
+      continue
+    }
+    lassign $band left bottom right top
+    set used 0.0
+    foreach cell [$block getInsts] {
+      set outline [$cell getBBox]
+      if {[[$cell getMaster] isBlock] || [$outline xMax] <= $left || [$outline xMin] >= $right || \
+        [$outline yMax] <= $bottom || [$outline yMin] >= $top} {
+        continue
+      }
+      set width [expr {min([$outline xMax], $right) - max([$outline xMin], $left)}]
+      set height [expr {min([$outline yMax], $top) - max([$outline yMin], $bottom)}]
+      set used [expr {$used + double($width) * $height}]
+    }
+    set density [expr {100.0 * $used / (double($right - $left) * ($top - $bottom))}]
+    puts [format "check_floorplan: band at %s is %.0f%% full" [$inst getName] $density]
+    if {$density > $::env(BANK_HOLD_DENSITY) + 10} {
+      fail [format "band for hold buffers at %s is %.0f%% full" [$inst getName] $density]
     }
   }
 } else {
@@ -301,7 +319,7 @@ proc scan_loads {net} {
     }
     dict set seen $net 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[string match scan_out* [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }

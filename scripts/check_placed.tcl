@@ -52,7 +52,7 @@ puts "check_placed: check_setup [expr {$setup_clean ? "clean" : "not clean"}]"
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
-foreach inst [$block getInsts] {
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     continue
