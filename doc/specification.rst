@@ -95,11 +95,12 @@ parameter`_) moves the bank's count most.
      - 3,500
 
 The top's own units add up to 17,000 cells and a bank's to 22,000, so the design is about 8 × 22,000 + 17,000 = 193,000
-cells. The first bank run synthesized the bank to 29,364 cells, 4,529 of them flops, a third more than planned, which
-would put the design at about 8 × 29,364 + 17,000 = 252,000 cells. Each bank holds four ``fakeram_256x128`` macros
-(16.72 × 84.0 µm) and two ``fakeram_32x46`` macros (6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and
-synchronizers are used only through the wrappers ``l2pc_sram_256x128``, ``l2pc_sram_32x46``, ``l2pc_clock_gate``,
-``l2pc_sync`` and ``l2pc_reset_sync``.
+cells. The first bank run synthesized the bank to 29,364 cells, 4,529 of them flops, a third more than planned. A trial
+synthesis of the top's RTL outside the flow gave 22,917 cells, of which the run encoder alone is 9,851. Together they
+put the design at about 8 × 29,364 + 22,917 = 258,000 cells. Each bank holds four ``fakeram_256x128`` macros (16.72 ×
+84.0 µm) and two ``fakeram_32x46`` macros (6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and synchronizers are
+used only through the wrappers ``l2pc_sram_256x128``, ``l2pc_sram_32x46``, ``l2pc_clock_gate``, ``l2pc_sync`` and
+``l2pc_reset_sync``.
 
 Storage in a bank
 ~~~~~~~~~~~~~~~~~
@@ -702,18 +703,18 @@ run on the final netlist gives its activity.
 .. list-table:: Planned power (estimate)
    :header-rows: 1
 
-   * - part
+      * - part
      - plan's cell count
-     - first bank run's instance count
+     - measured counts
    * - one bank
      - 22,000 × 1.5 µW + 13 mW = 46 mW
      - 61.1 mW
-   * - top's own logic
+      * - top's own logic
      - 17,000 × 1.5 µW = 25.5 mW
-     - 25.5 mW (no top run yet)
+     - 22,917 × 1.5 µW = 34.4 mW (trial synthesis)
    * - block
      - 394 mW, 562 mA at 0.7 V, 2.3 W/mm²
-     - 514 mW, 735 mA at 0.7 V, 2.5 W/mm²
+     - 523 mW, 747 mA at 0.7 V, 2.6 W/mm²
 
 The first bank run counts every placed instance, taps and repair buffers included, so its figure is on the safe side.
 
@@ -789,7 +790,7 @@ The bank's grid therefore uses a 10.8 µm pitch on M5 and M6. At the plan's 4.0 
 The top's share holds only when the bumps feed the mesh at points about 50 µm apart for each rail, spread over the
 straps under each bump. The sign-off command's notes for ASAP7 (section closing) give about 1.3% for such a mesh at 1.6
 W/mm², fed under 16 µm pads 50 µm apart. Scaled to the plan's 2.3 W/mm², that is about 1.8%, inside the 2% share. Scaled
-to the 2.5 W/mm² of the first bank run, it is about 2.1%, just over the share, so the top's IR analysis on the
+to the 2.6 W/mm² of the measured counts, it is about 2.1%, just over the share, so the top's IR analysis on the
 workload's power decides whether the bump feeds must be closer or the M9 straps wider. Both figures are estimates.
 
 Clock plan
@@ -867,7 +868,7 @@ Estimates and measured figures
 
 Figures from the plan rest on estimates until a run replaces them. The SRAM views are typical-only, so any timing or
 power figure that includes an SRAM is an estimate as well. The measured figures below come from the first bank run,
-which reached placement. The top has not been built yet, and no figure comes from a routed layout.
+which reached placement. The top has not been built by the flow yet, and no figure comes from a routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -904,10 +905,10 @@ which reached placement. The top has not been built yet, and no figure comes fro
      - two
      - 2,264 and 2,265 flops
      - first bank run, placement
-   * - cells at the top
+      * - cells at the top
      - 17,000
-     - no run yet
-     -
+     - 22,917
+     - trial synthesis of the top's RTL, outside the flow
    * - die outline
      - 452 × 386 µm
      - 490.5 × 414.5 µm, computed from the bank outline
