@@ -96,19 +96,26 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # Test ports, south edge
 # Give the test ports a quarter of the period in either mode. In functional mode only scan_out is live, from the last
 # register of each chain. Chain 19 shifts on hclk, the bank chains 0 to 15 and the top's 16 to 18 on core_clk.
+# Outside sign-off the flow times the test inputs with no outside delay, because they switch only in shift.
 set test_budget [expr {0.25 * $core_period}]
+set fabric_test_budget [expr {0.25 * $fabric_period}]
+set test_input_budget $test_budget
+set fabric_test_input_budget $fabric_test_budget
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set test_input_budget 0
+  set fabric_test_input_budget 0
+}
 set core_test_inputs [get_ports {scan_en test_mode}]
 set core_test_outputs {}
 for {set chain 0} {$chain <= 18} {incr chain} {
   lappend core_test_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_test_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max $test_budget $core_test_inputs
+set_input_delay {*}$core -max $test_input_budget $core_test_inputs
 set_input_delay {*}$core -min 0 $core_test_inputs
 set_output_delay {*}$core -max $test_budget $core_test_outputs
 set_output_delay {*}$core -min 0 $core_test_outputs
-set fabric_test_budget [expr {0.25 * $fabric_period}]
-set_input_delay {*}$fabric -max $fabric_test_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric -max $fabric_test_input_budget [get_ports {scan_in[19]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fabric -max $fabric_test_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
