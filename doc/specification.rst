@@ -703,13 +703,13 @@ run on the final netlist gives its activity.
 .. list-table:: Planned power (estimate)
    :header-rows: 1
 
-      * - part
+   * - part
      - plan's cell count
      - measured counts
    * - one bank
      - 22,000 × 1.5 µW + 13 mW = 46 mW
      - 61.1 mW
-      * - top's own logic
+   * - top's own logic
      - 17,000 × 1.5 µW = 25.5 mW
      - 22,917 × 1.5 µW = 34.4 mW (trial synthesis)
    * - block
@@ -905,7 +905,7 @@ which reached placement. The top has not been built by the flow yet, and no figu
      - two
      - 2,264 and 2,265 flops
      - first bank run, placement
-      * - cells at the top
+   * - cells at the top
      - 17,000
      - 22,917
      - trial synthesis of the top's RTL, outside the flow
