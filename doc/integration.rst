@@ -2,8 +2,7 @@ Seafarer-L2PC integration notes
 ===============================
 
 Seafarer-L2PC is the logical-to-physical map cache of the SSD controller. It is delivered as a hard block, the top level
-``l2pc_top`` with eight placed copies of the hardened bank partition ``l2pc_bank``, routed in ASAP7 on M1 to M7 with its
-power mesh on M8 and M9. The ports and their behaviour are specified in the document *Seafarer-L2PC interface*, and the
+``l2pc_top`` with eight placed copies of the hardened bank partition ``l2pc_bank``, built in ASAP7 on M1 to M7 with its power mesh on M8 and M9. The ports and their behaviour are specified in the document *Seafarer-L2PC interface*, and the
 structure, floorplan and budgets in the *Seafarer-L2PC specification*. These notes give what you need to place the block
 in the chip and connect it.
 
@@ -43,8 +42,8 @@ time, and rebuilds a stage only when the content of its inputs has changed. The 
 
 One SDC file serves both modes. It reads the mode from the environment variable ``SIGNOFF_MODE`` and then holds
 ``scan_en`` and ``test_mode`` at 0 (``func``) or 1 (``shift``) by case analysis. Without the variable it times ``func``
-with both left free, as the flow does, so that shift paths get hold repair. The bank's timing views are written from a copy of its SDC
-without ``set_driving_cell``, because the timing model would otherwise count the driver into every arc.
+with both left free, as the flow does, so that shift paths get hold repair. The bank's timing views are written from a
+copy of its SDC without ``set_driving_cell``, because the timing model would otherwise count the driver into every arc.
 
 The flow now ends at placement, and the bank's abstract is written from the placed bank. The routed layout (GDS), the
 extracted parasitics (SPEF), the final netlists of both levels and the top's own LEF and Liberty are not built yet.
@@ -129,28 +128,36 @@ logic must meet them at both corners.
      - 2.5 ns
 
 Minimum input and output delays are 0 ps. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a
-10 fF load. The lookup budget is tight because the command processor launches the request from a deep stage and
+10 fF load. In functional mode only ``scan_out`` of the test ports switches, and it is timed with 250 ps outside.
+
+The pins of the north and south edges are on M5. The fill pins take the upper half of the spine's west end and the
+write-back pins the lower half, on M4 and M6 in turn, with ``core_clk`` and ``core_rst_n`` on M6 between them. The
+lookup pins lie between 25% and 49% of the north edge from its west end and the update pins between 51% and 75%. On the
+south edge the AHB pins lie between 30% and 55%, ``hclk`` and ``hresetn`` between 56% and 60%, and the scan and test
+pins between 62% and 80%. The lookup budget is tight because the command processor launches the request from a deep stage and
 captures the response directly into command issue. Place the command processor's flops for this port close to the
 block's north edge.
 
 Power
 -----
 
-The block has one supply and one ground net. Its top power grid ends in an M8 and M9 mesh that covers the whole die and
-is meant to be fed from bumps directly above it. The static IR limit of 3% on each rail is shared as 2% in the block's
-top level and 1% in each bank, and it assumes bump feeds on the straps about 50 µm apart for each rail. The drop in your
-package and bump grid comes on top of the block's 3%. Nothing in the block needs a second supply or a power switch.
+The block has one supply net (``VDD``) and one ground net (``VSS``), with no second supply and no power switch. Its
+top power grid ends in a mesh of 1.6 µm straps at a 40 µm pitch, horizontal on M8 and vertical on M9, which covers the
+whole die and is to be fed from bumps above it. The static IR limit of 3% on each rail is shared as 2% in the block's
+top level and 1% in each bank, and it assumes bump feeds on the M9 straps about 50 µm apart for each rail. The drop in
+your package and bump grid comes on top of the block's 3%.
 
-The SRAMs draw 13 mW in each bank, 104 mW in all. The logic's power is measured by the workload run on the final
-netlist.
+The SRAMs draw 13 mW in each bank, 104 mW in all. With the logic planned at 1.5 µW a cell, the block draws about
+520 mW (750 mA at 0.7 V), an estimate until the workload run on the final netlist gives the logic's power.
 
 Scan
 ----
 
 The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Chains 2b and 2b+1 run through bank ``b``,
 chains 16 to 18 through the top's core-domain logic, and chain 19 through the fabric domain. In shift mode, drive
-``scan_en`` and ``test_mode`` to 1 and run both clocks at 100 MHz. In functional mode both are 0. Every clock gate opens
-while ``scan_en`` is 1.
+``scan_en`` and ``test_mode`` to 1 and run both clocks at 100 MHz, with 2.5 ns outside delay on every scan port. In
+functional mode both are 0. Every clock gate opens while ``scan_en`` is 1. Each bank chain holds about 2,265 flops
+(first bank run), so a full load takes about 2,265 shift cycles, 22.7 µs.
 
 ASAP7's scan flops have only an inverted output, so each flop inverts the bit that it passes on. Your pattern generator
 must take the number of flops between a bit and the end of its chain into account.
