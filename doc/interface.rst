@@ -553,7 +553,8 @@ Bank partition ports
 --------------------
 
 ``l2pc_bank`` is hardened once and placed eight times. Each bank serves the segments whose segment[2:0] is its index,
-and has no parameter that differs between copies. Every input is captured by a flop at the bank edge, and every output is
+and has no parameter that differs between copies. Each bank has 16 directory slots (parameter ``SLOTS``), so at most 16
+segments of one bank, and 128 in all, are resident at once. Every input is captured by a flop at the bank edge, and every output is
 driven by one. In the timing rules below, cycle ``t`` is the rising edge at which the bank's input flops capture a value.
 
 .. list-table::

@@ -1,6 +1,6 @@
 // Bank partition
 module l2pc_bank #(
-  parameter int SLOTS = 32
+  parameter int SLOTS = 16
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

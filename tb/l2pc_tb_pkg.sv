@@ -2,7 +2,7 @@
 package l2pc_tb_pkg;
   import l2pc_ref_pkg::*;
 
-  localparam int SLOTS = 32;
+  localparam int SLOTS = 16;
   localparam int QUEUE_DEPTH = 4;
   localparam int LOOKUP_LATENCY = 11;
   localparam int BEATS = 128;
@@ -68,7 +68,7 @@ package l2pc_tb_pkg;
     int version_id[$];
     int outstanding;
     longint last_answer = -100;
-    bit fill_open;
+    int fill_open;
     bit fill_on_resident;
     longint fill_start = -100;
     longint fill_done = -100;
@@ -106,6 +106,8 @@ package l2pc_tb_pkg;
     bit hit_allowed;
     bit miss_allowed;
     logic [31:0] ppa;
+    bit pending_ppa_valid;
+    logic [31:0] pending_ppa;
   } lookup_expect_t;
 
   // One accepted update
@@ -116,6 +118,7 @@ package l2pc_tb_pkg;
     longint accept;
     int bank_outstanding;
     int sequence_number;
+    bit overtaken;
   } update_record_t;
 
   // One update waiting in the requester
