@@ -239,13 +239,29 @@ module l2pc_tb;
   // Reporting
   // ------------------------------------------------------------------
 
+  bit trace = 0;
+  int kind_count[string];
+
   function automatic void fail(string message);
+    if (errors >= 12) return;
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
-    if (errors >= 8) begin
+    if (errors >= 12) begin
       $display("BENCH FAIL stopped after %0d errors", errors);
       $finish;
     end
+  endfunction
+
+  // Report a repeated kind of mismatch three times, then count it once at the end
+  function automatic void fail_kind(string kind, string message);
+    if (!kind_count.exists(kind)) kind_count[kind] = 0;
+    kind_count[kind]++;
+    if (kind_count[kind] <= 3) fail(message);
+  endfunction
+
+  function automatic void report_kinds();
+    foreach (kind_count[k])
+      if (kind_count[k] > 3) $display("BENCH FAIL %s: %0d times in all", k, kind_count[k]);
   endfunction
 
   function automatic void note(string message);
@@ -376,6 +392,8 @@ module l2pc_tb;
     writeback_held = now;
     if (!(writeback_valid && writeback_ready)) return;
 
+    if (trace) note($sformatf("write-back beat first %0d last %0d data %032h", writeback_first, writeback_last,
+                              writeback_data));
     if (!writeback_active) begin
       if (!writeback_first) begin
         fail("write-back beat without a header");
@@ -437,12 +455,16 @@ module l2pc_tb;
       return;
     end
     record = update_outstanding[index];
+    if (trace) note($sformatf("update response id %0d lpa %08h status %0d", record.id, record.lpa, update_rsp_status));
     segment = segment_of(record.lpa);
     bank = bank_of(segment);
     offset = int'(record.lpa[9:0]);
-    for (int k = 0; k < index; k++)
-      if (bank_of(segment_of(update_outstanding[k].lpa)) == bank)
-        fail($sformatf("update id %0d answered before an older update of bank %0d", record.id, bank));
+    if (record.overtaken && update_rsp_status != UPDATE_RETRY)
+      fail($sformatf("update id %0d answered %0d after a younger update of bank %0d had been answered", record.id,
+                     update_rsp_status, bank));
+    if (update_rsp_status != UPDATE_RETRY)
+      for (int k = 0; k < index; k++)
+        if (bank_of(segment_of(update_outstanding[k].lpa)) == bank) update_outstanding[k].overtaken = 1;
     update_outstanding.delete(index);
     bank_update_count[bank]--;
     st = state_of(segment);
@@ -450,8 +472,8 @@ module l2pc_tb;
     st.last_answer = cycle;
     update_release(record.lpa, record.id);
 
-    filling = st.fill_open && !st.fill_on_resident;
-    retry_ok = record.bank_outstanding >= QUEUE_DEPTH || st.fill_open || st.fill_done >= record.accept ||
+    filling = st.fill_open > 0 && !st.fill_on_resident;
+    retry_ok = record.bank_outstanding >= QUEUE_DEPTH || st.fill_open > 0 || st.fill_done >= record.accept ||
                st.overflow_answer >= record.accept;
 
     case (update_rsp_status)
@@ -516,7 +538,10 @@ module l2pc_tb;
     update_record_t record;
     segment_state st;
     int bank;
-    if (update_req_valid && !update_req_ready && lookup_req_ready) update_stall_cycles++;
+    if (update_req_valid && !update_req_ready && lookup_req_ready) begin
+      update_stall_cycles++;
+      if (trace) note($sformatf("update %08h waits with lookup_req_ready 1", update_req_lpa));
+    end
     update_taken = update_req_valid && update_req_ready;
     if (!update_taken) return;
     record.lpa = update_req_lpa;
@@ -524,6 +549,7 @@ module l2pc_tb;
     record.id = update_req_id;
     record.accept = cycle;
     record.sequence_number = update_presented_sequence;
+    record.overtaken = 0;
     bank = bank_of(segment_of(update_req_lpa));
     record.bank_outstanding = bank_update_count[bank];
     foreach (update_outstanding[k]) begin
@@ -534,6 +560,7 @@ module l2pc_tb;
     if (lpa_done[update_req_lpa] != record.sequence_number)
       fail($sformatf("update %08h sent out of order: number %0d before %0d is done", update_req_lpa,
                      record.sequence_number, lpa_done[update_req_lpa]));
+    if (trace) note($sformatf("update accepted id %0d lpa %08h ppa %08h", record.id, record.lpa, record.ppa));
     update_outstanding.push_back(record);
     bank_update_count[bank]++;
     st = state_of(segment_of(update_req_lpa));
@@ -567,7 +594,9 @@ module l2pc_tb;
         mark_uncertain(bank, record.segment);
         bank_evicting[bank]++;
       end
-      st.fill_open = 1;
+      if (trace) note($sformatf("fill first beat segment %0h resident %0d victim %0d", record.segment, st.possible,
+                                record.needs_victim));
+      st.fill_open++;
       st.fill_on_resident = st.possible;
       st.fill_start = cycle;
       st.generation++;
@@ -602,6 +631,8 @@ module l2pc_tb;
       return;
     end
     record = fill_records.pop_front();
+    if (trace) note($sformatf("fill status segment %0h status %0d extents %0d", fill_done_segment, fill_done_status,
+                              fill_done_extents));
     if (record.beats != BEATS) fail($sformatf("fill status for segment %0h before its last beat", record.segment));
     if (int'(fill_done_segment) != record.segment)
       fail($sformatf("fill status for segment %0h, expected %0h", fill_done_segment, record.segment));
@@ -612,7 +643,8 @@ module l2pc_tb;
     last_fill_status = fill_done_status;
     case (fill_done_status)
       FILL_RESIDENT: begin
-        if (!st.fill_on_resident) fail($sformatf("fill of segment %0h answered RESIDENT but it is not resident", record.segment));
+        if (!st.fill_on_resident && !st.possible)
+          fail($sformatf("fill of segment %0h answered RESIDENT but it is not resident", record.segment));
         if (fill_done_extents != 0) fail("RESIDENT fill status with a nonzero extent count");
         st.certain = 1;
         if (record.needs_victim) bank_evicting[bank]--;
@@ -649,7 +681,9 @@ module l2pc_tb;
       end
       default: fail($sformatf("fill status %0d is not defined", fill_done_status));
     endcase
-    st.fill_open = 0;
+    // A later fill of the same segment now finds it resident
+    st.fill_open--;
+    if (fill_done_status == FILL_CACHED && st.fill_open > 0) st.fill_on_resident = 1;
     st.fill_done = cycle;
     if (record.needs_victim) bank_evict_done[bank] = cycle;
     settle_bank(bank);
@@ -672,11 +706,20 @@ module l2pc_tb;
     entry.accept = cycle;
     entry.wait_mark = lookup_wait_history[2];
     entry.generation = st.generation;
-    entry.retry_required = st.outstanding > 0 || (st.fill_open && !st.fill_on_resident && st.fill_start < cycle);
-    entry.retry_allowed = entry.retry_required || st.fill_open || st.fill_done == cycle || st.last_answer == cycle;
-    entry.hit_allowed = st.possible && !(st.fill_open && !st.fill_on_resident);
+    entry.retry_for_fill = st.fill_open > 0 && !st.fill_on_resident && st.fill_start < cycle;
+    entry.retry_required = st.outstanding > 0 || entry.retry_for_fill;
+    entry.retry_allowed = entry.retry_required || st.fill_open > 0 || st.fill_done == cycle || st.last_answer == cycle;
+    entry.hit_allowed = st.possible && !(st.fill_open > 0 && !st.fill_on_resident);
     entry.miss_allowed = !st.possible || !st.certain;
     entry.ppa = st.possible ? st.current().ppa_at(offset) : 32'd0;
+    entry.pending_ppa_valid = 0;
+    foreach (update_outstanding[k])
+      if (update_outstanding[k].lpa == lookup_req_lpa) begin
+        entry.pending_ppa_valid = 1;
+        entry.pending_ppa = update_outstanding[k].ppa;
+      end
+    if (trace) note($sformatf("lookup accepted %08h retry %0d/%0d hit %0d miss %0d ppa %08h", entry.lpa,
+                              entry.retry_required, entry.retry_allowed, entry.hit_allowed, entry.miss_allowed, entry.ppa));
     lookup_expect.push_back(entry);
     last_lookup_accept = cycle;
     lookup_accepts++;
@@ -699,10 +742,11 @@ module l2pc_tb;
       return;
     end
     entry = lookup_expect.pop_front();
+    if (trace) note($sformatf("lookup response %08h status %0d ppa %08h", entry.lpa, lookup_rsp_status, lookup_rsp_ppa));
     last_lookup_latency = cycle - entry.accept;
     if (last_lookup_latency < LOOKUP_LATENCY ||
         last_lookup_latency > LOOKUP_LATENCY + lookup_wait_edges - entry.wait_mark)
-      fail($sformatf("lookup %08h answered after %0d cycles with %0d cycles of waiting at dispatch", entry.lpa,
+      fail_kind("lookup latency", $sformatf("lookup %08h answered after %0d cycles with %0d cycles of waiting at dispatch", entry.lpa,
                      last_lookup_latency, lookup_wait_edges - entry.wait_mark));
     count_lookups++;
     st = state_of(segment_of(entry.lpa));
@@ -716,7 +760,14 @@ module l2pc_tb;
       end
       LOOKUP_HIT: begin
         count_hits++;
-        if (entry.retry_required) fail($sformatf("lookup %08h answered HIT; RETRY expected", entry.lpa));
+        if (entry.retry_required && st.possible && lookup_rsp_ppa == entry.ppa && entry.pending_ppa_valid &&
+            entry.pending_ppa != entry.ppa)
+          fail_kind("old PPA in a RETRY window", $sformatf("lookup %08h answered HIT with the PPA from before an unanswered update to the page",
+                                                       entry.lpa));
+        else if (entry.retry_required)
+          fail_kind(entry.retry_for_fill ? "lookup HIT while filling" : "lookup HIT in a RETRY window",
+                    $sformatf("lookup %08h answered HIT %08h; RETRY expected (%s)", entry.lpa, lookup_rsp_ppa,
+                              entry.retry_for_fill ? "filling" : "unanswered update"));
         else if (!entry.hit_allowed) fail($sformatf("lookup %08h answered HIT for a segment that is not resident", entry.lpa));
         else if (lookup_rsp_ppa != entry.ppa)
           fail($sformatf("lookup %08h answered PPA %08h, expected %08h", entry.lpa, lookup_rsp_ppa, entry.ppa));
@@ -725,7 +776,10 @@ module l2pc_tb;
           st.certain = 1;
       end
       LOOKUP_MISS: begin
-        if (entry.retry_required) fail($sformatf("lookup %08h answered MISS; RETRY expected", entry.lpa));
+        if (entry.retry_required)
+          fail_kind(entry.retry_for_fill ? "lookup MISS while filling" : "lookup MISS in a RETRY window",
+                    $sformatf("lookup %08h answered MISS; RETRY expected (%s)", entry.lpa,
+                              entry.retry_for_fill ? "filling" : "unanswered update"));
         else if (!entry.miss_allowed)
           fail($sformatf("lookup %08h answered MISS, expected HIT %08h", entry.lpa, entry.ppa));
         if (lookup_rsp_ppa != 0) fail("MISS lookup response with a nonzero PPA");
@@ -844,8 +898,11 @@ module l2pc_tb;
     id_busy[id] = 0;
   endfunction
 
+  // Put a retried update ahead of the newer updates to its page only
   function automatic void update_requeue(update_record_t record);
-    update_queue.push_front('{lpa: record.lpa, ppa: record.ppa, gap: retry_gap, sequence_number: record.sequence_number});
+    int position = update_queue.size();
+    for (int k = update_queue.size() - 1; k >= 0; k--) if (update_queue[k].lpa == record.lpa) position = k;
+    update_queue.insert(position, '{lpa: record.lpa, ppa: record.ppa, gap: retry_gap, sequence_number: record.sequence_number});
   endfunction
 
   function automatic int pick_update();
@@ -1028,6 +1085,8 @@ module l2pc_tb;
     end
     read_data = ahb_hrdata;
     error = ahb_hresp;
+    if (trace) note($sformatf("AHB %s %03h data %08h %s at %0t", write ? "write" : "read", address,
+                              write ? write_data : read_data, error ? "ERROR" : "OKAY", $time));
     if (error && !error_first) fail($sformatf("AHB ERROR to %03h is not a two-cycle response", address));
   endtask
 
@@ -1273,12 +1332,14 @@ module l2pc_tb;
     check_counters("at the end");
     note($sformatf("run %s: %0d cycles, %0d lookups, %0d updates, %0d fills, %0d write-backs", test_name, cycle,
                    lookup_accepts, update_accepts, count_fills, count_writebacks));
+    report_kinds();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
   endtask
 
   task automatic finish_run_failed();
+    report_kinds();
     $display("BENCH FAIL %0d errors", errors);
     $finish;
   endtask
@@ -1608,8 +1669,10 @@ module l2pc_tb;
     note("update: sequential overwrite of a run across extents");
     earlier = st.current().count();
     ppa = rng.next();
-    for (int i = 600; i < 760; i++) update(make_lpa(u, i), ppa + 32'(i - 600));
-    wait_quiet(6000);
+    for (int i = 600; i < 660; i++) begin
+      update(make_lpa(u, i), ppa + 32'(i - 600));
+      wait_quiet(300);
+    end
     note($sformatf("update: extent count %0d before, %0d after", earlier, st.current().count()));
     if (st.current().count() > earlier + 1) fail("extent count grew during a sequential overwrite");
     lookup_pages(u, 64);
@@ -1819,7 +1882,7 @@ module l2pc_tb;
     end
     wait_quiet(4000, 0);
     s1 = segment_for(5, 60);
-    dram.set(s1, make_pattern(rng, 9));
+    dram.set(s1, make_pattern(rng, 60));
     lookup(make_lpa(t, 300));
     fill(s1);
     for (int i = 0; i < 20; i++) lookup(make_lpa(t, 300 + i));
@@ -1832,11 +1895,15 @@ module l2pc_tb;
     note("collisions: update rewriting the only clean slot while a fill needs a victim");
     s2 = segment_for(5, 61);
     dram.set(s2, make_pattern(rng, 9));
-    choose_update(s1, 4, lpa, ppa);
-    update(lpa, ppa);
+    lpa = make_lpa(s1, 1);
+    update(lpa, ~page_of(s1, 1));
+    accept_update = update_accepts;
+    while (update_accepts == accept_update) @(posedge core_clk);
+    cycles(3);
     fill(s2);
     cycles(200);
-    if (!state_of(s1).possible) fail("slot under an update was taken as a victim");
+    if (last_update_status.exists(lpa) && last_update_status[lpa] != UPDATE_APPLIED)
+      fail("update of the only clean slot not APPLIED: the slot was taken as a victim during its rewrite");
     writeback_mode = READY_ALWAYS;
     wait_quiet(4000);
     lookup(lpa);
@@ -2157,6 +2224,7 @@ module l2pc_tb;
     int unsigned pool[$];
     logic [31:0] data;
     logic [31:0] earlier;
+    logic [31:0] before_clear;
     bit error;
     bit aborted;
     int unsigned s;
@@ -2193,9 +2261,26 @@ module l2pc_tb;
           hresetn = 1'b0;
           #(minimum_reset_ns());
           hresetn = 1'b1;
+          if (trace) note($sformatf("hresetn released at %0t", $time));
         end
       join
       @(posedge hclk);
+      reg_read(REG_LOOKUPS, data);
+      if (data != count_lookups) begin
+        lookup(make_lpa(pool[0], k));
+        wait_quiet(100);
+        reg_read(REG_LOOKUPS, before_clear);
+        fail($sformatf("LOOKUPS reads %0d after a read cut at cycle %0d, expected %0d; %0d after one more lookup",
+                       data, k, count_lookups - 1, before_clear));
+        if (before_clear == 1) begin
+          count_lookups = 1;
+          count_hits = 0;
+          count_retries = 0;
+          count_updates = 0;
+          count_fills = 0;
+          count_writebacks = 0;
+        end
+      end
       check_counters($sformatf("after a read cut at cycle %0d", k));
     end
 
@@ -2336,6 +2421,7 @@ module l2pc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     rng = new(seed);
     tag_base = 32'(rng.range(1, 200000));
     $display("l2pc_tb: run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);

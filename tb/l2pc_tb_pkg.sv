@@ -102,6 +102,7 @@ package l2pc_tb_pkg;
     int wait_mark;
     int generation;
     bit retry_required;
+    bit retry_for_fill;
     bit retry_allowed;
     bit hit_allowed;
     bit miss_allowed;
