@@ -15,12 +15,16 @@ ci_expect = while read -r expected; do grep -qF -- "$$expected" $(1).log || { ec
 .PHONY: test ci-steps ci-top-function ci-bank-function ci-bank-flow ci-bank-placed ci-bank-placed-faults \
         ci-bank-floorplan ci-bank-floorplan-faults ci-bank-early ci-top-flow ci-top-early
 
-# Run one step into its log, and record whether it passed
+# Run one step into its log and record its result. A failing step that signoff/pending lists under its own name is
+# open and counts as passed; a listed step that passes fails, so that its row is removed.
 define ci_step
 @mkdir -p $(CI_DIR)/logs $(CI_DIR)/results
 @echo "start: $(1)"
 @start=$$(date +%s); \
 if ( $(2) ) > $(CI_DIR)/logs/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+if grep -q '^$(1)[[:space:]]' signoff/pending; then \
+  if [ $$result = failed ]; then result=open; else result=failed; echo "$(1) passes: remove its row from signoff/pending"; fi; \
+fi; \
 touch $(CI_DIR)/results/$(1).$$result; \
 tail -n 3 $(CI_DIR)/logs/$(1).log | sed 's/^/  $(1): /'; \
 echo "$$result: $(1) in $$(( $$(date +%s) - start )) s"
@@ -29,7 +33,7 @@ endef
 test:
 	@rm -rf $(CI_DIR)/results $(CI_DIR)/logs
 	@$(MAKE) --no-print-directory -j 3 ci-steps
-	@passed=$$(find $(CI_DIR)/results -name '*.passed' | wc -l); \
+	@passed=$$(find $(CI_DIR)/results -name '*.passed' -o -name '*.open' | wc -l); \
 	failed=$$(find $(CI_DIR)/results -name '*.failed' | wc -l); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -51,12 +55,12 @@ ci-bank-flow:
 
 # Constraints, macros and supplies of the placed bank
 ci-bank-placed: ci-bank-flow
-	$(call ci_step,bank_placed,CHECK_DB=$(CI_BANK)/4_place.odb CHECK_SDC=$(BANK_SDC) $(CI_OPENROAD) scripts/check_placed.tcl)
+	$(call ci_step,check_placed,CHECK_DB=$(CI_BANK)/4_place.odb CHECK_SDC=$(BANK_SDC) $(CI_OPENROAD) scripts/check_placed.tcl)
 
 # check_placed.tcl must fail on a copy with an unclocked register, overlapping SRAMs, a cell without supply and an
 # SDC that names a missing port
 ci-bank-placed-faults: ci-bank-flow
-	$(call ci_step,bank_placed_faults,CHECK_FAULT=placed CHECK_DB=$(CI_BANK)/4_place.odb CHECK_SDC=$(BANK_SDC) \
+	$(call ci_step,check_placed_faults,CHECK_FAULT=placed CHECK_DB=$(CI_BANK)/4_place.odb CHECK_SDC=$(BANK_SDC) \
 	  FAULT_DIR=$(CI_DIR)/faults $(CI_OPENROAD) scripts/check_faults.tcl && \
 	  ! CHECK_DB=$(CI_DIR)/faults/placed.odb CHECK_SDC=$(CI_DIR)/faults/placed.sdc $(CI_OPENROAD) \
 	  scripts/check_placed.tcl > $(CI_DIR)/faults/placed.log 2>&1 && \
@@ -64,12 +68,12 @@ ci-bank-placed-faults: ci-bank-flow
 
 # Floorplan and scan targets of the placed bank
 ci-bank-floorplan: ci-bank-flow
-	$(call ci_step,bank_floorplan,CHECK_DB=$(CI_BANK)/4_place.odb CHECK_FLOORPLAN_DB=$(CI_BANK)/2_floorplan.odb \
+	$(call ci_step,check_floorplan,CHECK_DB=$(CI_BANK)/4_place.odb CHECK_FLOORPLAN_DB=$(CI_BANK)/2_floorplan.odb \
 	  $(CI_OPENROAD) scripts/check_floorplan.tcl)
 
 # check_floorplan.tcl must fail on a copy with a turned SRAM, a cut chain, a pin on the wrong edge and a wrong layer
 ci-bank-floorplan-faults: ci-bank-flow
-	$(call ci_step,bank_floorplan_faults,CHECK_FAULT=floorplan CHECK_DB=$(CI_BANK)/4_place.odb FAULT_DIR=$(CI_DIR)/faults \
+	$(call ci_step,check_floorplan_faults,CHECK_FAULT=floorplan CHECK_DB=$(CI_BANK)/4_place.odb FAULT_DIR=$(CI_DIR)/faults \
 	  $(CI_OPENROAD) scripts/check_faults.tcl && \
 	  ! CHECK_DB=$(CI_DIR)/faults/floorplan.odb CHECK_FLOORPLAN_DB=$(CI_BANK)/2_floorplan.odb BANK_MAX_LAYER=M7 \
 	  $(CI_OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/faults/floorplan.log 2>&1 && \

@@ -47,11 +47,29 @@ reason = "scan flops are swapped in and stitched by the placement flow, so the R
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func"]
 reason = "asynchronous core reset from outside, asserted without a clock into the core reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-modes = ["func"]
 reason = "asynchronous fabric reset from outside, asserted without a clock into the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["register_request"]
+reason = "register request from the AHB slave, a level held until the acknowledge returns, into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["register_acknowledge", "status_flush_busy", "status_fill_busy", "bank_reset_n"]
+reason = "acknowledge of the register request and the core status bits into the fabric domain; synthesis merges the core out of reset flag with the bank reset register, whose name it keeps"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_address", "register_write", "register_wdata"]
+reason = "request fields, held by the fabric side while the request is high and captured by a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_rdata"]
+reason = "read data, held by the core after it answers and taken into ahb_hrdata by a clock gate that the synchronized acknowledge opens"
