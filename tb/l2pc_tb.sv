@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module l2pc_tb;
   import l2pc_ref_pkg::*;
-  import l2pc_tb_pkg::*;
+  import l2pc_support_pkg::*;
 
   // Run options
   string test_name = "traffic";
@@ -139,9 +139,9 @@ module l2pc_tb;
 
   dram_map dram = new();
   segment_state state[int unsigned];
-  int bank_resident[8];
-  int bank_evicting[8];
-  longint bank_evict_done[8];
+  int bank_resident[8] = '{default: 0};
+  int bank_evicting[8] = '{default: 0};
+  longint bank_evict_done[8] = '{default: -100};
   int next_version_id = 1;
 
   longint cycle = 0;
@@ -152,7 +152,7 @@ module l2pc_tb;
 
   lookup_expect_t lookup_expect[$];
   update_record_t update_outstanding[$];
-  int bank_update_count[8];
+  int bank_update_count[8] = '{default: 0};
   int lpa_done[logic [31:0]];
   logic [1:0] last_update_status[logic [31:0]];
   int update_retry_count[logic [31:0]];
@@ -168,16 +168,16 @@ module l2pc_tb;
   } fill_record_t;
   fill_record_t fill_records[$];
   longint last_fill_span = 0;
-  logic [1:0] last_fill_status;
+  logic [1:0] last_fill_status = '0;
 
   // Write-back receiver
   bit writeback_active = 0;
-  int unsigned writeback_segment;
-  int writeback_count;
-  int writeback_beats;
+  int unsigned writeback_segment = 0;
+  int writeback_count = 0;
+  int writeback_beats = 0;
   extent_list writeback_list;
   bit writeback_waiting = 0;
-  logic [130:0] writeback_held;
+  logic [130:0] writeback_held = '0;
   typedef struct {
     int unsigned segment;
     extent_list list;
@@ -197,7 +197,7 @@ module l2pc_tb;
   // Measurements
   longint last_lookup_latency = 0;
   int lookup_wait_edges = 0;
-  int lookup_wait_history[3];
+  int lookup_wait_history[3] = '{default: 0};
   int lookup_wait_run = 0;
   longint last_lookup_accept = 0;
   int lookup_accepts = 0;
@@ -218,16 +218,16 @@ module l2pc_tb;
   bit resend_lookups = 0;
   update_item_t update_queue[$];
   bit lpa_busy[logic [31:0]];
-  bit id_busy[16];
+  bit id_busy[16] = '{default: 0};
   int next_id = 0;
   int lpa_issued[logic [31:0]];
-  int update_presented_sequence;
+  int update_presented_sequence = 0;
   int retry_gap = 4;
   fill_item_t fill_queue[$];
   bit fill_busy = 0;
   int fill_beat = 0;
   raw_segment fill_raw;
-  int unsigned fill_current;
+  int unsigned fill_current = 0;
 
   // Driver handshakes seen by the monitor
   bit lookup_taken = 0;
@@ -707,7 +707,8 @@ module l2pc_tb;
     entry.wait_mark = lookup_wait_history[2];
     entry.generation = st.generation;
     entry.retry_for_fill = st.fill_open > 0 && !st.fill_on_resident && st.fill_start < cycle;
-    entry.retry_required = st.outstanding > 0 || entry.retry_for_fill;
+    entry.retry_for_update = st.outstanding > 0;
+    entry.retry_required = entry.retry_for_update || entry.retry_for_fill;
     entry.retry_allowed = entry.retry_required || st.fill_open > 0 || st.fill_done == cycle || st.last_answer == cycle;
     entry.hit_allowed = st.possible && !(st.fill_open > 0 && !st.fill_on_resident);
     entry.miss_allowed = !st.possible || !st.certain;
@@ -727,6 +728,7 @@ module l2pc_tb;
 
   function automatic void sample_lookup_response();
     lookup_expect_t entry;
+    string reason;
     segment_state st;
     int bank;
     if (!lookup_rsp_valid) begin
@@ -751,6 +753,17 @@ module l2pc_tb;
     count_lookups++;
     st = state_of(segment_of(entry.lpa));
     bank = bank_of(segment_of(entry.lpa));
+    if (entry.retry_for_fill) reason = "while its segment is filling";
+    else reason = "while an update to its segment is unanswered";
+
+    // Take a lookup accepted at the edge that drives the fill status as accepted at either side of it
+    if (entry.retry_for_fill && !entry.retry_for_update && st.fill_done == entry.accept + 1 && st.fill_open == 0) begin
+      entry.retry_required = 0;
+      entry.retry_allowed = 1;
+      entry.hit_allowed = st.possible;
+      entry.miss_allowed = !st.possible;
+      if (st.possible) entry.ppa = st.version[0].ppa_at(int'(entry.lpa[9:0]));
+    end
     case (lookup_rsp_status)
       LOOKUP_RETRY: begin
         count_retries++;
@@ -765,9 +778,8 @@ module l2pc_tb;
           fail_kind("old PPA in a RETRY window", $sformatf("lookup %08h answered HIT with the PPA from before an unanswered update to the page",
                                                        entry.lpa));
         else if (entry.retry_required)
-          fail_kind(entry.retry_for_fill ? "lookup HIT while filling" : "lookup HIT in a RETRY window",
-                    $sformatf("lookup %08h answered HIT %08h; RETRY expected (%s)", entry.lpa, lookup_rsp_ppa,
-                              entry.retry_for_fill ? "filling" : "unanswered update"));
+          fail_kind({"lookup HIT ", reason}, $sformatf("lookup %08h answered HIT %08h; RETRY expected (%s)", entry.lpa,
+                                                       lookup_rsp_ppa, reason));
         else if (!entry.hit_allowed) fail($sformatf("lookup %08h answered HIT for a segment that is not resident", entry.lpa));
         else if (lookup_rsp_ppa != entry.ppa)
           fail($sformatf("lookup %08h answered PPA %08h, expected %08h", entry.lpa, lookup_rsp_ppa, entry.ppa));
@@ -777,9 +789,8 @@ module l2pc_tb;
       end
       LOOKUP_MISS: begin
         if (entry.retry_required)
-          fail_kind(entry.retry_for_fill ? "lookup MISS while filling" : "lookup MISS in a RETRY window",
-                    $sformatf("lookup %08h answered MISS; RETRY expected (%s)", entry.lpa,
-                              entry.retry_for_fill ? "filling" : "unanswered update"));
+          fail_kind({"lookup MISS ", reason}, $sformatf("lookup %08h answered MISS; RETRY expected (%s)", entry.lpa,
+                                                        reason));
         else if (!entry.miss_allowed)
           fail($sformatf("lookup %08h answered MISS, expected HIT %08h", entry.lpa, entry.ppa));
         if (lookup_rsp_ppa != 0) fail("MISS lookup response with a nonzero PPA");
@@ -1148,7 +1159,7 @@ module l2pc_tb;
   // Stimulus helpers
   // ------------------------------------------------------------------
 
-  int unsigned tag_base;
+  int unsigned tag_base = 0;
 
   function automatic int unsigned segment_for(int bank, int index);
     return ((tag_base + 32'(index)) << 3) | 32'(bank);
@@ -1585,7 +1596,12 @@ module l2pc_tb;
     wait_quiet(4000, 0);
     extra = segment_for(4, SLOTS);
     fill_pattern(extra, make_pattern(rng, 30));
+    while (fill_records.size() == 0) @(posedge core_clk);
+    cycles(4);
+    update(make_lpa(extra, 500), 32'h4E4E_0000);
     cycles(300);
+    if (!update_retry_count.exists(make_lpa(extra, 500)))
+      fail("update to a segment waiting for a victim was not answered RETRY");
     if (fill_ready) fail("fill_ready is 1 while the bank has no victim slot");
     if (!fill_busy) fail("fill of a bank with no victim did not wait");
     note($sformatf("fill_limits: %0d beats taken while waiting for a victim", fill_records.size() ? fill_records[0].beats : 0));
@@ -1812,6 +1828,18 @@ module l2pc_tb;
     for (int i = 0; i < 6; i++) update(make_lpa(g, 64 * i + 3), rng.next());
     wait_quiet(2000);
 
+    note("collisions: update retried on a full queue, then a newer update to the same page");
+    for (int i = 0; i < 4; i++) update(make_lpa(g, 8 * i), ~page_of(g, 8 * i));
+    lpa = make_lpa(g, 700);
+    update(lpa, 32'h7070_0001);
+    update(lpa, 32'h7070_0002);
+    wait_quiet(3000);
+    note($sformatf("collisions: first update to the page retried %0d times", update_retry_count.exists(lpa) ?
+                   update_retry_count[lpa] : 0));
+    if (page_of(g, 700) != 32'h7070_0002) fail("model: the newer update to the page was not applied last");
+    lookup(lpa);
+    wait_quiet(200);
+
     note("collisions: update queued when the first fill beat of its segment is accepted");
     s1 = segment_for(3, 2);
     dram.set(s1, make_pattern(rng, 16));
@@ -1823,6 +1851,8 @@ module l2pc_tb;
     wait_quiet(3000);
     note($sformatf("collisions: queued update retried %0d times", update_retry_count.exists(make_lpa(s1, 77)) ?
                    update_retry_count[make_lpa(s1, 77)] : 0));
+    if (!update_retry_count.exists(make_lpa(s1, 77)))
+      fail("update queued behind three rewrites when the fill of its segment opened was not answered RETRY");
     lookup(make_lpa(s1, 77));
     wait_quiet(200);
 

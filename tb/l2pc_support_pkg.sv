@@ -1,5 +1,5 @@
 // Seafarer-L2PC testbench records and stimulus
-package l2pc_tb_pkg;
+package l2pc_support_pkg;
   import l2pc_ref_pkg::*;
 
   localparam int SLOTS = 16;
@@ -62,18 +62,18 @@ package l2pc_tb_pkg;
   // Tracked state of one segment
   class segment_state;
     int unsigned segment;
-    bit possible;
-    bit certain;
+    bit possible = 0;
+    bit certain = 0;
     extent_list version[$];
     int version_id[$];
-    int outstanding;
+    int outstanding = 0;
     longint last_answer = -100;
-    int fill_open;
-    bit fill_on_resident;
+    int fill_open = 0;
+    bit fill_on_resident = 0;
     longint fill_start = -100;
     longint fill_done = -100;
     longint overflow_answer = -100;
-    int generation;
+    int generation = 0;
 
     function new(int unsigned segment);
       this.segment = segment;
@@ -103,6 +103,7 @@ package l2pc_tb_pkg;
     int generation;
     bit retry_required;
     bit retry_for_fill;
+    bit retry_for_update;
     bit retry_allowed;
     bit hit_allowed;
     bit miss_allowed;
