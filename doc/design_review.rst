@@ -180,3 +180,9 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
        cannot arise. The collision table states RETRY if the bank has opened the fill when the update reaches the head
        of the queue, and MISS otherwise.
      - collisions, make model
+   * - R28. The bank synthesized to 29,742 cells at the planned 32 slots, a third over the 22,000 planned, which widens
+       the bank and the die.
+     - moderate
+     - ``SLOTS`` is 16, which gives 24,171 cells. The resident coverage halves to 128 segments, and the interface
+       document states 16 slots a bank.
+     - bank flow run (synthesis), and every bench run at 16 slots

@@ -3,7 +3,7 @@ Seafarer-L2PC specification
 
 Seafarer-L2PC caches the logical-to-physical map of an SSD controller in compressed form. The map arrives from DRAM in
 segments of 1,024 physical page addresses, a run encoder turns each segment into at most 64 extents, and eight banks
-hold up to 32 segments each. A lookup returns the physical page of one logical page after a fixed 11 core cycles. Host
+hold up to 16 segments each. A lookup returns the physical page of one logical page after a fixed 11 core cycles. Host
 writes change single pages through the update port, and dirty segments leave through the write-back port. Control and
 status registers sit on an AHB-Lite slave in the fabric clock domain.
 
@@ -30,7 +30,7 @@ Four streams pass through the top:
 Levels and units
 ~~~~~~~~~~~~~~~~
 
-The cell counts below are the plan's estimates, made before synthesis. The sizing parameter ``SLOTS`` (see `Sizing
+The cell counts below are the plan's estimates for 32 slots a bank, made before synthesis. The sizing parameter ``SLOTS`` (see `Sizing
 parameter`_) moves the bank's count most.
 
 .. list-table:: Units and planned cell counts
@@ -96,11 +96,11 @@ parameter`_) moves the bank's count most.
 
 The top's own units add up to 17,000 cells and a bank's to 22,000, so the design is about 8 × 22,000 + 17,000 = 193,000
 cells. The first bank run synthesized the bank to 29,364 cells, 4,529 of them flops, a third more than planned. A trial
-synthesis of the top's RTL outside the flow gave 22,917 cells, of which the run encoder alone is 9,851. Together they
-put the design at about 8 × 29,364 + 22,917 = 258,000 cells. Each bank holds four ``fakeram_256x128`` macros (16.72 ×
-84.0 µm) and two ``fakeram_32x46`` macros (6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and synchronizers are
-used only through the wrappers ``l2pc_sram_256x128``, ``l2pc_sram_32x46``, ``l2pc_clock_gate``, ``l2pc_sync`` and
-``l2pc_reset_sync``.
+synthesis of the top's RTL outside the flow gave 22,917 cells, of which the run encoder alone is 9,851. The bank was
+then set to 16 slots, which the flow synthesized to 24,171 cells (see `Sizing parameter`_), and the design comes to
+about 8 × 24,171 + 22,917 = 216,000 cells. Each bank holds four ``fakeram_256x128`` macros (16.72 × 84.0 µm) and two
+``fakeram_32x46`` macros (6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and synchronizers are used only through
+the wrappers ``l2pc_sram_256x128``, ``l2pc_sram_32x46``, ``l2pc_clock_gate``, ``l2pc_sync`` and ``l2pc_reset_sync``.
 
 Storage in a bank
 ~~~~~~~~~~~~~~~~~
@@ -111,8 +111,10 @@ writes a whole group of 512 bits. Pivot SRAM 0 holds the start offsets of groups
 4 to 7, both at address ``slot``. A pivot word is four 11-bit start offsets and two zero bits, and the value 1024 marks
 an unused group.
 
-The sizes fit the macros exactly. 32 slots of 64 extents of 64 bits are 131,072 bits, which is four 256 × 128 arrays. 32
-slots of eight 11-bit pivots are 2,816 bits, held in 2 × 32 words of 46 bits with two bits of each word unused.
+The macros are sized for 32 slots. 32 slots of 64 extents of 64 bits are 131,072 bits, which is four 256 × 128 arrays,
+and 32 slots of eight 11-bit pivots are 2,816 bits, held in 2 × 32 words of 46 bits with two bits of each word unused.
+With the 16 slots that the design uses (see `Sizing parameter`_), slot[4] is always 0 and the upper half of every SRAM
+stays unused. The requirements fix the macros at four 256 × 128 and two 32 × 46 SRAMs a bank, so they keep their size.
 
 Because the extents of a resident segment cover offsets 0 to 1023 without a gap, the extent that holds an offset is the
 last valid one whose start is not above it. The same rule applied to the pivots picks the group. The page is then the
@@ -437,43 +439,50 @@ Bank outline
 
 The bank's core is sized from its synthesized cell area, with the scan flops already swapped in, and its macro area, at
 the start utilization of 52% and an aspect of 1.54 (height over width). The width is rounded up to 0.432 µm and the
-height to four rows (1.08 µm), and a margin of 1.08 µm surrounds the core. The plan's figures gave the first estimate,
-and the first bank run to placement gives the measured one.
+height to four rows (1.08 µm), and a margin of 1.08 µm surrounds the core. The plan's figures gave the first estimate.
+The first bank run, at 32 slots, measured the outline through placement. For 16 slots, the cell area comes from the
+flow's synthesis at that size, with the scan swap adding the 0.10 µm² a flop that it added in the first bank run.
 
 .. list-table:: Bank area
    :header-rows: 1
 
    * - item
-     - plan estimate
-     - first bank run
+     - plan, 32 slots
+     - first bank run, 32 slots
+     - 16 slots (estimate)
    * - standard cells
      - 22,000 × 0.13 µm² = 2,860 µm²
-     - 29,364 cells, 4,148 µm² (0.141 µm² a cell)
+     - 29,364 cells, 4,148 µm²
+     - 24,171 cells, 3,428 µm²
    * - SRAMs (4 × 16.72 × 84.0 µm, 2 × 6.08 × 11.2 µm)
      - 5,754 µm²
      - 5,754 µm²
+     - 5,754 µm²
    * - core at 52%
-     - 8,614 / 0.52 = 16,566 µm²
-     - 9,902 / 0.52 = 19,042 µm²
+     - 16,566 µm²
+     - 19,042 µm²
+     - 17,658 µm²
    * - core at aspect 1.54, rounded
      - 103.7 × 159.8 µm
-     - 111.456 × 171.720 µm (19,139 µm², 51.7%)
+     - 111.456 × 171.720 µm (51.7%)
+     - 107.136 × 165.240 µm (51.9%)
    * - bank outline with margins
      - about 104 × 160 µm
      - 113.616 × 173.880 µm
+     - 109.296 × 167.400 µm
 
-The bank came out a third larger in cells than planned, and its outline 9% wider and taller. The macros are two thirds
-of the occupied area at the plan's count and 58% at the measured one, so the outline grows more slowly than the cell
-count. The core width is never less than 4 × 16.72 + 2 × 12 = 90.9 µm, which keeps at least 12 µm for each column of
-extent compare logic.
+At 32 slots the bank came out a third larger in cells than planned, and its outline 9% wider and taller. The macros are
+two thirds of the occupied area at the plan's count and 58% at the measured one, so the outline grows more slowly than
+the cell count. At 16 slots the outline is about 5% wider and taller than the plan's. The core width is never less than
+4 × 16.72 + 2 × 12 = 90.9 µm, which keeps at least 12 µm for each column of extent compare logic.
 
 The extent SRAMs set the bank's shape. They stand along the outer edge in two pairs. In each pair the west SRAM is
 placed MY and the east one R0, so that their pins (all on one edge, on M4) face each other across the compare logic, and
-the two middle SRAMs stand back to back. The SRAMs take 66.9 µm of the 111.5 µm core width, so each pair's gap is 22.3
-µm. Their 84 µm height leaves about 88 µm between the SRAMs and the crossbar pins. The two pivot SRAMs face each other
-in the middle of the bank, 8 µm below the extent SRAMs and 10 µm apart, and the directory and pipeline control fill the
-rest. Along every SRAM pin edge, a band 4 µm wide, 1 µm from the macro, is kept at 50% density, which leaves room for
-about five hold buffers at each SRAM input.
+the two middle SRAMs stand back to back. The SRAMs take 66.9 µm of the core width, so each pair's gap is 22.3 µm in the
+first bank run and about 20 µm at 16 slots. Their 84 µm height leaves 81 to 88 µm between the SRAMs and the crossbar
+pins. The two pivot SRAMs face each other in the middle of the bank, 8 µm below the extent SRAMs and 10 µm apart, and
+the directory and pipeline control fill the rest. Along every SRAM pin edge, a band 4 µm wide, 1 µm from the macro, is
+kept at 50% density, which leaves room for about five hold buffers at each SRAM input.
 
 The crossbar pins are all on the bank's south edge, on M3 and M5 in turn, with ``core_clk`` in the middle between the
 reset, scan and test pins. The write-back port and the lower half of the group data lie in the west half, and the upper
@@ -493,19 +502,23 @@ bank at RTL freeze. The strips and the spine are rounded up to whole rows of 0.2
 
    * - direction
      - calculation
-     - plan estimate
-     - from the first bank run
+     - plan, 32 slots
+     - first bank run, 32 slots
+     - 16 slots (estimate)
    * - width
      - 4 banks + 3 channels of 12 µm
-     - 4 × 104 + 36 = 452 µm
-     - 4 × 113.616 + 36 = 490.5 µm
+     - 452 µm
+     - 490.5 µm
+     - 473.2 µm
    * - height
-     - 2 banks + spine + north strip + south strip
-     - 2 × 160 + 50 + 10 + 6 = 386 µm
-     - 2 × 173.88 + 50.22 + 10.26 + 6.21 = 414.5 µm
+     - 2 banks + spine (50.22 µm) + north strip (10.26 µm) + south strip (6.21 µm)
+     - 386 µm
+     - 414.5 µm
+     - 401.5 µm
    * - aspect
      - width / height
      - 1.17
+     - 1.18
      - 1.18 (limit 1.3)
 
 The channels between the banks of a row are 12 µm, the most that the requirements allow. The banks sit against the east
@@ -843,11 +856,42 @@ then takes 2,265 shift cycles, 22.7 µs at 100 MHz.
 Sizing parameter
 ----------------
 
-``SLOTS`` is the number of directory slots in a bank, a parameter of ``l2pc_bank``. The architecture accepts 16 to 32,
-and the plan uses 32. The top sets no override, so every bank uses the same value. The directory grows with ``SLOTS`` in
-tags, state and the parallel tag compare, and is the unit that moves the bank's cell count most. The SRAMs keep their
-size, so at 16 slots half of each extent SRAM is unused. The cache holds 8 × ``SLOTS`` segments of 1,024 pages, which is
-262,144 pages at 32 slots and 131,072 at 16.
+``SLOTS`` is the number of directory slots in a bank, a parameter of ``l2pc_bank``. The architecture accepts 16 to 32.
+The plan used 32, and the design uses 16. The top sets no override, so every bank has the same value. The directory
+grows with ``SLOTS`` in tags, state and the parallel tag compare, and it moves the bank's cell count most. The bank was
+synthesized by the flow at three sizes.
+
+.. list-table:: Bank synthesis by slot count
+   :header-rows: 1
+
+   * - ``SLOTS``
+     - cells
+     - flops
+     - SLVT share
+     - cell and macro area before the scan swap
+     - resident segments (pages)
+   * - 32
+     - 29,742
+     - 4,594
+     - 13.2%
+     - 9,480 µm²
+     - 256 (262,144)
+   * - 24
+     - 27,145
+     - 4,306
+     - 16.3%
+     - 9,158 µm²
+     - 192 (196,608)
+   * - 16
+     - 24,171
+     - 4,009
+     - 13.5%
+     - 8,777 µm²
+     - 128 (131,072)
+
+Each step of eight slots costs about 2,600 to 2,900 cells and 290 to 300 flops. 16 slots come nearest the planned
+22,000 cells, and the bank was set to 16. The cost is half the resident coverage of the plan, 128 segments of 1,024
+pages. The SRAMs keep their size, so at 16 slots the upper half of each is unused.
 
 Implementation
 --------------
@@ -868,7 +912,8 @@ Estimates and measured figures
 
 Figures from the plan rest on estimates until a run replaces them. The SRAM views are typical-only, so any timing or
 power figure that includes an SRAM is an estimate as well. The measured figures below come from the first bank run,
-which reached placement. The top has not been built by the flow yet, and no figure comes from a routed layout.
+which reached placement at 32 slots, and from the flow's synthesis of the bank at 16 slots. The top has not been built
+by the flow yet, and no figure comes from a routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -879,8 +924,8 @@ which reached placement. The top has not been built by the flow yet, and no figu
      - run
    * - cells in a bank
      - 22,000
-     - 29,364 (4,529 flops)
-     - first bank run, synthesis
+     - 29,364 (4,529 flops) at 32 slots, 24,171 (4,009 flops) at 16 slots
+     - first bank run, and the flow's synthesis at 16 slots
    * - SLVT share in a bank
      - under 32%
      - 14.3%
@@ -911,8 +956,8 @@ which reached placement. The top has not been built by the flow yet, and no figu
      - trial synthesis of the top's RTL, outside the flow
    * - die outline
      - 452 × 386 µm
-     - 490.5 × 414.5 µm, computed from the bank outline
-     -
+     - 490.5 × 414.5 µm at 32 slots, about 473 × 402 µm at 16 slots
+     - computed from the bank outline
    * - lookup latency
      - 11 cycles
      - no run yet
