@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, by work
 recomputing its budgets. Each row below is a case that broke the plan as first written, with the fix that the
 specification now carries and the bench run, model or flow run that covers it. Rows R1 to R13 come from the review of
 the plan. Rows R14 to R19 come from a second review of the update, write-back, reset and SRAM schedule rules, and every
-decision there is settled in the specification and the interface document. Rows R20 to R27 are faults found in the interface document and the design
-descriptions while the RTL and the testbench were written against them.
+decision there is settled in the specification and the interface document. Rows R20 and later are faults found in the
+interface document, the design descriptions and the plan's sizing while the RTL and the testbench were written and the
+bank was first synthesized.
 
 Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi model of the slot protocol.
 
