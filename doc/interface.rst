@@ -115,6 +115,9 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 A fabric reset returns the fabric registers to their defaults and ends any AHB transfer in progress. Core traffic goes on.
+``ahb_hreadyout`` is 0 from the assertion of ``hresetn`` until the fabric logic has left its reset pipeline (four to five
+``hclk`` edges after the release), so a transfer started in that window waits in its address phase and is then served
+normally.
 A register request that has already crossed into the core when ``hresetn`` falls is completed in the core, and its answer
 is discarded. Neither reset creates a register request or an acknowledge on the other side.
 
@@ -303,12 +306,17 @@ Lookup port
 ~~~~~~~~~~~
 
 A lookup is accepted when ``lookup_req_valid`` and ``lookup_req_ready`` are both 1 at a rising edge of ``core_clk``
-(edge 0). Its response is driven in the cycle after edge 10, so that you sample ``lookup_rsp_valid`` at edge 11: the
-latency is 11 cycles whatever the bank. Responses come in request order, one for every accepted lookup, and
-``lookup_rsp_valid`` has no ready. ``lookup_req_ready`` is 1 in every cycle outside reset, except that it falls for one
-cycle when a lookup waits at dispatch for an SRAM cycle that its bank has reserved. A waiting lookup goes before the
-bank's next hold but not before a fill group, so it waits at most nine cycles in a row (eight groups of one segment
-and one hold). A stream of lookups with no fill, update or write-back in progress is accepted at one per cycle.
+(edge 0). Without contention its response is driven in the cycle after edge 10, so that you sample
+``lookup_rsp_valid`` at edge 11: the latency is 11 cycles whatever the bank. Responses come in request order, one for
+every accepted lookup, and ``lookup_rsp_valid`` has no ready, so you pair each response with the oldest unanswered
+lookup.
+
+A lookup waits at dispatch when its bank has reserved the SRAM cycle that it would use. It goes before the bank's next
+hold but not before a fill group, so it waits at most nine cycles in a row (eight groups of one segment and one hold).
+Every later lookup waits with it, and each of their responses comes one cycle later for every cycle of waiting, so the
+latency of a lookup lies between 11 and 20 cycles. ``lookup_req_ready`` is registered and is 1 outside reset, except in
+cycles in which waits at dispatch have filled the port's two-entry buffer. A stream of lookups with no fill, update or
+write-back in progress is accepted at one per cycle and answered in 11 cycles.
 
 .. list-table:: Lookup status
    :header-rows: 1
@@ -321,8 +329,8 @@ and one hold). A stream of lookups with no fill, update or write-back in progres
      - the segment is not resident and none of the RETRY conditions holds
    * - RETRY (2)
      - the segment is being filled (from the acceptance of its first fill beat until its fill status has been driven),
-       has an update accepted but not yet answered, or is being evicted after OVERFLOW (until its last write-back beat has
-       been accepted)
+       has an update that was accepted at the same edge or earlier and that its bank has not yet applied or answered,
+       or is being evicted after OVERFLOW (until its last write-back beat has been accepted)
 
 Update port
 ~~~~~~~~~~~
@@ -331,8 +339,9 @@ An update is accepted when ``update_req_valid`` and ``update_req_ready`` are bot
 reset, except when the response buffer is nearly full and in the cycles in which ``lookup_req_ready`` is 0 because a
 lookup waits at dispatch. It never waits for a bank. Lookups and updates accepted at one edge are dispatched together, so
 an update never reaches its bank ahead of a lookup accepted before it. Each accepted update gets exactly one
-response with its ``update_req_id``. Responses of different banks can leave in any order, and those of one bank leave in
-the order of acceptance. ``update_rsp_valid`` has no ready.
+response with its ``update_req_id``. Responses of different banks can leave in any order. Of the updates of one bank
+that enter its queue (every update not answered RETRY at once), the responses leave in the order of acceptance. A RETRY
+answered at once can overtake older updates of its bank. ``update_rsp_valid`` has no ready.
 
 .. list-table:: Update status
    :header-rows: 1
@@ -513,7 +522,8 @@ requests meet on one segment, slot, bank queue or SRAM.
      - RETRY, answered at once
    * - update U to S accepted
      - lookup of S accepted in the same cycle or later
-     - RETRY until U is answered, then the PPA that U gave. Never the PPA from before U.
+     - RETRY while U waits in its bank, then the outcome of U (the PPA that U gave, or MISS after a MISS or OVERFLOW).
+       A lookup accepted after U's response has been driven always sees the outcome of U. Never the PPA from before U.
    * - lookup of S accepted
      - update U to S accepted later
      - the PPA from before U
