@@ -44,3 +44,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the placement flow, so the RTL's scan outputs are tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no reset synchronizer and no asynchronous reset to bypass, so test_mode has no load inside it; the port stays so that every bank copy is wired alike"
