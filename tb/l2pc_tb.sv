@@ -712,6 +712,12 @@ module l2pc_tb;
     entry.retry_allowed = entry.retry_required || st.fill_open > 0 || st.fill_done == cycle || st.last_answer == cycle;
     entry.hit_allowed = st.possible && !(st.fill_open > 0 && !st.fill_on_resident);
     entry.miss_allowed = !st.possible || !st.certain;
+
+    // A segment whose write-back is in the port cannot have been a victim
+    if (st.possible && ((writeback_active && writeback_segment == segment_of(lookup_req_lpa)) ||
+        (writeback_valid && !writeback_active && writeback_first &&
+         int'(writeback_data[21:0]) == segment_of(lookup_req_lpa))))
+      entry.miss_allowed = 0;
     entry.ppa = st.possible ? st.current().ppa_at(offset) : 32'd0;
     entry.pending_ppa_valid = 0;
     foreach (update_outstanding[k])
@@ -1856,6 +1862,31 @@ module l2pc_tb;
     lookup(make_lpa(s1, 77));
     wait_quiet(200);
 
+    note("collisions: OVERFLOW of a segment whose flush write-back waits in the port");
+    t = segment_for(2, 3);
+    fill_pattern(t, make_pattern(rng, 63));
+    wait_quiet(1000);
+    make_dirty(t);
+    wait_quiet(500);
+    writeback_mode = READY_LOW;
+    flush_request(0, t);
+    cycles(40);
+    begin
+      extent_list list = state_of(t).current();
+      int k = 0;
+      while (list.item[k].length < 3) k++;
+      lpa = make_lpa(t, int'(list.item[k].start) + 1);
+      update(lpa, ~list.ppa_at(int'(list.item[k].start) + 1));
+    end
+    for (int i = 0; i < 10; i++) lookup(make_lpa(t, 3 * i), 5);
+    cycles(120);
+    writeback_mode = READY_ALWAYS;
+    flush_wait(2000);
+    wait_quiet(1000);
+    if (last_update_status[lpa] != UPDATE_OVERFLOW) fail("update that makes 65 extents was not answered OVERFLOW");
+    lookup(lpa);
+    wait_quiet(200);
+
     note("collisions: eviction after OVERFLOW with a lookup and an update of the segment");
     t = segment_for(7, 1);
     fill_pattern(t, make_pattern(rng, 63));
@@ -1938,6 +1969,29 @@ module l2pc_tb;
     wait_quiet(4000);
     lookup(lpa);
     lookup_pages(s2, 9);
+    probe_bank(5);
+
+    note("collisions: fill that needs a victim while a flushed segment's write-back waits in the port");
+    writeback_mode = READY_LOW;
+    for (int i = 1; i < SLOTS; i++) begin
+      int unsigned s = segment_for(5, 10 + i);
+      if (state_of(s).possible && !state_of(s).dirty()) make_dirty(s);
+    end
+    wait_quiet(3000, 0);
+    t = random_resident(5);
+    if (!state_of(t).dirty()) make_dirty(t);
+    wait_quiet(500, 0);
+    flush_request(0, t);
+    cycles(20);
+    s2 = segment_for(5, 62);
+    dram.set(s2, make_pattern(rng, 5));
+    fill(s2);
+    for (int i = 0; i < 30; i++) lookup(make_lpa(t, 30 * i), 3);
+    cycles(150);
+    writeback_mode = READY_ALWAYS;
+    flush_wait(2000);
+    wait_quiet(3000);
+    lookup_pages(s2, 5);
     probe_bank(5);
     finish_run();
   endtask
