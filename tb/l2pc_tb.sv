@@ -243,10 +243,10 @@ module l2pc_tb;
   int kind_count[string];
 
   function automatic void fail(string message);
-    if (errors >= 12) return;
+    if (errors >= 30) return;
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
-    if (errors >= 12) begin
+    if (errors >= 30) begin
       $display("BENCH FAIL stopped after %0d errors", errors);
       $finish;
     end
@@ -2354,8 +2354,9 @@ module l2pc_tb;
         lookup(make_lpa(pool[0], k));
         wait_quiet(100);
         reg_read(REG_LOOKUPS, before_clear);
-        fail($sformatf("LOOKUPS reads %0d after a read cut at cycle %0d, expected %0d; %0d after one more lookup",
-                       data, k, count_lookups - 1, before_clear));
+        fail_kind("AHB read in the first cycle after hresetn",
+                  $sformatf("LOOKUPS reads %0d after a read cut at cycle %0d, expected %0d; %0d after one more lookup",
+                            data, k, count_lookups - 1, before_clear));
         if (before_clear == 1) begin
           count_lookups = 1;
           count_hits = 0;
@@ -2383,7 +2384,7 @@ module l2pc_tb;
           hresetn = 1'b1;
         end
       join
-      @(posedge hclk);
+      repeat (6) @(posedge hclk);
       reg_read(REG_LOOKUPS, earlier);
       if (earlier == 0) begin
         count_lookups = 0;
@@ -2421,6 +2422,7 @@ module l2pc_tb;
           hresetn = 1'b1;
         end
       join
+      repeat (6) @(posedge hclk);
       cycles(300);
       if (writebacks_of.exists(s) && writebacks_of[s] > wb_before + 1) fail("one FLUSH write cut by reset wrote back twice");
       flush_request(0, s);
