@@ -6,6 +6,11 @@ file mkdir $results/reports
 read_db $results/3_pdn.odb
 source flow/libraries.tcl
 read_sdc $::env(SDC_FILE)
+
+# Time scan_en and test_mode for hold only. Both are static in each mode, and sign-off holds them by case analysis,
+# while the SDC leaves them free here so that shift paths get hold repair.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 if {$level eq "l2pc_bank"} {
@@ -70,5 +75,5 @@ write_report $report\_summary.rpt {
 }
 
 # Draw the placement
-save_image -width 1600 $results/reports/4_place.png
+save_image -width 1600 -display_option {Nets/* false} -display_option {Instances/Physical/* false} $results/reports/4_place.png
 write_db $results/4_place.odb

@@ -29,7 +29,7 @@ top-place:      $(TOP_DIR)/4_place.odb
 
 # Redo a stage when the content of its inputs changes, not their dates
 define stamp
-$(1): FORCE
+$(1): $(2) FORCE
 	@mkdir -p $$(@D)
 	@md5sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
