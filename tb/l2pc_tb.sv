@@ -646,8 +646,8 @@ module l2pc_tb;
         if (!st.fill_on_resident && !st.possible)
           fail($sformatf("fill of segment %0h answered RESIDENT but it is not resident", record.segment));
         if (fill_done_extents != 0) fail("RESIDENT fill status with a nonzero extent count");
-        st.certain = 1;
         if (record.needs_victim) bank_evicting[bank]--;
+        st.certain = bank_evicting[bank] == 0;
       end
       FILL_CACHED: begin
         if (st.fill_on_resident && st.certain)
@@ -660,10 +660,12 @@ module l2pc_tb;
         if (st.possible && st.dirty()) fail($sformatf("dirty segment %0h was evicted", record.segment));
         st.forget();
         st.possible = 1;
-        st.certain = 1;
         add_version(st, list);
         if (!record.needs_victim) bank_resident[bank]++;
         else bank_evicting[bank]--;
+
+        // A fill of the bank still choosing its victim can take the new segment's slot
+        st.certain = bank_evicting[bank] == 0;
         count_fills++;
       end
       FILL_INCOMPRESSIBLE: begin
@@ -759,8 +761,8 @@ module l2pc_tb;
     count_lookups++;
     st = state_of(segment_of(entry.lpa));
     bank = bank_of(segment_of(entry.lpa));
-    if (entry.retry_for_fill) reason = "while its segment is filling";
-    else reason = "while an update to its segment is unanswered";
+    if (entry.retry_for_update) reason = "while an update to its segment is unanswered";
+    else reason = "while its segment is filling";
 
     // Take a lookup accepted at the edge that drives the fill status as accepted at either side of it
     if (entry.retry_for_fill && !entry.retry_for_update && st.fill_done == entry.accept + 1 && st.fill_open == 0) begin
