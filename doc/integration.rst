@@ -170,8 +170,9 @@ The block relies on its requester in the following ways. The interface document 
 - Hold valid and the payload steady until the transfer, and never let valid wait for ready.
 - Take every lookup response, update response and fill status in the cycle that it is driven. None of them has a ready.
   Lookup responses come in request order, and update responses carry the request's ``update_req_id``.
-- Expect ``lookup_req_ready`` and ``update_req_ready`` to fall together while a lookup waits for a reserved SRAM cycle,
-  for at most nine cycles in a row.
+- Pair each lookup response with the oldest unanswered lookup. A lookup that waits for a reserved SRAM cycle delays
+  itself and every later lookup, so the latency is 11 cycles without contention and at most 20. ``lookup_req_ready``
+  and ``update_req_ready`` fall together when such waits have filled the port's two-entry buffer.
 - Have at most one unanswered update for any LPA, and send a retried update again before any newer update to that LPA.
 - Write the page to the map in DRAM yourself when an update is answered MISS or OVERFLOW.
 - Send a segment's fill as exactly 128 beats, with ``fill_first`` on the first. Read segment S from DRAM for a fill
@@ -179,5 +180,6 @@ The block relies on its requester in the following ways. The interface document 
   written to DRAM. From that read until the first fill beat of S is accepted, send no update to S.
 - Keep ``writeback_ready`` high often enough for the banks to clean slots, or fills stall. Discard a written-back
   segment that a core reset cut off before ``writeback_last``.
-- Use 32-bit single AHB transfers.
+- Use 32-bit single AHB transfers. After a fabric reset, a transfer waits in its address phase until the slave has
+  left reset.
 - Hold each reset for at least its minimum length.

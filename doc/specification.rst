@@ -167,9 +167,14 @@ accepts the request.
      - top
      - lookup response flops in the north strip
 
-The requester samples the response at edge 11, so the latency is 11 cycles for every bank. The limit is 13 cycles, which
-leaves two stages in reserve for timing repair. A stage added there must be added for every bank, because the response
-order relies on equal pipeline lengths.
+The requester samples the response at edge 11, so the latency without contention is 11 cycles for every bank. The limit
+is 13 cycles, which leaves two stages in reserve for timing repair. A stage added there must be added for every bank,
+because the response order relies on equal pipeline lengths.
+
+A lookup whose bank has reserved the SRAM cycle that it would use waits in the dispatch register (see `SRAM access
+schedule`_), and every later lookup waits behind it. Each cycle of waiting adds one cycle to the latency of every
+lookup in the port, and a lookup waits at most nine cycles in a row, so the latency lies between 11 and 20 cycles. The
+port has a two-entry buffer behind the dispatch, so ``lookup_req_ready`` falls only when waits have filled it.
 
 The two spine stages give a whole cycle to each route between the north strip and the spine, and between the spine and
 the farthest bank. The bank stages from edge 2 to edge 8 match the bank's port timing in the interface document (a
@@ -226,9 +231,10 @@ Update
 The top dispatches each update to a queue of four in its bank. The update port never waits for a bank. An update whose
 segment is being filled or evicted after OVERFLOW, or whose bank queue is full, is answered RETRY at once, so no bank
 can stall the updates of another. The lookups and updates accepted at one edge are dispatched together, so an update
-never reaches its bank ahead of a lookup accepted before it. When a lookup waits at dispatch, ``update_req_ready``
-therefore falls with ``lookup_req_ready``. Updates of one bank are answered in acceptance order, and those of different
-banks can be answered in any order, each with its ``update_req_id``.
+never reaches its bank ahead of a lookup accepted before it. ``update_req_ready`` therefore falls with
+``lookup_req_ready`` when waits at dispatch have filled the port's buffer. The updates of one bank that enter its queue
+are answered in acceptance order, while a RETRY answered at once can overtake older updates of its bank. Updates of
+different banks can be answered in any order, each with its ``update_req_id``.
 
 The update unit takes the head of its queue and searches for the segment through the lookup path, in granted SRAM
 cycles. The slot is locked from this directory search until its last SRAM write and dirty mark. Victim choice and the
@@ -298,30 +304,34 @@ the cycle and the bank requests again. Fill reservations are never refused. A lo
 next hold but not before a fill group, so it waits at most nine cycles in a row (eight groups of one segment and one
 hold).
 
-The lookup stream stays in order. Each reservation that meets a lookup for the reserving bank at dispatch stalls the
-port for one cycle, and the lookups to other banks behind it wait that cycle too. The port takes one lookup per cycle
-whenever no reservation meets a lookup at dispatch.
+The lookup stream stays in order. Each reservation that meets a lookup for the reserving bank at dispatch delays that
+lookup and every lookup behind it by one cycle. The port still takes one lookup per cycle while its buffer has room,
+and a stream of lookups that meets no reservation is answered in 11 cycles.
 
 Ordering and collisions
 -----------------------
 
 The ordering point of each port is the edge that accepts its request. A lookup accepted in the same cycle as an update
-to its segment, or later, is answered RETRY until the update is answered, and never sees the PPA from before the update.
-A lookup accepted before the update passes its extent read before the update's first SRAM write, because the update's
-own search runs through the same pipeline behind it. The interface document (section Collisions) gives the outcome of
-every meeting on a segment, slot, queue or SRAM cycle, and the RTL and the testbench follow that table.
+to its segment, or later, is answered RETRY while the update waits in its bank, then with the update's outcome, and
+never sees the PPA from before the update. A lookup that waits at dispatch makes its RETRY compare at the edge at which
+it leaves, so it can also meet a fill of its segment whose first beat was accepted while it waited. A lookup accepted
+before the update passes its extent read before the update's first SRAM write, because the update's own search runs
+through the same pipeline behind it. The interface document (section Collisions) gives the outcome of every meeting on a
+segment, slot, queue or SRAM cycle, and the RTL and the testbench follow that table.
 
-Protocol model
-~~~~~~~~~~~~~~
+Protocol models
+~~~~~~~~~~~~~~~
 
-The slot states and the messages that meet on one segment are model-checked in Murphi (``make model``). The model holds
-one bank with two slots, three segments, a queue of two updates, and versions 0 to 2 of each segment's map, and it plays
-the requester and the controller's DRAM as well. It checks ownership (one slot for each segment, and a running update's
-or fill's slot still holds its segment), data (a hit returns the newest version, a clean slot equals its DRAM copy, a
-fill carries the newest version, and DRAM holds the newest version of a segment outside the cache), order (updates apply
-in port order and DRAM never goes back to an older version), and that every request can complete.
+The ordering rules are model-checked in Murphi by two models, which ``make model`` runs. Each rule that a model needed
+has a switch, and turning it off gives a counterexample. ``make model-bad`` runs every such variant and expects its
+counterexample.
 
-Each rule that the model needed has a switch, and turning it off gives a counterexample.
+The slot model holds one bank with two slots, three segments, a queue of two updates, and versions 0 to 2 of each
+segment's map, and it plays the requester and the controller's DRAM as well. It checks ownership (one slot for each
+segment, and a running update's or fill's slot still holds its segment), data (a hit returns the newest version, a clean
+slot equals its DRAM copy, a fill carries the newest version, and DRAM holds the newest version of a segment outside
+the cache), order (updates apply in port order and DRAM never goes back to an older version), and that every request
+can complete.
 
 .. list-table:: Rules found by the slot model
    :header-rows: 1
@@ -343,12 +353,45 @@ Each rule that the model needed has a switch, and turning it off gives a counter
      - the fill carries an older version than the newest applied
 
 The last rule is the requester's fill ordering rule of the interface document. Without it, an update answered MISS
-between the DRAM read and the first beat is written to DRAM after the read, and the fill caches the older map. With it
-in place, the RETRY of a queued update whose segment starts filling is not needed by the model. The RTL keeps that RETRY
-for an update that finds the fill opened in its bank.
+between the DRAM read and the first beat is written to DRAM after the read, and the fill caches the older map.
 
-The model leaves out the lookup pipeline's timing, the SRAM schedule, the encoder, resets, other banks and the extent
-contents. The testbench covers them.
+The pipeline model follows the top's dispatch, its two-entry port buffer, the encoder's reservations and one bank cycle
+by cycle, with the directory and the contents of the pivot and extent SRAMs. It holds two slots, three segments (two
+resident at the start and one to be filled), segments of two groups, a queue of two updates and versions 0 to 2. It
+checks every lookup answer against the interface document (RETRY only where it is allowed, a HIT with the pivots and
+extents of one write and never a PPA older than an update accepted at or before the lookup), at most one access in each
+SRAM cycle, that updates, fills and write-backs touch only the slot that holds their segment, that waits for a hold or
+at dispatch stay within their bounds, and that every update can be answered.
+
+.. list-table:: Rules found by the pipeline model
+   :header-rows: 1
+
+   * - rule
+     - what fails without it
+   * - the dispatch compares a lookup with the updates dispatched ahead of it
+     - a lookup returns a PPA from before an update accepted at or before it
+   * - the bank input compares a lookup with an update captured in the same cycle
+     - the same
+   * - a fill group wins over the bank's hold
+     - two accesses meet in one extent SRAM cycle
+   * - a waiting lookup goes before the bank's next hold
+     - a lookup waits at dispatch longer than the reservations allow
+   * - the encoder sends the first group only after the bank's answer to the open
+     - a fill group reaches its slot before the retag
+   * - victim choice and cleaning skip the slot that an update searches in the same cycle
+     - an update reads the extents of another segment
+
+The pipeline model also needed one outcome that the interface document must allow. A lookup that waits at dispatch
+makes its compare at the edge at which it leaves, so a lookup accepted before the first beat of a fill of its segment
+can be answered RETRY.
+
+In both models, the RETRY of a queued update whose segment starts filling is not needed once the requester keeps the
+fill ordering rule. The RTL keeps it for an update that finds the fill opened in its bank.
+
+The slot model explores about 65,000 states and the pipeline model about 2.7 million, both within the five-minute limit.
+Neither holds the encoder's lanes, the update rule's extent arithmetic, more than one bank, or resets, and the pipeline
+model's segments have two groups instead of eight, so its dispatch wait is bounded at three cycles instead of nine. The
+testbench covers these.
 
 Clocks, resets and modes
 ------------------------
