@@ -187,3 +187,9 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
      - ``SLOTS`` is 16, which gives 24,171 cells. The resident coverage halves to 128 segments, and the interface
        document states 16 slots a bank.
      - bank flow run (synthesis), and every bench run at 16 slots
+   * - R29. An update answered RETRY at once never enters its bank queue and is answered ahead of older updates of
+       that bank, while the interface document said that one bank's responses leave in acceptance order.
+     - minor
+     - The order holds for the updates that enter the bank queue. A RETRY answered at once may overtake older updates
+       of its bank, and the interface document says so.
+     - traffic, workload, collisions
