@@ -135,7 +135,7 @@ write-back pins the lower half, on M4 and M6 in turn, with ``core_clk`` and ``co
 lookup pins lie between 25% and 49% of the north edge from its west end and the update pins between 51% and 75%. On the
 south edge the AHB pins lie between 30% and 55%, ``hclk`` and ``hresetn`` between 56% and 60%, and the scan and test
 pins between 62% and 80%. The lookup budget is tight because the command processor launches the request from a deep stage and
-captures the response directly into command issue. Place the command processor's flops for this port close to the
+captures the response directly into its command stage. Place the command processor's flops for this port close to the
 block's north edge.
 
 Power
@@ -143,7 +143,7 @@ Power
 
 The block has one supply net (``VDD``) and one ground net (``VSS``), with no second supply and no power switch. Its
 top power grid ends in a mesh of 1.6 µm straps at a 40 µm pitch, horizontal on M8 and vertical on M9, which covers the
-whole die and is to be fed from bumps above it. The static IR limit of 3% on each rail is shared as 2% in the block's
+whole die and is to be fed from bumps above it. The static IR limit of 3% on each rail is split as 2% in the block's
 top level and 1% in each bank, and it assumes bump feeds on the M9 straps about 50 µm apart for each rail. The drop in
 your package and bump grid comes on top of the block's 3%.
 
