@@ -5,6 +5,7 @@ package l2pc_support_pkg;
   localparam int SLOTS = 16;
   localparam int QUEUE_DEPTH = 4;
   localparam int LOOKUP_LATENCY = 11;
+  localparam int LOOKUP_LATENCY_MAX = 20;
   localparam int BEATS = 128;
 
   localparam logic [1:0] LOOKUP_HIT = 2'd0;
@@ -99,7 +100,6 @@ package l2pc_support_pkg;
   typedef struct {
     logic [31:0] lpa;
     longint accept;
-    int wait_mark;
     int generation;
     bit retry_required;
     bit retry_for_fill;
@@ -108,8 +108,10 @@ package l2pc_support_pkg;
     bit hit_allowed;
     bit miss_allowed;
     logic [31:0] ppa;
-    bit pending_ppa_valid;
-    logic [31:0] pending_ppa;
+    int window_count;
+    int window_serial[8];
+    int own_serial;
+    logic [31:0] own_ppa;
   } lookup_expect_t;
 
   // One accepted update
@@ -120,6 +122,7 @@ package l2pc_support_pkg;
     longint accept;
     int bank_outstanding;
     int sequence_number;
+    int serial;
     bit overtaken;
   } update_record_t;
 

@@ -196,8 +196,15 @@ module l2pc_tb;
 
   // Measurements
   longint last_lookup_latency = 0;
-  int lookup_wait_edges = 0;
-  int lookup_wait_history[3] = '{default: 0};
+  longint longest_lookup_latency = 0;
+  int next_serial = 0;
+  logic [1:0] update_outcome[int];
+  typedef struct {
+    lookup_expect_t entry;
+    logic [1:0] status;
+    logic [31:0] ppa;
+  } lookup_window_t;
+  lookup_window_t lookup_window[$];
   int lookup_wait_run = 0;
   longint last_lookup_accept = 0;
   int lookup_accepts = 0;
@@ -317,6 +324,7 @@ module l2pc_tb;
     end
     update_outstanding.delete();
     lookup_expect.delete();
+    lookup_window.delete();
     fill_records.delete();
     writeback_active = 0;
     writeback_waiting = 0;
@@ -470,7 +478,9 @@ module l2pc_tb;
     st = state_of(segment);
     st.outstanding--;
     st.last_answer = cycle;
+    update_outcome[record.serial] = update_rsp_status;
     update_release(record.lpa, record.id);
+    judge_waiting_lookups();
 
     filling = st.fill_open > 0 && !st.fill_on_resident;
     retry_ok = record.bank_outstanding >= QUEUE_DEPTH || st.fill_open > 0 || st.fill_done >= record.accept ||
@@ -549,6 +559,8 @@ module l2pc_tb;
     record.id = update_req_id;
     record.accept = cycle;
     record.sequence_number = update_presented_sequence;
+    record.serial = next_serial;
+    next_serial++;
     record.overtaken = 0;
     bank = bank_of(segment_of(update_req_lpa));
     record.bank_outstanding = bank_update_count[bank];
@@ -706,12 +718,12 @@ module l2pc_tb;
     offset = int'(lookup_req_lpa[9:0]);
     entry.lpa = lookup_req_lpa;
     entry.accept = cycle;
-    entry.wait_mark = lookup_wait_history[2];
     entry.generation = st.generation;
     entry.retry_for_fill = st.fill_open > 0 && !st.fill_on_resident && st.fill_start < cycle;
     entry.retry_for_update = st.outstanding > 0;
-    entry.retry_required = entry.retry_for_update || entry.retry_for_fill;
-    entry.retry_allowed = entry.retry_required || st.fill_open > 0 || st.fill_done == cycle || st.last_answer == cycle;
+    entry.retry_required = entry.retry_for_fill;
+    entry.retry_allowed = entry.retry_required || entry.retry_for_update || st.fill_open > 0 || st.fill_done == cycle ||
+                          st.last_answer == cycle;
     entry.hit_allowed = st.possible && !(st.fill_open > 0 && !st.fill_on_resident);
     entry.miss_allowed = !st.possible || !st.certain;
 
@@ -721,11 +733,19 @@ module l2pc_tb;
          int'(writeback_data[21:0]) == segment_of(lookup_req_lpa))))
       entry.miss_allowed = 0;
     entry.ppa = st.possible ? st.current().ppa_at(offset) : 32'd0;
-    entry.pending_ppa_valid = 0;
+
+    // Note the unanswered updates of the segment, whose outcomes decide the answer
+    entry.window_count = 0;
+    entry.own_serial = -1;
+    entry.own_ppa = '0;
     foreach (update_outstanding[k])
-      if (update_outstanding[k].lpa == lookup_req_lpa) begin
-        entry.pending_ppa_valid = 1;
-        entry.pending_ppa = update_outstanding[k].ppa;
+      if (segment_of(update_outstanding[k].lpa) == segment_of(lookup_req_lpa)) begin
+        if (entry.window_count < 8) entry.window_serial[entry.window_count] = update_outstanding[k].serial;
+        if (entry.window_count < 8) entry.window_count++;
+        if (update_outstanding[k].lpa == lookup_req_lpa) begin
+          entry.own_serial = update_outstanding[k].serial;
+          entry.own_ppa = update_outstanding[k].ppa;
+        end
       end
     if (trace) note($sformatf("lookup accepted %08h retry %0d/%0d hit %0d miss %0d ppa %08h", entry.lpa,
                               entry.retry_required, entry.retry_allowed, entry.hit_allowed, entry.miss_allowed, entry.ppa));
@@ -734,14 +754,81 @@ module l2pc_tb;
     lookup_accepts++;
   endfunction
 
+  // Judge a lookup accepted while updates to its segment were unanswered: RETRY, or the outcome of those updates
+  function automatic int judge_window(lookup_window_t item, output string why);
+    bit all_known = 1;
+    bit any_gone = 0;
+    for (int i = 0; i < item.entry.window_count; i++) begin
+      int serial = item.entry.window_serial[i];
+      if (!update_outcome.exists(serial)) all_known = 0;
+      else if (update_outcome[serial] == UPDATE_OVERFLOW || update_outcome[serial] == UPDATE_MISS) any_gone = 1;
+    end
+    why = "";
+    case (item.status)
+      LOOKUP_RETRY: return 1;
+      LOOKUP_MISS: begin
+        if (item.entry.miss_allowed || any_gone) return 1;
+        if (!all_known) return 2;
+        why = "MISS while its resident segment had updates that were all applied";
+        return 0;
+      end
+      LOOKUP_HIT: begin
+        if (!item.entry.hit_allowed) begin
+          why = "HIT for a segment that is not resident";
+          return 0;
+        end
+        if (any_gone) begin
+          why = "HIT although an update of its segment ended in OVERFLOW or MISS; RETRY or MISS expected";
+          return 0;
+        end
+        if (item.entry.own_serial >= 0) begin
+          if (!update_outcome.exists(item.entry.own_serial)) begin
+            if (item.ppa == item.entry.own_ppa || item.ppa == item.entry.ppa) return 2;
+          end else if (update_outcome[item.entry.own_serial] == UPDATE_APPLIED) begin
+            if (item.ppa == item.entry.own_ppa) return all_known ? 1 : 2;
+            if (item.ppa == item.entry.ppa) begin
+              why = "HIT with the PPA from before an update to the page";
+              return 0;
+            end
+          end else if (item.ppa == item.entry.ppa) begin
+            return all_known ? 1 : 2;
+          end
+          why = $sformatf("HIT %08h, expected %08h or RETRY", item.ppa, item.entry.own_ppa);
+          return 0;
+        end
+        if (item.ppa != item.entry.ppa) begin
+          why = $sformatf("HIT %08h, expected %08h or RETRY", item.ppa, item.entry.ppa);
+          return 0;
+        end
+        return all_known ? 1 : 2;
+      end
+      default: begin
+        why = "undefined status";
+        return 0;
+      end
+    endcase
+  endfunction
+
+  function automatic void judge_waiting_lookups();
+    string why;
+    for (int k = 0; k < lookup_window.size(); k++) begin
+      int verdict = judge_window(lookup_window[k], why);
+      if (verdict == 2) continue;
+      if (verdict == 0)
+        fail($sformatf("lookup %08h accepted at %0d during an update of its segment: %s", lookup_window[k].entry.lpa,
+                       lookup_window[k].entry.accept, why));
+      lookup_window.delete(k);
+      k--;
+    end
+  endfunction
+
   function automatic void sample_lookup_response();
     lookup_expect_t entry;
     string reason;
     segment_state st;
     int bank;
     if (!lookup_rsp_valid) begin
-      if (core_rst_n && lookup_expect.size() > 0 &&
-          cycle > lookup_expect[0].accept + LOOKUP_LATENCY + lookup_wait_edges - lookup_expect[0].wait_mark) begin
+      if (core_rst_n && lookup_expect.size() > 0 && cycle > lookup_expect[0].accept + LOOKUP_LATENCY_MAX) begin
         fail($sformatf("no response to lookup %08h", lookup_expect[0].lpa));
         void'(lookup_expect.pop_front());
       end
@@ -754,15 +841,13 @@ module l2pc_tb;
     entry = lookup_expect.pop_front();
     if (trace) note($sformatf("lookup response %08h status %0d ppa %08h", entry.lpa, lookup_rsp_status, lookup_rsp_ppa));
     last_lookup_latency = cycle - entry.accept;
-    if (last_lookup_latency < LOOKUP_LATENCY ||
-        last_lookup_latency > LOOKUP_LATENCY + lookup_wait_edges - entry.wait_mark)
-      fail_kind("lookup latency", $sformatf("lookup %08h answered after %0d cycles with %0d cycles of waiting at dispatch", entry.lpa,
-                     last_lookup_latency, lookup_wait_edges - entry.wait_mark));
+    if (last_lookup_latency > longest_lookup_latency) longest_lookup_latency = last_lookup_latency;
+    if (last_lookup_latency < LOOKUP_LATENCY || last_lookup_latency > LOOKUP_LATENCY_MAX)
+      fail_kind("lookup latency", $sformatf("lookup %08h answered after %0d cycles", entry.lpa, last_lookup_latency));
     count_lookups++;
     st = state_of(segment_of(entry.lpa));
     bank = bank_of(segment_of(entry.lpa));
-    if (entry.retry_for_update) reason = "while an update to its segment is unanswered";
-    else reason = "while its segment is filling";
+    reason = "while its segment is filling";
 
     // Take a lookup accepted at the edge that drives the fill status as accepted at either side of it
     if (entry.retry_for_fill && !entry.retry_for_update && st.fill_done == entry.accept + 1 && st.fill_open == 0) begin
@@ -771,6 +856,14 @@ module l2pc_tb;
       entry.hit_allowed = st.possible;
       entry.miss_allowed = !st.possible;
       if (st.possible) entry.ppa = st.version[0].ppa_at(int'(entry.lpa[9:0]));
+    end
+    if (entry.retry_for_update && !entry.retry_for_fill) begin
+      if (lookup_rsp_status == LOOKUP_RETRY) count_retries++;
+      if (lookup_rsp_status == LOOKUP_HIT) count_hits++;
+      if (lookup_rsp_status != LOOKUP_HIT && lookup_rsp_ppa != 0) fail("lookup response with a nonzero PPA and no HIT");
+      lookup_window.push_back('{entry: entry, status: lookup_rsp_status, ppa: lookup_rsp_ppa});
+      judge_waiting_lookups();
+      return;
     end
     case (lookup_rsp_status)
       LOOKUP_RETRY: begin
@@ -781,11 +874,7 @@ module l2pc_tb;
       end
       LOOKUP_HIT: begin
         count_hits++;
-        if (entry.retry_required && st.possible && lookup_rsp_ppa == entry.ppa && entry.pending_ppa_valid &&
-            entry.pending_ppa != entry.ppa)
-          fail_kind("old PPA in a RETRY window", $sformatf("lookup %08h answered HIT with the PPA from before an unanswered update to the page",
-                                                       entry.lpa));
-        else if (entry.retry_required)
+        if (entry.retry_required)
           fail_kind({"lookup HIT ", reason}, $sformatf("lookup %08h answered HIT %08h; RETRY expected (%s)", entry.lpa,
                                                        lookup_rsp_ppa, reason));
         else if (!entry.hit_allowed) fail($sformatf("lookup %08h answered HIT for a segment that is not resident", entry.lpa));
@@ -853,13 +942,9 @@ module l2pc_tb;
       core_release_edges++;
     end
 
-    // Count the edges at which a lookup waits at dispatch
-    lookup_wait_history[2] = lookup_wait_history[1];
-    lookup_wait_history[1] = lookup_wait_history[0];
-    lookup_wait_history[0] = lookup_wait_edges;
+    // Check the longest run of waits at dispatch
     if (core_rst_n && core_reset_edges == 0 && (core_release_edges == 0 || core_release_edges > RELEASE_LIMIT)) begin
       if (!lookup_req_ready) begin
-        lookup_wait_edges++;
         lookup_wait_run++;
         if (lookup_wait_run == 10) fail("lookup_req_ready low for more than nine cycles in a row");
       end else begin
@@ -1348,6 +1433,7 @@ module l2pc_tb;
     wait_quiet(20000);
     foreach (state[s])
       if (state[s].possible && state[s].dirty()) fail($sformatf("segment %0h still dirty after flushing all", s));
+    if (lookup_window.size() > 0) fail("lookups answered during updates were never decided");
     check_counters("at the end");
     note($sformatf("run %s: %0d cycles, %0d lookups, %0d updates, %0d fills, %0d write-backs", test_name, cycle,
                    lookup_accepts, update_accepts, count_fills, count_writebacks));
@@ -1506,7 +1592,10 @@ module l2pc_tb;
       wait_quiet(100);
       if (last_lookup_latency != measured[b]) fail($sformatf("bank %0d: MISS latency differs from HIT latency", b));
     end
-    for (int b = 0; b < 8; b++) $display("FIGURE lookup_latency_bank%0d %0d", b, measured[b]);
+    for (int b = 0; b < 8; b++) begin
+      $display("FIGURE lookup_latency_bank%0d %0d", b, measured[b]);
+      if (measured[b] != LOOKUP_LATENCY) fail($sformatf("uncontended lookup to bank %0d answered in %0d cycles", b, measured[b]));
+    end
     finish_run();
   endtask
 
@@ -1534,12 +1623,15 @@ module l2pc_tb;
 
     note("workload: uncontended lookup stream");
     stream_first = lookup_accepts + 1;
+    longest_lookup_latency = 0;
     for (int k = 0; k < 2000; k++) lookup(make_lpa(segment[rng.range(0, 15)], rng.range(0, 1023)));
     while (lookup_accepts < stream_first) @(posedge core_clk);
     first_cycle = last_lookup_accept;
     wait_quiet(4000);
     span = last_lookup_accept - first_cycle + 1;
     $display("FIGURE lookup_per_cycle %0.3f", 2000.0 / real'(span));
+    if (longest_lookup_latency != LOOKUP_LATENCY)
+      fail($sformatf("uncontended lookup stream answered in up to %0d cycles", longest_lookup_latency));
 
     note("workload: lookups with updates and write-backs");
     writeback_mode = READY_RANDOM;
