@@ -543,6 +543,9 @@ requests meet on one segment, slot, bank queue or SRAM.
    * - write-back of S after a flush or to clean a slot
      - lookup of S
      - HIT with the current PPA
+   * - lookup of S accepted and waiting at dispatch
+     - first fill beat of S accepted
+     - MISS, or RETRY if the lookup was still waiting
    * - S resident
      - fill of S
      - the beats are dropped, status RESIDENT
