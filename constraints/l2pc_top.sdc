@@ -21,7 +21,8 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # Test controls
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set test_value [expr {$mode eq "shift" ? 1 : 0}]
-  # Hold scan_en at the mode's value, because each sign-off mode times one setting of the scan muxes and clock-gate test enables.
+  # Hold scan_en at the mode's value, because each sign-off mode times one setting of the scan muxes and the
+  # clock-gate test enables.
   set_case_analysis $test_value [get_ports scan_en]
   # Hold test_mode with it. The flow leaves both free, so that shift paths get hold repair.
   set_case_analysis $test_value [get_ports test_mode]

@@ -2,10 +2,13 @@
 include = "signoff/l2pc_bank.limits.toml"
 design = "designs/l2pc_bank.json"
 
+[vars]
+dir = "build/l2pc_bank"
+
 [files]
-synth = "build/l2pc_bank/1_synth.v"
-odb = "build/l2pc_bank/4_place.odb"
-gds = "build/l2pc_bank/final.gds"
+synth = "$dir/1_synth.v"
+odb = "$dir/4_place.odb"
+gds = "$dir/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

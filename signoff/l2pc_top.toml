@@ -4,12 +4,13 @@ design = "designs/l2pc_top.json"
 patience = 2
 
 [vars]
+dir = "build/l2pc_top"
 bank = "build/l2pc_bank"
 
 [files]
-synth = "build/l2pc_top/1_synth.v"
-odb = "build/l2pc_top/4_place.odb"
-gds = "build/l2pc_top/final.gds"
+synth = "$dir/1_synth.v"
+odb = "$dir/4_place.odb"
+gds = "$dir/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
