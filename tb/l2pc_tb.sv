@@ -1194,6 +1194,49 @@ module l2pc_tb;
     if (error && !error_first) fail($sformatf("AHB ERROR to %03h is not a two-cycle response", address));
   endtask
 
+  // Two word transfers with the second address phase in the first data phase
+  task automatic ahb_pair(input bit write1, input logic [11:0] address1, input logic [31:0] data1,
+                          input bit write2, input logic [11:0] address2, input logic [31:0] data2,
+                          output logic [31:0] read1, output logic [31:0] read2);
+    int waited = 0;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address1;
+    ahb_hwrite = write1;
+    ahb_hsize = 3'd2;
+    do @(posedge hclk); while (!ahb_hready);
+    @(negedge hclk);
+    ahb_haddr = address2;
+    ahb_hwrite = write2;
+    ahb_hwdata = write1 ? data1 : 32'hDEADBEEF;
+    do begin
+      @(posedge hclk);
+      waited++;
+      if (waited > 200) begin
+        fail("AHB pair not answered in 200 cycles");
+        ahb_idle();
+        return;
+      end
+    end while (!ahb_hready);
+    read1 = ahb_hrdata;
+    if (ahb_hresp) fail($sformatf("AHB %03h in a pair answered ERROR", address1));
+    @(negedge hclk);
+    ahb_idle();
+    ahb_hwdata = write2 ? data2 : 32'hDEADBEEF;
+    waited = 0;
+    do begin
+      @(posedge hclk);
+      waited++;
+      if (waited > 200) begin
+        fail("AHB pair not answered in 200 cycles");
+        return;
+      end
+    end while (!ahb_hready);
+    read2 = ahb_hrdata;
+    if (ahb_hresp) fail($sformatf("AHB %03h in a pair answered ERROR", address2));
+  endtask
+
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     bit error;
     bit aborted;
@@ -1360,7 +1403,9 @@ module l2pc_tb;
 
   // Dirty a segment without changing its extent count
   task automatic make_dirty(input int unsigned segment);
-    extent_list list = state_of(segment).current();
+    extent_list list;
+    if (!state_of(segment).possible) return;
+    list = state_of(segment).current();
     for (int k = 1; k < list.count(); k++) begin
       if (list.item[k].length >= 2) begin
         update(make_lpa(segment, int'(list.item[k].start)), list.item[k-1].ppa + 32'(list.item[k-1].length));
@@ -2314,6 +2359,23 @@ module l2pc_tb;
     if (state_of(pool[1]).possible && !state_of(pool[1]).dirty() && pool[1] != s)
       fail("FLUSH written while BUSY was not ignored");
 
+    note("registers: back-to-back transfers");
+    begin
+      logic [31:0] first;
+      logic [31:0] second;
+      ahb_pair(1, REG_SCRATCH, 32'h0F0F_1234, 0, REG_SCRATCH, '0, first, second);
+      if (second != 32'h0F0F_1234) fail($sformatf("SCRATCH read right after its write gives %08h", second));
+      ahb_pair(0, REG_ID, '0, 0, REG_SCRATCH, '0, first, second);
+      if (first != ID_VALUE || second != 32'h0F0F_1234) fail("back-to-back reads of ID and SCRATCH give wrong data");
+      ahb_pair(0, REG_LOOKUPS, '0, 0, REG_HITS, '0, first, second);
+      if (first != count_lookups || second != count_hits) fail("back-to-back reads of LOOKUPS and HITS give wrong data");
+      ahb_pair(0, REG_SCRATCH, '0, 0, REG_FILLS, '0, first, second);
+      if (first != 32'h0F0F_1234 || second != count_fills) fail("back-to-back reads of SCRATCH and FILLS give wrong data");
+      ahb_pair(1, REG_SCRATCH, 32'h5555_AAAA, 0, REG_UPDATES, '0, first, second);
+      if (second != count_updates) fail("UPDATES read right after a SCRATCH write gives wrong data");
+      reg_expect(REG_SCRATCH, 32'h5555_AAAA, '1, "SCRATCH after back-to-back transfers");
+    end
+
     note("registers: COUNTER_CLEAR");
     reg_write(REG_COUNTER_CLEAR, 32'd0);
     check_counters("after writing 0 to COUNTER_CLEAR");
@@ -2394,6 +2456,30 @@ module l2pc_tb;
     update(make_lpa(pool[0], 2), 32'h1);
     fill(pool[0]);
     wait_quiet(2000);
+
+    note("reset_core: core reset in each cycle of a core register read and of a FLUSH write");
+    for (int k = 0; k < 10; k++) begin
+      bit write = k % 2;
+      fill(pool[k % 8]);
+      wait_quiet(1000);
+      if (write) make_dirty(pool[k % 8]);
+      wait_quiet(500);
+      fork
+        ahb_transfer(write, write ? REG_FLUSH : REG_LOOKUPS, {2'b11, 30'd0}, 3'd2, data, error, aborted);
+        begin
+          @(negedge hclk);
+          repeat (k / 2) @(posedge hclk);
+          #(fabric_period * (write ? 0.3 : 0.7));
+          core_rst_n = 1'b0;
+          #(minimum_reset_ns());
+          core_rst_n = 1'b1;
+        end
+      join
+      if (aborted) fail("core register transfer did not end during a core reset");
+      wait_core_ready();
+      cycles(40);
+      check_counters($sformatf("after a core reset in cycle %0d of a register transfer", k / 2));
+    end
     random_traffic(1000, 60, 20, pool, 30);
     finish_run();
   endtask
