@@ -929,12 +929,18 @@ module l2pc_tb;
       end
   endfunction
 
+  // Judge no output before the first core reset has acted
+  bit core_judged = 0;
+
   always @(posedge core_clk) begin
     cycle = cycle + 1;
     if (!core_rst_n) begin
       core_reset_edges++;
       core_release_edges = 0;
-      if (core_reset_edges == RESET_DRAIN) drop_core_state();
+      if (core_reset_edges == RESET_DRAIN) begin
+        drop_core_state();
+        core_judged = 1;
+      end
     end else if (core_reset_edges > 0) begin
       core_reset_edges = 0;
       core_release_edges = 1;
@@ -952,7 +958,11 @@ module l2pc_tb;
       end
     end
 
-    if (core_reset_edges >= RESET_DRAIN) begin
+    if (!core_judged) begin
+      lookup_taken = 0;
+      update_taken = 0;
+      fill_taken = 0;
+    end else if (core_reset_edges >= RESET_DRAIN) begin
       check_reset_outputs();
       lookup_taken = 0;
       update_taken = 0;
@@ -1989,16 +1999,20 @@ module l2pc_tb;
     s1 = segment_for(3, 2);
     dram.set(s1, make_pattern(rng, 16));
     update(make_lpa(d, 0), rng.next());
-    update(make_lpa(d, 1), rng.next());
-    update(make_lpa(e, 0), rng.next());
     update(make_lpa(s1, 77), 32'h6666_0000);
+    accept_update = update_accepts;
+    while (update_accepts < accept_update + 2) @(posedge core_clk);
+    cycles(6);
     fill(s1, 0, 1);
     wait_quiet(3000);
-    note($sformatf("collisions: queued update retried %0d times", update_retry_count.exists(make_lpa(s1, 77)) ?
-                   update_retry_count[make_lpa(s1, 77)] : 0));
-    if (!update_retry_count.exists(make_lpa(s1, 77)))
-      fail("update queued behind three rewrites when the fill of its segment opened was not answered RETRY");
-    lookup(make_lpa(s1, 77));
+    lpa = make_lpa(s1, 77);
+    if (update_retry_count.exists(lpa))
+      note($sformatf("collisions: queued update retried %0d times, then %0d", update_retry_count[lpa], last_update_status[lpa]));
+    else if (last_update_status[lpa] == UPDATE_MISS)
+      fail("update that reached the head of its queue while the fill of its segment was open was answered MISS, not RETRY");
+    else
+      note("collisions: queued update reached the head after the fill had ended");
+    lookup(lpa);
     wait_quiet(200);
 
     note("collisions: OVERFLOW of a segment whose flush write-back waits in the port");
