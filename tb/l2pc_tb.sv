@@ -982,6 +982,28 @@ module l2pc_tb;
       fail("ready outputs not all 1 sixteen cycles after the core reset");
   end
 
+  // Check that the AHB slave holds hreadyout low while its logic is in reset
+  int fabric_reset_edges = 0;
+  int fabric_release_edges = 0;
+  bit fabric_judged = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      fabric_reset_edges++;
+      fabric_release_edges = 0;
+      if (fabric_reset_edges >= 4) fabric_judged = 1;
+      if (fabric_judged && fabric_reset_edges >= 4 && ahb_hreadyout)
+        fail_kind("hreadyout in a fabric reset", "ahb_hreadyout is 1 while hresetn is low");
+    end else begin
+      if (fabric_reset_edges > 0) fabric_release_edges = 0;
+      fabric_reset_edges = 0;
+      if (fabric_release_edges < 1000) fabric_release_edges++;
+      if (fabric_judged && fabric_release_edges <= 4 && ahb_hreadyout)
+        fail_kind("hreadyout in a fabric reset", $sformatf("ahb_hreadyout is 1 at the hclk edge %0d after hresetn rose",
+                                                          fabric_release_edges));
+    end
+  end
+
   // ------------------------------------------------------------------
   // Lookup requester
   // ------------------------------------------------------------------
