@@ -868,7 +868,9 @@ module l2pc_tb;
     case (lookup_rsp_status)
       LOOKUP_RETRY: begin
         count_retries++;
-        if (!entry.retry_allowed) fail($sformatf("lookup %08h answered RETRY", entry.lpa));
+        // A lookup still waiting at dispatch when the first fill beat of its segment is accepted may get RETRY
+        if (!entry.retry_allowed && !(st.fill_start > entry.accept && st.fill_start <= entry.accept + 10))
+          fail($sformatf("lookup %08h answered RETRY", entry.lpa));
         if (lookup_rsp_ppa != 0) fail("RETRY lookup response with a nonzero PPA");
         if (resend_lookups) lookup_queue.push_back('{lpa: entry.lpa, gap: 6});
       end
