@@ -9,7 +9,12 @@ set block [ord::get_db_block]
 set macros {}
 set flops {}
 set cells {}
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+set named {}
+foreach inst [$block getInsts] {
+  lappend named [list [$inst getName] $inst]
+}
+foreach entry [lsort -index 0 $named] {
+  set inst [lindex $entry 1]
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst

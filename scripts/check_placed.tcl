@@ -9,6 +9,11 @@ proc fail {message} {
   incr problems
 }
 
+proc overlaps {first second} {
+  return [expr {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] && \
+    [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]}]
+}
+
 # Read the database and the slow corner
 puts "check_placed: reading $database"
 read_db $database
@@ -52,18 +57,21 @@ puts "check_placed: check_setup [expr {$setup_clean ? "clean" : "not clean"}]"
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [$inst getName] $inst]
   }
+}
+set macros [lmap entry [lsort -index 0 $macros] {lindex $entry 1}]
+foreach inst $macros {
+  set master [$inst getMaster]
   set name [$inst getName]
-  lappend macros $inst
   if {![$inst isFixed]} {
     fail "macro $name is [$inst getPlacementStatus], not fixed"
   }
   set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || \
+    [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     fail "macro $name lies outside the core"
   }
   lassign [$inst getLocation] x y
@@ -86,14 +94,12 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 foreach first $macros {
   set box [$first getBBox]
   foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
-    set other [$second getBBox]
-    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+    if {[overlaps $box [$second getBBox]]} {
       fail "macros [$first getName] and [$second getName] overlap"
     }
   }
   foreach row [$block getRows] {
-    set other [$row getBBox]
-    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+    if {[overlaps $box [$row getBBox]]} {
       fail "macro [$first getName] overlaps row [$row getName]"
       break
     }
