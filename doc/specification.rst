@@ -95,12 +95,12 @@ parameter`_) moves the bank's count most.
      - 3,500
 
 The top's own units add up to 17,000 cells and a bank's to 22,000, so the design is about 8 × 22,000 + 17,000 = 193,000
-cells. The first bank run synthesized the bank to 29,364 cells, 4,529 of them flops, a third more than planned. A trial
-synthesis of the top's RTL outside the flow gave 22,917 cells, of which the run encoder alone is 9,851. The bank was
-then set to 16 slots, which the flow synthesized to 24,171 cells (see `Sizing parameter`_), and the design comes to
-about 8 × 24,171 + 22,917 = 216,000 cells. Each bank holds four ``fakeram_256x128`` macros (16.72 × 84.0 µm) and two
-``fakeram_32x46`` macros (6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and synchronizers are used only through
-the wrappers ``l2pc_sram_256x128``, ``l2pc_sram_32x46``, ``l2pc_clock_gate``, ``l2pc_sync`` and ``l2pc_reset_sync``.
+cells. The first bank run synthesized the bank to 29,364 cells at 32 slots, 4,529 of them flops, a third more than
+planned. The bank was then set to 16 slots (see `Sizing parameter`_), and the flow synthesized it to 24,171 cells and
+the top's own logic to 27,330, of which the run encoder is the largest unit. The design therefore comes to 8 × 24,171 +
+27,330 = 220,698 cells. Each bank holds four ``fakeram_256x128`` macros (16.72 × 84.0 µm) and two ``fakeram_32x46``
+macros (6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and synchronizers are used only through the wrappers
+``l2pc_sram_256x128``, ``l2pc_sram_32x46``, ``l2pc_clock_gate``, ``l2pc_sync`` and ``l2pc_reset_sync``.
 
 Storage in a bank
 ~~~~~~~~~~~~~~~~~
@@ -483,8 +483,8 @@ Bank outline
 The bank's core is sized from its synthesized cell area, with the scan flops already swapped in, and its macro area, at
 the start utilization of 52% and an aspect of 1.54 (height over width). The width is rounded up to 0.432 µm and the
 height to four rows (1.08 µm), and a margin of 1.08 µm surrounds the core. The plan's figures gave the first estimate.
-The first bank run, at 32 slots, measured the outline through placement. For 16 slots, the cell area comes from the
-flow's synthesis at that size, with the scan swap adding the 0.10 µm² a flop that it added in the first bank run.
+The first bank run measured the outline at the plan's 32 slots, and the bank run at 16 slots gives the outline that the
+top now uses.
 
 .. list-table:: Bank area
    :header-rows: 1
@@ -492,11 +492,11 @@ flow's synthesis at that size, with the scan swap adding the 0.10 µm² a flop t
    * - item
      - plan, 32 slots
      - first bank run, 32 slots
-     - 16 slots (estimate)
+     - bank run, 16 slots
    * - standard cells
      - 22,000 × 0.13 µm² = 2,860 µm²
      - 29,364 cells, 4,148 µm²
-     - 24,171 cells, 3,428 µm²
+     - 24,171 cells, 3,442 µm²
    * - SRAMs (4 × 16.72 × 84.0 µm, 2 × 6.08 × 11.2 µm)
      - 5,754 µm²
      - 5,754 µm²
@@ -504,41 +504,43 @@ flow's synthesis at that size, with the scan swap adding the 0.10 µm² a flop t
    * - core at 52%
      - 16,566 µm²
      - 19,042 µm²
-     - 17,658 µm²
+     - 17,685 µm²
    * - core at aspect 1.54, rounded
      - 103.7 × 159.8 µm
      - 111.456 × 171.720 µm (51.7%)
-     - 107.136 × 165.240 µm (51.9%)
+     - 107.568 × 165.240 µm (51.7%)
    * - bank outline with margins
      - about 104 × 160 µm
      - 113.616 × 173.880 µm
-     - 109.296 × 167.400 µm
+     - 109.728 × 167.400 µm
 
 At 32 slots the bank came out a third larger in cells than planned, and its outline 9% wider and taller. The macros are
 two thirds of the occupied area at the plan's count and 58% at the measured one, so the outline grows more slowly than
-the cell count. At 16 slots the outline is about 5% wider and taller than the plan's. The core width is never less than
+the cell count. At 16 slots the outline is 5% wider and taller than the plan's. The core width is never less than
 4 × 16.72 + 2 × 12 = 90.9 µm, which keeps at least 12 µm for each column of extent compare logic.
 
 The extent SRAMs set the bank's shape. They stand along the outer edge in two pairs. In each pair the west SRAM is
 placed MY and the east one R0, so that their pins (all on one edge, on M4) face each other across the compare logic, and
-the two middle SRAMs stand back to back. The SRAMs take 66.9 µm of the core width, so each pair's gap is 22.3 µm in the
-first bank run and about 20 µm at 16 slots. Their 84 µm height leaves 81 to 88 µm between the SRAMs and the crossbar
-pins. The two pivot SRAMs face each other in the middle of the bank, 8 µm below the extent SRAMs and 10 µm apart, and
-the directory and pipeline control fill the rest. Along every SRAM pin edge, a band 4 µm wide, 1 µm from the macro, is
-kept at 50% density, which leaves room for about five hold buffers at each SRAM input.
+the two middle SRAMs stand back to back. The SRAMs take 66.9 µm of the 107.6 µm core width, so each pair's gap is
+20.3 µm. Their 84 µm height leaves 81 µm between the SRAMs and the crossbar pins. The two pivot SRAMs face each other in
+the middle of the bank, 8 µm below the extent SRAMs and 10 µm apart, and the directory and pipeline control fill the
+rest. Along every SRAM pin edge, a band 4 µm wide, 1 µm from the macro, is kept at 50% density, which leaves room for
+about five hold buffers at each SRAM input.
 
 The crossbar pins are all on the bank's south edge, on M3 and M5 in turn, with ``core_clk`` in the middle between the
 reset, scan and test pins. The write-back port and the lower half of the group data lie in the west half, and the upper
 half of the group data, the fill controls, the lookup, update, control and status ports in the east half. There are 672
-inputs (the 512-bit group bus is most of them) and 182 outputs, 854 signal pins in all. In the first bank run they stand
-0.133 µm apart in the west half and 0.114 µm apart in the east half, so each layer carries a pin every 0.23 to 0.27 µm,
-about five M5 or six M3 tracks apart.
+inputs (the 512-bit group bus is most of them) and 182 outputs, 854 signal pins in all. At 16 slots they stand 0.128 µm
+apart in the west half and 0.109 µm apart in the east half, so each layer carries a pin every 0.22 to 0.26 µm, about
+five M5 or six M3 tracks apart.
 
 Die outline
 ~~~~~~~~~~~
 
 The top's die follows from the bank's outline, the strips, the spine and the channels, and is fixed from the synthesized
-bank at RTL freeze. The strips and the spine are rounded up to whole rows of 0.27 µm (10.26, 6.21 and 50.22 µm).
+bank at RTL freeze. The strips and the spine are rounded up to whole rows of 0.27 µm (10.26, 6.21 and 50.22 µm), and the
+channels down to an even number of sites (11.988 µm). In the top's run a margin of 1.08 µm is kept at the east and west
+edges.
 
 .. list-table:: Die outline
    :header-rows: 1
@@ -546,37 +548,35 @@ bank at RTL freeze. The strips and the spine are rounded up to whole rows of 0.2
    * - direction
      - calculation
      - plan, 32 slots
-     - first bank run, 32 slots
-     - 16 slots (estimate)
+     - top run, 16 slots
    * - width
-     - 4 banks + 3 channels of 12 µm
-     - 452 µm
-     - 490.5 µm
-     - 473.2 µm
+     - 4 banks + 3 channels + margins
+     - 4 × 104 + 3 × 12 = 452 µm
+     - 4 × 109.728 + 3 × 11.988 + 2 × 1.08 = 477.0 µm
    * - height
-     - 2 banks + spine (50.22 µm) + north strip (10.26 µm) + south strip (6.21 µm)
-     - 386 µm
-     - 414.5 µm
-     - 401.5 µm
+     - 2 banks + spine + north strip + south strip
+     - 2 × 160 + 50 + 10 + 6 = 386 µm
+     - 2 × 167.4 + 50.22 + 10.26 + 6.21 = 401.5 µm
    * - aspect
      - width / height
      - 1.17
-     - 1.18
-     - 1.18 (limit 1.3)
+     - 1.19 (limit 1.3)
 
-The channels between the banks of a row are 12 µm, the most that the requirements allow. The banks sit against the east
-and west edges of the die, and the west edge carries its pins at the spine's end.
+At the 32-slot outline of the first bank run, the die would have been 490.5 × 414.5 µm (aspect 1.18). The channels
+between the banks of a row are 12 µm at most, as the requirements allow. The west edge carries its pins at the spine's
+end.
 
-The spine's 50 µm are set by routing, not by cells. The top's 17,000 cells need about 2,400 µm², about a tenth of the
-spine's 24,600 µm². The spine offers 50 / 0.048 = 1,041 tracks on M4 and 50 / 0.064 = 781 on M6, 1,822 horizontal tracks
-in all. The cut beside the west end carries the group bus (about 560 wires with its controls), one write-back bus (131),
-the lookup and update buses to the banks and the per-bank controls, about 900 wires. That is about half of the tracks,
-an estimate until the top's global route reports its congestion. A central write-back multiplexer at the west end would
-have added six more 128-bit buses at that cut, which is why the write-back path is a chain.
+The spine's 50 µm are set by routing, not by cells. The top's run synthesized its own logic to 27,330 cells
+(4,612 µm²), about a fifth of the spine's 24,000 µm². The spine offers 50 / 0.048 = 1,041 tracks on M4 and
+50 / 0.064 = 781 on M6, 1,822 horizontal tracks in all. The cut beside the west end carries the group bus (about 560
+wires with its controls), one write-back bus (131), the lookup and update buses to the banks and the per-bank controls,
+about 900 wires. That is about half of the tracks, an estimate until the top's global route reports its congestion. A
+central write-back multiplexer at the west end would have added six more 128-bit buses at that cut, which is why the
+write-back path is a chain.
 
 The north row is placed R0 and the south row MX, so the crossbar pins of every bank face the spine and each path from
 the spine to a bank crosses the same distance. Top-level wires between the strips and the spine cross the banks on M7,
-which the banks leave free. A bank is 113.6 / 0.064 = 1,775 M7 tracks wide, the top's M7 supply straps take about 11% of
+which the banks leave free. A bank is 109.7 / 0.064 = 1,714 M7 tracks wide, the top's M7 supply straps take about 11% of
 them, and about 150 lookup and update wires cross the north row.
 
 Top pins
@@ -630,6 +630,10 @@ Top pins
      - 62% to 80% of the width
      - M5
      - 42
+
+In the top run the 313 fill pins take 23.1 µm of the west edge, 0.074 µm apart on M4 and M6 in turn, so each layer
+carries a pin every 0.148 µm, three M4 or two M6 tracks apart. That is the densest pin row of the block, and it is why
+the fill flops sit at the spine's west end next to their pins.
 
 Port budgets
 ------------
@@ -715,16 +719,16 @@ pin, as the group data registers do when they lean toward the extent SRAMs.
 
 Only the top's side changes with placement, so the 620 ps are sized for the worst copy. The longest route runs from the
 west end of the spine (the encoder and write-back registers) to the group pins of the two eastmost banks. On the plan's
-452 µm die that is about 430 µm. On the 490.5 µm die of the first bank run, the upper group data and fill controls of
-banks 3 and 7 end about 470 µm from the west edge, so the route is about 490 µm with the crossing of the spine. A
-repeated route on M5 to M7 takes 50 to 60 ps per 100 µm at the slow corner, depending on the repeater size.
+452 µm die that is about 430 µm. On the 477 µm die of the top run, the upper group data and fill controls of banks 3 and
+7 end about 456 µm from the west edge, so the route is about 480 µm with the crossing of the spine. A repeated route on
+M5 to M7 takes 50 to 60 ps per 100 µm at the slow corner, depending on the repeater size.
 
 .. list-table:: Top's side of the longest bank input path (estimate)
    :header-rows: 1
 
    * - part
      - plan's die
-     - die from the first bank run
+     - top run's die
    * - launching register
      - 80 ps
      - 80 ps
@@ -733,7 +737,7 @@ repeated route on M5 to M7 takes 50 to 60 ps per 100 µm at the slow corner, dep
      - 30 ps
    * - repeated route
      - 430 µm, 260 ps
-     - 490 µm, 295 ps
+     - 480 µm, 290 ps
    * - skew between top and bank registers
      - 40 ps
      - 40 ps
@@ -742,7 +746,7 @@ repeated route on M5 to M7 takes 50 to 60 ps per 100 µm at the slow corner, dep
      - 20 ps
    * - total, against 620 ps
      - 430 ps (190 ps to spare)
-     - 465 ps (155 ps to spare)
+     - 460 ps (160 ps to spare)
 
 Responses travel at most about 250 µm from a bank to the response merge and write-back chain registers in the spine, and
 need about 290 ps. The split does not change the lookup latency, since each crossing between the levels (edges 1 to 2
@@ -760,19 +764,19 @@ run on the final netlist gives its activity.
    :header-rows: 1
 
    * - part
-     - plan's cell count
-     - measured counts
+     - plan's cell count, 32 slots
+     - power grid stages, 16 slots
    * - one bank
      - 22,000 × 1.5 µW + 13 mW = 46 mW
-     - 61.1 mW
+     - 53.2 mW
    * - top's own logic
      - 17,000 × 1.5 µW = 25.5 mW
-     - 22,917 × 1.5 µW = 34.4 mW (trial synthesis)
+     - 56.2 mW
    * - block
      - 394 mW, 562 mA at 0.7 V, 2.3 W/mm²
-     - 523 mW, 747 mA at 0.7 V, 2.6 W/mm²
+     - 482 mW, 688 mA at 0.7 V, 2.5 W/mm²
 
-The first bank run counts every placed instance, taps and repair buffers included, so its figure is on the safe side.
+The power grid stage of each level counts every instance, taps included, at 1.5 µW, so its figure is on the safe side.
 
 Grid
 ~~~~
@@ -823,9 +827,10 @@ The bank's strap pitch is the widest whose drop stays within half of the bank's 
 the M6 straps and the vias. A strap or rail fed at both ends with a uniform load drops ``i × r × L² / 8``, where ``i``
 is the current per µm of its length and ``L`` the distance between the straps that feed it. The M5 strap (3.9 Ω/µm at
 0.12 µm) carries the current of a column as wide as the pitch, and the rail (27.9 Ω/µm) that of one row of 0.27 µm. In
-the first bank run the power grid stage found 61.1 mW over 19,139 µm², 4.56 µA/µm².
+the bank run at 16 slots the power grid stage found 53.2 mW over 17,775 µm², 4.27 µA/µm² (4.56 µA/µm² in the first bank
+run at 32 slots).
 
-.. list-table:: Bank strap pitch at 4.56 µA/µm² (first bank run)
+.. list-table:: Bank strap pitch at 4.27 µA/µm² (bank run, 16 slots)
    :header-rows: 1
 
    * - M5 and M6 pitch
@@ -833,21 +838,22 @@ the first bank run the power grid stage found 61.1 mW over 19,139 µm², 4.56 µ
      - rail drop
      - total, against 3.5 mV
    * - 16.2 µm
-     - 9.4 mV
+     - 8.8 mV
      - 1.1 mV
-     - 10.5 mV
+     - 9.8 mV
    * - 10.8 µm
-     - 2.8 mV
+     - 2.6 mV
      - 0.5 mV
-     - 3.3 mV
+     - 3.1 mV
 
 The bank's grid therefore uses a 10.8 µm pitch on M5 and M6. At the plan's 4.0 µA/µm² the same pitch gave 2.8 mV.
 
 The top's share holds only when the bumps feed the mesh at points about 50 µm apart for each rail, spread over the
 straps under each bump. The sign-off command's notes for ASAP7 (section closing) give about 1.3% for such a mesh at 1.6
 W/mm², fed under 16 µm pads 50 µm apart. Scaled to the plan's 2.3 W/mm², that is about 1.8%, inside the 2% share. Scaled
-to the 2.6 W/mm² of the measured counts, it is about 2.1%, just over the share, so the top's IR analysis on the
-workload's power decides whether the bump feeds must be closer or the M9 straps wider. Both figures are estimates.
+to the 2.5 W/mm² of the power grid stages at 16 slots, it is about 2.0%, at the edge of the share, so the top's IR
+analysis on the workload's power decides whether the bump feeds must be closer or the M9 straps wider. Both figures are
+estimates.
 
 Clock plan
 ----------
@@ -893,8 +899,10 @@ ASAP7's scan flops (SDFH) have only an inverted output (QN), so each flop invert
 shifted through ``n`` flops leaves the chain inverted when ``n`` is odd, and a pattern or an expected value must be
 inverted for every flop between it and the chain's end.
 
-In the first bank run the bank's 4,529 flops form two chains of 2,264 and 2,265 flops. A full load of the longest chain
-then takes 2,265 shift cycles, 22.7 µs at 100 MHz.
+In the bank run at 16 slots the bank's 4,009 flops form two chains of 2,004 and 2,005 flops. A full load of the longest
+chain then takes 2,005 shift cycles, 20.1 µs at 100 MHz. The top's run has 7,903 flops of its own, most of them in the
+core domain, so chains 16 to 18 come to about 2,500 flops each, longer than a bank's (an estimate until the top's chains
+are stitched).
 
 Sizing parameter
 ----------------
@@ -945,18 +953,20 @@ inputs changes. The bank is built first. The top reads the bank's abstract (its 
 corners) and places the eight copies as macros.
 
 Synthesis maps for 1,000 ps at the slow corner with LVT, RVT and SLVT cells, and SLVT is held under 32% of the cells.
-The first bank run mapped 16.8% of its cells to LVT, 68.9% to RVT and 14.3% to SLVT. Flops are mapped to DFFHQN cells
-and swapped for their SDFH scan twins before the floorplan, so that the core is sized with the scan flops, and the
-chains are stitched during placement. The flops of the synchronizer wrappers keep their plain cells. The bank routes on
-M2 to M6 and the top on M2 to M7, with M1 used inside the cells and M8 and M9 kept for power.
+The bank run at 16 slots mapped 17.8% of its cells to LVT, 68.7% to RVT and 13.5% to SLVT, and the top's run 30.0%,
+61.4% and 8.6%. Flops are mapped to DFFHQN cells and swapped for their SDFH scan twins before the floorplan, so that the
+core is sized with the scan flops, and the chains are stitched during placement. The flops of the synchronizer wrappers
+keep their plain cells. The bank routes on M2 to M6 and the top on M2 to M7, with M1 used inside the cells and M8 and M9
+kept for power.
 
 Estimates and measured figures
 ------------------------------
 
 Figures from the plan rest on estimates until a run replaces them. The SRAM views are typical-only, so any timing or
-power figure that includes an SRAM is an estimate as well. The measured figures below come from the first bank run,
-which reached placement at 32 slots, and from the flow's synthesis of the bank at 16 slots. The top has not been built
-by the flow yet, and no figure comes from a routed layout.
+power figure that includes an SRAM is an estimate as well. The measured figures below come from three runs: the first
+bank run (32 slots, through placement), the bank run at 16 slots (through placement, with its abstract), and the top's
+run (synthesis and floorplan). The bench figures come from the testbench on the RTL in the sign-off run of the top. No
+figure comes from a clock tree, a routed layout or extracted parasitics yet.
 
 .. list-table::
    :header-rows: 1
@@ -967,41 +977,60 @@ by the flow yet, and no figure comes from a routed layout.
      - run
    * - cells in a bank
      - 22,000
-     - 29,364 (4,529 flops) at 32 slots, 24,171 (4,009 flops) at 16 slots
-     - first bank run, and the flow's synthesis at 16 slots
-   * - SLVT share in a bank
+     - 29,364 at 32 slots, 24,171 (4,009 flops) at 16 slots
+     - first bank run, bank run at 16 slots
+   * - cells at the top
+     - 17,000
+     - 27,330 (7,903 flops)
+     - top run
+   * - cells in all
+     - 193,000
+     - 220,698
+     - bank run at 16 slots, top run
+   * - SLVT share
      - under 32%
-     - 14.3%
-     - first bank run, synthesis
+     - 13.5% in a bank, 8.6% at the top
+     - bank run at 16 slots, top run
    * - bank outline
      - 104 × 160 µm
-     - 113.616 × 173.880 µm
-     - first bank run, floorplan
+     - 109.728 × 167.400 µm
+     - bank run at 16 slots
    * - bank utilization at the floorplan
      - 52%
      - 51.7%
-     - first bank run, floorplan
+     - bank run at 16 slots
+   * - die outline and aspect
+     - 452 × 386 µm, 1.17
+     - 477.036 × 401.490 µm, 1.19
+     - top run
    * - bank current density for the grid
      - 4.0 µA/µm²
-     - 4.56 µA/µm²
-     - first bank run, power grid
+     - 4.27 µA/µm²
+     - bank run at 16 slots
    * - bank strap pitch and estimated drop
      - 10.8 µm, 2.8 mV
-     - 10.8 µm, 3.3 mV of 3.5 mV
-     - first bank run, power grid
+     - 10.8 µm, 3.1 mV of 3.5 mV
+     - bank run at 16 slots
+   * - bank setup slack after placement (ideal clock)
+     -
+     - +119 ps, no failing endpoint
+     - bank run at 16 slots
    * - bank scan chains
      - two
-     - 2,264 and 2,265 flops
-     - first bank run, placement
-   * - cells at the top
-     - 17,000
-     - 22,917
-     - trial synthesis of the top's RTL, outside the flow
-   * - die outline
-     - 452 × 386 µm
-     - 490.5 × 414.5 µm at 32 slots, about 473 × 402 µm at 16 slots
-     - computed from the bank outline
-   * - lookup latency
+     - 2,004 and 2,005 flops
+     - bank run at 16 slots
+   * - lookup latency, every bank
      - 11 cycles
-     - no run yet
-     -
+     - 11 cycles
+     - latency run on the RTL
+   * - fill of a clean segment
+     - 128 cycles
+     - 128 cycles
+     - workload run on the RTL
+   * - lookups per cycle, uncontended
+     - 1.0
+     - 1.0
+     - workload run on the RTL
+
+In that sign-off run ten of the twelve bench runs passed. The collisions run failed on an update port stall of 59
+cycles (the case of review row R5), and the reset_fabric run failed on a counter read cut by a fabric reset.
