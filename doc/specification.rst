@@ -864,13 +864,20 @@ allows for the bank's insertion delay from its timing view, so top flops that ta
 bank's flops. The port registers at the north and west edges stay near the mean clock arrival. ``hclk`` enters from the
 south and serves only the AHB region of the spine.
 
-Inside a bank, the SRAM clock pins are clocked early by a planned offset. Every SRAM input needs 50 ps of hold, plus the
-8 ps hold uncertainty. At the fast corner an LVT scan flop switches its output about 30 ps after its clock, so with the
-SRAM clocked together with its flops each input needs about 30 ps of added delay, three or four buffers. Clocking the
-SRAMs about 30 ps early removes most of them (the offset is an estimate until the clock tree is built). The read paths
-from the SRAM outputs gain the same 30 ps, which matters because the SRAMs' clock-to-output of 218 ps (240 ps with the
-10% derate of a typical-only view) starts the pivot and extent compare stages. The address and write paths into the
-SRAMs lose the 30 ps, and they come straight from flops with most of the cycle to spare.
+Inside a bank, the SRAM clock pins are clocked early by a planned offset of 30 ps. Every SRAM input needs 50 ps of
+hold, plus the 8 ps hold uncertainty. At the fast corner an LVT scan flop switches its output about 30 ps after its
+clock, so with the SRAM clocked together with its flops each input would need about 30 ps of added delay, three or four
+buffers. Clocking the SRAMs 30 ps early removes most of them. The read paths from the SRAM outputs gain the same 30 ps,
+which matters because the SRAMs' clock-to-output of 218 ps (240 ps with the 10% derate of a typical-only view) starts
+the pivot and extent compare stages. The address and write paths into the SRAMs lose the 30 ps, and they come straight
+from flops with most of the cycle to spare.
+
+The clock tree stage therefore builds the bank's register tree with the SRAM clock pins held out of it, takes the mean
+register arrival at the slow corner, and hangs each SRAM on a tree net whose arrival is 30 ps earlier. In the bank run
+at 16 slots the registers' mean arrival was 282.7 ps, so the SRAM target was 252.7 ps. The pivot SRAMs came to 282.5
+and 300.4 ps and the extent SRAMs to 447 to 486 ps, later than their registers, and the stage's hold repair started
+from -213 ps at an extent SRAM input. The offset is therefore not met yet, and the figures will change with the next
+run.
 
 Scan
 ----
