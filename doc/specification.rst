@@ -874,10 +874,9 @@ from flops with most of the cycle to spare.
 
 The clock tree stage therefore builds the bank's register tree with the SRAM clock pins held out of it, takes the mean
 register arrival at the slow corner, and hangs each SRAM on a tree net whose arrival is 30 ps earlier. In the bank run
-at 16 slots the registers' mean arrival was 282.7 ps, so the SRAM target was 252.7 ps. The pivot SRAMs came to 282.5
-and 300.4 ps and the extent SRAMs to 447 to 486 ps, later than their registers, and the stage's hold repair started
-from -213 ps at an extent SRAM input. The offset is therefore not met yet, and the figures will change with the next
-run.
+at 16 slots the registers' mean arrival was 282.7 ps, so the SRAM target was 252.7 ps. The pivot SRAMs came to 282.5 and
+300.4 ps and the extent SRAMs to 447 to 486 ps, later than their registers, and the stage's hold repair started from
+-213 ps at an extent SRAM input. The offset is not met in that run, and hold repair has to make up the difference.
 
 Scan
 ----
