@@ -48,6 +48,14 @@ copy of its SDC without ``set_driving_cell``, because the timing model would oth
 The flow now ends at placement, and the bank's abstract is written from the placed bank. The routed layout (GDS), the
 extracted parasitics (SPEF), the final netlists of both levels and the top's own LEF and Liberty are not built yet.
 
+Outline
+-------
+
+The block is a rectangle of 477.036 × 401.490 µm (aspect 1.19) in the top's current run, with eight banks of
+109.728 × 167.400 µm in two rows around a spine that runs from west to east. The outline is fixed from the synthesized
+bank at RTL freeze and does not grow after it. The block routes signals up to M7, and M8 and M9 carry only its power
+mesh, so your wires may cross it only on layers above M9.
+
 Clocks and resets
 -----------------
 
@@ -148,7 +156,7 @@ top level and 1% in each bank, and it assumes bump feeds on the M9 straps about 
 your package and bump grid comes on top of the block's 3%.
 
 The SRAMs draw 13 mW in each bank, 104 mW in all. With the logic planned at 1.5 µW a cell, the block draws about
-520 mW (750 mA at 0.7 V), an estimate until the workload run on the final netlist gives the logic's power.
+480 mW (690 mA at 0.7 V), an estimate until the workload run on the final netlist gives the logic's power.
 
 Scan
 ----
@@ -156,8 +164,9 @@ Scan
 The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Chains 2b and 2b+1 run through bank ``b``,
 chains 16 to 18 through the top's core-domain logic, and chain 19 through the fabric domain. In shift mode, drive
 ``scan_en`` and ``test_mode`` to 1 and run both clocks at 100 MHz, with 2.5 ns outside delay on every scan port. In
-functional mode both are 0. Every clock gate opens while ``scan_en`` is 1. Each bank chain holds about 2,265 flops
-(first bank run), so a full load takes about 2,265 shift cycles, 22.7 µs.
+functional mode both are 0. Every clock gate opens while ``scan_en`` is 1. Each bank chain holds about 2,005 flops, and
+the top's own chains about 2,500 (an estimate until they are stitched), so a full load takes about 2,500 shift cycles,
+25 µs.
 
 ASAP7's scan flops have only an inverted output, so each flop inverts the bit that it passes on. Your pattern generator
 must take the number of flops between a bit and the end of its chain into account.
