@@ -51,10 +51,10 @@ extracted parasitics (SPEF), the final netlists of both levels and the top's own
 Outline
 -------
 
-The block is a rectangle of 477.036 × 401.490 µm (aspect 1.19) in the top's current run, with eight banks of
-109.728 × 167.400 µm in two rows around a spine that runs from west to east. The outline is fixed from the synthesized
-bank at RTL freeze and does not grow after it. The block routes signals up to M7, and M8 and M9 carry only its power
-mesh, so your wires may cross it only on layers above M9.
+The block is a rectangle of 477.036 × 401.490 µm (aspect 1.19) in the top's current run, with eight banks of 109.728 ×
+167.400 µm in two rows around a spine that runs from west to east. The outline is fixed from the synthesized bank at RTL
+freeze and does not grow after it. The block routes signals up to M7, and M8 and M9 above it carry its power mesh, so
+keep chip-level signal wires off the block.
 
 Clocks and resets
 -----------------
