@@ -193,3 +193,10 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
      - The order holds for the updates that enter the bank queue. A RETRY answered at once may overtake older updates
        of its bank, and the interface document says so.
      - traffic, workload, collisions
+   * - R30. A lookup of S accepted before the first fill beat of S, and still waiting at dispatch when that beat is
+       accepted, makes its RETRY compare as it leaves and is answered RETRY, an order that the collision table did not
+       cover.
+     - minor
+     - The collision table gives MISS, or RETRY if the lookup was still waiting. The pipeline model allows the outcome
+       and fails without it.
+     - make model, collisions
