@@ -2,7 +2,8 @@ Seafarer-L2PC integration notes
 ===============================
 
 Seafarer-L2PC is the logical-to-physical map cache of the SSD controller. It is delivered as a hard block, the top level
-``l2pc_top`` with eight placed copies of the hardened bank partition ``l2pc_bank``, built in ASAP7 on M1 to M7 with its power mesh on M8 and M9. The ports and their behaviour are specified in the document *Seafarer-L2PC interface*, and the
+``l2pc_top`` with eight placed copies of the hardened bank partition ``l2pc_bank``, built in ASAP7 on M1 to M7 with its
+power mesh on M8 and M9. The ports and their behaviour are specified in the document *Seafarer-L2PC interface*, and the
 structure, floorplan and budgets in the *Seafarer-L2PC specification*. These notes give what you need to place the block
 in the chip and connect it.
 
@@ -135,28 +136,28 @@ logic must meet them at both corners.
      - 2.5 ns
      - 2.5 ns
 
-Minimum input and output delays are 0 ps. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a
-10 fF load. In functional mode only ``scan_out`` of the test ports switches, and it is timed with 250 ps outside.
+Minimum input and output delays are 0 ps. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a 10 fF
+load. In functional mode only ``scan_out`` of the test ports switches, and it is timed with 250 ps outside.
 
 The pins of the north and south edges are on M5. The fill pins take the upper half of the spine's west end and the
 write-back pins the lower half, on M4 and M6 in turn, with ``core_clk`` and ``core_rst_n`` on M6 between them. The
 lookup pins lie between 25% and 49% of the north edge from its west end and the update pins between 51% and 75%. On the
 south edge the AHB pins lie between 30% and 55%, ``hclk`` and ``hresetn`` between 56% and 60%, and the scan and test
-pins between 62% and 80%. The lookup budget is tight because the command processor launches the request from a deep stage and
-captures the response directly into its command stage. Place the command processor's flops for this port close to the
-block's north edge.
+pins between 62% and 80%. The lookup budget is tight because the command processor launches the request from a deep
+stage and captures the response directly into its command stage. Place the command processor's flops for this port close
+to the block's north edge.
 
 Power
 -----
 
-The block has one supply net (``VDD``) and one ground net (``VSS``), with no second supply and no power switch. Its
-top power grid ends in a mesh of 1.6 µm straps at a 40 µm pitch, horizontal on M8 and vertical on M9, which covers the
-whole die and is to be fed from bumps above it. The static IR limit of 3% on each rail is split as 2% in the block's
-top level and 1% in each bank, and it assumes bump feeds on the M9 straps about 50 µm apart for each rail. The drop in
-your package and bump grid comes on top of the block's 3%.
+The block has one supply net (``VDD``) and one ground net (``VSS``), with no second supply and no power switch. Its top
+power grid ends in a mesh of 1.6 µm straps at a 40 µm pitch, horizontal on M8 and vertical on M9, which covers the whole
+die and is to be fed from bumps above it. The static IR limit of 3% on each rail is split as 2% in the block's top level
+and 1% in each bank, and it assumes bump feeds on the M9 straps about 50 µm apart for each rail. The drop in your
+package and bump grid comes on top of the block's 3%.
 
-The SRAMs draw 13 mW in each bank, 104 mW in all. With the logic planned at 1.5 µW a cell, the block draws about
-480 mW (690 mA at 0.7 V), an estimate until the workload run on the final netlist gives the logic's power.
+The SRAMs draw 13 mW in each bank, 104 mW in all. With the logic planned at 1.5 µW a cell, the block draws about 480 mW
+(690 mA at 0.7 V), an estimate until the workload run on the final netlist gives the logic's power.
 
 Scan
 ----

@@ -3,9 +3,9 @@ Seafarer-L2PC specification
 
 Seafarer-L2PC caches the logical-to-physical map of an SSD controller in compressed form. The map arrives from DRAM in
 segments of 1,024 physical page addresses, a run encoder turns each segment into at most 64 extents, and eight banks
-hold up to 16 segments each. A lookup returns the physical page of one logical page after a fixed 11 core cycles. Host
-writes change single pages through the update port, and dirty segments leave through the write-back port. Control and
-status registers sit on an AHB-Lite slave in the fabric clock domain.
+hold up to 16 segments each. A lookup returns the physical page of one logical page after 11 core cycles when it meets
+no contention. Host writes change single pages through the update port, and dirty segments leave through the write-back
+port. Control and status registers sit on an AHB-Lite slave in the fabric clock domain.
 
 The design runs at 1.0 GHz in ASAP7. It is built as the top level ``l2pc_top`` with eight copies (``u_bank0`` to
 ``u_bank7``) of one hardened partition, ``l2pc_bank``. What you see at the ports and registers is given in the document
@@ -30,8 +30,8 @@ Four streams pass through the top:
 Levels and units
 ~~~~~~~~~~~~~~~~
 
-The cell counts below are the plan's estimates for 32 slots a bank, made before synthesis. The sizing parameter ``SLOTS`` (see `Sizing
-parameter`_) moves the bank's count most.
+The cell counts below are the plan's estimates for 32 slots a bank, made before synthesis. The sizing parameter
+``SLOTS`` (see `Sizing parameter`_) moves the bank's count most.
 
 .. list-table:: Units and planned cell counts
    :header-rows: 1
@@ -172,9 +172,9 @@ is 13 cycles, which leaves two stages in reserve for timing repair. A stage adde
 because the response order relies on equal pipeline lengths.
 
 A lookup whose bank has reserved the SRAM cycle that it would use waits in the dispatch register (see `SRAM access
-schedule`_), and every later lookup waits behind it. Each cycle of waiting adds one cycle to the latency of every
-lookup in the port, and a lookup waits at most nine cycles in a row, so the latency lies between 11 and 20 cycles. The
-port has a two-entry buffer behind the dispatch, so ``lookup_req_ready`` falls only when waits have filled it.
+schedule`_), and every later lookup waits behind it. Each cycle of waiting adds one cycle to the latency of every lookup
+in the port, and a lookup waits at most nine cycles in a row, so the latency lies between 11 and 20 cycles. The port has
+a two-entry buffer behind the dispatch, so ``lookup_req_ready`` falls only when waits have filled it.
 
 The two spine stages give a whole cycle to each route between the north strip and the spine, and between the spine and
 the farthest bank. The bank stages from edge 2 to edge 8 match the bank's port timing in the interface document (a
@@ -305,8 +305,8 @@ next hold but not before a fill group, so it waits at most nine cycles in a row 
 hold).
 
 The lookup stream stays in order. Each reservation that meets a lookup for the reserving bank at dispatch delays that
-lookup and every lookup behind it by one cycle. The port still takes one lookup per cycle while its buffer has room,
-and a stream of lookups that meets no reservation is answered in 11 cycles.
+lookup and every lookup behind it by one cycle. The port still takes one lookup per cycle while its buffer has room, and
+a stream of lookups that meets no reservation is answered in 11 cycles.
 
 Ordering and collisions
 -----------------------
@@ -329,9 +329,9 @@ counterexample.
 The slot model holds one bank with two slots, three segments, a queue of two updates, and versions 0 to 2 of each
 segment's map, and it plays the requester and the controller's DRAM as well. It checks ownership (one slot for each
 segment, and a running update's or fill's slot still holds its segment), data (a hit returns the newest version, a clean
-slot equals its DRAM copy, a fill carries the newest version, and DRAM holds the newest version of a segment outside
-the cache), order (updates apply in port order and DRAM never goes back to an older version), and that every request
-can complete.
+slot equals its DRAM copy, a fill carries the newest version, and DRAM holds the newest version of a segment outside the
+cache), order (updates apply in port order and DRAM never goes back to an older version), and that every request can
+complete.
 
 .. list-table:: Rules found by the slot model
    :header-rows: 1
@@ -381,9 +381,9 @@ at dispatch stay within their bounds, and that every update can be answered.
    * - victim choice and cleaning skip the slot that an update searches in the same cycle
      - an update reads the extents of another segment
 
-The pipeline model also needed one outcome that the interface document must allow. A lookup that waits at dispatch
-makes its compare at the edge at which it leaves, so a lookup accepted before the first beat of a fill of its segment
-can be answered RETRY.
+The pipeline model also needed one outcome that the interface document must allow. A lookup that waits at dispatch makes
+its compare at the edge at which it leaves, so a lookup accepted before the first beat of a fill of its segment can be
+answered RETRY.
 
 In both models, the RETRY of a queued update whose segment starts filling is not needed once the requester keeps the
 fill ordering rule. The RTL keeps it for an update that finds the fill opened in its bank.
@@ -516,16 +516,16 @@ top now uses.
 
 At 32 slots the bank came out a third larger in cells than planned, and its outline 9% wider and taller. The macros are
 two thirds of the occupied area at the plan's count and 58% at the measured one, so the outline grows more slowly than
-the cell count. At 16 slots the outline is 5% wider and taller than the plan's. The core width is never less than
-4 × 16.72 + 2 × 12 = 90.9 µm, which keeps at least 12 µm for each column of extent compare logic.
+the cell count. At 16 slots the outline is 5% wider and taller than the plan's. The core width is never less than 4 ×
+16.72 + 2 × 12 = 90.9 µm, which keeps at least 12 µm for each column of extent compare logic.
 
 The extent SRAMs set the bank's shape. They stand along the outer edge in two pairs. In each pair the west SRAM is
 placed MY and the east one R0, so that their pins (all on one edge, on M4) face each other across the compare logic, and
-the two middle SRAMs stand back to back. The SRAMs take 66.9 µm of the 107.6 µm core width, so each pair's gap is
-20.3 µm. Their 84 µm height leaves 81 µm between the SRAMs and the crossbar pins. The two pivot SRAMs face each other in
-the middle of the bank, 8 µm below the extent SRAMs and 10 µm apart, and the directory and pipeline control fill the
-rest. Along every SRAM pin edge, a band 4 µm wide, 1 µm from the macro, is kept at 50% density, which leaves room for
-about five hold buffers at each SRAM input.
+the two middle SRAMs stand back to back. The SRAMs take 66.9 µm of the 107.6 µm core width, so each pair's gap is 20.3
+µm. Their 84 µm height leaves 81 µm between the SRAMs and the crossbar pins. The two pivot SRAMs face each other in the
+middle of the bank, 8 µm below the extent SRAMs and 10 µm apart, and the directory and pipeline control fill the rest.
+Along every SRAM pin edge, a band 4 µm wide, 1 µm from the macro, is kept at 50% density, which leaves room for about
+five hold buffers at each SRAM input.
 
 The crossbar pins are all on the bank's south edge, on M3 and M5 in turn, with ``core_clk`` in the middle between the
 reset, scan and test pins. The write-back port and the lower half of the group data lie in the west half, and the upper
@@ -566,13 +566,13 @@ At the 32-slot outline of the first bank run, the die would have been 490.5 × 4
 between the banks of a row are 12 µm at most, as the requirements allow. The west edge carries its pins at the spine's
 end.
 
-The spine's 50 µm are set by routing, not by cells. The top's run synthesized its own logic to 27,330 cells
-(4,612 µm²), about a fifth of the spine's 24,000 µm². The spine offers 50 / 0.048 = 1,041 tracks on M4 and
-50 / 0.064 = 781 on M6, 1,822 horizontal tracks in all. The cut beside the west end carries the group bus (about 560
-wires with its controls), one write-back bus (131), the lookup and update buses to the banks and the per-bank controls,
-about 900 wires. That is about half of the tracks, an estimate until the top's global route reports its congestion. A
-central write-back multiplexer at the west end would have added six more 128-bit buses at that cut, which is why the
-write-back path is a chain.
+The spine's 50 µm are set by routing, not by cells. The top's run synthesized its own logic to 27,330 cells (4,612 µm²),
+about a fifth of the spine's 24,000 µm². The spine offers 50 / 0.048 = 1,041 tracks on M4 and 50 / 0.064 = 781 on M6,
+1,822 horizontal tracks in all. The cut beside the west end carries the group bus (about 560 wires with its controls),
+one write-back bus (131), the lookup and update buses to the banks and the per-bank controls, about 900 wires. That is
+about half of the tracks, an estimate until the top's global route reports its congestion. A central write-back
+multiplexer at the west end would have added six more 128-bit buses at that cut, which is why the write-back path is a
+chain.
 
 The north row is placed R0 and the south row MX, so the crossbar pins of every bank face the spine and each path from
 the spine to a bank crosses the same distance. Top-level wires between the strips and the spine cross the banks on M7,
@@ -864,13 +864,13 @@ allows for the bank's insertion delay from its timing view, so top flops that ta
 bank's flops. The port registers at the north and west edges stay near the mean clock arrival. ``hclk`` enters from the
 south and serves only the AHB region of the spine.
 
-Inside a bank, the SRAM clock pins are clocked early by a planned offset of 30 ps. Every SRAM input needs 50 ps of
-hold, plus the 8 ps hold uncertainty. At the fast corner an LVT scan flop switches its output about 30 ps after its
-clock, so with the SRAM clocked together with its flops each input would need about 30 ps of added delay, three or four
-buffers. Clocking the SRAMs 30 ps early removes most of them. The read paths from the SRAM outputs gain the same 30 ps,
-which matters because the SRAMs' clock-to-output of 218 ps (240 ps with the 10% derate of a typical-only view) starts
-the pivot and extent compare stages. The address and write paths into the SRAMs lose the 30 ps, and they come straight
-from flops with most of the cycle to spare.
+Inside a bank, the SRAM clock pins are clocked early by a planned offset of 30 ps. Every SRAM input needs 50 ps of hold,
+plus the 8 ps hold uncertainty. At the fast corner an LVT scan flop switches its output about 30 ps after its clock, so
+with the SRAM clocked together with its flops each input would need about 30 ps of added delay, three or four buffers.
+Clocking the SRAMs 30 ps early removes most of them. The read paths from the SRAM outputs gain the same 30 ps, which
+matters because the SRAMs' clock-to-output of 218 ps (240 ps with the 10% derate of a typical-only view) starts the
+pivot and extent compare stages. The address and write paths into the SRAMs lose the 30 ps, and they come straight from
+flops with most of the cycle to spare.
 
 The clock tree stage therefore builds the bank's register tree with the SRAM clock pins held out of it, takes the mean
 register arrival at the slow corner, and hangs each SRAM on a tree net whose arrival is 30 ps earlier. In the bank run
@@ -946,9 +946,9 @@ synthesized by the flow at three sizes.
      - 8,777 µm²
      - 128 (131,072)
 
-Each step of eight slots costs about 2,600 to 2,900 cells and 290 to 300 flops. 16 slots come nearest the planned
-22,000 cells, and the bank was set to 16. The cost is half the resident coverage of the plan, 128 segments of 1,024
-pages. The SRAMs keep their size, so at 16 slots the upper half of each is unused.
+Each step of eight slots costs about 2,600 to 2,900 cells and 290 to 300 flops. 16 slots come nearest the planned 22,000
+cells, and the bank was set to 16. The cost is half the resident coverage of the plan, 128 segments of 1,024 pages. The
+SRAMs keep their size, so at 16 slots the upper half of each is unused.
 
 Implementation
 --------------
