@@ -137,15 +137,15 @@ logic must meet them at both corners.
      - 2.5 ns
 
 Minimum input and output delays are 0 ps. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a 10 fF
-load. In functional mode only ``scan_out`` of the test ports switches, and it is timed with 250 ps outside.
+load. In functional mode only ``scan_out`` of the test ports switches, and it is timed with 250 ps outside. The lookup
+budget is tight because the command processor launches the request from a deep stage and captures the response directly
+into its command stage. Place the command processor's flops for this port close to the block's north edge.
 
 The pins of the north and south edges are on M5. The fill pins take the upper half of the spine's west end and the
 write-back pins the lower half, on M4 and M6 in turn, with ``core_clk`` and ``core_rst_n`` on M6 between them. The
 lookup pins lie between 25% and 49% of the north edge from its west end and the update pins between 51% and 75%. On the
 south edge the AHB pins lie between 30% and 55%, ``hclk`` and ``hresetn`` between 56% and 60%, and the scan and test
-pins between 62% and 80%. The lookup budget is tight because the command processor launches the request from a deep
-stage and captures the response directly into its command stage. Place the command processor's flops for this port close
-to the block's north edge.
+pins between 62% and 80%.
 
 Power
 -----
