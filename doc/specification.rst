@@ -183,8 +183,8 @@ lookup captured at ``t`` is answered from edge ``t + 6``).
 RETRY is decided in three places. The dispatch compares the lookup's segment with the segment being filled and with
 every update between the update port and the bank queues. The bank input compares it with an update that arrives in the
 same cycle. The directory state read at edge 3 carries the pending mark of a queued or running update and the evicting
-state of a slot. A RETRY found at dispatch travels to the bank on ``lookup_req_retry``, so the answer still leaves at
-edge 11.
+state of a slot. A RETRY found at dispatch travels to the bank on ``lookup_req_retry``, so the answer keeps its place in
+the response stream.
 
 Fill
 ----
@@ -675,7 +675,7 @@ setup uncertainty, counted from the mean clock arrival at the port registers.
 The lookup port is the tight one. Its 320 ps must hold one buffer, the wire and the flop's setup on the way in, and the
 flop's clock-to-output, a buffer and the wire on the way out. The lookup and update flops therefore sit in the north
 strip within about 10 µm of their pins, and their clock arrival is kept near the mean of the tree. The AHB flops sit in
-the spine, 170 µm from the south pins across the south row, which the 1,220 ps share covers.
+the spine, about 175 µm from the south pins across the south row, which the 1,220 ps share covers.
 
 Bank ports
 ~~~~~~~~~~
