@@ -4,6 +4,8 @@ CI_FLOW     = $(CI_DIR)/flow
 CI_THREADS  = 4
 CI_BANK     = $(CI_FLOW)/l2pc_bank
 CI_TOP      = $(CI_FLOW)/l2pc_top
+CI_STEPS    = top_function bank_function bank_flow check_placed check_placed_faults check_floorplan \
+              check_floorplan_faults bank_early top_flow top_early
 CI_TOP_CHECKS  = lock,design,bench,mutants
 CI_BANK_CHECKS = lock,design,bench
 CI_OPENROAD = LEVEL=l2pc_bank RESULTS=$(CI_BANK) timeout 1800 openroad -threads $(CI_THREADS) -no_init -no_splash -exit
@@ -32,9 +34,16 @@ endef
 
 test:
 	@rm -rf $(CI_DIR)/results $(CI_DIR)/logs
-	@$(MAKE) --no-print-directory -j 3 ci-steps
-	@passed=$$(find $(CI_DIR)/results -name '*.passed' -o -name '*.open' | wc -l); \
-	failed=$$(find $(CI_DIR)/results -name '*.failed' | wc -l); \
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j 3 ci-steps; \
+	echo "make test: $$(( ($$(date +%s) - start) / 60 )) min, logs in $(CI_DIR)/logs"
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ -e $(CI_DIR)/results/$$step.passed ] || [ -e $(CI_DIR)/results/$$step.open ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
