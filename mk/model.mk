@@ -22,3 +22,4 @@ model-bad:
 	$(MODEL_RUN) model/l2pc_pipeline.m $(MODEL_DIR) WAITED_LOOKUP_FIRST "lookup waits at dispatch for more cycles than reservations allow"
 	$(MODEL_RUN) model/l2pc_pipeline.m $(MODEL_DIR) ENCODER_WAITS_FOR_ACK "fill group arrives before its slot is retagged"
 	$(MODEL_RUN) model/l2pc_pipeline.m $(MODEL_DIR) SEARCH_MASKS_SLOT "update reads the extents of another segment"
+	$(MODEL_RUN) model/l2pc_pipeline.m $(MODEL_DIR) RETRY_AFTER_WAIT_ALLOWED "lookup answered RETRY where the interface gives HIT or MISS"

@@ -262,7 +262,7 @@ ruleset s : Segment do
     dispatch(s, v);
   end;
 
-  -- Lookup is answered from the state it meets
+  -- Answer a lookup from the state it meets
   rule "lookup"
     true
   ==>
@@ -285,7 +285,7 @@ ruleset s : Segment do
     endif;
   end;
 
-  -- Controller writes DRAM for a MISS or OVERFLOW answer
+  -- Write DRAM for a MISS or OVERFLOW answer
   rule "controller writes missed update"
     !isundefined(miss_write[s])
   ==>
@@ -295,8 +295,8 @@ ruleset s : Segment do
     undefine miss_write[s];
   end;
 
-  -- Controller reads a missed segment from DRAM for a fill
-  -- It reads only after its own DRAM writes of the segment are done. With the
+  -- Read a missed segment from DRAM for a fill
+  -- The controller reads only after its own DRAM writes of the segment. With the
   -- hold, no update of the segment is unanswered from this read until the
   -- first fill beat is accepted.
   rule "controller reads segment for fill"
@@ -309,7 +309,7 @@ ruleset s : Segment do
     prepared[s] := dram[s];
   end;
 
-  -- Fill opens at its first beat
+  -- Open the fill at its first beat
   rule "fill first beat"
     fill.phase = FillIdle & !isundefined(prepared[s])
   ==>
@@ -324,7 +324,7 @@ ruleset s : Segment do
 
 end;
 
--- Update unit takes the head of its queue
+-- Take the head of the update queue
 rule "update search"
   unit.phase = UnitIdle
   & queued > 0
@@ -362,7 +362,7 @@ begin
   endif;
 end;
 
--- Update unit rewrites the slot
+-- Rewrite the slot
 rule "update write"
   unit.phase = Searched
 ==>
@@ -392,7 +392,7 @@ begin
   undefine unit.version;
 end;
 
--- Update unit finds the slot would pass 64 extents
+-- Refuse an update that would pass 64 extents
 rule "update overflow"
   unit.phase = Searched
 ==>
@@ -445,7 +445,7 @@ end;
 
 ruleset k : Slot do
 
-  -- Flush, or clean a slot ahead of need
+  -- Start a flush, or clean a slot ahead of need
   rule "write-back start clean"
     reader.phase = ReaderIdle
     & slots[k].state = Valid & slots[k].dirty
@@ -458,7 +458,7 @@ ruleset k : Slot do
     reader.segment := slots[k].segment;
   end;
 
-  -- Fill takes an invalid slot, else a clean one
+  -- Take an invalid slot as victim, else a clean one
   rule "fill victim"
     fill.phase = WaitVictim
     & (slots[k].state = Invalid
@@ -496,7 +496,7 @@ begin
   reader.phase := Tail;
 end;
 
--- Last beat accepted with writeback_ready high
+-- Accept the last beat with writeback_ready high
 rule "write-back last beat"
   reader.phase = Tail
 ==>

@@ -7,6 +7,8 @@ const
   GROUPS      : 2;
   QUEUE_DEPTH : 2;
   HOLD_BOUND  : 3 * GROUPS + 3;
+  HELD_BOUND  : 12;
+  VICTIM_BOUND : 17;
 
 -- Rules of the specification
 -- Each flag keeps one rule. A wrong variant of the model sets one of them to
@@ -20,6 +22,12 @@ const
   SEARCH_MASKS_SLOT : true;
   RETRY_QUEUED_WHILE_FILLING : true;
 
+-- Outcome that the interface must allow
+-- A lookup that waits at dispatch compares at the edge it leaves, so it can
+-- meet a fill that started while it waited.
+const
+  RETRY_AFTER_WAIT_ALLOWED : true;
+
 -- Edges from an update's entry into the queue to its pending mark
 const
   PENDING_MARK_DELAY : 1;
@@ -32,6 +40,8 @@ type
   Count : 0..QUEUE_DEPTH;
   Wait : 0..GROUPS + 2;
   HoldWait : 0..HOLD_BOUND;
+  HeldWait : 0..HELD_BOUND;
+  VictimWait : 0..VICTIM_BOUND;
 
   LookupRecord : record
     valid : boolean;
@@ -100,6 +110,11 @@ type
     abort : boolean;
   end;
 
+  PortEntry : record
+    lookup : LookupRecord;
+    update : UpdateRecord;
+  end;
+
   AnswerKind : enum { Applied, Miss, Retry };
   AnswerRecord : record
     wait : 0..3;
@@ -120,10 +135,11 @@ var
   current : array[Segment] of Version;
 
   -- top
-  port_lookup : LookupRecord;
+  port : array[0..1] of PortEntry;
+  port_count : 0..2;
+  ready : boolean;
   dispatch_lookup : LookupRecord;
   dispatch_grant : boolean;
-  port_update : UpdateRecord;
   dispatch_update : UpdateRecord;
   filling : boolean;
   encoder : EncoderPhase;
@@ -160,6 +176,8 @@ var
   done_out : boolean;
   victim_ready : boolean;
   hold_wait : HoldWait;
+  held_wait : HeldWait;
+  victim_wait : VictimWait;
 
 -- Clear a lookup register
 procedure clear_lookup(var l : LookupRecord);
@@ -273,10 +291,14 @@ begin
     undefine answer[s].kind;
     current[s] := 0;
   endfor;
-  clear_lookup(port_lookup);
+  for i : 0..1 do
+    clear_lookup(port[i].lookup);
+    clear_update(port[i].update);
+  endfor;
+  port_count := 0;
+  ready := true;
   clear_lookup(dispatch_lookup);
   dispatch_grant := false;
-  clear_update(port_update);
   clear_update(dispatch_update);
   filling := false;
   encoder := EncoderIdle;
@@ -333,6 +355,8 @@ begin
   done_out := false;
   victim_ready := true;
   hold_wait := 0;
+  held_wait := 0;
+  victim_wait := 0;
 end;
 
 startstate "slot 1 clean"
@@ -363,7 +387,6 @@ var
   old_dispatch_lookup : LookupRecord;
   old_bank_update : UpdateRecord;
   old_dispatch_update : UpdateRecord;
-  old_port_update : UpdateRecord;
   old_directory : array[Slot] of DirectoryEntry;
   old_queue : array[Entry] of UpdateRecord;
   old_queued : Count;
@@ -389,8 +412,8 @@ var
   victim : Slot;
   demand : 0..4;
   requested : 0..2;
-  new_update : UpdateRecord;
-  accepted : LookupRecord;
+  head : PortEntry;
+  accepted : PortEntry;
   fill_started : boolean;
 begin
   -- Keep the register values of this cycle
@@ -401,7 +424,6 @@ begin
   old_dispatch_lookup := dispatch_lookup;
   old_bank_update := bank_update;
   old_dispatch_update := dispatch_update;
-  old_port_update := port_update;
   old_directory := directory;
   old_queue := queue;
   old_queued := queued;
@@ -426,7 +448,8 @@ begin
       if answer[s].wait <= 1 then
         unanswered[s] := false;
         retried[s] := answer[s].kind = Retry;
-        resolve(port_lookup, s, answer[s].kind);
+        resolve(port[0].lookup, s, answer[s].kind);
+        resolve(port[1].lookup, s, answer[s].kind);
         resolve(dispatch_lookup, s, answer[s].kind);
         resolve(bank_lookup, s, answer[s].kind);
         resolve(match_stage, s, answer[s].kind);
@@ -648,7 +671,8 @@ begin
     endif;
     if victim_found then
       if old_directory[victim].state = Valid then
-        allow_miss(port_lookup, old_directory[victim].tag);
+        allow_miss(port[0].lookup, old_directory[victim].tag);
+        allow_miss(port[1].lookup, old_directory[victim].tag);
         allow_miss(bank_lookup, old_directory[victim].tag);
       endif;
       directory[victim].state := Filling;
@@ -730,6 +754,20 @@ begin
     hold_wait := 0;
   endif;
 
+  -- Bound the waits of the queue head and of the open fill
+  if old_unit.phase = UnitIdle & old_queued > 0 & unit.phase = UnitIdle & queued = old_queued + (old_bank_update.valid ? 1 : 0) then
+    assert held_wait < HELD_BOUND "update at the head of the queue waits too long for a write-back read";
+    held_wait := held_wait + 1;
+  else
+    held_wait := 0;
+  endif;
+  if writer.phase = WriterVictim then
+    assert victim_wait < VICTIM_BOUND "fill waits too long for a victim slot";
+    victim_wait := victim_wait + 1;
+  else
+    victim_wait := 0;
+  endif;
+
   -- Report a victim for the next fill
   victim_ready := exists j : Slot do directory[j].state = Invalid
     | (directory[j].state = Valid & !directory[j].dirty & !directory[j].locked) end;
@@ -780,96 +818,106 @@ begin
   endif;
 
   -- Give the SRAM cycle of capture cycle t + 1 to one owner
+  -- The pair at the head of the port buffer leaves only when its lookup gets
+  -- the cycle, and its update leaves with it.
   grant := false;
   dispatched := false;
   clear_lookup(dispatch_lookup);
+  clear_update(dispatch_update);
+  head := port[0];
   if reserve then
     grant := !FILL_WINS_OVER_HOLD & old_hold_out;
-  elsif old_hold_out & !(WAITED_LOOKUP_FIRST & port_lookup.valid & port_lookup.waited) then
+    dispatched := port_count > 0 & !head.lookup.valid;
+  elsif old_hold_out & !(WAITED_LOOKUP_FIRST & head.lookup.valid & head.lookup.waited) then
     grant := true;
-    if port_lookup.valid then
-      port_lookup.waited := true;
+    if head.lookup.valid then
+      port[0].lookup.waited := true;
+    else
+      dispatched := port_count > 0;
     endif;
-  elsif port_lookup.valid then
-    dispatched := true;
-    dispatch_lookup := port_lookup;
-    dispatch_lookup.waited := false;
-    dispatch_lookup.wait := 0;
-    dispatch_lookup.retry := (old_filling & port_lookup.segment = SegC)
-      | (TOP_COMPARES_UPDATES & old_dispatch_update.valid & old_dispatch_update.segment = port_lookup.segment);
+  else
+    dispatched := port_count > 0;
   endif;
   dispatch_grant := grant;
-  if port_lookup.valid & !dispatched then
-    assert port_lookup.wait < GROUPS + 1 "lookup waits at dispatch for more cycles than reservations allow";
-    port_lookup.wait := port_lookup.wait + 1;
-  endif;
 
-  -- Dispatch an update or answer it RETRY at once
-  clear_update(dispatch_update);
-  if old_port_update.valid then
-    if old_filling & old_port_update.segment = SegC then
-      answer_now(SegC, Retry, 2);
-    else
-      dispatch_update := old_port_update;
-    endif;
-  endif;
-
-  -- Accept an update
-  clear_update(port_update);
-  if update_in != NoUpdate then
-    new_update.valid := true;
-    new_update.marked := false;
-    if update_in = UpdateA then
-      new_update.segment := SegA;
-    else
-      new_update.segment := SegC;
-    endif;
-    if retried[new_update.segment] then
-      new_update.version := last[new_update.segment];
-    else
-      new_update.version := last[new_update.segment] + 1;
-      last[new_update.segment] := new_update.version;
-    endif;
-    retried[new_update.segment] := false;
-    unanswered[new_update.segment] := true;
-
-    -- A lookup that waits at dispatch can meet this update at the bank input
-    if port_lookup.valid & !dispatched & port_lookup.segment = new_update.segment then
-      port_lookup.retry_ok := true;
-    endif;
-    in_flight_version[new_update.segment] := new_update.version;
-    port_update := new_update;
-  endif;
-
-  -- A lookup that waits at dispatch can meet the new fill at its compare
-  if fill_started & port_lookup.valid & !dispatched & port_lookup.segment = SegC then
-    port_lookup.retry_ok := true;
-  endif;
-
-  -- Accept a lookup when the port register frees
+  -- Dispatch the head pair
   if dispatched then
-    clear_lookup(port_lookup);
-  endif;
-  if look != NoLookup & !port_lookup.valid then
-    clear_lookup(accepted);
-    accepted.valid := true;
-    if look = LookupA then
-      accepted.segment := SegA;
-    else
-      accepted.segment := SegC;
+    if head.lookup.valid then
+      dispatch_lookup := head.lookup;
+      dispatch_lookup.waited := false;
+      dispatch_lookup.wait := 0;
+      dispatch_lookup.retry := (old_filling & head.lookup.segment = SegC)
+        | (TOP_COMPARES_UPDATES & old_dispatch_update.valid & old_dispatch_update.segment = head.lookup.segment);
     endif;
-    accepted.pending := unanswered[accepted.segment];
-    if accepted.pending then
-      accepted.pending_version := in_flight_version[accepted.segment];
+    if head.update.valid then
+      if old_filling & head.update.segment = SegC then
+        answer_now(SegC, Retry, 2);
+      else
+        dispatch_update := head.update;
+      endif;
     endif;
-    accepted.expect := current[accepted.segment];
-    accepted.miss_ok := !exists j : Slot do directory[j].state = Valid & directory[j].tag = accepted.segment end;
-    accepted.retry_ok := accepted.pending | (filling & accepted.segment = SegC);
-    port_lookup := accepted;
+    port[0] := port[1];
+    clear_lookup(port[1].lookup);
+    clear_update(port[1].update);
+    port_count := port_count - 1;
+  elsif port_count > 0 then
+    assert port[0].lookup.wait < GROUPS + 1 "lookup waits at dispatch for more cycles than reservations allow";
+    port[0].lookup.wait := port[0].lookup.wait + 1;
   endif;
-end;
-end;
 
--- Deadlock
-liveness "every update can be answered"
-  queued = 0 & unit.phase = UnitIdle & !unanswered[SegA] & !unanswered[SegC];
+  -- Let a lookup that still waits meet the fill that starts now
+  -- It compares at the edge it leaves, not at the edge it was accepted.
+  if RETRY_AFTER_WAIT_ALLOWED & fill_started then
+    for i : 0..1 do
+      if port[i].lookup.valid & port[i].lookup.segment = SegC then
+        port[i].lookup.retry_ok := true;
+      endif;
+    endfor;
+  endif;
+
+  -- Accept a lookup and an update while the buffer had room
+  if ready & (look != NoLookup | update_in != NoUpdate) then
+    clear_lookup(accepted.lookup);
+    clear_update(accepted.update);
+    if update_in != NoUpdate then
+      alias u : accepted.update do
+        u.valid := true;
+        if update_in = UpdateA then
+          u.segment := SegA;
+        else
+          u.segment := SegC;
+        endif;
+        if retried[u.segment] then
+          u.version := last[u.segment];
+        else
+          u.version := last[u.segment] + 1;
+          last[u.segment] := u.version;
+        endif;
+        retried[u.segment] := false;
+        unanswered[u.segment] := true;
+        in_flight_version[u.segment] := u.version;
+      end;
+    endif;
+    if look != NoLookup then
+      alias l : accepted.lookup do
+        l.valid := true;
+        if look = LookupA then
+          l.segment := SegA;
+        else
+          l.segment := SegC;
+        endif;
+        l.pending := unanswered[l.segment];
+        if l.pending then
+          l.pending_version := in_flight_version[l.segment];
+        endif;
+        l.expect := current[l.segment];
+        l.miss_ok := !exists j : Slot do directory[j].state = Valid & directory[j].tag = l.segment end;
+        l.retry_ok := l.pending | (filling & l.segment = SegC);
+      end;
+    endif;
+    port[port_count] := accepted;
+    port_count := port_count + 1;
+  endif;
+  ready := port_count < 2;
+end;
+end;
