@@ -165,9 +165,8 @@ Scan
 The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Chains 2b and 2b+1 run through bank ``b``,
 chains 16 to 18 through the top's core-domain logic, and chain 19 through the fabric domain. In shift mode, drive
 ``scan_en`` and ``test_mode`` to 1 and run both clocks at 100 MHz, with 2.5 ns outside delay on every scan port. In
-functional mode both are 0. Every clock gate opens while ``scan_en`` is 1. Each bank chain holds about 2,005 flops, and
-the top's own chains about 2,500 (an estimate until they are stitched), so a full load takes about 2,500 shift cycles,
-25 µs.
+functional mode both are 0. Every clock gate opens while ``scan_en`` is 1. Each bank chain holds about 2,005 flops,
+chains 16 to 18 about 2,593 and chain 19 107, so a full load takes 2,593 shift cycles, 25.9 µs.
 
 ASAP7's scan flops have only an inverted output, so each flop inverts the bit that it passes on. Your pattern generator
 must take the number of flops between a bit and the end of its chain into account.

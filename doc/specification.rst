@@ -906,9 +906,8 @@ shifted through ``n`` flops leaves the chain inverted when ``n`` is odd, and a p
 inverted for every flop between it and the chain's end.
 
 In the bank run at 16 slots the bank's 4,009 flops form two chains of 2,004 and 2,005 flops. A full load of the longest
-chain then takes 2,005 shift cycles, 20.1 µs at 100 MHz. The top's run has 7,903 flops of its own, most of them in the
-core domain, so chains 16 to 18 come to about 2,500 flops each, longer than a bank's (an estimate until the top's chains
-are stitched).
+chain then takes 2,005 shift cycles, 20.1 µs at 100 MHz. In the top's run, chains 16 to 18 hold 2,592, 2,593 and 2,593
+flops and chain 19 holds 107. A full load of the block's longest chain therefore takes 2,593 shift cycles, 25.9 µs.
 
 Sizing parameter
 ----------------
@@ -971,8 +970,8 @@ Estimates and measured figures
 Figures from the plan rest on estimates until a run replaces them. The SRAM views are typical-only, so any timing or
 power figure that includes an SRAM is an estimate as well. The measured figures below come from three runs: the first
 bank run (32 slots, through placement), the bank run at 16 slots (through placement, with its abstract), and the top's
-run (synthesis and floorplan). The bench figures come from the testbench on the RTL in the sign-off run of the top. No
-figure comes from a clock tree, a routed layout or extracted parasitics yet.
+run (through placement). The bench figures come from the testbench on the RTL in the sign-off run of the top. No figure
+comes from a clock tree, a routed layout or extracted parasitics yet.
 
 .. list-table::
    :header-rows: 1
@@ -1021,10 +1020,10 @@ figure comes from a clock tree, a routed layout or extracted parasitics yet.
      -
      - +119 ps, no failing endpoint
      - bank run at 16 slots
-   * - bank scan chains
-     - two
-     - 2,004 and 2,005 flops
-     - bank run at 16 slots
+   * - scan chains
+     - 20
+     - 2,004 and 2,005 flops in a bank, 2,592 to 2,593 in chains 16 to 18, 107 in chain 19
+     - bank run at 16 slots, top run
    * - lookup latency, every bank
      - 11 cycles
      - 11 cycles
