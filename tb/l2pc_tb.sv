@@ -129,9 +129,7 @@ module l2pc_tb;
     forever #(fabric_period / 2.0) hclk = ~hclk;
   end
 
-  // ------------------------------------------------------------------
   // Scoreboard state
-  // ------------------------------------------------------------------
 
   localparam int RESET_DRAIN = 5;
   localparam int RELEASE_LIMIT = 17;
@@ -242,9 +240,7 @@ module l2pc_tb;
   bit fill_taken = 0;
   bit fill_abort = 0;
 
-  // ------------------------------------------------------------------
   // Reporting
-  // ------------------------------------------------------------------
 
   bit trace = 0;
   int kind_count[string];
@@ -275,9 +271,7 @@ module l2pc_tb;
     $display("[%0d] %s", cycle, message);
   endfunction
 
-  // ------------------------------------------------------------------
   // Model helpers
-  // ------------------------------------------------------------------
 
   function automatic segment_state state_of(int unsigned segment);
     if (!state.exists(segment)) state[segment] = new(segment);
@@ -340,9 +334,7 @@ module l2pc_tb;
     note("core reset seen: model cleared");
   endfunction
 
-  // ------------------------------------------------------------------
   // Write-back receiver
-  // ------------------------------------------------------------------
 
   function automatic bit match_writeback(int unsigned segment, extent_list list);
     segment_state st = state_of(segment);
@@ -441,9 +433,7 @@ module l2pc_tb;
     end
   endfunction
 
-  // ------------------------------------------------------------------
   // Update responses
-  // ------------------------------------------------------------------
 
   function automatic void sample_update_response();
     int index = -1;
@@ -581,9 +571,7 @@ module l2pc_tb;
     update_accepts++;
   endfunction
 
-  // ------------------------------------------------------------------
   // Fill port
-  // ------------------------------------------------------------------
 
   function automatic void sample_fill_beat();
     segment_state st;
@@ -703,9 +691,7 @@ module l2pc_tb;
     settle_bank(bank);
   endfunction
 
-  // ------------------------------------------------------------------
   // Lookup port
-  // ------------------------------------------------------------------
 
   function automatic void sample_lookup_accept();
     lookup_expect_t entry;
@@ -903,9 +889,7 @@ module l2pc_tb;
     endcase
   endfunction
 
-  // ------------------------------------------------------------------
   // Monitor
-  // ------------------------------------------------------------------
 
   function automatic void check_reset_outputs();
     if (lookup_req_ready || update_req_ready || fill_ready)
@@ -1006,9 +990,7 @@ module l2pc_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Lookup requester
-  // ------------------------------------------------------------------
 
 
   always @(negedge core_clk) begin
@@ -1025,11 +1007,9 @@ module l2pc_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Update requester
-  // ------------------------------------------------------------------
 
-  // The requester keeps one unanswered update per page and sends a retried update again earlier any newer one
+  // The requester keeps one unanswered update per page and sends a retried update again before any newer one
 
   function automatic void update_release(logic [31:0] lpa, logic [3:0] id);
     lpa_busy[lpa] = 0;
@@ -1087,9 +1067,7 @@ module l2pc_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Fill requester
-  // ------------------------------------------------------------------
 
 
   // Read DRAM only after every update and write-back of the segment has been answered
@@ -1136,9 +1114,7 @@ module l2pc_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Write-back receiver ready
-  // ------------------------------------------------------------------
 
   typedef enum {READY_ALWAYS, READY_LOW, READY_RANDOM, READY_ALTERNATE, READY_BURSTS} ready_mode_t;
   ready_mode_t writeback_mode = READY_ALWAYS;
@@ -1156,9 +1132,7 @@ module l2pc_tb;
     endcase
   end
 
-  // ------------------------------------------------------------------
   // AHB-Lite master
-  // ------------------------------------------------------------------
 
   task automatic ahb_idle();
     ahb_hsel = 1'b0;
@@ -1325,9 +1299,7 @@ module l2pc_tb;
     count_writebacks = 0;
   endtask
 
-  // ------------------------------------------------------------------
   // Stimulus helpers
-  // ------------------------------------------------------------------
 
   int unsigned tag_base = 0;
 
@@ -1528,9 +1500,7 @@ module l2pc_tb;
     $finish;
   endtask
 
-  // ------------------------------------------------------------------
   // Resets
-  // ------------------------------------------------------------------
 
   function automatic real minimum_reset_ns();
     real core_time = 32.0 * core_period;
@@ -1571,9 +1541,7 @@ module l2pc_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // Watchdog
-  // ------------------------------------------------------------------
 
   longint watchdog_cycles = 60000;
 
@@ -1588,9 +1556,7 @@ module l2pc_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Shared traffic generator
-  // ------------------------------------------------------------------
 
   task automatic random_traffic(input int duration, input int lookup_percent, input int update_percent,
                                 input int unsigned pool[$], input int fill_percent);
@@ -1623,9 +1589,7 @@ module l2pc_tb;
       end
   endfunction
 
-  // ------------------------------------------------------------------
   // Runs
-  // ------------------------------------------------------------------
 
   task automatic run_traffic();
     int unsigned pool[$];
@@ -1802,7 +1766,7 @@ module l2pc_tb;
     int unsigned r = segment_for(6, 0);
     segment_state st;
     extent_list list;
-    int earlier;
+    int count_start;
     int k;
     logic [31:0] lpa;
     logic [31:0] ppa;
@@ -1820,16 +1784,16 @@ module l2pc_tb;
 
     note("update: split in the middle");
     list = st.current();
-    earlier = list.count();
+    count_start = list.count();
     update(make_lpa(u, 70), ~list.ppa_at(70));
     wait_quiet(500);
-    if (st.current().count() != earlier + 2) fail("model: middle split did not add two extents");
+    if (st.current().count() != count_start + 2) fail("model: middle split did not add two extents");
 
     note("update: split at the left and the right edge");
     update(make_lpa(u, 128), ~st.current().ppa_at(128));
     update(make_lpa(u, 255), ~st.current().ppa_at(255));
     wait_quiet(500);
-    if (st.current().count() != earlier + 4) fail("model: edge splits did not add one extent each");
+    if (st.current().count() != count_start + 4) fail("model: edge splits did not add one extent each");
 
     note("update: extend left and extend right");
     list = st.current();
@@ -1838,7 +1802,7 @@ module l2pc_tb;
     k = list.index_of(447);
     update(make_lpa(u, 447), list.item[k+1].ppa - 32'd1);
     wait_quiet(500);
-    if (st.current().count() != earlier + 4) fail("model: extends changed the extent count");
+    if (st.current().count() != count_start + 4) fail("model: extends changed the extent count");
 
     note("update: delete an emptied extent from both sides");
     list = st.current();
@@ -1849,27 +1813,27 @@ module l2pc_tb;
     k = list.index_of(255);
     update(make_lpa(u, 255), list.item[k+1].ppa - 32'd1);
     wait_quiet(500);
-    if (st.current().count() != earlier + 2) fail("model: emptied extents were not deleted");
+    if (st.current().count() != count_start + 2) fail("model: emptied extents were not deleted");
 
     note("update: sequential overwrite of offsets 508 to 511");
-    earlier = st.current().count();
+    count_start = st.current().count();
     for (int i = 508; i < 512; i++) begin
       list = st.current();
       k = list.index_of(i);
       update(make_lpa(u, i), list.item[k-1].ppa + 32'(list.item[k-1].length));
       wait_quiet(500);
     end
-    if (st.current().count() != earlier - 1) fail("model: sequential overwrite did not remove the extent");
+    if (st.current().count() != count_start - 1) fail("model: sequential overwrite did not remove the extent");
 
     note("update: sequential overwrite of a run across extents");
-    earlier = st.current().count();
+    count_start = st.current().count();
     ppa = rng.next();
     for (int i = 600; i < 660; i++) begin
       update(make_lpa(u, i), ppa + 32'(i - 600));
       wait_quiet(300);
     end
-    note($sformatf("update: extent count %0d before, %0d after", earlier, st.current().count()));
-    if (st.current().count() > earlier + 1) fail("extent count grew during a sequential overwrite");
+    note($sformatf("update: extent count %0d before, %0d after", count_start, st.current().count()));
+    if (st.current().count() > count_start + 1) fail("extent count grew during a sequential overwrite");
     lookup_pages(u, 64);
     wait_quiet(500);
     flush_request(0, u);
@@ -2242,7 +2206,7 @@ module l2pc_tb;
     int unsigned pool[$];
     logic [31:0] lpa;
     logic [31:0] ppa;
-    int earlier;
+    int writebacks_start;
     watchdog_cycles = 40000;
 
     for (int i = 0; i < 8; i++) begin
@@ -2255,17 +2219,17 @@ module l2pc_tb;
     choose_update(a, 0, lpa, ppa);
     update(lpa, ppa);
     wait_quiet(500);
-    earlier = count_writebacks;
+    writebacks_start = count_writebacks;
     flush_request(0, a);
     flush_wait(2000);
-    if (count_writebacks != earlier + 1) fail("flush of one dirty segment did not write it back once");
+    if (count_writebacks != writebacks_start + 1) fail("flush of one dirty segment did not write it back once");
 
     note("writeback: flush of a clean segment writes nothing");
-    earlier = count_writebacks;
+    writebacks_start = count_writebacks;
     flush_request(0, b);
     flush_wait(2000);
     cycles(50);
-    if (count_writebacks != earlier) fail("flush of a clean segment wrote it back");
+    if (count_writebacks != writebacks_start) fail("flush of a clean segment wrote it back");
 
     note("writeback: flush of all with each writeback_ready pattern");
     for (int pattern = 0; pattern < 4; pattern++) begin
@@ -2291,7 +2255,7 @@ module l2pc_tb;
       update(lpa, ppa);
     end
     wait_quiet(4000);
-    earlier = count_writebacks;
+    writebacks_start = count_writebacks;
     for (int i = SLOTS; i < SLOTS + 6; i++) begin
       fill_pattern(segment_for(6, i), make_pattern(rng, rng.range(2, 12)));
       for (int k = 0; k < 4; k++) begin
@@ -2301,8 +2265,8 @@ module l2pc_tb;
       end
     end
     wait_quiet(8000);
-    note($sformatf("writeback: %0d write-backs ahead of need", count_writebacks - earlier));
-    if (count_writebacks == earlier) fail("no write-back ahead of need in a bank with no clean slot");
+    note($sformatf("writeback: %0d write-backs ahead of need", count_writebacks - writebacks_start));
+    if (count_writebacks == writebacks_start) fail("no write-back ahead of need in a bank with no clean slot");
     probe_bank(6);
 
     note("writeback: long low writeback_ready during updates");
@@ -2525,7 +2489,7 @@ module l2pc_tb;
   task automatic run_reset_fabric();
     int unsigned pool[$];
     logic [31:0] data;
-    logic [31:0] earlier;
+    logic [31:0] lookups_read;
     logic [31:0] before_clear;
     bit error;
     bit aborted;
@@ -2603,8 +2567,8 @@ module l2pc_tb;
         end
       join
       repeat (6) @(posedge hclk);
-      reg_read(REG_LOOKUPS, earlier);
-      if (earlier == 0) begin
+      reg_read(REG_LOOKUPS, lookups_read);
+      if (lookups_read == 0) begin
         count_lookups = 0;
         count_hits = 0;
         count_retries = 0;
@@ -2612,7 +2576,7 @@ module l2pc_tb;
         count_fills = 0;
         count_writebacks = 0;
       end
-      note($sformatf("reset_fabric: clear cut at cycle %0d %s", k, earlier == 0 ? "took effect" : "was dropped"));
+      note($sformatf("reset_fabric: clear cut at cycle %0d %s", k, lookups_read == 0 ? "took effect" : "was dropped"));
       check_counters($sformatf("after a clear cut at cycle %0d", k));
       lookup(make_lpa(pool[1], k));
       wait_quiet(100);
@@ -2718,9 +2682,7 @@ module l2pc_tb;
     finish_run();
   endtask
 
-  // ------------------------------------------------------------------
   // Main sequence
-  // ------------------------------------------------------------------
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
