@@ -1,0 +1,103 @@
+# Clock tree, routing, finishing and hand-off views of both levels
+VIEWS_DIR       := $(BUILD)/views
+SIGNOFF_DIR     := $(BUILD)/signoff
+BANK_ROUTED_DIR := $(BANK_DIR)/routed
+TOP_ROUTED_DIR  := $(TOP_DIR)/routed
+BANK_VIEWS      = $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef \
+                  $(foreach corner,slow typical fast,$(BANK_ROUTED_DIR)/abstract/l2pc_bank_$(corner).lib)
+BACK_COMMON     = $(FLOW_COMMON) mk/flow_back.mk
+TYPICAL_LIBS    = $(call corner_libs,TT)
+
+.PHONY: bank-cts bank-route bank-finish bank-views top-cts top-route top-finish top-views views signoff
+
+bank-cts:    $(BANK_DIR)/5_cts.odb
+bank-route:  $(BANK_DIR)/6_route.odb
+bank-finish: $(BANK_DIR)/final.gds
+bank-views:  $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef
+
+top-cts:     $(TOP_DIR)/5_cts.odb
+top-route:   $(TOP_DIR)/6_route.odb
+top-finish:  $(TOP_DIR)/final.gds
+top-views:   $(TOP_ROUTED_DIR)/abstract/l2pc_top.lef
+
+# Bank stages
+$(eval $(call stamp,$(BANK_DIR)/stamps/5_cts.md5,$(BANK_DIR)/4_place.odb $(BANK_SDC) flow/cts.tcl $(BACK_COMMON)))
+$(BANK_DIR)/5_cts.odb: $(BANK_DIR)/stamps/5_cts.md5
+	@echo "l2pc_bank: clock tree"
+	@$(call openroad_stage,l2pc_bank,cts,$(BANK_SDC))
+	@cat $(BANK_DIR)/reports/5_cts_summary.rpt
+
+$(eval $(call stamp,$(BANK_DIR)/stamps/6_route.md5,$(BANK_DIR)/5_cts.odb $(BANK_SDC) flow/route.tcl $(BACK_COMMON)))
+$(BANK_DIR)/6_route.odb: $(BANK_DIR)/stamps/6_route.md5
+	@echo "l2pc_bank: routing"
+	@$(call openroad_stage,l2pc_bank,route,$(BANK_SDC))
+	@cat $(BANK_DIR)/reports/6_route_summary.rpt
+
+$(eval $(call stamp,$(BANK_DIR)/stamps/7_finish.md5,$(BANK_DIR)/6_route.odb $(BANK_SDC) flow/finish.tcl $(BACK_COMMON)))
+$(BANK_DIR)/final.gds: $(BANK_DIR)/stamps/7_finish.md5
+	@echo "l2pc_bank: finishing"
+	@$(call openroad_stage,l2pc_bank,finish,$(BANK_SDC))
+	@cat $(BANK_DIR)/reports/7_final_summary.rpt
+
+# Write a level's views from its final database, one corner a session, with flow/abstract.tcl. That script reads
+# 4_place.odb in its results folder, so it runs in a folder of its own where that name links to the final database.
+define routed_views
+@rm -rf $(2) && mkdir -p $(2) && ln -s $(abspath $(BUILD)/$(1)/final.odb) $(2)/4_place.odb
+@echo "$(1): views at the slow corner"
+@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) CORNER=slow $(4),_views_slow)
+@echo "$(1): views at the typical corner"
+@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) CORNER=typical FAST_LIBS="$(TYPICAL_LIBS)" $(4),_views_typical)
+@echo "$(1): views at the fast corner"
+@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) CORNER=fast $(4),_views_fast)
+endef
+
+$(eval $(call stamp,$(BANK_DIR)/stamps/8_views.md5,$(BANK_DIR)/final.gds $(BANK_DIR)/final.odb $(BANK_SDC) flow/abstract.tcl flow/libraries.tcl $(BACK_COMMON)))
+$(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef: $(BANK_DIR)/stamps/8_views.md5
+	$(call routed_views,l2pc_bank,$(BANK_ROUTED_DIR),$(BANK_SDC))
+	@ls $(BANK_VIEWS)
+
+# Top stages, timed with the routed bank's views
+TOP_BACK_ENV = BANK_ABSTRACT_DIR=$(BANK_ROUTED_DIR)/abstract BANK_GDS=$(BANK_DIR)/final.gds
+
+$(eval $(call stamp,$(TOP_DIR)/stamps/5_cts.md5,$(TOP_DIR)/4_place.odb $(BANK_VIEWS) $(TOP_SDC) flow/cts.tcl $(BACK_COMMON)))
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts.md5
+	@echo "l2pc_top: clock tree"
+	@$(call openroad_stage,l2pc_top,cts,$(TOP_SDC),$(TOP_BACK_ENV))
+	@cat $(TOP_DIR)/reports/5_cts_summary.rpt
+
+$(eval $(call stamp,$(TOP_DIR)/stamps/6_route.md5,$(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/route.tcl $(BACK_COMMON)))
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/stamps/6_route.md5
+	@echo "l2pc_top: routing"
+	@$(call openroad_stage,l2pc_top,route,$(TOP_SDC),$(TOP_BACK_ENV))
+	@cat $(TOP_DIR)/reports/6_route_summary.rpt
+
+$(eval $(call stamp,$(TOP_DIR)/stamps/7_finish.md5,$(TOP_DIR)/6_route.odb $(BANK_DIR)/final.gds $(TOP_SDC) flow/finish.tcl $(BACK_COMMON)))
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/7_finish.md5
+	@echo "l2pc_top: finishing"
+	@$(call openroad_stage,l2pc_top,finish,$(TOP_SDC),$(TOP_BACK_ENV))
+	@cat $(TOP_DIR)/reports/7_final_summary.rpt
+
+$(eval $(call stamp,$(TOP_DIR)/stamps/8_views.md5,$(TOP_DIR)/final.gds $(TOP_DIR)/final.odb $(BANK_VIEWS) $(TOP_SDC) flow/abstract.tcl flow/libraries.tcl $(BACK_COMMON)))
+$(TOP_ROUTED_DIR)/abstract/l2pc_top.lef: $(TOP_DIR)/stamps/8_views.md5
+	$(call routed_views,l2pc_top,$(TOP_ROUTED_DIR),$(TOP_SDC),BANK_ABSTRACT_DIR=$(BANK_ROUTED_DIR)/abstract)
+
+# Collect the hand-off views of both levels
+views: $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef $(TOP_ROUTED_DIR)/abstract/l2pc_top.lef
+	@mkdir -p $(VIEWS_DIR)
+	@for level in l2pc_bank l2pc_top; do \
+	  cp $(BUILD)/$$level/final.gds $(VIEWS_DIR)/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(VIEWS_DIR)/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $(VIEWS_DIR)/$$level.spef; \
+	  cp $(BUILD)/$$level/final.sdc $(VIEWS_DIR)/$$level.sdc; \
+	  cp $(BUILD)/$$level/routed/abstract/$$level.lef $(VIEWS_DIR)/$$level.lef; \
+	  for corner in slow typical fast; do \
+	    cp $(BUILD)/$$level/routed/abstract/$${level}_$$corner.lib $(VIEWS_DIR)/$${level}_$$corner.lib; \
+	  done; \
+	done
+	@ls -l $(VIEWS_DIR)
+
+# Build every level to GDS, then judge each with the sign-off command and the project's own checks
+signoff: views
+	signoff run signoff/l2pc_bank.toml --out $(SIGNOFF_DIR)/l2pc_bank
+	signoff run signoff/l2pc_top.toml --out $(SIGNOFF_DIR)/l2pc_top
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory $(OWN_CHECKS))
