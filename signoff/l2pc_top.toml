@@ -81,87 +81,100 @@ from = ["register_rdata"]
 reason = "read data, held by the core after it answers and taken into ahb_hrdata by a clock gate that the synchronized acknowledge opens"
 
 # Feed each rail from bumps about 50 um apart on its M9 straps, staggered between the rails. Each bump is three points
-# along its strap under a 16 um pad, since a single point on the thin M9 overstates the drop.
+# along its strap under a 16 um pad, since a single point on the thin M9 overstates the drop. The points sit on the
+# centres of the grid's M9 straps (VDD at 8.08 um and every 40 um, VSS 2 um west), so they move with its offset.
 [power]
 sources.VDD = [
-  ["M9", 7.0, 22.0], ["M9", 7.0, 30.0], ["M9", 7.0, 38.0], ["M9", 7.0, 72.0], ["M9", 7.0, 80.0], ["M9", 7.0, 88.0],
-  ["M9", 7.0, 122.0], ["M9", 7.0, 130.0], ["M9", 7.0, 138.0], ["M9", 7.0, 172.0], ["M9", 7.0, 180.0], ["M9", 7.0, 188.0],
-  ["M9", 7.0, 222.0], ["M9", 7.0, 230.0], ["M9", 7.0, 238.0], ["M9", 7.0, 272.0], ["M9", 7.0, 280.0], ["M9", 7.0, 288.0],
-  ["M9", 7.0, 322.0], ["M9", 7.0, 330.0], ["M9", 7.0, 338.0], ["M9", 47.0, 22.0], ["M9", 47.0, 30.0], ["M9", 47.0, 38.0],
-  ["M9", 47.0, 72.0], ["M9", 47.0, 80.0], ["M9", 47.0, 88.0], ["M9", 47.0, 122.0], ["M9", 47.0, 130.0], ["M9", 47.0, 138.0],
-  ["M9", 47.0, 172.0], ["M9", 47.0, 180.0], ["M9", 47.0, 188.0], ["M9", 47.0, 222.0], ["M9", 47.0, 230.0], ["M9", 47.0, 238.0],
-  ["M9", 47.0, 272.0], ["M9", 47.0, 280.0], ["M9", 47.0, 288.0], ["M9", 47.0, 322.0], ["M9", 47.0, 330.0], ["M9", 47.0, 338.0],
-  ["M9", 87.0, 22.0], ["M9", 87.0, 30.0], ["M9", 87.0, 38.0], ["M9", 87.0, 72.0], ["M9", 87.0, 80.0], ["M9", 87.0, 88.0],
-  ["M9", 87.0, 122.0], ["M9", 87.0, 130.0], ["M9", 87.0, 138.0], ["M9", 87.0, 172.0], ["M9", 87.0, 180.0], ["M9", 87.0, 188.0],
-  ["M9", 87.0, 222.0], ["M9", 87.0, 230.0], ["M9", 87.0, 238.0], ["M9", 87.0, 272.0], ["M9", 87.0, 280.0], ["M9", 87.0, 288.0],
-  ["M9", 87.0, 322.0], ["M9", 87.0, 330.0], ["M9", 87.0, 338.0], ["M9", 127.0, 22.0], ["M9", 127.0, 30.0], ["M9", 127.0, 38.0],
-  ["M9", 127.0, 72.0], ["M9", 127.0, 80.0], ["M9", 127.0, 88.0], ["M9", 127.0, 122.0], ["M9", 127.0, 130.0], ["M9", 127.0, 138.0],
-  ["M9", 127.0, 172.0], ["M9", 127.0, 180.0], ["M9", 127.0, 188.0], ["M9", 127.0, 222.0], ["M9", 127.0, 230.0], ["M9", 127.0, 238.0],
-  ["M9", 127.0, 272.0], ["M9", 127.0, 280.0], ["M9", 127.0, 288.0], ["M9", 127.0, 322.0], ["M9", 127.0, 330.0], ["M9", 127.0, 338.0],
-  ["M9", 167.0, 22.0], ["M9", 167.0, 30.0], ["M9", 167.0, 38.0], ["M9", 167.0, 72.0], ["M9", 167.0, 80.0], ["M9", 167.0, 88.0],
-  ["M9", 167.0, 122.0], ["M9", 167.0, 130.0], ["M9", 167.0, 138.0], ["M9", 167.0, 172.0], ["M9", 167.0, 180.0], ["M9", 167.0, 188.0],
-  ["M9", 167.0, 222.0], ["M9", 167.0, 230.0], ["M9", 167.0, 238.0], ["M9", 167.0, 272.0], ["M9", 167.0, 280.0], ["M9", 167.0, 288.0],
-  ["M9", 167.0, 322.0], ["M9", 167.0, 330.0], ["M9", 167.0, 338.0], ["M9", 207.0, 22.0], ["M9", 207.0, 30.0], ["M9", 207.0, 38.0],
-  ["M9", 207.0, 72.0], ["M9", 207.0, 80.0], ["M9", 207.0, 88.0], ["M9", 207.0, 122.0], ["M9", 207.0, 130.0], ["M9", 207.0, 138.0],
-  ["M9", 207.0, 172.0], ["M9", 207.0, 180.0], ["M9", 207.0, 188.0], ["M9", 207.0, 222.0], ["M9", 207.0, 230.0], ["M9", 207.0, 238.0],
-  ["M9", 207.0, 272.0], ["M9", 207.0, 280.0], ["M9", 207.0, 288.0], ["M9", 207.0, 322.0], ["M9", 207.0, 330.0], ["M9", 207.0, 338.0],
-  ["M9", 247.0, 22.0], ["M9", 247.0, 30.0], ["M9", 247.0, 38.0], ["M9", 247.0, 72.0], ["M9", 247.0, 80.0], ["M9", 247.0, 88.0],
-  ["M9", 247.0, 122.0], ["M9", 247.0, 130.0], ["M9", 247.0, 138.0], ["M9", 247.0, 172.0], ["M9", 247.0, 180.0], ["M9", 247.0, 188.0],
-  ["M9", 247.0, 222.0], ["M9", 247.0, 230.0], ["M9", 247.0, 238.0], ["M9", 247.0, 272.0], ["M9", 247.0, 280.0], ["M9", 247.0, 288.0],
-  ["M9", 247.0, 322.0], ["M9", 247.0, 330.0], ["M9", 247.0, 338.0], ["M9", 287.0, 22.0], ["M9", 287.0, 30.0], ["M9", 287.0, 38.0],
-  ["M9", 287.0, 72.0], ["M9", 287.0, 80.0], ["M9", 287.0, 88.0], ["M9", 287.0, 122.0], ["M9", 287.0, 130.0], ["M9", 287.0, 138.0],
-  ["M9", 287.0, 172.0], ["M9", 287.0, 180.0], ["M9", 287.0, 188.0], ["M9", 287.0, 222.0], ["M9", 287.0, 230.0], ["M9", 287.0, 238.0],
-  ["M9", 287.0, 272.0], ["M9", 287.0, 280.0], ["M9", 287.0, 288.0], ["M9", 287.0, 322.0], ["M9", 287.0, 330.0], ["M9", 287.0, 338.0],
-  ["M9", 327.0, 22.0], ["M9", 327.0, 30.0], ["M9", 327.0, 38.0], ["M9", 327.0, 72.0], ["M9", 327.0, 80.0], ["M9", 327.0, 88.0],
-  ["M9", 327.0, 122.0], ["M9", 327.0, 130.0], ["M9", 327.0, 138.0], ["M9", 327.0, 172.0], ["M9", 327.0, 180.0], ["M9", 327.0, 188.0],
-  ["M9", 327.0, 222.0], ["M9", 327.0, 230.0], ["M9", 327.0, 238.0], ["M9", 327.0, 272.0], ["M9", 327.0, 280.0], ["M9", 327.0, 288.0],
-  ["M9", 327.0, 322.0], ["M9", 327.0, 330.0], ["M9", 327.0, 338.0], ["M9", 367.0, 22.0], ["M9", 367.0, 30.0], ["M9", 367.0, 38.0],
-  ["M9", 367.0, 72.0], ["M9", 367.0, 80.0], ["M9", 367.0, 88.0], ["M9", 367.0, 122.0], ["M9", 367.0, 130.0], ["M9", 367.0, 138.0],
-  ["M9", 367.0, 172.0], ["M9", 367.0, 180.0], ["M9", 367.0, 188.0], ["M9", 367.0, 222.0], ["M9", 367.0, 230.0], ["M9", 367.0, 238.0],
-  ["M9", 367.0, 272.0], ["M9", 367.0, 280.0], ["M9", 367.0, 288.0], ["M9", 367.0, 322.0], ["M9", 367.0, 330.0], ["M9", 367.0, 338.0],
-  ["M9", 407.0, 22.0], ["M9", 407.0, 30.0], ["M9", 407.0, 38.0], ["M9", 407.0, 72.0], ["M9", 407.0, 80.0], ["M9", 407.0, 88.0],
-  ["M9", 407.0, 122.0], ["M9", 407.0, 130.0], ["M9", 407.0, 138.0], ["M9", 407.0, 172.0], ["M9", 407.0, 180.0], ["M9", 407.0, 188.0],
-  ["M9", 407.0, 222.0], ["M9", 407.0, 230.0], ["M9", 407.0, 238.0], ["M9", 407.0, 272.0], ["M9", 407.0, 280.0], ["M9", 407.0, 288.0],
-  ["M9", 407.0, 322.0], ["M9", 407.0, 330.0], ["M9", 407.0, 338.0], ["M9", 447.0, 22.0], ["M9", 447.0, 30.0], ["M9", 447.0, 38.0],
-  ["M9", 447.0, 72.0], ["M9", 447.0, 80.0], ["M9", 447.0, 88.0], ["M9", 447.0, 122.0], ["M9", 447.0, 130.0], ["M9", 447.0, 138.0],
-  ["M9", 447.0, 172.0], ["M9", 447.0, 180.0], ["M9", 447.0, 188.0], ["M9", 447.0, 222.0], ["M9", 447.0, 230.0], ["M9", 447.0, 238.0],
-  ["M9", 447.0, 272.0], ["M9", 447.0, 280.0], ["M9", 447.0, 288.0], ["M9", 447.0, 322.0], ["M9", 447.0, 330.0], ["M9", 447.0, 338.0]
+  ["M9", 8.08, 17.0], ["M9", 8.08, 25.0], ["M9", 8.08, 33.0], ["M9", 8.08, 67.0], ["M9", 8.08, 75.0], ["M9", 8.08, 83.0],
+  ["M9", 8.08, 117.0], ["M9", 8.08, 125.0], ["M9", 8.08, 133.0], ["M9", 8.08, 167.0], ["M9", 8.08, 175.0], ["M9", 8.08, 183.0],
+  ["M9", 8.08, 217.0], ["M9", 8.08, 225.0], ["M9", 8.08, 233.0], ["M9", 8.08, 267.0], ["M9", 8.08, 275.0], ["M9", 8.08, 283.0],
+  ["M9", 8.08, 317.0], ["M9", 8.08, 325.0], ["M9", 8.08, 333.0], ["M9", 8.08, 367.0], ["M9", 8.08, 375.0], ["M9", 8.08, 383.0],
+  ["M9", 48.08, 17.0], ["M9", 48.08, 25.0], ["M9", 48.08, 33.0], ["M9", 48.08, 67.0], ["M9", 48.08, 75.0], ["M9", 48.08, 83.0],
+  ["M9", 48.08, 117.0], ["M9", 48.08, 125.0], ["M9", 48.08, 133.0], ["M9", 48.08, 167.0], ["M9", 48.08, 175.0], ["M9", 48.08, 183.0],
+  ["M9", 48.08, 217.0], ["M9", 48.08, 225.0], ["M9", 48.08, 233.0], ["M9", 48.08, 267.0], ["M9", 48.08, 275.0], ["M9", 48.08, 283.0],
+  ["M9", 48.08, 317.0], ["M9", 48.08, 325.0], ["M9", 48.08, 333.0], ["M9", 48.08, 367.0], ["M9", 48.08, 375.0], ["M9", 48.08, 383.0],
+  ["M9", 88.08, 17.0], ["M9", 88.08, 25.0], ["M9", 88.08, 33.0], ["M9", 88.08, 67.0], ["M9", 88.08, 75.0], ["M9", 88.08, 83.0],
+  ["M9", 88.08, 117.0], ["M9", 88.08, 125.0], ["M9", 88.08, 133.0], ["M9", 88.08, 167.0], ["M9", 88.08, 175.0], ["M9", 88.08, 183.0],
+  ["M9", 88.08, 217.0], ["M9", 88.08, 225.0], ["M9", 88.08, 233.0], ["M9", 88.08, 267.0], ["M9", 88.08, 275.0], ["M9", 88.08, 283.0],
+  ["M9", 88.08, 317.0], ["M9", 88.08, 325.0], ["M9", 88.08, 333.0], ["M9", 88.08, 367.0], ["M9", 88.08, 375.0], ["M9", 88.08, 383.0],
+  ["M9", 128.08, 17.0], ["M9", 128.08, 25.0], ["M9", 128.08, 33.0], ["M9", 128.08, 67.0], ["M9", 128.08, 75.0], ["M9", 128.08, 83.0],
+  ["M9", 128.08, 117.0], ["M9", 128.08, 125.0], ["M9", 128.08, 133.0], ["M9", 128.08, 167.0], ["M9", 128.08, 175.0], ["M9", 128.08, 183.0],
+  ["M9", 128.08, 217.0], ["M9", 128.08, 225.0], ["M9", 128.08, 233.0], ["M9", 128.08, 267.0], ["M9", 128.08, 275.0], ["M9", 128.08, 283.0],
+  ["M9", 128.08, 317.0], ["M9", 128.08, 325.0], ["M9", 128.08, 333.0], ["M9", 128.08, 367.0], ["M9", 128.08, 375.0], ["M9", 128.08, 383.0],
+  ["M9", 168.08, 17.0], ["M9", 168.08, 25.0], ["M9", 168.08, 33.0], ["M9", 168.08, 67.0], ["M9", 168.08, 75.0], ["M9", 168.08, 83.0],
+  ["M9", 168.08, 117.0], ["M9", 168.08, 125.0], ["M9", 168.08, 133.0], ["M9", 168.08, 167.0], ["M9", 168.08, 175.0], ["M9", 168.08, 183.0],
+  ["M9", 168.08, 217.0], ["M9", 168.08, 225.0], ["M9", 168.08, 233.0], ["M9", 168.08, 267.0], ["M9", 168.08, 275.0], ["M9", 168.08, 283.0],
+  ["M9", 168.08, 317.0], ["M9", 168.08, 325.0], ["M9", 168.08, 333.0], ["M9", 168.08, 367.0], ["M9", 168.08, 375.0], ["M9", 168.08, 383.0],
+  ["M9", 208.08, 17.0], ["M9", 208.08, 25.0], ["M9", 208.08, 33.0], ["M9", 208.08, 67.0], ["M9", 208.08, 75.0], ["M9", 208.08, 83.0],
+  ["M9", 208.08, 117.0], ["M9", 208.08, 125.0], ["M9", 208.08, 133.0], ["M9", 208.08, 167.0], ["M9", 208.08, 175.0], ["M9", 208.08, 183.0],
+  ["M9", 208.08, 217.0], ["M9", 208.08, 225.0], ["M9", 208.08, 233.0], ["M9", 208.08, 267.0], ["M9", 208.08, 275.0], ["M9", 208.08, 283.0],
+  ["M9", 208.08, 317.0], ["M9", 208.08, 325.0], ["M9", 208.08, 333.0], ["M9", 208.08, 367.0], ["M9", 208.08, 375.0], ["M9", 208.08, 383.0],
+  ["M9", 248.08, 17.0], ["M9", 248.08, 25.0], ["M9", 248.08, 33.0], ["M9", 248.08, 67.0], ["M9", 248.08, 75.0], ["M9", 248.08, 83.0],
+  ["M9", 248.08, 117.0], ["M9", 248.08, 125.0], ["M9", 248.08, 133.0], ["M9", 248.08, 167.0], ["M9", 248.08, 175.0], ["M9", 248.08, 183.0],
+  ["M9", 248.08, 217.0], ["M9", 248.08, 225.0], ["M9", 248.08, 233.0], ["M9", 248.08, 267.0], ["M9", 248.08, 275.0], ["M9", 248.08, 283.0],
+  ["M9", 248.08, 317.0], ["M9", 248.08, 325.0], ["M9", 248.08, 333.0], ["M9", 248.08, 367.0], ["M9", 248.08, 375.0], ["M9", 248.08, 383.0],
+  ["M9", 288.08, 17.0], ["M9", 288.08, 25.0], ["M9", 288.08, 33.0], ["M9", 288.08, 67.0], ["M9", 288.08, 75.0], ["M9", 288.08, 83.0],
+  ["M9", 288.08, 117.0], ["M9", 288.08, 125.0], ["M9", 288.08, 133.0], ["M9", 288.08, 167.0], ["M9", 288.08, 175.0], ["M9", 288.08, 183.0],
+  ["M9", 288.08, 217.0], ["M9", 288.08, 225.0], ["M9", 288.08, 233.0], ["M9", 288.08, 267.0], ["M9", 288.08, 275.0], ["M9", 288.08, 283.0],
+  ["M9", 288.08, 317.0], ["M9", 288.08, 325.0], ["M9", 288.08, 333.0], ["M9", 288.08, 367.0], ["M9", 288.08, 375.0], ["M9", 288.08, 383.0],
+  ["M9", 328.08, 17.0], ["M9", 328.08, 25.0], ["M9", 328.08, 33.0], ["M9", 328.08, 67.0], ["M9", 328.08, 75.0], ["M9", 328.08, 83.0],
+  ["M9", 328.08, 117.0], ["M9", 328.08, 125.0], ["M9", 328.08, 133.0], ["M9", 328.08, 167.0], ["M9", 328.08, 175.0], ["M9", 328.08, 183.0],
+  ["M9", 328.08, 217.0], ["M9", 328.08, 225.0], ["M9", 328.08, 233.0], ["M9", 328.08, 267.0], ["M9", 328.08, 275.0], ["M9", 328.08, 283.0],
+  ["M9", 328.08, 317.0], ["M9", 328.08, 325.0], ["M9", 328.08, 333.0], ["M9", 328.08, 367.0], ["M9", 328.08, 375.0], ["M9", 328.08, 383.0],
+  ["M9", 368.08, 17.0], ["M9", 368.08, 25.0], ["M9", 368.08, 33.0], ["M9", 368.08, 67.0], ["M9", 368.08, 75.0], ["M9", 368.08, 83.0],
+  ["M9", 368.08, 117.0], ["M9", 368.08, 125.0], ["M9", 368.08, 133.0], ["M9", 368.08, 167.0], ["M9", 368.08, 175.0], ["M9", 368.08, 183.0],
+  ["M9", 368.08, 217.0], ["M9", 368.08, 225.0], ["M9", 368.08, 233.0], ["M9", 368.08, 267.0], ["M9", 368.08, 275.0], ["M9", 368.08, 283.0],
+  ["M9", 368.08, 317.0], ["M9", 368.08, 325.0], ["M9", 368.08, 333.0], ["M9", 368.08, 367.0], ["M9", 368.08, 375.0], ["M9", 368.08, 383.0],
+  ["M9", 408.08, 17.0], ["M9", 408.08, 25.0], ["M9", 408.08, 33.0], ["M9", 408.08, 67.0], ["M9", 408.08, 75.0], ["M9", 408.08, 83.0],
+  ["M9", 408.08, 117.0], ["M9", 408.08, 125.0], ["M9", 408.08, 133.0], ["M9", 408.08, 167.0], ["M9", 408.08, 175.0], ["M9", 408.08, 183.0],
+  ["M9", 408.08, 217.0], ["M9", 408.08, 225.0], ["M9", 408.08, 233.0], ["M9", 408.08, 267.0], ["M9", 408.08, 275.0], ["M9", 408.08, 283.0],
+  ["M9", 408.08, 317.0], ["M9", 408.08, 325.0], ["M9", 408.08, 333.0], ["M9", 408.08, 367.0], ["M9", 408.08, 375.0], ["M9", 408.08, 383.0],
+  ["M9", 448.08, 17.0], ["M9", 448.08, 25.0], ["M9", 448.08, 33.0], ["M9", 448.08, 67.0], ["M9", 448.08, 75.0], ["M9", 448.08, 83.0],
+  ["M9", 448.08, 117.0], ["M9", 448.08, 125.0], ["M9", 448.08, 133.0], ["M9", 448.08, 167.0], ["M9", 448.08, 175.0], ["M9", 448.08, 183.0],
+  ["M9", 448.08, 217.0], ["M9", 448.08, 225.0], ["M9", 448.08, 233.0], ["M9", 448.08, 267.0], ["M9", 448.08, 275.0], ["M9", 448.08, 283.0],
+  ["M9", 448.08, 317.0], ["M9", 448.08, 325.0], ["M9", 448.08, 333.0], ["M9", 448.08, 367.0], ["M9", 448.08, 375.0], ["M9", 448.08, 383.0]
 ]
 sources.VSS = [
-  ["M9", 5.0, 47.0], ["M9", 5.0, 55.0], ["M9", 5.0, 63.0], ["M9", 5.0, 97.0], ["M9", 5.0, 105.0], ["M9", 5.0, 113.0],
-  ["M9", 5.0, 147.0], ["M9", 5.0, 155.0], ["M9", 5.0, 163.0], ["M9", 5.0, 197.0], ["M9", 5.0, 205.0], ["M9", 5.0, 213.0],
-  ["M9", 5.0, 247.0], ["M9", 5.0, 255.0], ["M9", 5.0, 263.0], ["M9", 5.0, 297.0], ["M9", 5.0, 305.0], ["M9", 5.0, 313.0],
-  ["M9", 45.0, 47.0], ["M9", 45.0, 55.0], ["M9", 45.0, 63.0], ["M9", 45.0, 97.0], ["M9", 45.0, 105.0], ["M9", 45.0, 113.0],
-  ["M9", 45.0, 147.0], ["M9", 45.0, 155.0], ["M9", 45.0, 163.0], ["M9", 45.0, 197.0], ["M9", 45.0, 205.0], ["M9", 45.0, 213.0],
-  ["M9", 45.0, 247.0], ["M9", 45.0, 255.0], ["M9", 45.0, 263.0], ["M9", 45.0, 297.0], ["M9", 45.0, 305.0], ["M9", 45.0, 313.0],
-  ["M9", 85.0, 47.0], ["M9", 85.0, 55.0], ["M9", 85.0, 63.0], ["M9", 85.0, 97.0], ["M9", 85.0, 105.0], ["M9", 85.0, 113.0],
-  ["M9", 85.0, 147.0], ["M9", 85.0, 155.0], ["M9", 85.0, 163.0], ["M9", 85.0, 197.0], ["M9", 85.0, 205.0], ["M9", 85.0, 213.0],
-  ["M9", 85.0, 247.0], ["M9", 85.0, 255.0], ["M9", 85.0, 263.0], ["M9", 85.0, 297.0], ["M9", 85.0, 305.0], ["M9", 85.0, 313.0],
-  ["M9", 125.0, 47.0], ["M9", 125.0, 55.0], ["M9", 125.0, 63.0], ["M9", 125.0, 97.0], ["M9", 125.0, 105.0], ["M9", 125.0, 113.0],
-  ["M9", 125.0, 147.0], ["M9", 125.0, 155.0], ["M9", 125.0, 163.0], ["M9", 125.0, 197.0], ["M9", 125.0, 205.0], ["M9", 125.0, 213.0],
-  ["M9", 125.0, 247.0], ["M9", 125.0, 255.0], ["M9", 125.0, 263.0], ["M9", 125.0, 297.0], ["M9", 125.0, 305.0], ["M9", 125.0, 313.0],
-  ["M9", 165.0, 47.0], ["M9", 165.0, 55.0], ["M9", 165.0, 63.0], ["M9", 165.0, 97.0], ["M9", 165.0, 105.0], ["M9", 165.0, 113.0],
-  ["M9", 165.0, 147.0], ["M9", 165.0, 155.0], ["M9", 165.0, 163.0], ["M9", 165.0, 197.0], ["M9", 165.0, 205.0], ["M9", 165.0, 213.0],
-  ["M9", 165.0, 247.0], ["M9", 165.0, 255.0], ["M9", 165.0, 263.0], ["M9", 165.0, 297.0], ["M9", 165.0, 305.0], ["M9", 165.0, 313.0],
-  ["M9", 205.0, 47.0], ["M9", 205.0, 55.0], ["M9", 205.0, 63.0], ["M9", 205.0, 97.0], ["M9", 205.0, 105.0], ["M9", 205.0, 113.0],
-  ["M9", 205.0, 147.0], ["M9", 205.0, 155.0], ["M9", 205.0, 163.0], ["M9", 205.0, 197.0], ["M9", 205.0, 205.0], ["M9", 205.0, 213.0],
-  ["M9", 205.0, 247.0], ["M9", 205.0, 255.0], ["M9", 205.0, 263.0], ["M9", 205.0, 297.0], ["M9", 205.0, 305.0], ["M9", 205.0, 313.0],
-  ["M9", 245.0, 47.0], ["M9", 245.0, 55.0], ["M9", 245.0, 63.0], ["M9", 245.0, 97.0], ["M9", 245.0, 105.0], ["M9", 245.0, 113.0],
-  ["M9", 245.0, 147.0], ["M9", 245.0, 155.0], ["M9", 245.0, 163.0], ["M9", 245.0, 197.0], ["M9", 245.0, 205.0], ["M9", 245.0, 213.0],
-  ["M9", 245.0, 247.0], ["M9", 245.0, 255.0], ["M9", 245.0, 263.0], ["M9", 245.0, 297.0], ["M9", 245.0, 305.0], ["M9", 245.0, 313.0],
-  ["M9", 285.0, 47.0], ["M9", 285.0, 55.0], ["M9", 285.0, 63.0], ["M9", 285.0, 97.0], ["M9", 285.0, 105.0], ["M9", 285.0, 113.0],
-  ["M9", 285.0, 147.0], ["M9", 285.0, 155.0], ["M9", 285.0, 163.0], ["M9", 285.0, 197.0], ["M9", 285.0, 205.0], ["M9", 285.0, 213.0],
-  ["M9", 285.0, 247.0], ["M9", 285.0, 255.0], ["M9", 285.0, 263.0], ["M9", 285.0, 297.0], ["M9", 285.0, 305.0], ["M9", 285.0, 313.0],
-  ["M9", 325.0, 47.0], ["M9", 325.0, 55.0], ["M9", 325.0, 63.0], ["M9", 325.0, 97.0], ["M9", 325.0, 105.0], ["M9", 325.0, 113.0],
-  ["M9", 325.0, 147.0], ["M9", 325.0, 155.0], ["M9", 325.0, 163.0], ["M9", 325.0, 197.0], ["M9", 325.0, 205.0], ["M9", 325.0, 213.0],
-  ["M9", 325.0, 247.0], ["M9", 325.0, 255.0], ["M9", 325.0, 263.0], ["M9", 325.0, 297.0], ["M9", 325.0, 305.0], ["M9", 325.0, 313.0],
-  ["M9", 365.0, 47.0], ["M9", 365.0, 55.0], ["M9", 365.0, 63.0], ["M9", 365.0, 97.0], ["M9", 365.0, 105.0], ["M9", 365.0, 113.0],
-  ["M9", 365.0, 147.0], ["M9", 365.0, 155.0], ["M9", 365.0, 163.0], ["M9", 365.0, 197.0], ["M9", 365.0, 205.0], ["M9", 365.0, 213.0],
-  ["M9", 365.0, 247.0], ["M9", 365.0, 255.0], ["M9", 365.0, 263.0], ["M9", 365.0, 297.0], ["M9", 365.0, 305.0], ["M9", 365.0, 313.0],
-  ["M9", 405.0, 47.0], ["M9", 405.0, 55.0], ["M9", 405.0, 63.0], ["M9", 405.0, 97.0], ["M9", 405.0, 105.0], ["M9", 405.0, 113.0],
-  ["M9", 405.0, 147.0], ["M9", 405.0, 155.0], ["M9", 405.0, 163.0], ["M9", 405.0, 197.0], ["M9", 405.0, 205.0], ["M9", 405.0, 213.0],
-  ["M9", 405.0, 247.0], ["M9", 405.0, 255.0], ["M9", 405.0, 263.0], ["M9", 405.0, 297.0], ["M9", 405.0, 305.0], ["M9", 405.0, 313.0],
-  ["M9", 445.0, 47.0], ["M9", 445.0, 55.0], ["M9", 445.0, 63.0], ["M9", 445.0, 97.0], ["M9", 445.0, 105.0], ["M9", 445.0, 113.0],
-  ["M9", 445.0, 147.0], ["M9", 445.0, 155.0], ["M9", 445.0, 163.0], ["M9", 445.0, 197.0], ["M9", 445.0, 205.0], ["M9", 445.0, 213.0],
-  ["M9", 445.0, 247.0], ["M9", 445.0, 255.0], ["M9", 445.0, 263.0], ["M9", 445.0, 297.0], ["M9", 445.0, 305.0], ["M9", 445.0, 313.0]
+  ["M9", 6.08, 42.0], ["M9", 6.08, 50.0], ["M9", 6.08, 58.0], ["M9", 6.08, 92.0], ["M9", 6.08, 100.0], ["M9", 6.08, 108.0],
+  ["M9", 6.08, 142.0], ["M9", 6.08, 150.0], ["M9", 6.08, 158.0], ["M9", 6.08, 192.0], ["M9", 6.08, 200.0], ["M9", 6.08, 208.0],
+  ["M9", 6.08, 242.0], ["M9", 6.08, 250.0], ["M9", 6.08, 258.0], ["M9", 6.08, 292.0], ["M9", 6.08, 300.0], ["M9", 6.08, 308.0],
+  ["M9", 6.08, 342.0], ["M9", 6.08, 350.0], ["M9", 6.08, 358.0], ["M9", 46.08, 42.0], ["M9", 46.08, 50.0], ["M9", 46.08, 58.0],
+  ["M9", 46.08, 92.0], ["M9", 46.08, 100.0], ["M9", 46.08, 108.0], ["M9", 46.08, 142.0], ["M9", 46.08, 150.0], ["M9", 46.08, 158.0],
+  ["M9", 46.08, 192.0], ["M9", 46.08, 200.0], ["M9", 46.08, 208.0], ["M9", 46.08, 242.0], ["M9", 46.08, 250.0], ["M9", 46.08, 258.0],
+  ["M9", 46.08, 292.0], ["M9", 46.08, 300.0], ["M9", 46.08, 308.0], ["M9", 46.08, 342.0], ["M9", 46.08, 350.0], ["M9", 46.08, 358.0],
+  ["M9", 86.08, 42.0], ["M9", 86.08, 50.0], ["M9", 86.08, 58.0], ["M9", 86.08, 92.0], ["M9", 86.08, 100.0], ["M9", 86.08, 108.0],
+  ["M9", 86.08, 142.0], ["M9", 86.08, 150.0], ["M9", 86.08, 158.0], ["M9", 86.08, 192.0], ["M9", 86.08, 200.0], ["M9", 86.08, 208.0],
+  ["M9", 86.08, 242.0], ["M9", 86.08, 250.0], ["M9", 86.08, 258.0], ["M9", 86.08, 292.0], ["M9", 86.08, 300.0], ["M9", 86.08, 308.0],
+  ["M9", 86.08, 342.0], ["M9", 86.08, 350.0], ["M9", 86.08, 358.0], ["M9", 126.08, 42.0], ["M9", 126.08, 50.0], ["M9", 126.08, 58.0],
+  ["M9", 126.08, 92.0], ["M9", 126.08, 100.0], ["M9", 126.08, 108.0], ["M9", 126.08, 142.0], ["M9", 126.08, 150.0], ["M9", 126.08, 158.0],
+  ["M9", 126.08, 192.0], ["M9", 126.08, 200.0], ["M9", 126.08, 208.0], ["M9", 126.08, 242.0], ["M9", 126.08, 250.0], ["M9", 126.08, 258.0],
+  ["M9", 126.08, 292.0], ["M9", 126.08, 300.0], ["M9", 126.08, 308.0], ["M9", 126.08, 342.0], ["M9", 126.08, 350.0], ["M9", 126.08, 358.0],
+  ["M9", 166.08, 42.0], ["M9", 166.08, 50.0], ["M9", 166.08, 58.0], ["M9", 166.08, 92.0], ["M9", 166.08, 100.0], ["M9", 166.08, 108.0],
+  ["M9", 166.08, 142.0], ["M9", 166.08, 150.0], ["M9", 166.08, 158.0], ["M9", 166.08, 192.0], ["M9", 166.08, 200.0], ["M9", 166.08, 208.0],
+  ["M9", 166.08, 242.0], ["M9", 166.08, 250.0], ["M9", 166.08, 258.0], ["M9", 166.08, 292.0], ["M9", 166.08, 300.0], ["M9", 166.08, 308.0],
+  ["M9", 166.08, 342.0], ["M9", 166.08, 350.0], ["M9", 166.08, 358.0], ["M9", 206.08, 42.0], ["M9", 206.08, 50.0], ["M9", 206.08, 58.0],
+  ["M9", 206.08, 92.0], ["M9", 206.08, 100.0], ["M9", 206.08, 108.0], ["M9", 206.08, 142.0], ["M9", 206.08, 150.0], ["M9", 206.08, 158.0],
+  ["M9", 206.08, 192.0], ["M9", 206.08, 200.0], ["M9", 206.08, 208.0], ["M9", 206.08, 242.0], ["M9", 206.08, 250.0], ["M9", 206.08, 258.0],
+  ["M9", 206.08, 292.0], ["M9", 206.08, 300.0], ["M9", 206.08, 308.0], ["M9", 206.08, 342.0], ["M9", 206.08, 350.0], ["M9", 206.08, 358.0],
+  ["M9", 246.08, 42.0], ["M9", 246.08, 50.0], ["M9", 246.08, 58.0], ["M9", 246.08, 92.0], ["M9", 246.08, 100.0], ["M9", 246.08, 108.0],
+  ["M9", 246.08, 142.0], ["M9", 246.08, 150.0], ["M9", 246.08, 158.0], ["M9", 246.08, 192.0], ["M9", 246.08, 200.0], ["M9", 246.08, 208.0],
+  ["M9", 246.08, 242.0], ["M9", 246.08, 250.0], ["M9", 246.08, 258.0], ["M9", 246.08, 292.0], ["M9", 246.08, 300.0], ["M9", 246.08, 308.0],
+  ["M9", 246.08, 342.0], ["M9", 246.08, 350.0], ["M9", 246.08, 358.0], ["M9", 286.08, 42.0], ["M9", 286.08, 50.0], ["M9", 286.08, 58.0],
+  ["M9", 286.08, 92.0], ["M9", 286.08, 100.0], ["M9", 286.08, 108.0], ["M9", 286.08, 142.0], ["M9", 286.08, 150.0], ["M9", 286.08, 158.0],
+  ["M9", 286.08, 192.0], ["M9", 286.08, 200.0], ["M9", 286.08, 208.0], ["M9", 286.08, 242.0], ["M9", 286.08, 250.0], ["M9", 286.08, 258.0],
+  ["M9", 286.08, 292.0], ["M9", 286.08, 300.0], ["M9", 286.08, 308.0], ["M9", 286.08, 342.0], ["M9", 286.08, 350.0], ["M9", 286.08, 358.0],
+  ["M9", 326.08, 42.0], ["M9", 326.08, 50.0], ["M9", 326.08, 58.0], ["M9", 326.08, 92.0], ["M9", 326.08, 100.0], ["M9", 326.08, 108.0],
+  ["M9", 326.08, 142.0], ["M9", 326.08, 150.0], ["M9", 326.08, 158.0], ["M9", 326.08, 192.0], ["M9", 326.08, 200.0], ["M9", 326.08, 208.0],
+  ["M9", 326.08, 242.0], ["M9", 326.08, 250.0], ["M9", 326.08, 258.0], ["M9", 326.08, 292.0], ["M9", 326.08, 300.0], ["M9", 326.08, 308.0],
+  ["M9", 326.08, 342.0], ["M9", 326.08, 350.0], ["M9", 326.08, 358.0], ["M9", 366.08, 42.0], ["M9", 366.08, 50.0], ["M9", 366.08, 58.0],
+  ["M9", 366.08, 92.0], ["M9", 366.08, 100.0], ["M9", 366.08, 108.0], ["M9", 366.08, 142.0], ["M9", 366.08, 150.0], ["M9", 366.08, 158.0],
+  ["M9", 366.08, 192.0], ["M9", 366.08, 200.0], ["M9", 366.08, 208.0], ["M9", 366.08, 242.0], ["M9", 366.08, 250.0], ["M9", 366.08, 258.0],
+  ["M9", 366.08, 292.0], ["M9", 366.08, 300.0], ["M9", 366.08, 308.0], ["M9", 366.08, 342.0], ["M9", 366.08, 350.0], ["M9", 366.08, 358.0],
+  ["M9", 406.08, 42.0], ["M9", 406.08, 50.0], ["M9", 406.08, 58.0], ["M9", 406.08, 92.0], ["M9", 406.08, 100.0], ["M9", 406.08, 108.0],
+  ["M9", 406.08, 142.0], ["M9", 406.08, 150.0], ["M9", 406.08, 158.0], ["M9", 406.08, 192.0], ["M9", 406.08, 200.0], ["M9", 406.08, 208.0],
+  ["M9", 406.08, 242.0], ["M9", 406.08, 250.0], ["M9", 406.08, 258.0], ["M9", 406.08, 292.0], ["M9", 406.08, 300.0], ["M9", 406.08, 308.0],
+  ["M9", 406.08, 342.0], ["M9", 406.08, 350.0], ["M9", 406.08, 358.0], ["M9", 446.08, 42.0], ["M9", 446.08, 50.0], ["M9", 446.08, 58.0],
+  ["M9", 446.08, 92.0], ["M9", 446.08, 100.0], ["M9", 446.08, 108.0], ["M9", 446.08, 142.0], ["M9", 446.08, 150.0], ["M9", 446.08, 158.0],
+  ["M9", 446.08, 192.0], ["M9", 446.08, 200.0], ["M9", 446.08, 208.0], ["M9", 446.08, 242.0], ["M9", 446.08, 250.0], ["M9", 446.08, 258.0],
+  ["M9", 446.08, 292.0], ["M9", 446.08, 300.0], ["M9", 446.08, 308.0], ["M9", 446.08, 342.0], ["M9", 446.08, 350.0], ["M9", 446.08, 358.0]
 ]
