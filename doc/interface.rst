@@ -692,3 +692,5 @@ fill group's reservation.
   ``t + 4``, directly from the input flops. A group and the bank's hold never get the same cycle: the group wins and the
   hold is not granted.
 - A lookup that has waited one cycle for a hold goes before the next hold. Fill reservations are never refused.
+- The top reserves no cycle for a fill's group before it has seen that fill's ``group_open_ack``, so the first group write
+  comes at least four edges after the retag, when every lookup that read the old tag has passed its extent read.
