@@ -363,6 +363,7 @@ foreach entry [lsort -integer -index 0 $inputs] {
   set net [$bterm getNet]
   set length 0
   set domains {}
+  set blocks {}
   set end ""
   while {$end eq ""} {
     set loads [scan_loads $net]
@@ -377,6 +378,7 @@ foreach entry [lsort -integer -index 0 $inputs] {
       }
       block {
         dict set domains core_clk 1
+        lappend blocks $detail
         set net [$object getNet]
       }
       flop {
@@ -397,7 +399,8 @@ foreach entry [lsort -integer -index 0 $inputs] {
   if {[dict size $domains] > 1} {
     fail "chain $index crosses clock domains: [dict keys $domains]"
   }
-  puts "check_floorplan: chain $index has $length registers in [join [dict keys $domains] {, }]"
+  set through [expr {[llength $blocks] ? " and passes through [join $blocks {, }]" : ""}]
+  puts "check_floorplan: chain $index has $length registers in [join [dict keys $domains] {, }]$through"
 }
 set unchained 0
 dict for {inst on_chain} $scan_flops {
