@@ -2068,6 +2068,43 @@ module l2pc_tb;
     flush_request(0, f);
     flush_wait(2000);
 
+    note("collisions: lookup of S waiting at dispatch behind a hold when the first fill beat of S is accepted");
+    for (int k = 0; k < 6; k++) begin
+      int unsigned waiting = segment_for(6, 20 + k);
+      dram.set(waiting, make_pattern(rng, 4));
+      update(make_lpa(g, 1), ~page_of(g, 1));
+      accept_update = update_accepts;
+      while (update_accepts == accept_update) @(posedge core_clk);
+      repeat (2 + k) @(posedge core_clk);
+      lookup(make_lpa(waiting, 10));
+      fill(waiting, 0, 1);
+      for (int i = 0; i < 4; i++) lookup(make_lpa(g, 100 * i));
+      wait_quiet(1000);
+    end
+
+    note("collisions: every slot of bank 7 clean; update of T and a fill of R in the same cycle");
+    for (int i = 1; i < SLOTS; i++) fill_pattern(segment_for(7, 30 + i), make_pattern(rng, 3));
+    wait_quiet(SLOTS * 140 + 500);
+    flush_request(1, 0);
+    flush_wait(4000);
+    for (int i = 1; i < SLOTS; i++) lookup(make_lpa(segment_for(7, 30 + i), 5));
+    wait_quiet(500);
+    t = segment_for(7, 0);
+    if (!state_of(t).possible) begin
+      fill(t);
+      wait_quiet(1000);
+    end
+    s1 = segment_for(7, 60);
+    dram.set(s1, make_pattern(rng, 6));
+    lpa = make_lpa(t, 600);
+    update(lpa, ~page_of(t, 600));
+    fill(s1);
+    wait_quiet(2000);
+    if (last_update_status[lpa] != UPDATE_APPLIED) fail("update of a clean slot in the cycle of a fill's first beat not APPLIED");
+    lookup(lpa);
+    lookup_pages(s1, 6);
+    probe_bank(7);
+
     note("collisions: bank 5 with one clean slot; lookup of T, then a fill that takes its slot");
     flush_request(1, 0);
     flush_wait(4000);
@@ -2094,23 +2131,40 @@ module l2pc_tb;
     lookup(make_lpa(s1, 301));
     wait_quiet(200, 0);
 
-    note("collisions: update rewriting the only clean slot while a fill needs a victim");
-    s2 = segment_for(5, 61);
-    dram.set(s2, make_pattern(rng, 9));
-    lpa = make_lpa(s1, 1);
-    update(lpa, ~page_of(s1, 1));
-    accept_update = update_accepts;
-    while (update_accepts == accept_update) @(posedge core_clk);
-    cycles(3);
-    fill(s2);
-    cycles(200);
-    if (last_update_status.exists(lpa) && last_update_status[lpa] != UPDATE_APPLIED)
-      fail("update of the only clean slot not APPLIED: the slot was taken as a victim during its rewrite");
-    writeback_mode = READY_ALWAYS;
-    wait_quiet(4000);
-    lookup(lpa);
-    lookup_pages(s2, 9);
-    probe_bank(5);
+    note("collisions: update of the only clean slot while a fill needs a victim, the fill 0 to 3 edges later");
+    for (int offset = 0; offset < 4; offset++) begin
+      int unsigned clean = s1;
+      int unsigned incoming = segment_for(5, 63 + offset);
+
+      // Leave one clean slot and hold writeback_ready low
+      writeback_mode = READY_LOW;
+      foreach (state[x]) if (bank_of(x) == 5 && state[x].possible && !state[x].dirty() && x != clean) make_dirty(x);
+      wait_quiet(3000, 0);
+      dram.set(incoming, make_pattern(rng, 9));
+      lpa = make_lpa(clean, 1 + offset);
+      update(lpa, ~page_of(clean, 1 + offset));
+      if (offset == 0) begin
+        fill(incoming);
+      end else begin
+        accept_update = update_accepts;
+        while (update_accepts == accept_update) @(posedge core_clk);
+        repeat (offset - 1) @(posedge core_clk);
+        fill(incoming);
+      end
+      cycles(200);
+      if (!last_update_status.exists(lpa) || last_update_status[lpa] != UPDATE_APPLIED)
+        fail($sformatf("update of the only clean slot, fill %0d edges later: not APPLIED", offset));
+      if (!fill_busy && fill_queue.size() == 0 && fill_records.size() == 0)
+        fail($sformatf("fill %0d edges after an update of the only clean slot did not wait for a cleaned slot", offset));
+      writeback_mode = READY_ALWAYS;
+      wait_quiet(4000);
+      if (last_fill_status != FILL_CACHED) fail("fill after a cleaned slot was not CACHED");
+      lookup(lpa);
+      lookup_pages(incoming, 9);
+      wait_quiet(500);
+      probe_bank(5);
+      s1 = incoming;
+    end
 
     note("collisions: fill that needs a victim while a flushed segment's write-back waits in the port");
     writeback_mode = READY_LOW;
@@ -2128,7 +2182,11 @@ module l2pc_tb;
     dram.set(s2, make_pattern(rng, 5));
     fill(s2);
     for (int i = 0; i < 30; i++) lookup(make_lpa(t, 30 * i), 3);
+    lpa = make_lpa(t, 999);
+    update(lpa, ~page_of(t, 999));
     cycles(150);
+    if (!last_update_status.exists(lpa) || last_update_status[lpa] != UPDATE_APPLIED)
+      fail("update of a segment whose write-back waits in the port was not APPLIED");
     writeback_mode = READY_ALWAYS;
     flush_wait(2000);
     wait_quiet(3000);
@@ -2167,6 +2225,10 @@ module l2pc_tb;
 
     note("reservations: 64-extent segment with groups on consecutive beats, one lookup per cycle to its bank");
     for (int i = 0; i < 400; i++) lookup(make_lpa(resident[2], rng.range(0, 1023)));
+    for (int i = 0; i < 8; i++) begin
+      choose_update(segment_for(2, 1), 0, lpa, ppa);
+      update(lpa, ppa, 6);
+    end
     cycles(20);
     fill_file(late, "tests/cases/late_groups_64.hex");
     wait_quiet(3000);
