@@ -970,8 +970,9 @@ Estimates and measured figures
 Figures from the plan rest on estimates until a run replaces them. The SRAM views are typical-only, so any timing or
 power figure that includes an SRAM is an estimate as well. The measured figures below come from three runs: the first
 bank run (32 slots, through placement), the bank run at 16 slots (through placement, with its abstract), and the top's
-run (through placement). The bench figures come from the testbench on the RTL in the sign-off run of the top. No figure
-comes from a clock tree, a routed layout or extracted parasitics yet.
+run (through its power grid, with the scan chains formed in its first placement attempt). The bench figures come from
+the testbench on the RTL in the sign-off run of the top. No figure comes from a clock tree, a routed layout or extracted
+parasitics yet.
 
 .. list-table::
    :header-rows: 1
