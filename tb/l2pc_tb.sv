@@ -1134,6 +1134,8 @@ module l2pc_tb;
 
   // AHB-Lite master
 
+  int last_ahb_wait = 0;
+
   task automatic ahb_idle();
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -1197,6 +1199,7 @@ module l2pc_tb;
     end
     read_data = ahb_hrdata;
     error = ahb_hresp;
+    last_ahb_wait = waited;
     if (trace) note($sformatf("AHB %s %03h data %08h %s at %0t", write ? "write" : "read", address,
                               write ? write_data : read_data, error ? "ERROR" : "OKAY", $time));
     if (error && !error_first) fail($sformatf("AHB ERROR to %03h is not a two-cycle response", address));
@@ -2352,9 +2355,12 @@ module l2pc_tb;
 
     note("registers: values after reset");
     reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    if (last_ahb_wait != 0) fail("ID read with wait states");
     reg_expect(REG_SCRATCH, 0, '1, "SCRATCH");
+    if (last_ahb_wait != 0) fail("SCRATCH read with wait states");
     reg_expect(REG_FLUSH, 0, 32'h8000_0000, "FLUSH");
     reg_expect(REG_STATUS, 1, 32'h7, "STATUS");
+    if (last_ahb_wait != 0) fail("STATUS read with wait states");
     check_counters("after reset");
 
     note("registers: SCRATCH and read-only registers");
