@@ -322,76 +322,74 @@ segment, slot, queue or SRAM cycle, and the RTL and the testbench follow that ta
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The ordering rules are model-checked in Murphi by two models, which ``make model`` runs. Each rule that a model needed
-has a switch, and turning it off gives a counterexample. ``make model-bad`` runs every such variant and expects its
-counterexample.
+The ordering rules are model-checked in Murphi by a message model of the slot states and a pipeline model that follows
+one bank and the top's dispatch cycle by cycle (``make model``). Their sizes, checks, runs and the testbench cases drawn
+from them are given in the document *Seafarer-L2PC protocol models*. Every rule below has a switch in its model, and
+turning it off gives a counterexample (``make model-bad``).
 
-The slot model holds one bank with two slots, three segments, a queue of two updates, and versions 0 to 2 of each
-segment's map, and it plays the requester and the controller's DRAM as well. It checks ownership (one slot for each
-segment, and a running update's or fill's slot still holds its segment), data (a hit returns the newest version, a clean
-slot equals its DRAM copy, a fill carries the newest version, and DRAM holds the newest version of a segment outside the
-cache), order (updates apply in port order and DRAM never goes back to an older version), and that every request can
-complete.
-
-.. list-table:: Rules found by the slot model
+.. list-table:: Rules that the models depend on
    :header-rows: 1
 
-   * - rule
-     - what fails without it
-   * - at most one unanswered update for an LPA, and a retried update sent again before a newer one
-     - the controller takes a MISS update older than one that it already wrote
-   * - dirty cleared when the read of a flushed slot ends
-     - a clean slot differs from its DRAM copy
-   * - a flushed slot kept from victim choice until its last beat is accepted
-     - a lookup gets MISS while the segment's write-back is still in the port
-   * - a slot locked from an update's search to its dirty mark
-     - the slot of a running update no longer holds its segment
-   * - an OVERFLOW on a slot whose flush is still in the port waits for the last beat
-     - a lookup gets MISS while the segment's write-back is still in the port
-   * - no update of a segment unanswered at the requester's DRAM read for a fill, and none sent until the fill's first
-       beat is accepted
-     - the fill carries an older version than the newest applied
+   * - model
+     - rule
+   * - message
+     - at most one unanswered update for an LPA, and a retried update sent again before a newer one
+   * - message
+     - dirty cleared when the read of a written-back slot ends
+   * - message
+     - a written-back slot is no victim until its last beat is accepted
+   * - message
+     - a slot locked from an update's search to its dirty mark
+   * - message
+     - an OVERFLOW on a clean slot whose write-back is still in the port waits for the last beat
+   * - message
+     - no update of S unanswered at the requester's DRAM read for a fill of S, and none sent until the first beat
+   * - pipeline
+     - the bank input compares a lookup with the update captured at the same edge
+   * - pipeline
+     - the dispatch compares a lookup with the update in the dispatch register
+   * - pipeline
+     - a hold that meets a fill reservation is not granted
+   * - pipeline
+     - a lookup that has waited for a hold goes before the next hold
+   * - pipeline
+     - the encoder reserves no group before ``group_open_ack``
+   * - pipeline
+     - victim choice and the write-back reader skip the slot that an update's search matches in the same cycle
+   * - pipeline
+     - a lookup still waiting at dispatch when the first fill beat of its segment is accepted may be answered RETRY
 
-The last rule is the requester's fill ordering rule of the interface document. Without it, an update answered MISS
-between the DRAM read and the first beat is written to DRAM after the read, and the fill caches the older map.
+The models found the following, and the design follows them.
 
-The pipeline model follows the top's dispatch, its two-entry port buffer, the encoder's reservations and one bank cycle
-by cycle, with the directory and the contents of the pivot and extent SRAMs. It holds two slots, three segments (two
-resident at the start and one to be filled), segments of two groups, a queue of two updates and versions 0 to 2. It
-checks every lookup answer against the interface document (RETRY only where it is allowed, a HIT with the pivots and
-extents of one write and never a PPA older than an update accepted at or before the lookup), at most one access in each
-SRAM cycle, that updates, fills and write-backs touch only the slot that holds their segment, that waits for a hold or
-at dispatch stay within their bounds, and that every update can be answered.
+- An update that overflows while the last beats of a flush wait at the port finds a clean slot, since the flush cleared
+  dirty at the end of its read. Invalidated at once, it would let the controller's DRAM write of the page land before
+  the older beats, so the invalidation and the OVERFLOW answer wait for the last beat.
+- Reading fill data after every earlier MISS is in DRAM is not enough, because an update still unanswered at the read
+  can be answered MISS before the first beat. The requester rule of the fill port closes this.
+- With that requester rule, no update of a segment is queued when its first fill beat is accepted, so the RETRY of a
+  queued update whose segment fills is never reached by a requester that keeps the interface. The RTL keeps it.
+- The dispatch compare with the update in the dispatch register is needed because a queued update's pending mark
+  reaches the directory match one edge after the update enters the queue. The mark must come no later than that.
+- The lock of an update's search is written at the edge after the search, so victim choice and the write-back reader
+  must also skip the slot that the search matches in the same cycle.
+- ``status_victim_ready`` can be 1 when the first beat is taken while an update locks the last clean slot before
+  ``group_open`` reaches the bank. The encoder therefore reserves no group before ``group_open_ack``, and the first group
+  write then comes four edges or more after the retag, after every lookup that matched the old tag has read its
+  extents.
+- A lookup makes its RETRY compare in the cycle in which it leaves the port buffer, so one that waits while the first
+  fill beat of its segment is accepted is answered RETRY. Dispatching lookups and updates together removed the same
+  case for updates.
+- A refused hold is requested again only after its grant cycle, so each fill reservation that meets a hold costs the
+  bank three cycles.
 
-.. list-table:: Rules found by the pipeline model
-   :header-rows: 1
-
-   * - rule
-     - what fails without it
-   * - the dispatch compares a lookup with the updates dispatched ahead of it
-     - a lookup returns a PPA from before an update accepted at or before it
-   * - the bank input compares a lookup with an update captured in the same cycle
-     - the same
-   * - a fill group wins over the bank's hold
-     - two accesses meet in one extent SRAM cycle
-   * - a waiting lookup goes before the bank's next hold
-     - a lookup waits at dispatch longer than the reservations allow
-   * - the encoder sends the first group only after the bank's answer to the open
-     - a fill group reaches its slot before the retag
-   * - victim choice and cleaning skip the slot that an update searches in the same cycle
-     - an update reads the extents of another segment
-
-The pipeline model also needed one outcome that the interface document must allow. A lookup that waits at dispatch makes
-its compare at the edge at which it leaves, so a lookup accepted before the first beat of a fill of its segment can be
-answered RETRY.
-
-In both models, the RETRY of a queued update whose segment starts filling is not needed once the requester keeps the
-fill ordering rule. The RTL keeps it for an update that finds the fill opened in its bank.
-
-The slot model explores about 65,000 states and the pipeline model about 2.7 million, both within the five-minute limit.
-Neither holds the encoder's lanes, the update rule's extent arithmetic, more than one bank, or resets, and the pipeline
-model's segments have two groups instead of eight, so its dispatch wait is bounded at three cycles instead of nine. The
-testbench covers these.
+The models also fix details that the rest of this specification leaves open. Lookups and updates take the same number
+of edges from the port to the bank input, and the filling record is set at the edge that accepts the first beat.
+``group_open`` reaches the bank two edges after the first beat, and the bank retags the victim at the next edge and
+answers ``group_open_ack`` from a flop at that edge. The bank raises ``lookup_hold`` only while it has more accesses
+waiting than holds outstanding, and a grant goes first to a fill's pivot write, then to the update unit, then to the
+write-back reader. An update's answer reaches the update port three edges after the bank gives it. The directory match
+treats a filling slot as no match, so a lookup accepted before the first fill beat of its segment gets MISS and one
+accepted later gets RETRY from the dispatch compare.
 
 Clocks, resets and modes
 ------------------------
