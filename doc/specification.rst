@@ -382,14 +382,14 @@ The models found the following, and the design follows them.
 - A refused hold is requested again only after its grant cycle, so each fill reservation that meets a hold costs the
   bank three cycles.
 
-The models also fix details that the rest of this specification leaves open. Lookups and updates take the same number
-of edges from the port to the bank input, and the filling record is set at the edge that accepts the first beat.
+The models also fix details that the rest of this specification leaves open. Lookups and updates take the same number of
+edges from the port to the bank input, and the filling record is set at the edge that accepts the first beat.
 ``group_open`` reaches the bank two edges after the first beat, and the bank retags the victim at the next edge and
 answers ``group_open_ack`` from a flop at that edge. The bank raises ``lookup_hold`` only while it has more accesses
 waiting than holds outstanding, and a grant goes first to a fill's pivot write, then to the update unit, then to the
 write-back reader. An update's answer reaches the update port three edges after the bank gives it. The directory match
-treats a filling slot as no match, so a lookup accepted before the first fill beat of its segment gets MISS and one
-accepted later gets RETRY from the dispatch compare.
+treats a filling slot as no match, so a lookup dispatched before the first fill beat of its segment is accepted gets
+MISS, and one dispatched later gets RETRY from the dispatch compare.
 
 Clocks, resets and modes
 ------------------------
