@@ -201,11 +201,12 @@ Each group is written into the extent SRAMs in the cycle that it arrives, in an 
 or fewer is taken in 128 cycles.
 
 The first beat of a segment opens the fill in its bank with ``group_open_valid`` and the tag. The bank answers with
-``group_open_ack`` once a victim slot holds the tag, or with ``group_open_resident`` if the tag is already resident. In
-the second case the beats are consumed and dropped, and the status is RESIDENT. At the 65th extent the encoder sends
-``group_abort``, consumes the rest of the segment and reports INCOMPRESSIBLE, and the bank frees the slot. After the
-last group (``group_last`` with ``group_count``), the bank writes both pivot words in a granted cycle, marks the slot
-valid and clean, and raises ``group_done``. The status on ``fill_done_*`` follows.
+``group_open_ack`` once a victim slot holds the tag, or with ``group_open_resident`` if the tag is already resident. The
+encoder reserves no SRAM cycle for a group before that answer. In the second case the beats are consumed and dropped,
+and the status is RESIDENT. At the 65th extent the encoder sends ``group_abort``, consumes the rest of the segment and
+reports INCOMPRESSIBLE, and the bank frees the slot. After the last group (``group_last`` with ``group_count``), the
+bank writes both pivot words in a granted cycle, marks the slot valid and clean, and raises ``group_done``. The status
+on ``fill_done_*`` follows.
 
 The bank takes an invalid slot as victim, else a clean slot in reference-bit order. A slot that is dirty, locked by an
 update, or waiting for the last beat of its write-back is never a victim. ``fill_ready`` is registered, and the port has
@@ -238,7 +239,8 @@ different banks can be answered in any order, each with its ``update_req_id``.
 
 The update unit takes the head of its queue and searches for the segment through the lookup path, in granted SRAM
 cycles. The slot is locked from this directory search until its last SRAM write and dirty mark. Victim choice and the
-write-back reader skip a locked slot, so a fill can never take a clean slot while an update rewrites it.
+write-back reader skip a locked slot, and also the slot that a search matches in the same cycle, before its lock is
+written. A fill can therefore never take a clean slot while an update rewrites it.
 
 The unit applies the update rule of the interface document (section Update rule). It splits the extent into up to three
 extents, extends a neighbour by one page, or deletes an extent that an extension has emptied. It then rewrites the
