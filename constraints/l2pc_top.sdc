@@ -141,11 +141,11 @@ set fabric_registers [all_registers -clock hclk]
 set core_registers [all_registers -clock core_clk]
 
 # Bound register paths from hclk to core_clk to one core_clk period and drop their hold checks. The clocks are
-# asynchronous, and the register request is held stable while its toggle passes a two-stage synchronizer.
+# asynchronous, and the request fields stay stable while the request level passes a two-stage synchronizer.
 set_max_delay -ignore_clock_latency $core_period -from $fabric_registers -to $core_registers
 set_false_path -hold -from $fabric_registers -to $core_registers
 
 # Bound register paths from core_clk to hclk to one core_clk period and drop their hold checks. The acknowledge and the
-# core reset status pass two-stage synchronizers, and the read data is held stable until the acknowledge is seen.
+# core status bits pass two-stage synchronizers, and the read data is held stable until the acknowledge is seen.
 set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $fabric_registers
 set_false_path -hold -from $core_registers -to $fabric_registers
