@@ -1,0 +1,175 @@
+# Own checks beside sign-off
+CHECKS_DIR    = $(BUILD)/checks
+CHECK_LEVELS  = l2pc_bank l2pc_top
+CHECK_MODELS  = $(CHECKS_DIR)/models/asap7_cells.v
+CHECK_OPENROAD = openroad -threads 1 -no_init -no_splash -exit
+OWN_CHECKS    = scan-sim xprop flat-timing targets
+
+.PHONY: own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad flat-timing flat-timing-bad targets targets-bad \
+        check-models
+
+own-checks: $(OWN_CHECKS)
+
+own-checks-bad: $(addsuffix -bad,$(OWN_CHECKS))
+
+# Kit cell and SRAM models for Icarus
+check-models:
+	@tclsh scripts/sim_models.tcl $(CHECK_MODELS)
+
+# Database of a level: the routed one once it exists, else the placed one
+check_db = $$(f=$(BUILD)/$(1)/final.odb; [ -f $$f ] || f=$(BUILD)/$(1)/4_place.odb; echo $$f)
+
+# Write a level's netlist into its scan folder
+define scan_netlist
+db=$(call check_db,$(1)); \
+if [ ! -f $$db ]; then echo "scan-sim: $(1) has no placed or routed database"; echo "SCAN FAIL: $(1)"; exit 1; fi; \
+mkdir -p $(CHECKS_DIR)/scan/$(1); \
+CHECK_DB=$$db CHECK_NETLIST=$(CHECKS_DIR)/scan/$(1)/netlist.v $(CHECK_OPENROAD) scripts/write_netlist.tcl
+endef
+
+# Build and run one scan bench: folder, design, netlists, chain list, block chain list
+define scan_run
+tclsh scripts/scan_bench.tcl $(2) $(firstword $(3)) $(4) $(1)/scan_bench.sv $(5) || { echo "SCAN FAIL: $(2)"; exit 1; }; \
+iverilog -g2012 -o $(1)/scan_bench.vvp $(1)/scan_bench.sv $(3) $(CHECK_MODELS) 2>&1 | grep -v "sorry: ifnone"; \
+[ -f $(1)/scan_bench.vvp ] || { echo "SCAN FAIL: $(2) does not compile"; exit 1; }; \
+echo "scan-sim: simulating $(2) in Icarus"; \
+vvp -n $(1)/scan_bench.vvp 2>&1 | grep --line-buffered -v "^warning: ce_in" | tee $(1)/scan.log; \
+grep -q "^SCAN PASS" $(1)/scan.log
+endef
+
+# Shift a sequence through every chain of both levels, the top with the bank's netlist
+scan-sim: check-models
+	@rm -f $(CHECKS_DIR)/scan/*/scan_bench.vvp
+	@$(call scan_netlist,l2pc_bank)
+	@$(call scan_run,$(CHECKS_DIR)/scan/l2pc_bank,l2pc_bank,$(CHECKS_DIR)/scan/l2pc_bank/netlist.v,$(BANK_DIR)/scan_chains.txt,)
+	@$(call scan_netlist,l2pc_top)
+	@$(call scan_run,$(CHECKS_DIR)/scan/l2pc_top,l2pc_top,$(CHECKS_DIR)/scan/l2pc_top/netlist.v \
+	  $(CHECKS_DIR)/scan/l2pc_bank/netlist.v,$(TOP_DIR)/scan_chains.txt,$(BANK_DIR)/scan_chains.txt)
+	@echo "scan-sim: PASS"
+
+# Expect the bank's scan run to fail with two flops swapped in the chain list, and with one chain cut in the netlist
+scan-sim-bad: check-models
+	@$(call scan_netlist,l2pc_bank)
+	@for damage in swap cut; do \
+	  folder=$(CHECKS_DIR)/scan_bad/$$damage; \
+	  tclsh scripts/scan_damage.tcl $$damage $(BANK_DIR)/scan_chains.txt $(CHECKS_DIR)/scan/l2pc_bank/netlist.v $$folder || exit 1; \
+	  if ( $(call scan_run,$$folder,l2pc_bank,$$folder/netlist.v,$$folder/scan_chains.txt,) ); then \
+	    echo "scan-sim-bad: FAIL: the $$damage damage passed"; exit 1; \
+	  fi; \
+	  grep -q "^SCAN FAIL" $$folder/scan.log || { echo "scan-sim-bad: FAIL: the $$damage run ended without a verdict"; exit 1; }; \
+	  echo "scan-sim-bad: the $$damage damage fails as expected"; \
+	done
+	@echo "scan-sim-bad: PASS"
+
+# Elaborate an RTL folder, simulate it from unknown state and keep the log: folder, RTL folder
+define xprop_run
+mkdir -p $(1); \
+XPROP_RTL=$(2) XPROP_NETLIST=$(1)/l2pc_top.v yosys -q -c scripts/xprop_elaborate.tcl || { echo "XPROP FAIL: $(2) does not elaborate"; exit 1; }; \
+iverilog -g2012 -o $(1)/xprop.vvp scripts/xprop_bench.sv $(1)/l2pc_top.v $(CHECK_MODELS) $$(yosys-config --datdir)/simlib.v 2>&1 \
+  | grep -v "sorry: ifnone"; \
+[ -f $(1)/xprop.vvp ] || { echo "XPROP FAIL: the bench does not compile"; exit 1; }; \
+vvp -n $(1)/xprop.vvp 2>&1 | tee $(1)/xprop.log; \
+grep -q "^XPROP PASS" $(1)/xprop.log
+endef
+
+# Four-state simulation of the RTL from unknown registers and SRAMs. Icarus cannot read the RTL's structs in unpacked
+# arrays, so read_slang elaborates the RTL first, without optimization.
+xprop: check-models
+	@rm -f $(CHECKS_DIR)/xprop/xprop.vvp
+	@$(call xprop_run,$(CHECKS_DIR)/xprop,rtl)
+
+# Expect the four-state run to fail on a copy of the RTL whose AHB slave leaves hreadyout out of its reset
+xprop-bad: check-models
+	@rm -rf $(CHECKS_DIR)/xprop_bad
+	@mkdir -p $(CHECKS_DIR)/xprop_bad
+	@cp -r rtl $(CHECKS_DIR)/xprop_bad/rtl
+	@sed -i '0,/ahb_hreadyout <= 1.b1;/{//d}' $(CHECKS_DIR)/xprop_bad/rtl/l2pc_top_ahb.sv
+	@if cmp -s rtl/l2pc_top_ahb.sv $(CHECKS_DIR)/xprop_bad/rtl/l2pc_top_ahb.sv; then \
+	  echo "xprop-bad: FAIL: the reset of ahb_hreadyout was not found"; exit 1; fi
+	@echo "xprop-bad: removed the reset of ahb_hreadyout in a copy of rtl/l2pc_top_ahb.sv"
+	@if ( $(call xprop_run,$(CHECKS_DIR)/xprop_bad,$(CHECKS_DIR)/xprop_bad/rtl) ); then \
+	  echo "xprop-bad: FAIL: the damaged RTL passed"; exit 1; fi
+	@grep -q "^XPROP FAIL" $(CHECKS_DIR)/xprop_bad/xprop.log || { echo "xprop-bad: FAIL: the damaged run ended without a verdict"; exit 1; }
+	@echo "xprop-bad: PASS"
+
+# Flat timing: the routed netlists with signoff's parasitics, else the placed netlists without them
+FLAT_DIR     = $(CHECKS_DIR)/flat
+FLAT_MODES   = func shift
+FLAT_CORNERS = SS FF
+FLAT_SPEF    = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+
+# Run every mode and corner in its own session: netlist state, top netlist, bank netlist, log folder
+define flat_run
+failed=""; mkdir -p $(4); \
+for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+  case $$corner in SS) libs="$(SLOW_LIBS) $(MACRO_LIBS)";; *) libs="$(FAST_LIBS) $(MACRO_LIBS)";; esac; \
+  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_STATE=$(1) FLAT_TOP_NETLIST=$(2) FLAT_BANK_NETLIST=$(3) \
+  FLAT_TOP_SDC=$(TOP_SDC) FLAT_TOP_SPEF=$(call FLAT_SPEF,l2pc_top,$$corner) FLAT_BANK_SPEF=$(call FLAT_SPEF,l2pc_bank,$$corner) \
+  FLAT_LIBS="$$libs" timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(4)/$$mode.$$corner.log 2>&1; \
+  grep -E "^(flat:|FLAT|bank |u_bank|Error)" $(4)/$$mode.$$corner.log; \
+  grep -q "^FLAT PASS" $(4)/$$mode.$$corner.log || failed="$$failed $$mode/$$corner"; \
+done; done; \
+if [ -n "$$failed" ]; then echo "flat-timing: FAIL:$$failed"; exit 1; fi; \
+echo "flat-timing: PASS"
+endef
+
+flat-timing:
+	@if [ -f $(TOP_DIR)/final.v ] && [ -f $(BANK_DIR)/final.v ]; then \
+	  $(call flat_run,routed,$(TOP_DIR)/final.v,$(BANK_DIR)/final.v,$(FLAT_DIR)); \
+	else \
+	  echo "flat-timing: no routed netlist at both levels, so the placed ones are timed without parasitics"; \
+	  for level in $(CHECK_LEVELS); do \
+	    [ -f $(BUILD)/$$level/4_place.odb ] || { echo "flat-timing: FAIL: $$level has no routed or placed database"; exit 1; }; \
+	    CHECK_DB=$(BUILD)/$$level/4_place.odb CHECK_NETLIST=$(FLAT_DIR)/$$level.v $(CHECK_OPENROAD) scripts/write_netlist.tcl || exit 1; \
+	  done; \
+	  $(call flat_run,placed,$(FLAT_DIR)/l2pc_top.v,$(FLAT_DIR)/l2pc_bank.v,$(FLAT_DIR)); \
+	fi
+
+# Targets that sign-off does not measure, one line each
+TARGETS_DIR  = $(CHECKS_DIR)/targets
+SIGNOFF_DIR  = $(BUILD)/signoff
+TARGET_SDCS  = $(BANK_SDC) $(TOP_SDC)
+
+# Latest database of a level: routed, placed or floorplan
+latest_db = $$(for f in final.odb 4_place.odb 2_floorplan.odb; do [ -f $(BUILD)/$(1)/$$f ] && { echo $(BUILD)/$(1)/$$f; exit; }; done; \
+  echo $(BUILD)/$(1)/final.odb)
+
+# Netlist of a level for counting cells: the routed one, else one written from the placed database
+define target_netlist
+if [ -f $(BUILD)/$(1)/final.v ]; then netlist=$(BUILD)/$(1)/final.v; \
+elif [ -f $(BUILD)/$(1)/4_place.odb ]; then netlist=$(2)/$(1).v; \
+  CHECK_DB=$(BUILD)/$(1)/4_place.odb CHECK_NETLIST=$$netlist $(CHECK_OPENROAD) scripts/write_netlist.tcl || exit 1; \
+else netlist=$(BUILD)/$(1)/final.v; fi
+endef
+
+# Run the targets script on one set of inputs: folder, bank report, top report, SDC files, top database
+define targets_run
+mkdir -p $(1); \
+$(call target_netlist,l2pc_bank,$(1)); bank_netlist=$$netlist; \
+$(call target_netlist,l2pc_top,$(1)); top_netlist=$$netlist; \
+TARGET_BANK_FLOORPLAN=$(BANK_DIR)/2_floorplan.odb TARGET_TOP_DB=$(5) \
+TARGET_BANK_NETLIST=$$bank_netlist TARGET_TOP_NETLIST=$$top_netlist \
+TARGET_BANK_REPORT=$(2) TARGET_TOP_REPORT=$(3) TARGET_SDC_FILES="$(4)" TARGET_FLAT_DIR=$(FLAT_DIR) \
+$(CHECK_OPENROAD) scripts/targets.tcl 2>&1 | tee $(1)/targets.log; \
+grep -q "^TARGETS PASS" $(1)/targets.log
+endef
+
+targets:
+	@$(call targets_run,$(TARGETS_DIR),$(SIGNOFF_DIR)/l2pc_bank/report.json,$(SIGNOFF_DIR)/l2pc_top/report.json,$(TARGET_SDCS),\
+	  $(call latest_db,l2pc_top))
+
+# Expect the failure of each line that a damaged input reaches: a bank moved 5 um east, reports whose IR drops add up to
+# 3.4% and whose bank 3 answers after 14 cycles, and a top SDC that limits clock-path slew
+TARGETS_BAD_DIR = $(CHECKS_DIR)/targets_bad
+targets-bad:
+	@DAMAGE_DIR=$(TARGETS_BAD_DIR) DAMAGE_TOP_DB=$(call latest_db,l2pc_top) DAMAGE_SDC=$(TOP_SDC) \
+	  $(CHECK_OPENROAD) scripts/target_damage.tcl
+	@if ( $(call targets_run,$(TARGETS_BAD_DIR),$(TARGETS_BAD_DIR)/bank_report.json,$(TARGETS_BAD_DIR)/top_report.json,\
+	  $(BANK_SDC) $(TARGETS_BAD_DIR)/l2pc_top.sdc,$(TARGETS_BAD_DIR)/top.odb) ); then \
+	  echo "targets-bad: FAIL: the damaged inputs passed"; exit 1; fi
+	@for expected in "channels *FAIL widest 16.99" "ir_drop_flat *FAIL VDD 3.40%" "lookup_latency *FAIL .*bank 3 14" \
+	  "clock_path_slew *FAIL"; do \
+	  grep -q "^target $$expected" $(TARGETS_BAD_DIR)/targets.log || { echo "targets-bad: FAIL: no line $$expected"; exit 1; }; \
+	  echo "targets-bad: caught $$expected"; \
+	done
+	@echo "targets-bad: PASS"
