@@ -65,15 +65,14 @@ if {$level eq "l2pc_bank"} {
   set bank_master [[ord::get_db] findMaster l2pc_bank]
   set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
   set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-  set channel $::env(TOP_CHANNEL)
+  set channel [expr {floor($::env(TOP_CHANNEL) / (2 * $site_width) + 1e-9) * 2 * $site_width}]
   set north_strip [snap_up $::env(TOP_NORTH_STRIP) $row_height]
   set south_strip [snap_up $::env(TOP_SOUTH_STRIP) $row_height]
   set spine [snap_up $::env(TOP_SPINE) $row_height]
-  set die_width [expr {4 * $bank_width + 3 * $channel}]
+  set die_width [expr {4 * $bank_width + 3 * $channel + 2 * $margin}]
   set die_height [expr {$north_strip + 2 * $bank_height + $spine + $south_strip}]
-  set margin 0.0
-  set core_width $die_width
-  set core_height [expr {floor($die_height / $row_height + 1e-9) * $row_height}]
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-9) * $row_height}]
   puts [format "floorplan: top die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {max($die_width, $die_height) / min($die_width, $die_height)}]]
 }
 
@@ -236,7 +235,7 @@ if {$level eq "l2pc_bank"} {
   set north_row [expr {$die_height - $north_strip - $bank_height}]
   set south_row $south_strip
   foreach name $banks index {0 1 2 3 4 5 6 7} {
-    set x [expr {($index % 4) * ($bank_width + $channel)}]
+    set x [expr {$margin + ($index % 4) * ($bank_width + $channel)}]
     if {$index < 4} {
       place_macro -macro_name $name -location [list $x $north_row] -orientation R0 -exact
     } else {

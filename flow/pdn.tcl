@@ -63,7 +63,7 @@ if {$level eq "l2pc_bank"} {
   }
 } else {
   # Build rails and M5, M6 straps in the spine, strips and channels
-  define_pdn_grid -name top -voltage_domains CORE
+  define_pdn_grid -name top -voltage_domains CORE -pins M9
   add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TOP_M5_PITCH) -offset 1.0

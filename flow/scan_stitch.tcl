@@ -119,6 +119,39 @@ foreach {domain chains} $chain_plan {
   }
   dict unset domains $domain
 }
+
+# Record the chains that pass through hardened blocks
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain] || [lsearch -exact [concat {*}[dict values $chain_plan]] $chain] >= 0} {
+    continue
+  }
+  set net [$bterm getNet]
+  set sinks {}
+  while {$net ne "NULL"} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1} {
+      break
+    }
+    set inst [[lindex $sinks 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {[llength $sinks] != 1 || ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    set names [lmap iterm $sinks {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    error "scan_in\[$chain\] leads to $names, not into one hardened block"
+  }
+  set sink [lindex $sinks 0]
+  set sink "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+  puts $chain_file "chain $chain through $sink"
+  puts "scan: chain $chain through $sink"
+}
 close $chain_file
 if {[dict size $domains] > 0} {
   error "scan flops on clocks without chains: [dict keys $domains]"

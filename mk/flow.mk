@@ -7,7 +7,7 @@ BANK_SDC ?= constraints/l2pc_bank.sdc
 TOP_SDC  ?= constraints/l2pc_top.sdc
 BANK_ABSTRACT = $(BANK_DIR)/abstract/l2pc_bank.lef $(BANK_DIR)/abstract/l2pc_bank_slow.lib $(BANK_DIR)/abstract/l2pc_bank_fast.lib
 
-FLOW_COMMON = flow/config.mk mk/flow.mk
+FLOW_COMMON = flow/config.mk
 
 .PHONY: bank top bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
         top-synth top-floorplan top-pdn top-place flow-clean-bank flow-clean-top
@@ -76,6 +76,8 @@ $(BANK_DIR)/abstract/l2pc_bank.lef: $(BANK_DIR)/stamps/5_abstract.md5
 	@echo "l2pc_bank: abstract at the fast corner"
 	@$(call openroad_stage,l2pc_bank,abstract,$(BANK_SDC),CORNER=fast,_fast)
 	@ls $(BANK_ABSTRACT)
+
+$(BANK_DIR)/abstract/l2pc_bank_slow.lib $(BANK_DIR)/abstract/l2pc_bank_fast.lib: $(BANK_DIR)/abstract/l2pc_bank.lef ;
 
 # Top stages
 $(eval $(call stamp,$(TOP_DIR)/stamps/1_synth.md5,$(TOP_RTL) $(BANK_DIR)/abstract/l2pc_bank_slow.lib flow/synth.tcl $(FLOW_COMMON)))
