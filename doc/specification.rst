@@ -677,6 +677,12 @@ flop's clock-to-output, a buffer and the wire on the way out. The lookup and upd
 strip within about 10 µm of their pins, and their clock arrival is kept near the mean of the tree. The AHB flops sit in
 the spine, about 175 µm from the south pins across the south row, which the 1,220 ps share covers.
 
+The top run's placement (ideal clocks) confirms that the lookup port is the binding one. All four of its failing setup
+endpoints are there. ``lookup_req_valid`` reaches the ready flops of both request ports through a 128 ps input wire and
+six gates, and misses by 126 ps (``update_req_ready``) and 106 ps (``lookup_req_ready``). It misses the port's clock gate
+by 21 ps, and ``lookup_req_ready`` misses its output budget by 18 ps. Within 320 ps, ``lookup_req_valid`` can pass one
+buffer and about two gates before a flop, so the ready flops must take it through no more than that, next to its pin.
+
 Bank ports
 ~~~~~~~~~~
 
@@ -970,9 +976,8 @@ Estimates and measured figures
 Figures from the plan rest on estimates until a run replaces them. The SRAM views are typical-only, so any timing or
 power figure that includes an SRAM is an estimate as well. The measured figures below come from three runs: the first
 bank run (32 slots, through placement), the bank run at 16 slots (through placement, with its abstract), and the top's
-run (through its power grid, with the scan chains formed in its first placement attempt). The bench figures come from
-the testbench on the RTL in the sign-off run of the top. No figure comes from a clock tree, a routed layout or extracted
-parasitics yet.
+run (through placement). The bench figures come from the testbench on the RTL in the sign-off run of the top. No figure
+comes from a clock tree, a routed layout or extracted parasitics yet.
 
 .. list-table::
    :header-rows: 1
@@ -1017,10 +1022,10 @@ parasitics yet.
      - 10.8 µm, 2.8 mV
      - 10.8 µm, 3.1 mV of 3.5 mV
      - bank run at 16 slots
-   * - bank setup slack after placement (ideal clock)
+   * - setup slack after placement (ideal clock)
      -
-     - +119 ps, no failing endpoint
-     - bank run at 16 slots
+     - bank +119 ps, no failing endpoint; top -126 ps, four failing endpoints, all on the lookup port
+     - bank run at 16 slots, top run
    * - scan chains
      - 20
      - 2,004 and 2,005 flops in a bank, 2,592 to 2,593 in chains 16 to 18, 107 in chain 19
