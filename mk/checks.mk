@@ -98,32 +98,53 @@ FLAT_MODES   = func shift
 FLAT_CORNERS = SS FF
 FLAT_SPEF    = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 
-# Run every mode and corner in its own session: netlist state, top netlist, bank netlist, log folder
+# Run every mode and corner in its own session: log folder, SDC; the shell's state, top and bank name the netlists
 define flat_run
-failed=""; mkdir -p $(4); \
+failed=""; mkdir -p $(1); \
 for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
   case $$corner in SS) libs="$(SLOW_LIBS) $(MACRO_LIBS)";; *) libs="$(FAST_LIBS) $(MACRO_LIBS)";; esac; \
-  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_STATE=$(1) FLAT_TOP_NETLIST=$(2) FLAT_BANK_NETLIST=$(3) \
-  FLAT_TOP_SDC=$(TOP_SDC) FLAT_TOP_SPEF=$(call FLAT_SPEF,l2pc_top,$$corner) FLAT_BANK_SPEF=$(call FLAT_SPEF,l2pc_bank,$$corner) \
-  FLAT_LIBS="$$libs" timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(4)/$$mode.$$corner.log 2>&1; \
-  grep -E "^(flat:|FLAT|bank |u_bank|Error)" $(4)/$$mode.$$corner.log; \
-  grep -q "^FLAT PASS" $(4)/$$mode.$$corner.log || failed="$$failed $$mode/$$corner"; \
+  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_STATE=$$state FLAT_TOP_NETLIST=$$top FLAT_BANK_NETLIST=$$bank \
+  FLAT_TOP_SDC=$(2) FLAT_TOP_SPEF=$(call FLAT_SPEF,l2pc_top,$$corner) FLAT_BANK_SPEF=$(call FLAT_SPEF,l2pc_bank,$$corner) \
+  FLAT_LIBS="$$libs" timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(1)/$$mode.$$corner.log 2>&1; \
+  grep -E "^(flat:|FLAT|bank |u_bank|Error)" $(1)/$$mode.$$corner.log; \
+  grep -q "^FLAT PASS" $(1)/$$mode.$$corner.log || failed="$$failed $$mode/$$corner"; \
 done; done; \
 if [ -n "$$failed" ]; then echo "flat-timing: FAIL:$$failed"; exit 1; fi; \
 echo "flat-timing: PASS"
 endef
 
+# Choose the netlists: both routed ones, else placed ones written from the databases; FLAT_TOP_NETLIST overrides the top's
+define flat_inputs
+if [ -f $(TOP_DIR)/final.v ] && [ -f $(BANK_DIR)/final.v ]; then \
+  state=routed; top=$(TOP_DIR)/final.v; bank=$(BANK_DIR)/final.v; \
+else \
+  echo "flat-timing: no routed netlist at both levels, so the placed ones are timed without parasitics"; \
+  state=placed; top=$(FLAT_DIR)/l2pc_top.v; bank=$(FLAT_DIR)/l2pc_bank.v; mkdir -p $(FLAT_DIR); \
+  for level in $(CHECK_LEVELS); do \
+    [ -f $(BUILD)/$$level/4_place.odb ] || { echo "flat-timing: $$level has no routed or placed database"; continue; }; \
+    CHECK_DB=$(BUILD)/$$level/4_place.odb CHECK_NETLIST=$(FLAT_DIR)/$$level.v $(CHECK_OPENROAD) scripts/write_netlist.tcl || exit 1; \
+  done; \
+fi; \
+if [ -n "$(FLAT_TOP_NETLIST)" ]; then top=$(FLAT_TOP_NETLIST); echo "flat-timing: top netlist $$top as given"; fi
+endef
+
 flat-timing:
-	@if [ -f $(TOP_DIR)/final.v ] && [ -f $(BANK_DIR)/final.v ]; then \
-	  $(call flat_run,routed,$(TOP_DIR)/final.v,$(BANK_DIR)/final.v,$(FLAT_DIR)); \
-	else \
-	  echo "flat-timing: no routed netlist at both levels, so the placed ones are timed without parasitics"; \
-	  for level in $(CHECK_LEVELS); do \
-	    [ -f $(BUILD)/$$level/4_place.odb ] || { echo "flat-timing: FAIL: $$level has no routed or placed database"; exit 1; }; \
-	    CHECK_DB=$(BUILD)/$$level/4_place.odb CHECK_NETLIST=$(FLAT_DIR)/$$level.v $(CHECK_OPENROAD) scripts/write_netlist.tcl || exit 1; \
-	  done; \
-	  $(call flat_run,placed,$(FLAT_DIR)/l2pc_top.v,$(FLAT_DIR)/l2pc_bank.v,$(FLAT_DIR)); \
-	fi
+	@$(flat_inputs); $(call flat_run,$(FLAT_DIR),$(TOP_SDC))
+
+# Expect negative slack in functional mode at the slow corner with a copy of the top SDC whose core period is 300 ps
+FLAT_BAD_DIR = $(CHECKS_DIR)/flat_bad
+flat-timing-bad: FLAT_MODES = func
+flat-timing-bad: FLAT_CORNERS = SS
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD_DIR)
+	@sed 's/10000.0 : 1000.0/10000.0 : 300.0/' $(TOP_SDC) > $(FLAT_BAD_DIR)/l2pc_top.sdc
+	@if cmp -s $(TOP_SDC) $(FLAT_BAD_DIR)/l2pc_top.sdc; then echo "flat-timing-bad: FAIL: the core period was not found"; exit 1; fi
+	@echo "flat-timing-bad: core_clk period set to 300 ps in a copy of $(TOP_SDC)"
+	@if ( $(flat_inputs); $(call flat_run,$(FLAT_BAD_DIR),$(FLAT_BAD_DIR)/l2pc_top.sdc) ); then \
+	  echo "flat-timing-bad: FAIL: the damaged constraints passed"; exit 1; fi
+	@grep -q "^FLAT FAIL: func SS: negative slack" $(FLAT_BAD_DIR)/func.SS.log || \
+	  { echo "flat-timing-bad: FAIL: no negative slack reported"; exit 1; }
+	@echo "flat-timing-bad: PASS"
 
 # Targets that sign-off does not measure, one line each
 TARGETS_DIR  = $(CHECKS_DIR)/targets
@@ -147,25 +168,26 @@ define targets_run
 mkdir -p $(1); \
 $(call target_netlist,l2pc_bank,$(1)); bank_netlist=$$netlist; \
 $(call target_netlist,l2pc_top,$(1)); top_netlist=$$netlist; \
+state=placed; [ $$bank_netlist = $(BANK_DIR)/final.v ] && [ $$top_netlist = $(TOP_DIR)/final.v ] && state=final; \
 TARGET_BANK_FLOORPLAN=$(BANK_DIR)/2_floorplan.odb TARGET_TOP_DB=$(5) \
-TARGET_BANK_NETLIST=$$bank_netlist TARGET_TOP_NETLIST=$$top_netlist \
+TARGET_BANK_NETLIST=$$bank_netlist TARGET_TOP_NETLIST=$$top_netlist TARGET_NETLIST_STATE=$$state \
 TARGET_BANK_REPORT=$(2) TARGET_TOP_REPORT=$(3) TARGET_SDC_FILES="$(4)" TARGET_FLAT_DIR=$(FLAT_DIR) \
 $(CHECK_OPENROAD) scripts/targets.tcl 2>&1 | tee $(1)/targets.log; \
 grep -q "^TARGETS PASS" $(1)/targets.log
 endef
 
+TARGET_TOP_DB = $(call latest_db,l2pc_top)
 targets:
-	@$(call targets_run,$(TARGETS_DIR),$(SIGNOFF_DIR)/l2pc_bank/report.json,$(SIGNOFF_DIR)/l2pc_top/report.json,$(TARGET_SDCS),\
-	  $(call latest_db,l2pc_top))
+	@$(call targets_run,$(TARGETS_DIR),$(SIGNOFF_DIR)/l2pc_bank/report.json,$(SIGNOFF_DIR)/l2pc_top/report.json,$(TARGET_SDCS),$(TARGET_TOP_DB))
 
 # Expect the failure of each line that a damaged input reaches: a bank moved 5 um east, reports whose IR drops add up to
 # 3.4% and whose bank 3 answers after 14 cycles, and a top SDC that limits clock-path slew
 TARGETS_BAD_DIR = $(CHECKS_DIR)/targets_bad
+TARGETS_BAD_SDCS = $(BANK_SDC) $(TARGETS_BAD_DIR)/l2pc_top.sdc
 targets-bad:
 	@DAMAGE_DIR=$(TARGETS_BAD_DIR) DAMAGE_TOP_DB=$(call latest_db,l2pc_top) DAMAGE_SDC=$(TOP_SDC) \
 	  $(CHECK_OPENROAD) scripts/target_damage.tcl
-	@if ( $(call targets_run,$(TARGETS_BAD_DIR),$(TARGETS_BAD_DIR)/bank_report.json,$(TARGETS_BAD_DIR)/top_report.json,\
-	  $(BANK_SDC) $(TARGETS_BAD_DIR)/l2pc_top.sdc,$(TARGETS_BAD_DIR)/top.odb) ); then \
+	@if ( $(call targets_run,$(TARGETS_BAD_DIR),$(TARGETS_BAD_DIR)/bank_report.json,$(TARGETS_BAD_DIR)/top_report.json,$(TARGETS_BAD_SDCS),$(TARGETS_BAD_DIR)/top.odb) ); then \
 	  echo "targets-bad: FAIL: the damaged inputs passed"; exit 1; fi
 	@for expected in "channels *FAIL widest 16.99" "ir_drop_flat *FAIL VDD 3.40%" "lookup_latency *FAIL .*bank 3 14" \
 	  "clock_path_slew *FAIL"; do \

@@ -135,8 +135,15 @@ if {![file exists $top_netlist] || ![file exists $bank_netlist]} {
     line slvt_share FAIL "no bank instance or no cells in the netlists"
   } else {
     set share [expr {100.0 * $slvt / $cells}]
-    line slvt_share [expr {$share <= 32.0 ? "PASS" : "FAIL"}] [format "%.1f%% (at most 32%%): %d SLVT of %d cells, top %d of %d and %d banks of %d of %d" \
+    set verdict [expr {$share <= 32.0 ? "PASS" : "FAIL"}]
+    set text [format "%.1f%% (at most 32%%): %d SLVT of %d cells, top %d of %d and %d banks of %d of %d" \
       $share $slvt $cells [dict get $top slvt] [dict get $top all] $copies [dict get $bank slvt] [dict get $bank all]]
+    # Count a placed netlist as no pass, because the clock tree and repair still add cells
+    if {$::env(TARGET_NETLIST_STATE) ne "final"} {
+      set verdict FAIL
+      set text "$text, from placed netlists and not the final ones"
+    }
+    line slvt_share $verdict $text
   }
 }
 
@@ -233,7 +240,12 @@ if {![llength $limited]} {
   if {[llength $lines] != 4 || [llength $logs] != 4} {
     line clock_path_slew FAIL "[join $limited {, }] limit clock-path slew, and [llength $lines] of the four flat timing runs measured it"
   } else {
-    set verdict [expr {[lsearch -glob $lines "*over*"] >= 0 ? "FAIL" : "PASS"}]
+    set verdict PASS
+    foreach text $lines {
+      if {![regexp {, (\d+) over$} $text -> over] || $over > 0} {
+        set verdict FAIL
+      }
+    }
     line clock_path_slew $verdict [join $lines "; "]
   }
 }
