@@ -679,9 +679,10 @@ the spine, about 175 µm from the south pins across the south row, which the 1,2
 
 The top run's placement (ideal clocks) confirms that the lookup port is the binding one. All four of its failing setup
 endpoints are there. ``lookup_req_valid`` reaches the ready flops of both request ports through a 128 ps input wire and
-six gates, and misses by 126 ps (``update_req_ready``) and 106 ps (``lookup_req_ready``). It misses the port's clock gate
-by 21 ps, and ``lookup_req_ready`` misses its output budget by 18 ps. Within 320 ps, ``lookup_req_valid`` can pass one
-buffer and about two gates before a flop, so the ready flops must take it through no more than that, next to its pin.
+six gates, and misses by 126 ps (``update_req_ready``) and 106 ps (``lookup_req_ready``). It misses the port's clock
+gate by 21 ps, and ``lookup_req_ready`` misses its output budget by 18 ps. Of the 296 ps left after the flop's setup,
+the wire from the pin and its buffer took 212 ps, so the ready logic and its flops must sit beside the lookup pins in
+the north strip.
 
 Bank ports
 ~~~~~~~~~~
