@@ -2527,18 +2527,23 @@ module l2pc_tb;
     fill(pool[0]);
     wait_quiet(2000);
 
-    note("reset_core: core reset in each cycle of a core register read and of a FLUSH write");
-    for (int k = 0; k < 10; k++) begin
-      bit write = k % 2;
-      fill(pool[k % 8]);
+    note("reset_core: core reset from four hclk cycles before to five after the start of a core register transfer");
+    for (int k = -8; k < 10; k++) begin
+      bit write = (k + 8) % 2;
+      int lead = k < 0 ? -k / 2 : 0;
+      int lag = k < 0 ? 0 : k / 2;
+      fill(pool[(k + 8) % 8]);
       wait_quiet(1000);
-      if (write) make_dirty(pool[k % 8]);
+      if (write) make_dirty(pool[(k + 8) % 8]);
       wait_quiet(500);
       fork
-        ahb_transfer(write, write ? REG_FLUSH : REG_LOOKUPS, {2'b11, 30'd0}, 3'd2, data, error, aborted);
+        begin
+          repeat (lead) @(posedge hclk);
+          ahb_transfer(write, write ? REG_FLUSH : REG_LOOKUPS, {2'b11, 30'd0}, 3'd2, data, error, aborted);
+        end
         begin
           @(negedge hclk);
-          repeat (k / 2) @(posedge hclk);
+          repeat (lag) @(posedge hclk);
           #(fabric_period * (write ? 0.3 : 0.7));
           core_rst_n = 1'b0;
           #(minimum_reset_ns());
@@ -2548,7 +2553,7 @@ module l2pc_tb;
       if (aborted) fail("core register transfer did not end during a core reset");
       wait_core_ready();
       cycles(40);
-      check_counters($sformatf("after a core reset in cycle %0d of a register transfer", k / 2));
+      check_counters($sformatf("after a core reset %0d hclk cycles from the start of a register transfer", lag - lead));
     end
     random_traffic(1000, 60, 20, pool, 30);
     finish_run();
