@@ -131,7 +131,8 @@ endef
 flat-timing:
 	@$(flat_inputs); $(call flat_run,$(FLAT_DIR),$(TOP_SDC))
 
-# Expect negative slack in functional mode at the slow corner with a copy of the top SDC whose core period is 300 ps
+# Expect negative slack and clock slew over the limit in functional mode at the slow corner, with a copy of the top
+# SDC whose core period is 300 ps and whose clock paths are limited to 10 ps of slew
 FLAT_BAD_DIR = $(CHECKS_DIR)/flat_bad
 flat-timing-bad: FLAT_MODES = func
 flat-timing-bad: FLAT_CORNERS = SS
@@ -139,11 +140,14 @@ flat-timing-bad:
 	@mkdir -p $(FLAT_BAD_DIR)
 	@sed 's/10000.0 : 1000.0/10000.0 : 300.0/' $(TOP_SDC) > $(FLAT_BAD_DIR)/l2pc_top.sdc
 	@if cmp -s $(TOP_SDC) $(FLAT_BAD_DIR)/l2pc_top.sdc; then echo "flat-timing-bad: FAIL: the core period was not found"; exit 1; fi
-	@echo "flat-timing-bad: core_clk period set to 300 ps in a copy of $(TOP_SDC)"
+	@echo "set_max_transition 10 -clock_path [all_clocks]" >> $(FLAT_BAD_DIR)/l2pc_top.sdc
+	@echo "flat-timing-bad: core_clk period set to 300 ps and clock-path slew limited to 10 ps in a copy of $(TOP_SDC)"
 	@if ( $(flat_inputs); $(call flat_run,$(FLAT_BAD_DIR),$(FLAT_BAD_DIR)/l2pc_top.sdc) ); then \
 	  echo "flat-timing-bad: FAIL: the damaged constraints passed"; exit 1; fi
 	@grep -q "^FLAT FAIL: func SS: negative slack" $(FLAT_BAD_DIR)/func.SS.log || \
 	  { echo "flat-timing-bad: FAIL: no negative slack reported"; exit 1; }
+	@grep -q "^flat: clock slew .*, [1-9][0-9]* over$$" $(FLAT_BAD_DIR)/func.SS.log || \
+	  { echo "flat-timing-bad: FAIL: no clock slew over the limit reported"; exit 1; }
 	@echo "flat-timing-bad: PASS"
 
 # Targets that sign-off does not measure, one line each

@@ -100,9 +100,10 @@ foreach bank $banks {
 set stream [open $::env(FLAT_TOP_SDC)]
 set sdc_text [read $stream]
 close $stream
-if {[regexp -line {^\s*set_max_transition\s+(\S+)\s.*-clock_path} $sdc_text -> limit]} {
-  if {![string is double -strict $limit]} {
-    verdict FAIL "the clock-path slew limit $limit is not a number"
+if {[regexp -line {^\s*set_max_transition\s.*-clock_path.*$} $sdc_text command]} {
+  set limit [lsearch -inline -regexp [lrange [regexp -all -inline {\S+} $command] 1 end] {^[0-9.]+$}]
+  if {$limit eq ""} {
+    verdict FAIL "no number in the clock-path slew limit: $command"
   }
   set count 0
   set over 0
