@@ -836,13 +836,16 @@ module l2pc_tb;
     reason = "while its segment is filling";
 
     // Take a lookup accepted at the edge that drives the fill status as accepted at either side of it
-    if (entry.retry_for_fill && !entry.retry_for_update && st.fill_done == entry.accept + 1 && st.fill_open == 0) begin
+    if (entry.retry_for_fill && st.fill_done == entry.accept + 1 && st.fill_open == 0) begin
+      entry.retry_for_fill = 0;
       entry.retry_required = 0;
       entry.retry_allowed = 1;
       entry.hit_allowed = st.possible;
       entry.miss_allowed = !st.possible;
       if (st.possible) entry.ppa = st.version[0].ppa_at(int'(entry.lpa[9:0]));
     end
+
+    // Judge a lookup during an unanswered update once that update is answered
     if (entry.retry_for_update && !entry.retry_for_fill) begin
       if (lookup_rsp_status == LOOKUP_RETRY) count_retries++;
       if (lookup_rsp_status == LOOKUP_HIT) count_hits++;
@@ -992,7 +995,6 @@ module l2pc_tb;
 
   // Lookup requester
 
-
   always @(negedge core_clk) begin
     if (lookup_req_valid && lookup_taken) lookup_req_valid = 1'b0;
     lookup_taken = 0;
@@ -1069,7 +1071,6 @@ module l2pc_tb;
 
   // Fill requester
 
-
   // Read DRAM only after every update and write-back of the segment has been answered
   function automatic bit fill_may_start(int unsigned segment);
     segment_state st = state_of(segment);
@@ -1081,9 +1082,15 @@ module l2pc_tb;
     return 1;
   endfunction
 
+  // Leave a cycle without a beat between two beats of a segment now and then
+  int fill_gap_percent = 0;
+
   always @(negedge core_clk) begin
+    bit pause;
+    pause = 0;
     if (fill_valid && fill_taken) begin
       fill_beat++;
+      pause = fill_gap_percent > 0 && rng.chance(fill_gap_percent);
       if (fill_beat == BEATS) begin
         fill_valid = 1'b0;
         fill_busy = 0;
@@ -1106,7 +1113,9 @@ module l2pc_tb;
         void'(fill_queue.pop_front());
       end
     end
-    if (fill_busy) begin
+    if (fill_busy && pause) begin
+      fill_valid = 1'b0;
+    end else if (fill_busy) begin
       fill_valid = 1'b1;
       fill_first = (fill_beat == 0);
       fill_segment = fill_current[21:0];
@@ -1604,8 +1613,10 @@ module l2pc_tb;
     writeback_percent = 70;
     resend_lookups = 1;
     random_traffic(2400, 60, 0, pool, 0);
-    note("traffic: mixed lookups, updates, fills and write-backs");
+    note("traffic: mixed lookups, updates, fills with gaps between beats, and write-backs");
+    fill_gap_percent = 10;
     random_traffic(6000, 70, 25, pool, 60);
+    fill_gap_percent = 0;
     resend_lookups = 0;
     wait_quiet(10000, 0);
     note("traffic: flush one segment");
