@@ -19,12 +19,12 @@ check-models:
 # Database of a level: the routed one once it exists, else the placed one
 check_db = $$(f=$(BUILD)/$(1)/final.odb; [ -f $$f ] || f=$(BUILD)/$(1)/4_place.odb; echo $$f)
 
-# Write a level's netlist into its scan folder
+# Write a level's netlist into a folder
 define scan_netlist
 db=$(call check_db,$(1)); \
 if [ ! -f $$db ]; then echo "scan-sim: $(1) has no placed or routed database"; echo "SCAN FAIL: $(1)"; exit 1; fi; \
-mkdir -p $(CHECKS_DIR)/scan/$(1); \
-CHECK_DB=$$db CHECK_NETLIST=$(CHECKS_DIR)/scan/$(1)/netlist.v $(CHECK_OPENROAD) scripts/write_netlist.tcl
+mkdir -p $(2); \
+CHECK_DB=$$db CHECK_NETLIST=$(2)/netlist.v $(CHECK_OPENROAD) scripts/write_netlist.tcl
 endef
 
 # Build and run one scan bench: folder, design, netlists, chain list, block chain list
@@ -40,19 +40,19 @@ endef
 # Shift a sequence through every chain of both levels, the top with the bank's netlist
 scan-sim: check-models
 	@rm -f $(CHECKS_DIR)/scan/*/scan_bench.vvp
-	@$(call scan_netlist,l2pc_bank)
+	@$(call scan_netlist,l2pc_bank,$(CHECKS_DIR)/scan/l2pc_bank)
 	@$(call scan_run,$(CHECKS_DIR)/scan/l2pc_bank,l2pc_bank,$(CHECKS_DIR)/scan/l2pc_bank/netlist.v,$(BANK_DIR)/scan_chains.txt,)
-	@$(call scan_netlist,l2pc_top)
+	@$(call scan_netlist,l2pc_top,$(CHECKS_DIR)/scan/l2pc_top)
 	@$(call scan_run,$(CHECKS_DIR)/scan/l2pc_top,l2pc_top,$(CHECKS_DIR)/scan/l2pc_top/netlist.v \
 	  $(CHECKS_DIR)/scan/l2pc_bank/netlist.v,$(TOP_DIR)/scan_chains.txt,$(BANK_DIR)/scan_chains.txt)
 	@echo "scan-sim: PASS"
 
 # Expect the bank's scan run to fail with two flops swapped in the chain list, and with one chain cut in the netlist
 scan-sim-bad: check-models
-	@$(call scan_netlist,l2pc_bank)
+	@$(call scan_netlist,l2pc_bank,$(CHECKS_DIR)/scan_bad)
 	@for damage in swap cut; do \
 	  folder=$(CHECKS_DIR)/scan_bad/$$damage; \
-	  tclsh scripts/scan_damage.tcl $$damage $(BANK_DIR)/scan_chains.txt $(CHECKS_DIR)/scan/l2pc_bank/netlist.v $$folder || exit 1; \
+	  tclsh scripts/scan_damage.tcl $$damage $(BANK_DIR)/scan_chains.txt $(CHECKS_DIR)/scan_bad/netlist.v $$folder || exit 1; \
 	  if ( $(call scan_run,$$folder,l2pc_bank,$$folder/netlist.v,$$folder/scan_chains.txt,) ); then \
 	    echo "scan-sim-bad: FAIL: the $$damage damage passed"; exit 1; \
 	  fi; \
@@ -152,7 +152,7 @@ flat-timing-bad:
 
 # Targets that sign-off does not measure, one line each
 TARGETS_DIR  = $(CHECKS_DIR)/targets
-SIGNOFF_DIR  = $(BUILD)/signoff
+SIGNOFF_DIR ?= $(BUILD)/signoff
 TARGET_SDCS  = $(BANK_SDC) $(TOP_SDC)
 
 # Latest database of a level: routed, placed or floorplan

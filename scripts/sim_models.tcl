@@ -2,7 +2,8 @@
 set kit_dir $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
 set output_file [lindex $argv 0]
 file mkdir [file dirname $output_file]
-set output [open $output_file.part w]
+set part_file $output_file.[pid]
+set output [open $part_file w]
 
 # Copy each kit model once for every threshold flavour
 set kit_files [lsort [glob $kit_dir/asap7sc7p5t_*_RVT_TT_*.v]]
@@ -71,5 +72,5 @@ foreach flavour {R L SL} {
   }
 }
 close $output
-file rename -force $output_file.part $output_file
+file rename -force $part_file $output_file
 puts "models: wrote $output_file"
