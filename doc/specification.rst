@@ -880,10 +880,13 @@ pivot and extent compare stages. The address and write paths into the SRAMs lose
 flops with most of the cycle to spare.
 
 The clock tree stage therefore builds the bank's register tree with the SRAM clock pins held out of it, takes the mean
-register arrival at the slow corner, and hangs each SRAM on a tree net whose arrival is 30 ps earlier. In the bank run
-at 16 slots the registers' mean arrival was 282.7 ps, so the SRAM target was 252.7 ps. The pivot SRAMs came to 282.5 and
-300.4 ps and the extent SRAMs to 447 to 486 ps, later than their registers, and the stage's hold repair started from
--213 ps at an extent SRAM input. The offset is not met in that run, and hold repair has to make up the difference.
+register arrival at the slow corner, and hangs each SRAM on a tree net whose arrival is 30 ps earlier, with delay
+buffers where needed. In the bank run at 16 slots the registers' mean arrival was 292.5 ps and the SRAM target 262.5 ps.
+The extent SRAMs arrived at 254.8 to 259.0 ps (34 to 38 ps ahead of the registers, one delay buffer each) and the pivot
+SRAMs at 270.4 and 271.8 ps (21 and 22 ps ahead, four delay buffers each). After the tree and its repair the bank had no
+failing endpoint: setup slack +8.8 ps and hold slack +16.2 ps at the slow corner, and +192.6 ps and +9.9 ps at the fast
+corner, with propagated clocks and estimated wires. A first attempt that left the SRAMs on the tree builder's own
+balance clocked the extent SRAMs up to 203 ps after their registers, and its hold repair started from -213 ps.
 
 Scan
 ----
@@ -976,9 +979,9 @@ Estimates and measured figures
 
 Figures from the plan rest on estimates until a run replaces them. The SRAM views are typical-only, so any timing or
 power figure that includes an SRAM is an estimate as well. The measured figures below come from three runs: the first
-bank run (32 slots, through placement), the bank run at 16 slots (through placement, with its abstract), and the top's
-run (through placement). The bench figures come from the testbench on the RTL in the sign-off run of the top. No figure
-comes from a clock tree, a routed layout or extracted parasitics yet.
+bank run (32 slots, through placement), the bank run at 16 slots (through the clock tree, with its abstract), and the
+top's run (through placement). The bench figures come from the testbench on the RTL in the sign-off run of the top. The
+bank reached its clock tree. No figure comes from a routed layout or extracted parasitics yet.
 
 .. list-table::
    :header-rows: 1
@@ -1027,6 +1030,14 @@ comes from a clock tree, a routed layout or extracted parasitics yet.
      -
      - bank +119 ps, no failing endpoint; top -126 ps, four failing endpoints, all on the lookup port
      - bank run at 16 slots, top run
+   * - bank slack after the clock tree, slow and fast corner
+     -
+     - setup +8.8 and +192.6 ps, hold +16.2 and +9.9 ps
+     - bank run at 16 slots
+   * - SRAM clock offset
+     - 30 ps
+     - 34 to 38 ps (extent), 21 to 22 ps (pivot)
+     - bank run at 16 slots
    * - scan chains
      - 20
      - 2,004 and 2,005 flops in a bank, 2,592 to 2,593 in chains 16 to 18, 107 in chain 19
