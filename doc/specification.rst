@@ -884,9 +884,9 @@ register arrival at the slow corner, and hangs each SRAM on a tree net whose arr
 buffers where needed. In the bank run at 16 slots the registers' mean arrival was 292.5 ps and the SRAM target 262.5 ps.
 The extent SRAMs arrived at 254.8 to 259.0 ps (34 to 38 ps ahead of the registers, one delay buffer each) and the pivot
 SRAMs at 270.4 and 271.8 ps (21 and 22 ps ahead, four delay buffers each). After the tree and its repair the bank had no
-failing endpoint: setup slack +8.8 ps and hold slack +16.2 ps at the slow corner, and +192.6 ps and +9.9 ps at the fast
-corner, with propagated clocks and estimated wires. In a first attempt the extent SRAMs were hung on nets that arrived
-up to 203 ps after their registers, and hold repair started from -213 ps at an SRAM input.
+failing endpoint. Its setup and hold slack were +8.8 ps and +16.2 ps at the slow corner and +192.6 ps and +9.9 ps at the
+fast corner, with propagated clocks and estimated wires. In a first attempt the extent SRAMs were hung on nets that
+arrived up to 203 ps after their registers, and hold repair started from -213 ps at an SRAM input.
 
 Scan
 ----
