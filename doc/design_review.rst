@@ -9,7 +9,7 @@ decision there is settled in the specification and the interface document. Rows 
 interface document, the design descriptions and the plan's sizing while the RTL and the testbench were written and the
 bank was first synthesized.
 
-Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi model of the slot protocol.
+Bench runs are named by their ``+test`` argument. ``make model`` runs the two Murphi models, of the slot protocol and of the bank pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,8 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
        leave out of order, and since a response has no identifier, the requester pairs bank 5's PPA with the first
        request.
      - serious
-     - The lookup stream stays in order. A reservation stalls the port for one cycle when the lookup at dispatch is for
-       the reserving bank.
+     - The lookup stream stays in order. A reservation that meets a lookup for the reserving bank at dispatch delays that
+       lookup and every later one by one cycle.
      - reservations, traffic
    * - R2. The last beats of a segment each start eight runs, so a group closes on every beat, while one lookup a cycle
        goes to the same bank. With lookups granted every other cycle, up to seven groups (3,584 bits) wait with nowhere
@@ -40,7 +40,7 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
      - The dispatch compares each lookup with the filling segment and with every update in flight, and the bank input
        compares it with an update arriving in the same cycle. A match answers RETRY. The accepting edge is the ordering
        point.
-     - collisions
+     - collisions, make model
    * - R4. A fill of S waits for a victim with its first beat taken. An update to S is answered MISS, the controller
        writes DRAM, and the stale fill is then cached and later written back over the update.
      - serious
@@ -63,7 +63,7 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
      - moderate
      - A retagged slot gets no SRAM write until every lookup that read the directory before the retag has passed its
        extent read.
-     - collisions
+     - collisions, make model
    * - R8. A fabric reset one cycle after a control write has crossed makes the core execute a write with reset data,
        and a reset of the toggle flop can create a false request.
      - moderate
@@ -133,7 +133,7 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
      - serious
      - The top grants each bank at most one of a lookup, a bank hold or a fill reservation in a cycle. The fill wins and
        the bank requests again.
-     - reservations
+     - reservations, make model
    * - R20. The interface document said a reset is released three to four edges after it is removed, but the
        synchronizer and the two plain flops release it after four to five.
      - minor
@@ -155,7 +155,7 @@ Bench runs are named by their ``+test`` argument. ``make model`` runs the Murphi
      - minor
      - A waiting lookup goes before the bank's next hold but not before a fill group, so it waits at most nine cycles
        in a row. The interface document states the bound.
-     - reservations, workload
+     - reservations, workload, make model
    * - R24. The requester reads S from DRAM, sends an update to S that is answered MISS and written to DRAM, and then
        sends the fill of S with the data read before. S is cached with the old PPA.
      - serious
