@@ -191,13 +191,4 @@ package l2pc_support_pkg;
     return pattern_from_starts(rng, starts);
   endfunction
 
-  // Segment whose eight groups close on the last eight beats
-  function automatic raw_segment make_late_groups(random_source rng);
-    bit starts[ENTRIES];
-    foreach (starts[i]) starts[i] = 0;
-    for (int k = 0; k < 8; k++) starts[k * 121] = 1;
-    for (int i = 968; i < ENTRIES; i++) starts[i] = 1;
-    return pattern_from_starts(rng, starts);
-  endfunction
-
 endpackage

@@ -209,7 +209,6 @@ module l2pc_tb;
   longint last_update_accept = 0;
   int update_accepts = 0;
   int update_stall_cycles = 0;
-  int lookup_stall_cycles = 0;
 
   // Flush expectations: segment and the version it must have written
   typedef struct {
@@ -416,7 +415,7 @@ module l2pc_tb;
       int index = 2 * writeback_beats + half;
       logic [63:0] word = writeback_data[64*half +: 64];
       if (index < writeback_count) begin
-        if (word[63:53] != '0) fail("write-back extent has bits set above 52");
+        if (word != extent_word(word_extent(word))) fail("write-back extent has bits set above 52");
         writeback_list.item.push_back(word_extent(word));
       end else if (word != '0) begin
         fail("write-back beat carries data beyond the extent count");
@@ -697,7 +696,6 @@ module l2pc_tb;
     lookup_expect_t entry;
     segment_state st;
     int offset;
-    if (lookup_req_valid && !lookup_req_ready) lookup_stall_cycles++;
     lookup_taken = lookup_req_valid && lookup_req_ready;
     if (!lookup_taken) return;
     st = state_of(segment_of(lookup_req_lpa));
@@ -1371,10 +1369,6 @@ module l2pc_tb;
       end
     end
     cycles(2);
-  endtask
-
-  task automatic wait_fill_queue(input int depth);
-    while (fill_queue.size() > depth || (depth == 0 && fill_busy)) @(posedge core_clk);
   endtask
 
   task automatic wait_update_queue(input int depth);
@@ -2212,7 +2206,6 @@ module l2pc_tb;
   task automatic run_reservations();
     int unsigned resident[$];
     int unsigned late = segment_for(2, 5);
-    int unsigned victim_free;
     logic [31:0] lpa;
     logic [31:0] ppa;
     watchdog_cycles = 30000;
@@ -2246,6 +2239,12 @@ module l2pc_tb;
     cycles(20);
     fill_file(late, "tests/cases/late_groups_64.hex");
     wait_quiet(3000);
+    begin
+      int start[8];
+      state_of(late).current().group_starts(start);
+      for (int g = 1; g < 8; g++)
+        if (start[g] / 8 != 120 + g) fail($sformatf("pattern: group %0d starts at offset %0d, not on beat %0d", g, start[g], 120 + g));
+    end
     note($sformatf("reservations: fill accepted over %0d cycles", last_fill_span));
     if (last_fill_span != BEATS) fail($sformatf("fill under lookup load took %0d cycles, 128 expected", last_fill_span));
     lookup_pages(late, 64);
