@@ -100,5 +100,5 @@ ci-top-flow: ci-bank-flow
 
 # Early sign-off of the synthesized top, with the bank's abstract
 ci-top-early: ci-top-flow
-	$(call ci_step,top_early,timeout 3600 signoff run signoff/l2pc_top.toml -j $(CI_THREADS) -D bank=$(CI_BANK) \
+	$(call ci_step,top_early,timeout 3600 signoff run signoff/l2pc_top.toml -j $(CI_THREADS) -D bank=$(CI_BANK) -D views=$(CI_BANK)/abstract \
 	  --early $(CI_TOP)/1_synth.v --out $(CI_DIR)/top_early)

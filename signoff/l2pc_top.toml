@@ -3,9 +3,11 @@ include = "signoff/l2pc_top.limits.toml"
 design = "designs/l2pc_top.json"
 patience = 2
 
+# The bank's views come from its routed database, one corner a session
 [vars]
 dir = "build/l2pc_top"
 bank = "build/l2pc_bank"
+views = "build/l2pc_bank/routed/abstract"
 
 [files]
 synth = "$dir/1_synth.v"
@@ -20,9 +22,9 @@ name = "fakeram_32x46"
 
 [[macro]]
 name = "l2pc_bank"
-lef = "$bank/abstract/l2pc_bank.lef"
+lef = "$views/l2pc_bank.lef"
 gds = "$bank/final.gds"
-lib = { slow = "$bank/abstract/l2pc_bank_slow.lib", typical = "$bank/abstract/l2pc_bank_typical.lib", fast = "$bank/abstract/l2pc_bank_fast.lib" }
+lib = { slow = "$views/l2pc_bank_slow.lib", typical = "$views/l2pc_bank_typical.lib", fast = "$views/l2pc_bank_fast.lib" }
 
 [[mode]]
 name = "func"
