@@ -812,6 +812,7 @@ module l2pc_tb;
     segment_state st;
     int bank;
     if (!lookup_rsp_valid) begin
+      if (lookup_rsp_ppa != 0) fail_kind("idle PPA", "lookup_rsp_ppa is not 0 in a cycle without a HIT");
       if (core_rst_n && lookup_expect.size() > 0 && cycle > lookup_expect[0].accept + LOOKUP_LATENCY_MAX) begin
         fail($sformatf("no response to lookup %08h", lookup_expect[0].lpa));
         void'(lookup_expect.pop_front());
