@@ -155,6 +155,7 @@ module l2pc_bank #(
   logic [SLOTS-1:0]       victim_candidate;
 
   logic [18:0]            update_search_tag;
+  logic                   update_search_active;
   logic [18:0]            fill_tag;
   logic                   retag_valid;
   logic [4:0]             retag_slot;
@@ -313,6 +314,7 @@ module l2pc_bank #(
     .lookup_tag            (lookup_tag_q),
     .lookup_conflict       (update_lookup_conflict),
     .search_tag            (update_search_tag),
+    .search_active         (update_search_active),
     .match                 (update_match),
     .slot_filling          (slot_filling),
     .slot_valid            (slot_valid),
@@ -384,7 +386,10 @@ module l2pc_bank #(
     .victim_candidate(victim_candidate),
     .slot_invalid    (slot_invalid),
     .slot_reference  (slot_reference),
+    .slot_tag        (slot_tag),
     .deciding_mask   (deciding_mask),
+    .search_active   (update_search_active),
+    .search_tag      (update_search_tag),
     .retag_valid     (retag_valid),
     .retag_slot      (retag_slot),
     .finish_valid    (fill_finish_valid),

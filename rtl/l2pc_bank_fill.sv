@@ -2,49 +2,54 @@
 module l2pc_bank_fill #(
   parameter int SLOTS = 32
 ) (
-  input  logic             clk,
-  input  logic             reset,
+  input  logic                   clk,
+  input  logic                   reset,
 
   // Fill open and groups from the input flops
-  input  logic             open_valid,
-  input  logic [18:0]      open_tag,
-  input  logic             group_valid,
-  input  logic [2:0]       group_index,
-  input  logic [9:0]       group_start,
-  input  logic             group_last,
-  input  logic [6:0]       group_count,
-  input  logic             group_abort,
+  input  logic                   open_valid,
+  input  logic [18:0]            open_tag,
+  input  logic                   group_valid,
+  input  logic [2:0]             group_index,
+  input  logic [9:0]             group_start,
+  input  logic                   group_last,
+  input  logic [6:0]             group_count,
+  input  logic                   group_abort,
 
   // Directory
-  output logic [18:0]      tag,
-  input  logic [SLOTS-1:0] match,
-  input  logic [SLOTS-1:0] victim_candidate,
-  input  logic [SLOTS-1:0] slot_invalid,
-  input  logic [SLOTS-1:0] slot_reference,
-  input  logic [SLOTS-1:0] deciding_mask,
-  output logic             retag_valid,
-  output logic [4:0]       retag_slot,
-  output logic             finish_valid,
-  output logic [6:0]       finish_count,
-  output logic             free_valid,
-  output logic             reference_clear,
-  output logic [4:0]       slot,
+  output logic [18:0]            tag,
+  input  logic [SLOTS-1:0]       match,
+  input  logic [SLOTS-1:0]       victim_candidate,
+  input  logic [SLOTS-1:0]       slot_invalid,
+  input  logic [SLOTS-1:0]       slot_reference,
+  input  logic [SLOTS-1:0][18:0] slot_tag,
+  input  logic [SLOTS-1:0]       deciding_mask,
+  output logic                   retag_valid,
+  output logic [4:0]             retag_slot,
+  output logic                   finish_valid,
+  output logic [6:0]             finish_count,
+  output logic                   free_valid,
+  output logic                   reference_clear,
+  output logic [4:0]             slot,
+
+  // Directory search of the update unit
+  input  logic                   search_active,
+  input  logic [18:0]            search_tag,
 
   // Pivot write
-  output logic             want,
-  output logic [87:0]      pivot_write_data,
-  input  logic             granted,
-  input  logic             pivot_ready,
+  output logic                   want,
+  output logic [87:0]            pivot_write_data,
+  input  logic                   granted,
+  input  logic                   pivot_ready,
 
   // Fill state for the other units
-  output logic             busy,
-  output logic             writing,
+  output logic                   busy,
+  output logic                   writing,
 
   // Answers at the bank edge
-  output logic             open_ack,
-  output logic             open_resident,
-  output logic             done,
-  output logic             victim_ready
+  output logic                   open_ack,
+  output logic                   open_resident,
+  output logic                   done,
+  output logic                   victim_ready
 );
 
   typedef enum logic [2:0] {
@@ -93,18 +98,35 @@ module l2pc_bank_fill #(
     end
   end
 
-  // Register the pick one cycle ahead to keep the retag path short, and check it against the live state when used
+  // Register the pick and its tag one cycle ahead to keep the retag path short, and check them against the live state
+  // when used
   logic [SLOTS-1:0] victim_pick;
   logic             victim_pick_stale;
+  logic             victim_pick_invalid;
+  logic [18:0]      victim_tag_next;
+  logic [18:0]      victim_tag;
+  logic             victim_searched;
   logic             any_available;
   logic [4:0]       victim;
 
-  always_ff @(posedge clk) begin
-    victim_pick       <= victim_next;
-    victim_pick_stale <= victim_next_stale;
+  always_comb begin
+    victim_tag_next = 19'd0;
+    for (int k = 0; k < SLOTS; k++) begin
+      victim_tag_next = victim_tag_next | (victim_next[k] ? slot_tag[k] : 19'd0);
+    end
   end
 
-  assign any_available = |(victim_pick & available);
+  always_ff @(posedge clk) begin
+    victim_pick         <= victim_next;
+    victim_pick_stale   <= victim_next_stale;
+    victim_pick_invalid <= (available_invalid != '0);
+    victim_tag          <= victim_tag_next;
+  end
+
+  // Skip the victim while the update unit searches its tag. The update locks the slot only at the next edge, and
+  // would otherwise find it retagged and answer MISS.
+  assign victim_searched = search_active && !victim_pick_invalid && (search_tag == victim_tag);
+  assign any_available   = |(victim_pick & available) && !victim_searched;
 
   always_comb begin
     victim = 5'd0;

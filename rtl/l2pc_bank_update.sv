@@ -19,6 +19,7 @@ module l2pc_bank_update #(
 
   // Directory
   output logic [18:0]           search_tag,
+  output logic                  search_active,
   input  logic [SLOTS-1:0]      match,
   input  logic [SLOTS-1:0]      slot_filling,
   input  logic [SLOTS-1:0]      slot_valid,
@@ -167,7 +168,17 @@ module l2pc_bank_update #(
   logic [9:0]  head_offset;
   logic [31:0] head_ppa;
 
-  assign head_tag    = entry_tag[head];
+  // Keep the head's tag in a register of its own, so that the directory search starts from a flop
+  logic [18:0] tag_stay;
+  logic [18:0] tag_advance;
+
+  assign tag_stay    = (request_valid && (tail == head)) ? request_tag : entry_tag[head];
+  assign tag_advance = (request_valid && (tail == head + 2'd1)) ? request_tag : entry_tag[head + 2'd1];
+
+  always_ff @(posedge clk) begin
+    head_tag <= respond ? tag_advance : tag_stay;
+  end
+
   assign head_offset = entry_offset[head];
   assign head_ppa    = entry_ppa[head];
   assign search_tag  = head_tag;
@@ -220,6 +231,7 @@ module l2pc_bank_update #(
   end
 
   assign deciding_mask = (state == DECIDE) ? match_hold : '0;
+  assign search_active = (state == IDLE) && entry_valid[head];
 
   // Search result and neighbours
   logic [2:0]       search_group_q;
