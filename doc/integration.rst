@@ -156,8 +156,8 @@ die and is to be fed from bumps above it. The M9 straps are the block's supply p
 3% on each rail is split as 2% in the block's top level and 1% in each bank, and it assumes bump feeds on the M9 straps
 about 50 µm apart for each rail. The drop in your package and bump grid comes on top of the block's 3%.
 
-The SRAMs draw 13 mW in each bank, 104 mW in all. With the logic planned at 1.5 µW a cell, the block draws about 480 mW
-(690 mA at 0.7 V), an estimate until the workload run on the final netlist gives the logic's power.
+The SRAMs draw 13 mW in each bank, 104 mW in all. With the logic planned at 1.5 µW a cell, the block draws about
+480 mW (680 mA at 0.7 V), an estimate until the workload run on the final netlist gives the logic's power.
 
 Scan
 ----

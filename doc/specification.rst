@@ -97,8 +97,8 @@ The cell counts below are the plan's estimates for 32 slots a bank, made before 
 The top's own units add up to 17,000 cells and a bank's to 22,000, so the design is about 8 × 22,000 + 17,000 = 193,000
 cells. The first bank run synthesized the bank to 29,364 cells at 32 slots, 4,529 of them flops, a third more than
 planned. The bank was then set to 16 slots (see `Sizing parameter`_), and the flow synthesized it to 24,171 cells and
-the top's own logic to 27,330, of which the run encoder is the largest unit. The design therefore comes to 8 × 24,171 +
-27,330 = 220,698 cells. Each bank holds four ``fakeram_256x128`` macros (16.72 × 84.0 µm) and two ``fakeram_32x46``
+the top's own logic to 25,381, of which the run encoder is the largest unit. The design therefore comes to 8 × 24,171 +
+25,381 = 218,749 cells. Each bank holds four ``fakeram_256x128`` macros (16.72 × 84.0 µm) and two ``fakeram_32x46``
 macros (6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and synchronizers are used only through the wrappers
 ``l2pc_sram_256x128``, ``l2pc_sram_32x46``, ``l2pc_clock_gate``, ``l2pc_sync`` and ``l2pc_reset_sync``.
 
@@ -566,7 +566,7 @@ At the 32-slot outline of the first bank run, the die would have been 490.5 × 4
 between the banks of a row are 12 µm at most, as the requirements allow. The west edge carries its pins at the spine's
 end.
 
-The spine's 50 µm are set by routing, not by cells. The top's run synthesized its own logic to 27,330 cells (4,612 µm²),
+The spine's 50 µm are set by routing, not by cells. The top's run synthesized its own logic to 25,381 cells (4,300 µm²),
 about a fifth of the spine's 24,000 µm². The spine offers 50 / 0.048 = 1,041 tracks on M4 and 50 / 0.064 = 781 on M6,
 1,822 horizontal tracks in all. The cut beside the west end carries the group bus (about 560 wires with its controls),
 one write-back bus (131), the lookup and update buses to the banks and the per-bank controls, about 900 wires. That is
@@ -677,7 +677,7 @@ flop's clock-to-output, a buffer and the wire on the way out. The lookup and upd
 strip within about 10 µm of their pins, and their clock arrival is kept near the mean of the tree. The AHB flops sit in
 the spine, about 175 µm from the south pins across the south row, which the 1,220 ps share covers.
 
-The top run's placement (ideal clocks) confirms that the lookup port is the binding one. All four of its failing setup
+The top's first placement (ideal clocks) confirms that the lookup port is the binding one. All four of its failing setup
 endpoints are there. ``lookup_req_valid`` reaches the ready flops of both request ports through a 128 ps input wire and
 six gates, and misses by 126 ps (``update_req_ready``) and 106 ps (``lookup_req_ready``). It misses the port's clock
 gate by 21 ps, and ``lookup_req_ready`` misses its output budget by 18 ps. Of the 296 ps left after the flop's setup,
@@ -778,10 +778,10 @@ run on the final netlist gives its activity.
      - 53.2 mW
    * - top's own logic
      - 17,000 × 1.5 µW = 25.5 mW
-     - 56.2 mW
+     - 53.3 mW
    * - block
      - 394 mW, 562 mA at 0.7 V, 2.3 W/mm²
-     - 482 mW, 688 mA at 0.7 V, 2.5 W/mm²
+     - 479 mW, 684 mA at 0.7 V, 2.5 W/mm²
 
 The power grid stage of each level counts every instance, taps included, at 1.5 µW, so its figure is on the safe side.
 
@@ -916,8 +916,9 @@ shifted through ``n`` flops leaves the chain inverted when ``n`` is odd, and a p
 inverted for every flop between it and the chain's end.
 
 In the bank run at 16 slots the bank's 4,009 flops form two chains of 2,004 and 2,005 flops. A full load of the longest
-chain then takes 2,005 shift cycles, 20.1 µs at 100 MHz. In the top's run, chains 16 to 18 hold 2,592, 2,593 and 2,593
-flops and chain 19 holds 107. A full load of the block's longest chain therefore takes 2,593 shift cycles, 25.9 µs.
+chain then takes 2,005 shift cycles, 20.1 µs at 100 MHz. In the top's first placement, with 7,903 flops of its own,
+chains 16 to 18 held 2,592, 2,593 and 2,593 flops and chain 19 held 107. A full load of the block's longest chain
+therefore takes 2,593 shift cycles, 25.9 µs.
 
 Sizing parameter
 ----------------
@@ -968,8 +969,8 @@ inputs changes. The bank is built first. The top reads the bank's abstract (its 
 corners) and places the eight copies as macros.
 
 Synthesis maps for 1,000 ps at the slow corner with LVT, RVT and SLVT cells, and SLVT is held under 32% of the cells.
-The bank run at 16 slots mapped 17.8% of its cells to LVT, 68.7% to RVT and 13.5% to SLVT, and the top's run 30.0%,
-61.4% and 8.6%. Flops are mapped to DFFHQN cells and swapped for their SDFH scan twins before the floorplan, so that the
+The bank run at 16 slots mapped 17.8% of its cells to LVT, 68.7% to RVT and 13.5% to SLVT, and the top's run 30.8%,
+61.2% and 8.0%. Flops are mapped to DFFHQN cells and swapped for their SDFH scan twins before the floorplan, so that the
 core is sized with the scan flops, and the chains are stitched during placement. The flops of the synchronizer wrappers
 keep their plain cells. The bank routes on M2 to M6 and the top on M2 to M7, with M1 used inside the cells and M8 and M9
 kept for power.
@@ -980,8 +981,9 @@ Estimates and measured figures
 Figures from the plan rest on estimates until a run replaces them. The SRAM views are typical-only, so any timing or
 power figure that includes an SRAM is an estimate as well. The measured figures below come from three runs: the first
 bank run (32 slots, through placement), the bank run at 16 slots (through the clock tree, with its abstract), and the
-top's run (through placement). The bench figures come from the testbench on the RTL in the sign-off run of the top. The
-bank reached its clock tree. No figure comes from a routed layout or extracted parasitics yet.
+top's runs (its latest synthesis and floorplan, and a first placement of an earlier netlist). The bench figures come
+from the testbench on the RTL in the sign-off run of the top. The bank reached its clock tree. No figure comes from a
+routed layout or extracted parasitics yet.
 
 .. list-table::
    :header-rows: 1
@@ -996,15 +998,15 @@ bank reached its clock tree. No figure comes from a routed layout or extracted p
      - first bank run, bank run at 16 slots
    * - cells at the top
      - 17,000
-     - 27,330 (7,903 flops)
+     - 25,381 (7,522 flops)
      - top run
    * - cells in all
      - 193,000
-     - 220,698
+     - 218,749
      - bank run at 16 slots, top run
    * - SLVT share
      - under 32%
-     - 13.5% in a bank, 8.6% at the top
+     - 13.5% in a bank, 8.0% at the top
      - bank run at 16 slots, top run
    * - bank outline
      - 104 × 160 µm
@@ -1029,7 +1031,7 @@ bank reached its clock tree. No figure comes from a routed layout or extracted p
    * - setup slack after placement (ideal clock)
      -
      - bank +119 ps, no failing endpoint; top -126 ps, four failing endpoints, all on the lookup port
-     - bank run at 16 slots, top run
+     - bank run at 16 slots, top's first placement
    * - bank slack after the clock tree, slow and fast corner
      -
      - setup +8.8 and +192.6 ps, hold +16.2 and +9.9 ps
@@ -1041,7 +1043,7 @@ bank reached its clock tree. No figure comes from a routed layout or extracted p
    * - scan chains
      - 20
      - 2,004 and 2,005 flops in a bank, 2,592 to 2,593 in chains 16 to 18, 107 in chain 19
-     - bank run at 16 slots, top run
+     - bank run at 16 slots, top's first placement
    * - lookup latency, every bank
      - 11 cycles
      - 11 cycles
