@@ -61,7 +61,7 @@ module l2pc_top_ahb (
                       && (word <= AddressLast);
   assign core_register = (word != AddressId) && (word != AddressScratch) && (word != AddressStatus);
 
-  // Data phase state
+  // Data phase state. Ready is 0 in reset, so a transfer offered then waits in its address phase.
   typedef enum logic [2:0] {
     IDLE,
     SCRATCH_WRITE,
@@ -90,13 +90,14 @@ module l2pc_top_ahb (
     if (reset) begin
       state         <= IDLE;
       request       <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b0;
     end else begin
       case (state)
         IDLE, SCRATCH_WRITE, ERROR_SECOND: begin
-          ahb_hresp <= 1'b0;
-          state     <= IDLE;
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp     <= 1'b0;
+          state         <= IDLE;
           if (select) begin
             if (!mapped || (core_register && !core_active)) begin
               state         <= ERROR_FIRST;

@@ -59,52 +59,27 @@ module l2pc_top_request (
     logic [3:0]  update_id;
   } slot_t;
 
-  // Port flops
+  // Port flops, which take the pins at every edge. Only the valid flops gate with the ready, which is itself a flop,
+  // because the north-edge budget leaves no time for logic between a pin and its flop.
   logic        port_lookup_valid;
   logic [31:0] port_lookup_lpa;
   logic        port_update_valid;
   logic [31:0] port_update_lpa;
   logic [31:0] port_update_ppa;
   logic [3:0]  port_update_id;
-  logic        lookup_accept;
-  logic        update_accept;
-  logic        lookup_port_clk;
-  logic        update_port_clk;
-
-  assign lookup_accept = lookup_req_valid && lookup_req_ready;
-  assign update_accept = update_req_valid && update_req_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       port_lookup_valid <= 1'b0;
       port_update_valid <= 1'b0;
     end else begin
-      port_lookup_valid <= lookup_accept;
-      port_update_valid <= update_accept;
+      port_lookup_valid <= lookup_req_valid && lookup_req_ready;
+      port_update_valid <= update_req_valid && update_req_ready;
     end
   end
 
-  l2pc_clock_gate u_lookup_port_gate (
-    .clk         (clk),
-    .enable      (lookup_accept),
-    .reset_active(reset),
-    .scan_en     (scan_en),
-    .gated_clk   (lookup_port_clk)
-  );
-
-  always_ff @(posedge lookup_port_clk) begin
+  always_ff @(posedge clk) begin
     port_lookup_lpa <= lookup_req_lpa;
-  end
-
-  l2pc_clock_gate u_update_port_gate (
-    .clk         (clk),
-    .enable      (update_accept),
-    .reset_active(reset),
-    .scan_en     (scan_en),
-    .gated_clk   (update_port_clk)
-  );
-
-  always_ff @(posedge update_port_clk) begin
     port_update_lpa <= update_req_lpa;
     port_update_ppa <= update_req_ppa;
     port_update_id  <= update_req_id;
@@ -183,7 +158,9 @@ module l2pc_top_request (
   assign pop              = dispatch && (queue_count != 2'd0);
   assign push             = port_valid && !(dispatch && (queue_count == 2'd0));
   assign queue_count_next = queue_count + 2'(push) - 2'(pop);
-  assign port_valid_next  = lookup_accept || update_accept;
+
+  // Assume that a slot is taken at the next edge whenever a ready is 1
+  assign port_valid_next  = lookup_req_ready || update_req_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -216,7 +193,7 @@ module l2pc_top_request (
     assign queue[k] = entry;
   end
 
-  // Register the ready outputs, with the stall applied last
+  // Register the ready outputs from registered state, with the stall applied last
   logic [1:0] queue_after_dispatch;
   logic       room_after_dispatch;
   logic       room_after_stall;

@@ -48,7 +48,7 @@ module l2pc_top_update_response (
   logic [8:0]      pick;
   logic [7:0][5:0] bank_head;
   logic [3:0]      retry_head;
-  logic [3:0]      retry_count;
+  logic [4:0]      retry_count;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank_queue
     logic       empty;
@@ -75,12 +75,12 @@ module l2pc_top_update_response (
     assign source_valid[b] = !empty;
   end
 
-  // Queue the immediate RETRY answers
+  // Queue the immediate RETRY answers, deep enough for a requester that sends retried updates again at once
   logic retry_empty;
 
   l2pc_top_fifo #(
     .WIDTH(4),
-    .DEPTH(8)
+    .DEPTH(16)
   ) u_retry_queue (
     .clk      (clk),
     .reset    (reset),
@@ -94,7 +94,7 @@ module l2pc_top_update_response (
   );
 
   assign source_valid[8] = !retry_empty;
-  assign retry_room      = retry_count <= 4'd3;
+  assign retry_room      = retry_count <= 5'd11;
 
   // Pick one source round robin
   logic [8:0] after_last;
