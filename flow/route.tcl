@@ -1,0 +1,107 @@
+# Routing
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+file mkdir $results/reports
+
+read_db $results/5_cts.odb
+set block [ord::get_db_block]
+
+# Read the cells and macros at both corners
+define_corners slow fast
+foreach corner {slow fast} {
+  set corner_libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+  foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
+    if {[file extension $lib] eq ".gz"} {
+      set lib $results/lib/[file rootname [file tail $lib]]
+    }
+    read_liberty -corner $corner $lib
+  }
+  if {$level eq "l2pc_top"} {
+    read_liberty -corner $corner $::env(BANK_ABSTRACT_DIR)/l2pc_bank_$corner.lib
+  }
+}
+
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+
+# Keep signals on M2 and up, and clocks on M4 and up, below the level's top routing layer
+if {$level eq "l2pc_bank"} {
+  set min_layer $::env(BANK_MIN_LAYER)
+  set max_layer $::env(BANK_MAX_LAYER)
+} else {
+  set min_layer $::env(TOP_MIN_LAYER)
+  set max_layer $::env(TOP_MAX_LAYER)
+}
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+set_thread_count $::env(THREADS)
+
+# Report a stage's timing at each corner
+proc write_report {file command} {
+  sta::redirect_file_begin $file
+  uplevel 1 $command
+  sta::redirect_file_end
+}
+proc corner_summary {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup %.1f ps, tns %.1f ps, hold %.1f ps" $label $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+
+# Route globally, and stop here if congestion remains
+set report $results/reports/6_route
+file delete -force $report.congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $report.congestion.rpt -allow_congestion -verbose
+if {[file exists $report.congestion.rpt] && [file size $report.congestion.rpt] > 0} {
+  write_db $results/6_global_route_failed.odb
+  error "route: global routing left congestion, see $report.congestion.rpt"
+}
+puts "route: global routing converged without overflow"
+estimate_parasitics -global_routing
+corner_summary "global route"
+
+# Repair what the routes changed, then protect gates from antennas
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+corner_summary "global route after repair"
+write_report $report.global_setup.rpt {
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1
+}
+repair_antennas -iterations 5
+global_connect
+
+# Route in detail
+detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report.antenna.rpt
+
+# Count the router's markers
+set markers 0
+if {[file exists $report.drc.rpt]} {
+  set drc_file [open $report.drc.rpt]
+  foreach line [split [read $drc_file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $drc_file
+}
+set summary [open $report\_summary.rpt w]
+puts $summary "router markers $markers"
+close $summary
+puts "route: $markers router markers"
+write_db $results/6_route.odb
