@@ -2,6 +2,7 @@
 CI_DIR      = $(BUILD)/ci
 CI_FLOW     = $(CI_DIR)/flow
 CI_THREADS  = 4
+CI_SIGNOFF_THREADS = 8
 CI_BANK     = $(CI_FLOW)/l2pc_bank
 CI_TOP      = $(CI_FLOW)/l2pc_top
 CI_STEPS    = top_function bank_function bank_flow check_placed check_placed_faults check_floorplan \
@@ -52,7 +53,7 @@ ci-steps: ci-top-function ci-bank-function ci-bank-placed ci-bank-placed-faults 
 
 # Lock, design and bench of both levels, mutants at the top
 ci-top-function:
-	$(call ci_step,top_function,timeout 5400 signoff run signoff/l2pc_top.toml -j $(CI_THREADS) --only $(CI_TOP_CHECKS) --out $(CI_DIR)/top_function)
+	$(call ci_step,top_function,timeout 5400 signoff run signoff/l2pc_top.toml -j $(CI_SIGNOFF_THREADS) --only $(CI_TOP_CHECKS) --out $(CI_DIR)/top_function)
 
 ci-bank-function:
 	$(call ci_step,bank_function,timeout 3600 signoff run signoff/l2pc_bank.toml -j $(CI_THREADS) --only $(CI_BANK_CHECKS) --out $(CI_DIR)/bank_function)
