@@ -78,15 +78,16 @@ xprop: check-models
 	@rm -f $(CHECKS_DIR)/xprop/xprop.vvp
 	@$(call xprop_run,$(CHECKS_DIR)/xprop,rtl)
 
-# Expect the four-state run to fail on a copy of the RTL whose AHB slave leaves hreadyout out of its reset
+# Expect the four-state run to fail on a copy of the RTL whose request skid queue leaves its count out of the reset,
+# since a count that starts unknown stays unknown and reaches lookup_req_ready
 xprop-bad: check-models
 	@rm -rf $(CHECKS_DIR)/xprop_bad
 	@mkdir -p $(CHECKS_DIR)/xprop_bad
 	@cp -r rtl $(CHECKS_DIR)/xprop_bad/rtl
-	@sed -i '0,/ahb_hreadyout <= 1.b1;/{//d}' $(CHECKS_DIR)/xprop_bad/rtl/l2pc_top_ahb.sv
-	@if cmp -s rtl/l2pc_top_ahb.sv $(CHECKS_DIR)/xprop_bad/rtl/l2pc_top_ahb.sv; then \
-	  echo "xprop-bad: FAIL: the reset of ahb_hreadyout was not found"; exit 1; fi
-	@echo "xprop-bad: removed the reset of ahb_hreadyout in a copy of rtl/l2pc_top_ahb.sv"
+	@sed -i '0,/queue_count <= 2.d0;/{//d}' $(CHECKS_DIR)/xprop_bad/rtl/l2pc_top_request.sv
+	@if cmp -s rtl/l2pc_top_request.sv $(CHECKS_DIR)/xprop_bad/rtl/l2pc_top_request.sv; then \
+	  echo "xprop-bad: FAIL: the reset of queue_count was not found"; exit 1; fi
+	@echo "xprop-bad: removed the reset of queue_count in a copy of rtl/l2pc_top_request.sv"
 	@if ( $(call xprop_run,$(CHECKS_DIR)/xprop_bad,$(CHECKS_DIR)/xprop_bad/rtl) ); then \
 	  echo "xprop-bad: FAIL: the damaged RTL passed"; exit 1; fi
 	@grep -q "^XPROP FAIL" $(CHECKS_DIR)/xprop_bad/xprop.log || { echo "xprop-bad: FAIL: the damaged run ended without a verdict"; exit 1; }
