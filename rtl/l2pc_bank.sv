@@ -188,7 +188,7 @@ module l2pc_bank #(
     .lookup_match          (lookup_match),
     .update_tag            (update_search_tag),
     .update_match          (update_match),
-    .fill_tag              (fill_tag),
+    .fill_tag              (open_tag_q),
     .fill_match            (fill_match),
     .flush_tag             (flush_tag_q),
     .flush_match           (flush_match),

@@ -84,7 +84,18 @@ module l2pc_bank_fill #(
   assign available         = victim_candidate & ~deciding_mask;
   assign available_invalid = available & slot_invalid;
   assign available_fresh   = available & ~slot_reference;
-  assign resident          = |match;
+
+  // Compare the open tag while the fill is idle to keep the compare off the retag path. No tag changes until this
+  // fill retags, so only the slot state is read live.
+  logic [SLOTS-1:0] open_match;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      open_match <= match;
+    end
+  end
+
+  assign resident = |(open_match & ~slot_invalid);
 
   always_comb begin
     victim_next_stale = 1'b0;
