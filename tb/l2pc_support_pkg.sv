@@ -191,4 +191,26 @@ package l2pc_support_pkg;
     return pattern_from_starts(rng, starts);
   endfunction
 
+  // Segment of 64 runs of 16 entries whose neighbours are one bit away from continuing the run
+  function automatic raw_segment make_near_misses(random_source rng);
+    raw_segment raw = new();
+    logic [31:0] base = rng.next();
+    for (int j = 0; j < 64; j++) begin
+      if (j > 0) base = (raw.entry[16*j - 1] + 32'd1) ^ (32'd1 << (j % 32));
+      for (int i = 0; i < 16; i++) raw.entry[16*j + i] = base + 32'(i);
+    end
+    return raw;
+  endfunction
+
+  // Segment of 64 runs of 16 entries that each carry across bit j of the page address
+  function automatic raw_segment make_carries();
+    raw_segment raw = new();
+    for (int j = 0; j < 64; j++) begin
+      logic [31:0] base = (32'd1 << (j % 32)) - 32'd8 + 32'(j / 32);
+      if (j > 0 && base == raw.entry[16*j - 1] + 32'd1) base = base ^ 32'h8000_0000;
+      for (int i = 0; i < 16; i++) raw.entry[16*j + i] = base + 32'(i);
+    end
+    return raw;
+  endfunction
+
 endpackage

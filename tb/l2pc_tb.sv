@@ -1724,6 +1724,16 @@ module l2pc_tb;
     lookup(make_lpa(wrap, 1023));
     wait_quiet(2000);
 
+    note("fill_limits: runs one bit away from continuing, and runs that carry across every bit");
+    fill_pattern(segment_for(3, 7), make_near_misses(rng));
+    fill_pattern(segment_for(3, 8), make_carries());
+    wait_quiet(1000);
+    if (state_of(segment_for(3, 7)).current().count() != 64 || state_of(segment_for(3, 8)).current().count() != 64)
+      fail("pattern: near-miss and carry segments should have 64 extents");
+    lookup_pages(segment_for(3, 7), 64);
+    lookup_pages(segment_for(3, 8), 64);
+    wait_quiet(1000);
+
     note("fill_limits: RESIDENT for a clean and for a dirty segment");
     fill(s64);
     fill_pattern(dirty, make_pattern(rng, 12));
@@ -1747,6 +1757,7 @@ module l2pc_tb;
     end
     wait_quiet(4000, 0);
     extra = segment_for(4, SLOTS);
+    fill_gap_percent = 20;
     fill_pattern(extra, make_pattern(rng, 30));
     while (fill_records.size() == 0) @(posedge core_clk);
     cycles(4);
@@ -1761,6 +1772,7 @@ module l2pc_tb;
     lookup(make_lpa(segment_for(0, 9), 100));
     writeback_mode = READY_ALWAYS;
     wait_quiet(4000);
+    fill_gap_percent = 0;
     lookup_pages(extra, 30);
     probe_bank(4);
     wait_quiet(2000);
@@ -1847,6 +1859,33 @@ module l2pc_tb;
     wait_quiet(500);
     flush_request(0, u);
     flush_wait(2000);
+
+    note("update: extend onto extents of 3, 5, 9 ... 257 pages from both sides");
+    begin
+      int unsigned p = segment_for(6, 1);
+      int lengths[10] = '{253, 3, 5, 9, 17, 33, 65, 129, 257, 253};
+      int next = 0;
+      foreach (starts[i]) starts[i] = 0;
+      foreach (lengths[k]) begin
+        starts[next] = 1;
+        next += lengths[k];
+      end
+      fill_pattern(p, pattern_from_starts(rng, starts));
+      wait_quiet(1000);
+      for (int k = 1; k < 9; k++) begin
+        list = state_of(p).current();
+        update(make_lpa(p, int'(list.item[k].start)), list.item[k-1].ppa + 32'(list.item[k-1].length));
+        wait_quiet(300);
+        list = state_of(p).current();
+        update(make_lpa(p, int'(list.item[k].start) + int'(list.item[k].length) - 1), list.item[k+1].ppa - 32'd1);
+        wait_quiet(300);
+      end
+      if (state_of(p).current().count() != 10) fail("model: extends removed an extent");
+      lookup_pages(p, 10);
+      wait_quiet(300);
+      flush_request(0, p);
+      flush_wait(2000);
+    end
 
     note("update: OVERFLOW of a dirty segment");
     make_dirty(v);
@@ -2283,7 +2322,7 @@ module l2pc_tb;
     logic [31:0] lpa;
     logic [31:0] ppa;
     int writebacks_start;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
 
     for (int i = 0; i < 8; i++) begin
       pool.push_back(segment_for(i, 0));
@@ -2321,29 +2360,43 @@ module l2pc_tb;
       flush_wait(6000);
     end
 
-    note("writeback: bank 6 runs out of clean slots");
+    note("writeback: every bank runs out of clean slots");
     writeback_mode = READY_RANDOM;
     writeback_percent = 60;
-    for (int i = 1; i < SLOTS; i++) fill_pattern(segment_for(6, i), make_pattern(rng, rng.range(2, 12)));
-    wait_quiet(SLOTS * 140 + 1000);
-    for (int i = 0; i < SLOTS; i++) begin
-      choose_update(segment_for(6, i), 4, lpa, ppa);
-      update(lpa, ppa);
+    for (int i = 1; i < SLOTS; i++)
+      for (int b = 0; b < 8; b++) fill_pattern(segment_for(b, i), make_pattern(rng, rng.range(2, 12)));
+    while (fill_queue.size() > 0 || fill_busy) begin
+      @(posedge core_clk);
+      if (lookup_queue.size() < 2) lookup(make_lpa(random_resident(-1), rng.range(0, 1023)));
+      if (update_queue.size() < 2 && rng.chance(20)) begin
+        choose_update(random_resident(-1), rng.range(0, 5), lpa, ppa);
+        update(lpa, ppa);
+      end
     end
     wait_quiet(4000);
-    writebacks_start = count_writebacks;
-    for (int i = SLOTS; i < SLOTS + 6; i++) begin
-      fill_pattern(segment_for(6, i), make_pattern(rng, rng.range(2, 12)));
-      for (int k = 0; k < 4; k++) begin
-        int unsigned s = random_resident(6);
-        choose_update(s, 4, lpa, ppa);
-        update(lpa, ppa, 30);
+    foreach (state[x])
+      if (state[x].possible && !state[x].dirty()) begin
+        choose_update(x, 4, lpa, ppa);
+        update(lpa, ppa);
       end
+    wait_quiet(6000);
+    writebacks_start = count_writebacks;
+    for (int i = SLOTS; i < SLOTS + 3; i++)
+      for (int b = 0; b < 8; b++) begin
+        fill_pattern(segment_for(b, i), make_pattern(rng, rng.range(2, 12)));
+        for (int k = 0; k < 3; k++) begin
+          choose_update(random_resident(b), 4, lpa, ppa);
+          update(lpa, ppa, 20);
+        end
+      end
+    while (fill_queue.size() > 0 || fill_busy) begin
+      @(posedge core_clk);
+      if (lookup_queue.size() < 2) lookup(make_lpa(random_resident(-1), rng.range(0, 1023)));
     end
     wait_quiet(8000);
     note($sformatf("writeback: %0d write-backs ahead of need", count_writebacks - writebacks_start));
-    if (count_writebacks == writebacks_start) fail("no write-back ahead of need in a bank with no clean slot");
-    probe_bank(6);
+    if (count_writebacks == writebacks_start) fail("no write-back ahead of need in banks with no clean slot");
+    for (int b = 0; b < 8; b++) probe_bank(b);
 
     note("writeback: long low writeback_ready during updates");
     writeback_mode = READY_LOW;
