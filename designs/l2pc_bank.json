@@ -37,7 +37,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=traffic +seed=1",
+      "+test=latency",
+      "+test=workload",
+      "+test=fill_limits",
+      "+test=update",
+      "+test=collisions",
+      "+test=reservations",
+      "+test=writeback",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
