@@ -6,6 +6,7 @@ module l2pc_top_fifo #(
   input  logic                       clk,
   input  logic                       reset,
   input  logic                       scan_en,
+  input  logic                       write,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -33,14 +34,15 @@ module l2pc_top_fifo #(
     end
   end
 
-  // Write the entries, one clock gate each
+  // Write the entries, one clock gate each. A write without a push only fills the free entry at the write pointer,
+  // which lets the gate enable come from registered signals when the push itself depends on a late input.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic entry_clk;
     logic [WIDTH-1:0] value;
 
     l2pc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && (write_pointer == PointerBits'(k))),
+      .enable      (write && (write_pointer == PointerBits'(k))),
       .reset_active(reset),
       .scan_en     (scan_en),
       .gated_clk   (entry_clk)

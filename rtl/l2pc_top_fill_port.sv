@@ -59,7 +59,6 @@ module l2pc_top_fill_port (
   // Port flops at the west edge
   logic  port_valid;
   beat_t port_beat;
-  logic  port_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -69,15 +68,8 @@ module l2pc_top_fill_port (
     end
   end
 
-  l2pc_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .reset_active(reset),
-    .scan_en     (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
+  // Take the pins at every edge, since the fill port's input budget leaves no time for a clock-gate enable
+  always_ff @(posedge clk) begin
     port_beat <= '{
       first:  fill_first,
       last:   index == 7'd127,

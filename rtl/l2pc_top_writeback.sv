@@ -215,6 +215,7 @@ module l2pc_top_writeback (
     .clk      (clk),
     .reset    (reset),
     .scan_en  (scan_en),
+    .write    (chain_valid[0]),
     .push     (fifo_push),
     .push_data(chain[0]),
     .pop      (fifo_pop),
@@ -232,9 +233,11 @@ module l2pc_top_writeback (
     end
   end
 
+  // The output flops are clocked whenever a beat may be loaded and hold through a multiplexer, because the port's
+  // ready input arrives too late for a clock-gate enable
   l2pc_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (!fifo_empty || chain_valid[0]),
     .reset_active(reset),
     .scan_en     (scan_en),
     .gated_clk   (output_clk)
@@ -244,12 +247,14 @@ module l2pc_top_writeback (
     if (reset) begin
       output_beat.first <= 1'b0;
       output_beat.last  <= 1'b0;
-    end else begin
+    end else if (output_load) begin
       output_beat.first <= fifo_empty ? chain[0].first : fifo_head.first;
       output_beat.last  <= fifo_empty ? chain[0].last : fifo_head.last;
     end
-    output_beat.bank <= fifo_empty ? chain[0].bank : fifo_head.bank;
-    output_beat.data <= fifo_empty ? chain[0].data : fifo_head.data;
+    if (output_load) begin
+      output_beat.bank <= fifo_empty ? chain[0].bank : fifo_head.bank;
+      output_beat.data <= fifo_empty ? chain[0].data : fifo_head.data;
+    end
   end
 
   assign writeback_first = output_beat.first;
