@@ -138,6 +138,72 @@ proc pin_group {edge from to layers patterns} {
     [lindex $names 0] [lindex $names end]]
 }
 
+# Find the logic of a set of ports: each input's cone up to the flops and clock gates that it reaches, and the flop that
+# drives each output through buffers and inverters
+proc port_logic {patterns} {
+  set logic {}
+  foreach name [ports_matching $patterns] {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set nets [list $net]
+      while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [dict exists $logic $inst] || [[$inst getMaster] isBlock]} {
+            continue
+          }
+          dict set logic $inst 1
+          if {[string match SDFH* [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    } else {
+      for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        dict set logic $inst 1
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return [dict keys $logic]
+}
+
+# Fence the logic of a set of ports into a box
+proc port_fence {name box patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set insts [port_logic $patterns]
+  set area 0.0
+  foreach inst $insts {
+    $group addInst $inst
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  }
+  puts [format "fence %s: %d cells, %.0f um2, in %.1f %.1f %.1f %.1f um" $name [llength $insts] $area {*}$box]
+}
+
 if {$level eq "l2pc_bank"} {
   # Place the crossbar pins on the south edge, west and east halves around clock and scan
   set middle [expr {$die_width / 2}]
@@ -252,6 +318,10 @@ if {$level eq "l2pc_bank"} {
   pin_group left [expr {$spine_middle + 1.0}] [expr {$spine_top - 1.0}] {M4 M6} {fill_*}
   pin_group left [expr {$spine_bottom + 1.0}] [expr {$spine_middle - 1.0}] {M4 M6} {writeback_*}
   pin_group left [expr {$spine_middle - 0.5}] [expr {$spine_middle + 0.5}] {M6} {core_clk core_rst_n}
+
+  # Fence the lookup and update port logic into the north strip, under its pins
+  port_fence north_ports [list $margin [expr {$north_row + $bank_height}] [expr {$die_width - $margin}] $core_top] \
+    {lookup_* update_*}
 
   # Place the AHB, test, fabric clock and reset pins on the south edge
   pin_group bottom [expr {0.30 * $die_width}] [expr {0.55 * $die_width}] {M5} {ahb_*}

@@ -38,7 +38,48 @@ source flow/scan_stitch.tcl
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
-detailed_placement
+
+# Hand the fence the cells that repair left inside it, or over a bank nearer the fence than the bank's far edge,
+# because the legalizer keeps every other cell out of the fence
+set block [ord::get_db_block]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks [$inst getBBox]
+  }
+}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach boundary [$region getBoundaries] {
+      set inside [expr {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]}]
+      foreach bank $banks {
+        if {$x > [$bank xMin] && $x < [$bank xMax] && $y > [$bank yMin] && $y < [$bank yMax]} {
+          set to_fence [expr {min(abs($y - [$boundary yMin]), abs($y - [$boundary yMax]))}]
+          set to_far_edge [expr {[$bank yMax] <= [$boundary yMin] ? $y - [$bank yMin] : [$bank yMax] - $y}]
+          set inside [expr {$inside || ($x >= [$boundary xMin] && $x <= [$boundary xMax] && $to_fence < $to_far_edge)}]
+        }
+      }
+      if {$inside} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "fence [$group getName]: $joined cells joined after repair"
+}
+detailed_placement -max_displacement {60 90}
 check_placement -verbose
 
 # Report timing at the slow corner
