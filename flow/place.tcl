@@ -116,5 +116,24 @@ write_report $report\_summary.rpt {
 }
 
 # Draw the placement
-save_image -width 1600 -display_option {Nets/* false} -display_option {Instances/Physical/* false} $results/reports/4_place.png
+set hidden [list -display_option {Nets/* false} -display_option {Instances/Physical/* false}]
+save_image -width 1600 {*}$hidden $results/reports/4_place.png
+
+# Draw the spine between the bank rows closer, where the top's cells are too small for the whole view
+if {$level eq "l2pc_top"} {
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set spine_bottom [$die yMin]
+  set spine_top [$die yMax]
+  foreach bank $banks {
+    if {[$bank yMax] < $middle} {
+      set spine_bottom [expr {max($spine_bottom, [$bank yMax])}]
+    } else {
+      set spine_top [expr {min($spine_top, [$bank yMin])}]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set area [list 0 [expr {($spine_bottom - 10 * $dbu) / $dbu}] [expr {[$die xMax] / $dbu}] [expr {($spine_top + 10 * $dbu) / $dbu}]]
+  save_image -area $area -width 4000 {*}$hidden $results/reports/4_place_spine.png
+}
 write_db $results/4_place.odb

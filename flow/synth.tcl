@@ -66,7 +66,7 @@ abc -script $::env(SYNTH_ABC_SCRIPT) {*}$liberty_args {*}$dont_use -constr $resu
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
-insbuf -buf {*}[list BUFx2_ASAP7_75t_L A Y]
+insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
 
 # List the synchronizer stages
