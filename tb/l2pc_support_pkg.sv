@@ -191,13 +191,19 @@ package l2pc_support_pkg;
     return pattern_from_starts(rng, starts);
   endfunction
 
-  // Segment of 64 runs of 16 entries whose neighbours are one bit away from continuing the run
-  function automatic raw_segment make_near_misses(random_source rng);
+  // Segment of 64 runs whose neighbours are one bit away from continuing the run; the four variants put the
+  // boundary at each bit in each of the eight lanes
+  function automatic raw_segment make_near_misses(random_source rng, int variant);
     raw_segment raw = new();
-    logic [31:0] base = rng.next();
+    bit starts[ENTRIES];
+    int run_start[64];
+    foreach (starts[i]) starts[i] = 0;
+    for (int j = 0; j < 64; j++) run_start[j] = j == 0 ? 0 : 16 * j + (3 * j + variant + 4 * (j / 32)) % 8;
+    raw.entry[0] = rng.next();
     for (int j = 0; j < 64; j++) begin
-      if (j > 0) base = (raw.entry[16*j - 1] + 32'd1) ^ (32'd1 << (j % 32));
-      for (int i = 0; i < 16; i++) raw.entry[16*j + i] = base + 32'(i);
+      int stop = j == 63 ? ENTRIES : run_start[j + 1];
+      if (j > 0) raw.entry[run_start[j]] = (raw.entry[run_start[j] - 1] + 32'd1) ^ (32'd1 << (j % 32));
+      for (int i = run_start[j] + 1; i < stop; i++) raw.entry[i] = raw.entry[i - 1] + 32'd1;
     end
     return raw;
   endfunction

@@ -507,7 +507,9 @@ module l2pc_tb;
             fail($sformatf("update %08h APPLIED but it leaves more than 64 extents", record.lpa));
           else
             add_version(st, trial);
-          st.certain = 1;
+
+          // A fill of the bank still waiting for a victim can take the slot once it is written back
+          st.certain = bank_evicting[bank] == 0;
           count_updates++;
           retry_pending_writebacks(segment);
         end
@@ -683,6 +685,8 @@ module l2pc_tb;
       default: fail($sformatf("fill status %0d is not defined", fill_done_status));
     endcase
     // A later fill of the same segment now finds it resident
+    if (trace) note($sformatf("bank %0d: %0d possible, %0d resident, %0d evicting", bank, possible_in_bank(bank),
+                              bank_resident[bank], bank_evicting[bank]));
     st.fill_open--;
     if (fill_done_status == FILL_CACHED && st.fill_open > 0) st.fill_on_resident = 1;
     st.fill_done = cycle;
@@ -1725,14 +1729,14 @@ module l2pc_tb;
     wait_quiet(2000);
 
     note("fill_limits: runs one bit away from continuing, and runs that carry across every bit");
-    fill_pattern(segment_for(3, 7), make_near_misses(rng));
-    fill_pattern(segment_for(3, 8), make_carries());
-    wait_quiet(1000);
-    if (state_of(segment_for(3, 7)).current().count() != 64 || state_of(segment_for(3, 8)).current().count() != 64)
-      fail("pattern: near-miss and carry segments should have 64 extents");
-    lookup_pages(segment_for(3, 7), 64);
-    lookup_pages(segment_for(3, 8), 64);
-    wait_quiet(1000);
+    for (int variant = 0; variant < 4; variant++) fill_pattern(segment_for(3, 7 + variant), make_near_misses(rng, variant));
+    fill_pattern(segment_for(3, 11), make_carries());
+    wait_quiet(1500);
+    for (int k = 7; k < 12; k++) begin
+      if (state_of(segment_for(3, k)).current().count() != 64) fail("pattern: near-miss and carry segments should have 64 extents");
+      lookup_pages(segment_for(3, k), 64);
+    end
+    wait_quiet(1500);
 
     note("fill_limits: RESIDENT for a clean and for a dirty segment");
     fill(s64);
@@ -1860,9 +1864,8 @@ module l2pc_tb;
     flush_request(0, u);
     flush_wait(2000);
 
-    note("update: extend onto extents of 3, 5, 9 ... 257 pages from both sides");
+    note("update: extend onto extents of 3, 5, 9 ... 257 pages from both sides, in every bank");
     begin
-      int unsigned p = segment_for(6, 1);
       int lengths[10] = '{253, 3, 5, 9, 17, 33, 65, 129, 257, 253};
       int next = 0;
       foreach (starts[i]) starts[i] = 0;
@@ -1870,21 +1873,28 @@ module l2pc_tb;
         starts[next] = 1;
         next += lengths[k];
       end
-      fill_pattern(p, pattern_from_starts(rng, starts));
-      wait_quiet(1000);
+      for (int b = 0; b < 8; b++) fill_pattern(segment_for(b, 9), pattern_from_starts(rng, starts));
+      wait_quiet(1500);
       for (int k = 1; k < 9; k++) begin
-        list = state_of(p).current();
-        update(make_lpa(p, int'(list.item[k].start)), list.item[k-1].ppa + 32'(list.item[k-1].length));
-        wait_quiet(300);
-        list = state_of(p).current();
-        update(make_lpa(p, int'(list.item[k].start) + int'(list.item[k].length) - 1), list.item[k+1].ppa - 32'd1);
-        wait_quiet(300);
+        for (int b = 0; b < 8; b++) begin
+          list = state_of(segment_for(b, 9)).current();
+          update(make_lpa(segment_for(b, 9), int'(list.item[k].start)), list.item[k-1].ppa + 32'(list.item[k-1].length));
+        end
+        wait_quiet(400);
+        for (int b = 0; b < 8; b++) begin
+          list = state_of(segment_for(b, 9)).current();
+          update(make_lpa(segment_for(b, 9), int'(list.item[k].start) + int'(list.item[k].length) - 1),
+                 list.item[k+1].ppa - 32'd1);
+        end
+        wait_quiet(400);
       end
-      if (state_of(p).current().count() != 10) fail("model: extends removed an extent");
-      lookup_pages(p, 10);
-      wait_quiet(300);
-      flush_request(0, p);
-      flush_wait(2000);
+      for (int b = 0; b < 8; b++) begin
+        if (state_of(segment_for(b, 9)).current().count() != 10) fail("model: extends removed an extent");
+        lookup_pages(segment_for(b, 9), 10);
+      end
+      wait_quiet(500);
+      flush_request(1, 0);
+      flush_wait(3000);
     end
 
     note("update: OVERFLOW of a dirty segment");
@@ -2381,6 +2391,8 @@ module l2pc_tb;
       end
     wait_quiet(6000);
     writebacks_start = count_writebacks;
+    writeback_mode = READY_BURSTS;
+    fill_gap_percent = 10;
     for (int i = SLOTS; i < SLOTS + 3; i++)
       for (int b = 0; b < 8; b++) begin
         fill_pattern(segment_for(b, i), make_pattern(rng, rng.range(2, 12)));
@@ -2394,6 +2406,8 @@ module l2pc_tb;
       if (lookup_queue.size() < 2) lookup(make_lpa(random_resident(-1), rng.range(0, 1023)));
     end
     wait_quiet(8000);
+    fill_gap_percent = 0;
+    writeback_mode = READY_RANDOM;
     note($sformatf("writeback: %0d write-backs ahead of need", count_writebacks - writebacks_start));
     if (count_writebacks == writebacks_start) fail("no write-back ahead of need in banks with no clean slot");
     for (int b = 0; b < 8; b++) probe_bank(b);
@@ -2505,6 +2519,13 @@ module l2pc_tb;
       if (first != count_lookups || second != count_hits) fail("back-to-back reads of LOOKUPS and HITS give wrong data");
       ahb_pair(0, REG_SCRATCH, '0, 0, REG_FILLS, '0, first, second);
       if (first != 32'h0F0F_1234 || second != count_fills) fail("back-to-back reads of SCRATCH and FILLS give wrong data");
+      ahb_pair(0, REG_RETRIES, '0, 0, REG_ID, '0, first, second);
+      if (first != count_retries || second != ID_VALUE) fail("back-to-back reads of RETRIES and ID give wrong data");
+      ahb_pair(0, REG_WRITEBACKS, '0, 0, REG_SCRATCH, '0, first, second);
+      if (first != count_writebacks || second != 32'h0F0F_1234) fail("back-to-back reads of WRITEBACKS and SCRATCH give wrong data");
+      ahb_pair(0, REG_UPDATES, '0, 1, REG_SCRATCH, 32'h0F0F_5678, first, second);
+      if (first != count_updates) fail("UPDATES read before a SCRATCH write gives wrong data");
+      reg_expect(REG_SCRATCH, 32'h0F0F_5678, '1, "SCRATCH written right after a core register read");
       ahb_pair(1, REG_SCRATCH, 32'h5555_AAAA, 0, REG_UPDATES, '0, first, second);
       if (second != count_updates) fail("UPDATES read right after a SCRATCH write gives wrong data");
       reg_expect(REG_SCRATCH, 32'h5555_AAAA, '1, "SCRATCH after back-to-back transfers");
