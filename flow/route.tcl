@@ -105,3 +105,7 @@ puts $summary "router markers $markers"
 close $summary
 puts "route: $markers router markers"
 write_db $results/6_route.odb
+
+# Extract the wires for the timing ECO, after the database is written, since extraction drops the router's patches
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/6_route.spef

@@ -8,15 +8,17 @@ BANK_VIEWS      = $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef \
 BACK_COMMON     = $(FLOW_COMMON) mk/flow_back.mk
 TYPICAL_LIBS    = $(call corner_libs,TT)
 
-.PHONY: bank-cts bank-route bank-finish bank-views top-cts top-route top-finish top-views views signoff
+.PHONY: bank-cts bank-route bank-eco bank-finish bank-views top-cts top-route top-eco top-finish top-views views signoff
 
 bank-cts:    $(BANK_DIR)/5_cts.odb
 bank-route:  $(BANK_DIR)/6_route.odb
+bank-eco:    $(BANK_DIR)/6_eco.odb
 bank-finish: $(BANK_DIR)/final.gds
 bank-views:  $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef
 
 top-cts:     $(TOP_DIR)/5_cts.odb
 top-route:   $(TOP_DIR)/6_route.odb
+top-eco:     $(TOP_DIR)/6_eco.odb
 top-finish:  $(TOP_DIR)/final.gds
 top-views:   $(TOP_ROUTED_DIR)/abstract/l2pc_top.lef
 
@@ -33,22 +35,28 @@ $(BANK_DIR)/6_route.odb: $(BANK_DIR)/stamps/6_route.md5
 	@$(call openroad_stage,l2pc_bank,route,$(BANK_SDC))
 	@cat $(BANK_DIR)/reports/6_route_summary.rpt
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/7_finish.md5,$(BANK_DIR)/6_route.odb $(BANK_SDC) flow/finish.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/6_eco.md5,$(BANK_DIR)/6_route.odb $(BANK_SDC) flow/eco.tcl $(BACK_COMMON)))
+$(BANK_DIR)/6_eco.odb: $(BANK_DIR)/stamps/6_eco.md5
+	@echo "l2pc_bank: timing ECO"
+	@$(call openroad_stage,l2pc_bank,eco,$(BANK_SDC))
+	@grep "^eco:" $(BUILD)/l2pc_bank/logs/eco.log
+
+$(eval $(call stamp,$(BANK_DIR)/stamps/7_finish.md5,$(BANK_DIR)/6_eco.odb $(BANK_SDC) flow/finish.tcl $(BACK_COMMON)))
 $(BANK_DIR)/final.gds: $(BANK_DIR)/stamps/7_finish.md5
 	@echo "l2pc_bank: finishing"
 	@$(call openroad_stage,l2pc_bank,finish,$(BANK_SDC))
 	@cat $(BANK_DIR)/reports/7_final_summary.rpt
 
-# Write a level's views from its final database, one corner a session, with flow/abstract.tcl. That script reads
-# 4_place.odb in its results folder, so it runs in a folder of its own where that name links to the final database.
+# Write a level's views from its final database, one corner a session, with flow/abstract.tcl into a folder of their
+# own, so that the placed bank's views stay as the top's placement read them
 define routed_views
-@rm -rf $(2) && mkdir -p $(2) && ln -s $(abspath $(BUILD)/$(1)/final.odb) $(2)/4_place.odb
+@rm -rf $(2) && mkdir -p $(2)
 @echo "$(1): views at the slow corner"
-@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) CORNER=slow $(4),_views_slow)
+@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) ABSTRACT_DB=$(BUILD)/$(1)/final.odb CORNER=slow $(4),_views_slow)
 @echo "$(1): views at the typical corner"
-@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) CORNER=typical FAST_LIBS="$(TYPICAL_LIBS)" $(4),_views_typical)
+@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) ABSTRACT_DB=$(BUILD)/$(1)/final.odb CORNER=typical FAST_LIBS="$(TYPICAL_LIBS)" $(4),_views_typical)
 @echo "$(1): views at the fast corner"
-@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) CORNER=fast $(4),_views_fast)
+@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) ABSTRACT_DB=$(BUILD)/$(1)/final.odb CORNER=fast $(4),_views_fast)
 endef
 
 $(eval $(call stamp,$(BANK_DIR)/stamps/8_views.md5,$(BANK_DIR)/final.gds $(BANK_DIR)/final.odb $(BANK_SDC) flow/abstract.tcl flow/libraries.tcl $(BACK_COMMON)))
@@ -71,7 +79,13 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/stamps/6_route.md5
 	@$(call openroad_stage,l2pc_top,route,$(TOP_SDC),$(TOP_BACK_ENV))
 	@cat $(TOP_DIR)/reports/6_route_summary.rpt
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/7_finish.md5,$(TOP_DIR)/6_route.odb $(BANK_DIR)/final.gds $(TOP_SDC) flow/finish.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/6_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl $(BACK_COMMON)))
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/stamps/6_eco.md5
+	@echo "l2pc_top: timing ECO"
+	@$(call openroad_stage,l2pc_top,eco,$(TOP_SDC),$(TOP_BACK_ENV))
+	@grep "^eco:" $(BUILD)/l2pc_top/logs/eco.log
+
+$(eval $(call stamp,$(TOP_DIR)/stamps/7_finish.md5,$(TOP_DIR)/6_eco.odb $(BANK_DIR)/final.gds $(TOP_SDC) flow/finish.tcl $(BACK_COMMON)))
 $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/7_finish.md5
 	@echo "l2pc_top: finishing"
 	@$(call openroad_stage,l2pc_top,finish,$(TOP_SDC),$(TOP_BACK_ENV))

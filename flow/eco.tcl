@@ -1,0 +1,115 @@
+# Timing ECO on the routed database
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+file mkdir $results/reports
+
+read_db $results/6_route.odb
+set block [ord::get_db_block]
+
+# Read the cells and macros at both corners
+define_corners slow fast
+foreach corner {slow fast} {
+  set corner_libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+  foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
+    if {[file extension $lib] eq ".gz"} {
+      set lib $results/lib/[file rootname [file tail $lib]]
+    }
+    read_liberty -corner $corner $lib
+  }
+  if {$level eq "l2pc_top"} {
+    read_liberty -corner $corner $::env(BANK_ABSTRACT_DIR)/l2pc_bank_$corner.lib
+  }
+}
+
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+if {$level eq "l2pc_bank"} {
+  set min_layer $::env(BANK_MIN_LAYER)
+  set max_layer $::env(BANK_MAX_LAYER)
+} else {
+  set min_layer $::env(TOP_MIN_LAYER)
+  set max_layer $::env(TOP_MAX_LAYER)
+}
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+set_thread_count $::env(THREADS)
+
+# Time both corners on the routing stage's extracted wires
+read_spef -corner slow $results/6_route.spef
+read_spef -corner fast $results/6_route.spef
+proc corner_slacks {label} {
+  set slacks {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+    puts [format "eco: %s %s: setup %.1f ps, hold %.1f ps" $label $corner $setup $hold]
+    lappend slacks $setup $hold
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+set worst [corner_slacks "routed"]
+
+# Repair the last violations in place, and route only the nets that changed
+if {$worst < 0} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  # Leave out the moves that rewire cells in place (pin swaps, cloning, buffer removal), whose routes would go stale
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+
+  # Legalize the new and resized cells only, so that the routes of the others stay valid
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+
+  # Unroute every net on a new, resized or moved cell, since the router keeps old wires
+  set cells 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+      }
+    }
+  }
+  puts "eco: $cells cells new or resized, wires of $changed nets removed"
+  detailed_route -output_drc $results/reports/6_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  global_connect
+}
+
+# Save, then extract the result for the report, since extraction drops the router's patches
+write_db $results/6_eco.odb
+if {$worst < 0} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/6_eco.spef
+  read_spef -corner slow $results/6_eco.spef
+  read_spef -corner fast $results/6_eco.spef
+  corner_slacks "after the ECO"
+}
