@@ -3,7 +3,13 @@ set results $::env(RESULTS)
 set corner $::env(CORNER)
 file mkdir $results/abstract
 
-read_db $results/4_place.odb
+# Read the placed database, or the one that ABSTRACT_DB names, whose clock tree is then timed as built
+if {[info exists ::env(ABSTRACT_DB)]} {
+  read_db $::env(ABSTRACT_DB)
+  set ::clock_tree_built 1
+} else {
+  read_db $results/4_place.odb
+}
 source flow/libraries.tcl
 
 # Read the constraints without their driving cell, which write_timing_model would count into every arc

@@ -54,8 +54,14 @@ proc corner_slacks {label} {
   return [tcl::mathfunc::min {*}$slacks]
 }
 set worst [corner_slacks "routed"]
+set slew_slack [sta::max_slew_check_slack]
+set capacitance_slack [sta::max_capacitance_check_slack]
+puts [format "eco: routed: slew slack %.1f ps, capacitance slack %.2f fF" $slew_slack $capacitance_slack]
+if {$slew_slack < 0 || $capacitance_slack < 0} {
+  set worst [expr {min($worst, -1.0)}]
+}
 
-# Repair the last violations in place, and route only the nets that changed
+# Repair the last violations (timing, slew, capacitance) in place, and route only the nets that changed
 if {$worst < 0} {
   set masters {}
   foreach inst [$block getInsts] {
@@ -63,6 +69,7 @@ if {$worst < 0} {
   }
   # Leave out the moves that rewire cells in place (pin swaps, cloning, buffer removal), whose routes would go stale
   global_route -start_incremental
+  repair_design
   repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 

@@ -1,0 +1,8 @@
+run,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+bank_clock_tree_nearest_net,l2pc_bank,clock tree (stopped in hold repair),-0.0383,-1.0173,-0.2134,,,9320,before 7a99c85
+bank_clock_tree_buffer_limit,l2pc_bank,clock tree (RSZ-0060 in hold repair),-0.0088,-0.0208,-0.0875,,,,before 7a99c85
+bank_clock_tree,l2pc_bank,clock tree,0.0088,0.0,0.0099,,,9884,7a99c85
+top_clock_trunk_trial,l2pc_top,global route (stopped before detailed route),-0.2798,-2.9982,-0.0136,0,,153075,a2790ee
+bank_route,l2pc_bank,detailed route (extracted),-0.0426,-0.0674,0.0054,0,0,9884,a2790ee
+bank_eco_extracted_in_session,l2pc_bank,timing ECO (stopped at 1027610 router markers),-0.0426,-0.0674,0.0054,0,,,a2790ee
+bank_finish,l2pc_bank,GDS,0.0030,0.0,0.0049,0,0,9921,0e2b588
