@@ -239,8 +239,10 @@ different banks can be answered in any order, each with its ``update_req_id``.
 
 The update unit takes the head of its queue and searches for the segment through the lookup path, in granted SRAM
 cycles. The slot is locked from this directory search until its last SRAM write and dirty mark. Victim choice and the
-write-back reader skip a locked slot, and also the slot that a search matches in the same cycle, before its lock is
-written. A fill can therefore never take a clean slot while an update rewrites it.
+write-back reader skip a locked slot. Victim choice also skips the slot that a search matches in the same cycle, before
+its lock is written. A write-back read that starts on that slot in the same cycle is allowed, because the update then
+waits until the read has ended, as for a flush. A fill can therefore never take a clean slot while an update rewrites
+it.
 
 The unit applies the update rule of the interface document (section Update rule). It splits the extent into up to three
 extents, extends a neighbour by one page, or deletes an extent that an extension has emptied. It then rewrites the
@@ -357,7 +359,8 @@ turning it off gives a counterexample (``make model-bad``).
    * - pipeline
      - the encoder reserves no group before ``group_open_ack``
    * - pipeline
-     - victim choice and the write-back reader skip the slot that an update's search matches in the same cycle
+     - victim choice skips the slot that an update's search matches in the same cycle, and a write-back read begun on it
+       holds the update until the read ends
    * - pipeline
      - a lookup still waiting at dispatch when the first fill beat of its segment is accepted may be answered RETRY
 
@@ -372,8 +375,9 @@ The models found the following, and the design follows them.
   queued update whose segment fills is never reached by a requester that keeps the interface. The RTL keeps it.
 - The dispatch compare with the update in the dispatch register is needed because a queued update's pending mark
   reaches the directory match one edge after the update enters the queue. The mark must come no later than that.
-- The lock of an update's search is written at the edge after the search, so victim choice and the write-back reader
-  must also skip the slot that the search matches in the same cycle.
+- The lock of an update's search is written at the edge after the search, so victim choice must also skip the slot
+  that the search matches in the same cycle. The write-back reader need not, because an update whose slot is being
+  read waits until the read ends.
 - ``status_victim_ready`` can be 1 when the first beat is taken while an update locks the last clean slot before
   ``group_open`` reaches the bank. The encoder therefore reserves no group before ``group_open_ack``, and the first group
   write then comes four edges or more after the retag, after every lookup that matched the old tag has read its
