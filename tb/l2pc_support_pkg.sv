@@ -191,19 +191,22 @@ package l2pc_support_pkg;
     return pattern_from_starts(rng, starts);
   endfunction
 
-  // Segment of 64 runs whose neighbours are one bit away from continuing the run; the four variants put the
-  // boundary at each bit in each of the eight lanes
+  // Segment of 32 pairs of runs: the first run of pair m ends on a page with bits 0 and m clear, and the second
+  // starts one bit (m) away from continuing it. The eight variants put that boundary in each of the eight lanes.
   function automatic raw_segment make_near_misses(random_source rng, int variant);
     raw_segment raw = new();
-    bit starts[ENTRIES];
-    int run_start[64];
-    foreach (starts[i]) starts[i] = 0;
-    for (int j = 0; j < 64; j++) run_start[j] = j == 0 ? 0 : 16 * j + (3 * j + variant + 4 * (j / 32)) % 8;
-    raw.entry[0] = rng.next();
-    for (int j = 0; j < 64; j++) begin
-      int stop = j == 63 ? ENTRIES : run_start[j + 1];
-      if (j > 0) raw.entry[run_start[j]] = (raw.entry[run_start[j] - 1] + 32'd1) ^ (32'd1 << (j % 32));
-      for (int i = run_start[j] + 1; i < stop; i++) raw.entry[i] = raw.entry[i - 1] + 32'd1;
+    for (int m = 0; m < 32; m++) begin
+      int first = 32 * m;
+      int second = 32 * m + 16 + (3 * m + variant) % 8;
+      logic [31:0] last = rng.next() & ~32'd1 & ~(32'd1 << m);
+      logic [31:0] base = last - 32'(second - first - 1);
+      if (m > 0 && base == raw.entry[first - 1] + 32'd1) begin
+        last = last ^ 32'h4000_0000;
+        base = last - 32'(second - first - 1);
+      end
+      for (int i = first; i < second; i++) raw.entry[i] = base + 32'(i - first);
+      raw.entry[second] = (last + 32'd1) ^ (32'd1 << m);
+      for (int i = second + 1; i < 32 * m + 32; i++) raw.entry[i] = raw.entry[i - 1] + 32'd1;
     end
     return raw;
   endfunction

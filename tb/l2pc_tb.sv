@@ -1729,10 +1729,10 @@ module l2pc_tb;
     wait_quiet(2000);
 
     note("fill_limits: runs one bit away from continuing, and runs that carry across every bit");
-    for (int variant = 0; variant < 4; variant++) fill_pattern(segment_for(3, 7 + variant), make_near_misses(rng, variant));
-    fill_pattern(segment_for(3, 11), make_carries());
-    wait_quiet(1500);
-    for (int k = 7; k < 12; k++) begin
+    for (int variant = 0; variant < 8; variant++) fill_pattern(segment_for(3, 7 + variant), make_near_misses(rng, variant));
+    fill_pattern(segment_for(3, 15), make_carries());
+    wait_quiet(2500);
+    for (int k = 7; k < 16; k++) begin
       if (state_of(segment_for(3, k)).current().count() != 64) fail("pattern: near-miss and carry segments should have 64 extents");
       lookup_pages(segment_for(3, k), 64);
     end
