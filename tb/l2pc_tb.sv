@@ -1798,6 +1798,25 @@ module l2pc_tb;
     bit starts[ENTRIES];
     watchdog_cycles = 30000;
 
+    note("update: OVERFLOW in every bank, of a dirty segment in even banks and of a clean one in odd banks");
+    for (int b = 0; b < 8; b++) fill_pattern(segment_for(b, 40), make_pattern(rng, 63));
+    wait_quiet(1500);
+    for (int b = 0; b < 8; b += 2) make_dirty(segment_for(b, 40));
+    wait_quiet(500);
+    for (int b = 0; b < 8; b++) begin
+      list = state_of(segment_for(b, 40)).current();
+      k = 0;
+      while (list.item[k].length < 3) k++;
+      update(make_lpa(segment_for(b, 40), int'(list.item[k].start) + 1), ~list.ppa_at(int'(list.item[k].start) + 1));
+      lookup(make_lpa(segment_for(b, 40), 7));
+    end
+    wait_quiet(2000);
+    for (int b = 0; b < 8; b++) begin
+      if (state_of(segment_for(b, 40)).possible) fail($sformatf("update that makes 65 extents in bank %0d did not evict", b));
+      lookup(make_lpa(segment_for(b, 40), 9));
+    end
+    wait_quiet(500);
+
     // Segment U: extents of at least eight pages with one four-page extent at 508
     foreach (starts[i]) starts[i] = (i % 64 == 0) || i == 508 || i == 512;
     fill_pattern(u, pattern_from_starts(rng, starts));
