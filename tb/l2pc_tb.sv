@@ -1493,6 +1493,10 @@ module l2pc_tb;
     flush_request(1, 0);
     flush_wait(20000);
     wait_quiet(20000);
+
+    // Look every resident segment up once more after the flush
+    foreach (state[s]) if (state[s].possible) lookup(make_lpa(s, rng.range(0, 1023)));
+    wait_quiet(4000);
     foreach (state[s])
       if (state[s].possible && state[s].dirty()) fail($sformatf("segment %0h still dirty after flushing all", s));
     if (lookup_window.size() > 0) fail("lookups answered during updates were never decided");
@@ -1798,24 +1802,34 @@ module l2pc_tb;
     bit starts[ENTRIES];
     watchdog_cycles = 30000;
 
-    note("update: OVERFLOW in every bank, of a dirty segment in even banks and of a clean one in odd banks");
-    for (int b = 0; b < 8; b++) fill_pattern(segment_for(b, 40), make_pattern(rng, 63));
-    wait_quiet(1500);
-    for (int b = 0; b < 8; b += 2) make_dirty(segment_for(b, 40));
-    wait_quiet(500);
-    for (int b = 0; b < 8; b++) begin
-      list = state_of(segment_for(b, 40)).current();
-      k = 0;
-      while (list.item[k].length < 3) k++;
-      update(make_lpa(segment_for(b, 40), int'(list.item[k].start) + 1), ~list.ppa_at(int'(list.item[k].start) + 1));
-      lookup(make_lpa(segment_for(b, 40), 7));
+    note("update: OVERFLOW in every bank beside a segment that stays, dirty and clean in turn");
+    writeback_mode = READY_BURSTS;
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (round == 0) fill_pattern(segment_for(b, 41), make_pattern(rng, 20));
+        fill_pattern(segment_for(b, 40 + 2 * round), make_pattern(rng, 63));
+      end
+      wait_quiet(3000);
+      for (int b = round; b < 8; b += 2) make_dirty(segment_for(b, 40 + 2 * round));
+      wait_quiet(800);
+      for (int b = 0; b < 8; b++) begin
+        int unsigned victim = segment_for(b, 40 + 2 * round);
+        list = state_of(victim).current();
+        k = 0;
+        while (list.item[k].length < 3) k++;
+        update(make_lpa(victim, int'(list.item[k].start) + 1), ~list.ppa_at(int'(list.item[k].start) + 1));
+      end
+      for (int i = 0; i < 40; i++) lookup(make_lpa(segment_for(i % 8, 40 + 2 * round), 17 * i), 2);
+      wait_quiet(3000);
+      for (int b = 0; b < 8; b++) begin
+        if (state_of(segment_for(b, 40 + 2 * round)).possible)
+          fail($sformatf("update that makes 65 extents in bank %0d did not evict", b));
+        lookup(make_lpa(segment_for(b, 40 + 2 * round), 9));
+        lookup_pages(segment_for(b, 41), 4);
+      end
+      wait_quiet(800);
     end
-    wait_quiet(2000);
-    for (int b = 0; b < 8; b++) begin
-      if (state_of(segment_for(b, 40)).possible) fail($sformatf("update that makes 65 extents in bank %0d did not evict", b));
-      lookup(make_lpa(segment_for(b, 40), 9));
-    end
-    wait_quiet(500);
+    writeback_mode = READY_ALWAYS;
 
     // Segment U: extents of at least eight pages with one four-page extent at 508
     foreach (starts[i]) starts[i] = (i % 64 == 0) || i == 508 || i == 512;
