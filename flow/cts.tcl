@@ -47,6 +47,37 @@ if {$level eq "l2pc_bank"} {
 # Put the repair buffers of placement on the supplies
 global_connect
 
+# Put each buffer that drives only cells of one fence into that fence, so that legalization keeps it beside them
+proc join_fences {} {
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set groups {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set group [[$iterm getInst] getGroup]
+          dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
+        }
+      }
+      if {[dict size $groups] == 1 && ![dict exists $groups ""]} {
+        [lindex [dict values $groups] 0] addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "fences: $joined buffers joined the fences of the cells they drive"
+}
+
 # Find the location of an instance pin in microns
 proc pin_location {iterm} {
   set box [$iterm getBBox]
@@ -111,7 +142,7 @@ if {$level eq "l2pc_bank"} {
   puts "cts: [llength $sram_pins] SRAM clock pins held out of the tree"
 
   # Build the register tree from the pin at the middle of the south edge
-  clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffer_list -sink_clustering_enable -balance_levels \
+  clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffer_list -sink_clustering_enable \
     -dont_use_dummy_load -repair_clock_nets
   set_propagated_clock [all_clocks]
 
@@ -130,8 +161,9 @@ if {$level eq "l2pc_bank"} {
   }
   estimate_parasitics -placement
 
-  # Clock the SRAMs early by the planned offset, adding delay where a branch is too fast. Each SRAM input needs 50 ps
-  # of hold, which the offset gives back to the flops that drive it, and the read paths gain the same time.
+  # Clock the SRAMs early by the planned offset, adding a delay buffer while a branch is more than half a buffer early.
+  # Each SRAM input needs 50 ps of hold, which the offset gives back to the flops that drive it, and the read paths gain
+  # the same time.
   set sram_offset 30.0
   set register_mean [mean_clock_arrival core_clk slow]
   set target [expr {$register_mean - $sram_offset}]
@@ -142,7 +174,7 @@ if {$level eq "l2pc_bank"} {
     set pin_name "[[$iterm getInst] getName]/clk"
     set buffers 0
     set arrival [arrival_at $pin_name]
-    while {$arrival < $target - 8.0 && $buffers < 12} {
+    while {$arrival < $target - 10.0 && $buffers < 12} {
       set driver [[lindex [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0] getInst]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [get_pins $pin_name] \
         -location [pin_location [$driver findITerm Y]] -buffer_name sram_clock_delay -net_name sram_clock_delay_net
@@ -168,9 +200,10 @@ if {$level eq "l2pc_bank"} {
   }
   puts "cts: [llength $bank_pins] bank clock pins held out of the register tree"
 
-  # Build the trees of the top's own registers
-  clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffer_list -sink_clustering_enable -balance_levels \
-    -dont_use_dummy_load -repair_clock_nets
+  # Build the trees of the top's own registers. Keep the buffers off the banks, since a buffer over the middle of a
+  # bank lies 84 um from the nearest row.
+  clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffer_list -sink_clustering_enable \
+    -dont_use_dummy_load -repair_clock_nets -obstruction_aware
   set register_front [$clock_net getITerms]
   set_propagated_clock [all_clocks]
 
@@ -275,6 +308,7 @@ set ::clock_tree_built 1
 source $::env(SDC_FILE)
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+join_fences
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -298,6 +332,7 @@ corner_summary "cts before repair"
 # Repair setup, then hold with a margin for flat timing, at both corners
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+join_fences
 detailed_placement
 check_placement -verbose
 global_connect

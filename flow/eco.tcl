@@ -39,6 +39,37 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 set_thread_count $::env(THREADS)
 
+# Put each buffer that drives only cells of one fence into that fence, so that legalization keeps it beside them
+proc join_fences {} {
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set groups {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set group [[$iterm getInst] getGroup]
+          dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
+        }
+      }
+      if {[dict size $groups] == 1 && ![dict exists $groups ""]} {
+        [lindex [dict values $groups] 0] addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "fences: $joined buffers joined the fences of the cells they drive"
+}
+
 # Time both corners on the routing stage's extracted wires
 read_spef -corner slow $results/6_route.spef
 read_spef -corner fast $results/6_route.spef
@@ -83,6 +114,7 @@ if {$worst < 0} {
       lappend locked $inst
     }
   }
+  join_fences
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -38,8 +38,43 @@ if {$level eq "l2pc_bank"} {
   set max_layer $::env(TOP_MAX_LAYER)
 }
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# Keep a quarter of each layer's tracks free for the detailed router. The top keeps less, since its west edge brings
+# 445 fill and write-back pins into 48 um, and a quarter off there overflowed by one or two tracks a cell.
+set adjustment [expr {$level eq "l2pc_bank" ? 0.25 : 0.15}]
+set_global_routing_layer_adjustment $min_layer-$max_layer $adjustment
 set_thread_count $::env(THREADS)
+
+# Put each buffer that drives only cells of one fence into that fence, so that legalization keeps it beside them
+proc join_fences {} {
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set groups {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set group [[$iterm getInst] getGroup]
+          dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
+        }
+      }
+      if {[dict size $groups] == 1 && ![dict exists $groups ""]} {
+        [lindex [dict values $groups] 0] addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "fences: $joined buffers joined the fences of the cells they drive"
+}
 
 # Report a stage's timing at each corner
 proc write_report {file command} {
@@ -73,6 +108,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
 check_placement -verbose
@@ -84,9 +120,12 @@ write_report $report.global_setup.rpt {
 }
 repair_antennas -iterations 5
 global_connect
+write_db $results/6_global_route.odb
 
 # Route in detail
-detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+# Allow vias inside the SRAMs' M4 pins, whose 24 nm squares the router can't always reach along M4
+detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 \
+  -verbose 1
 check_antennas -report_file $report.antenna.rpt
 
 # Count the router's markers

@@ -47,6 +47,10 @@ $(BANK_DIR)/final.gds: $(BANK_DIR)/stamps/7_finish.md5
 	@$(call openroad_stage,l2pc_bank,finish,$(BANK_SDC))
 	@cat $(BANK_DIR)/reports/7_final_summary.rpt
 
+# The finishing stage writes the final database with the GDS
+$(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/final.gds
+	@test -f $@
+
 # Write a level's views from its final database, one corner a session, with flow/abstract.tcl into a folder of their
 # own, so that the placed bank's views stay as the top's placement read them
 define routed_views
