@@ -123,9 +123,7 @@ global_connect
 write_db $results/6_global_route.odb
 
 # Route in detail
-# Allow vias inside the SRAMs' M4 pins, whose 24 nm squares the router can't always reach along M4
-detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 \
-  -verbose 1
+detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report.antenna.rpt
 
 # Count the router's markers
