@@ -15,8 +15,8 @@ module l2pc_tb;
   // Clocks and resets
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic hresetn = 1'b1;
 
   // Design ports
   logic         lookup_req_valid = 1'b0;
@@ -2883,7 +2883,8 @@ module l2pc_tb;
     tag_base = 32'(rng.range(1, 200000));
     $display("l2pc_tb: run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
 
-    // Apply both resets from time zero
+    // Assert both resets with a falling edge before the first clock edge, so that the synchronizers clear at once
+    #0.2;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     #(minimum_reset_ns() + 3.3);
