@@ -81,6 +81,8 @@ export CUT_PITCH_M8_M9     = 0.114
 # Placement
 export BANK_PLACE_DENSITY = 0.62
 export TOP_PLACE_DENSITY  = 0.55
+export REPAIR_SLEW_MARGIN = 15
+export REPAIR_CAP_MARGIN  = 15
 
 # Scan chains by clock domain, cut along bands of this height
 export SCAN_BAND          = 10.0

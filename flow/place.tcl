@@ -21,6 +21,10 @@ if {$level eq "l2pc_bank"} {
   set density $::env(TOP_PLACE_DENSITY)
 }
 
+# Give each load of a constant its own tie cell, since synthesis leaves one of each for the whole design
+repair_tie_fanout -separation 0 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
+repair_tie_fanout -separation 0 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
+
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
@@ -37,48 +41,57 @@ source flow/scan_stitch.tcl
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
-# Hand the fence the cells that repair left inside it, or over a bank nearer the fence than the bank's far edge,
+# Hand a fence the cells that repair left inside it, or over a bank nearer the fence than the bank's far edge,
 # because the legalizer keeps every other cell out of the fence
-set block [ord::get_db_block]
-set banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend banks [$inst getBBox]
-  }
-}
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region eq "NULL"} {
-    continue
-  }
-  set joined 0
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set banks {}
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock]} {
+      lappend banks [$inst getBBox]
+    }
+  }
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
       continue
     }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach boundary [$region getBoundaries] {
-      set inside [expr {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]}]
-      foreach bank $banks {
-        if {$x > [$bank xMin] && $x < [$bank xMax] && $y > [$bank yMin] && $y < [$bank yMax]} {
-          set to_fence [expr {min(abs($y - [$boundary yMin]), abs($y - [$boundary yMax]))}]
-          set to_far_edge [expr {[$bank yMax] <= [$boundary yMin] ? $y - [$bank yMin] : [$bank yMax] - $y}]
-          set inside [expr {$inside || ($x >= [$boundary xMin] && $x <= [$boundary xMax] && $to_fence < $to_far_edge)}]
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach boundary [$region getBoundaries] {
+        set inside [expr {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]}]
+        foreach bank $banks {
+          if {$x > [$bank xMin] && $x < [$bank xMax] && $y > [$bank yMin] && $y < [$bank yMax]} {
+            set to_fence [expr {min(abs($y - [$boundary yMin]), abs($y - [$boundary yMax]))}]
+            set to_far_edge [expr {[$bank yMax] <= [$boundary yMin] ? $y - [$bank yMin] : [$bank yMax] - $y}]
+            set inside [expr {$inside || ($x >= [$boundary xMin] && $x <= [$boundary xMax] && $to_fence < $to_far_edge)}]
+          }
+        }
+        if {$inside} {
+          $group addInst $inst
+          incr joined
+          break
         }
       }
-      if {$inside} {
-        $group addInst $inst
-        incr joined
-        break
-      }
     }
+    puts "fence [$group getName]: $joined cells joined after repair"
   }
-  puts "fence [$group getName]: $joined cells joined after repair"
 }
+join_fences
+detailed_placement -max_displacement {60 90}
+
+# Repair again what legalizing stretched, then settle the new buffers
+estimate_parasitics -placement
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+join_fences
 detailed_placement -max_displacement {60 90}
 check_placement -verbose
 
@@ -121,11 +134,16 @@ save_image -width 1600 {*}$hidden $results/reports/4_place.png
 
 # Draw the spine between the bank rows closer, where the top's cells are too small for the whole view
 if {$level eq "l2pc_top"} {
+  set block [ord::get_db_block]
   set die [$block getDieArea]
   set middle [expr {([$die yMin] + [$die yMax]) / 2}]
   set spine_bottom [$die yMin]
   set spine_top [$die yMax]
-  foreach bank $banks {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bank [$inst getBBox]
     if {[$bank yMax] < $middle} {
       set spine_bottom [expr {max($spine_bottom, [$bank yMax])}]
     } else {

@@ -83,11 +83,25 @@ foreach {domain chains} $chain_plan {
     set flops [lrange $ordered $start [expr {$end - 1}]]
     set start $end
 
+    # End the chain at whichever end lies nearer its scan output pin
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_out eq "NULL"} {
+      error "no port scan_out\[$chain\]"
+    }
+    set pin [$scan_out getBBox]
+    set distances {}
+    foreach inst [list [lindex $flops 0] [lindex $flops end]] {
+      lassign [$inst getLocation] x y
+      lappend distances [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    }
+    if {[lindex $distances 0] < [lindex $distances 1]} {
+      set flops [lreverse $flops]
+    }
+
     # Connect scan_in to the first flop, each QN to the next SI, the last QN to scan_out
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-      error "no port scan_in\[$chain\] or scan_out\[$chain\]"
+    if {$scan_in eq "NULL"} {
+      error "no port scan_in\[$chain\]"
     }
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
