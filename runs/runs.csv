@@ -6,3 +6,8 @@ top_clock_trunk_trial,l2pc_top,global route (stopped before detailed route),-0.2
 bank_route,l2pc_bank,detailed route (extracted),-0.0426,-0.0674,0.0054,0,0,9884,a2790ee
 bank_eco_extracted_in_session,l2pc_bank,timing ECO (stopped at 1027610 router markers),-0.0426,-0.0674,0.0054,0,,,a2790ee
 bank_finish,l2pc_bank,GDS,0.0030,0.0,0.0049,0,0,9921,0e2b588
+bank_second_clock_tree,l2pc_bank,clock tree,0.0482,0.0,0.0100,,,9948,6fa5a50
+bank_second_route,l2pc_bank,global route (DRT-0255 in detailed route),0.0135,0.0,0.0098,0,,,6fa5a50
+bank_second_route_via_in_pin,l2pc_bank,global route (DRT-0073 in detailed route),0.0135,0.0,0.0098,0,,,89e1512
+top_clock_tree,l2pc_top,clock tree,-0.0652,-0.1559,-0.0147,,,,89e1512
+top_route_quarter_tracks,l2pc_top,global route (overflow),,,,442,,,89e1512
