@@ -11,3 +11,4 @@ bank_second_route,l2pc_bank,global route (DRT-0255 in detailed route),0.0135,0.0
 bank_second_route_via_in_pin,l2pc_bank,global route (DRT-0073 in detailed route),0.0135,0.0,0.0098,0,,,89e1512
 top_clock_tree,l2pc_top,clock tree,-0.0652,-0.1559,-0.0147,,,,89e1512
 top_route_quarter_tracks,l2pc_top,global route (overflow),,,,442,,,89e1512
+top_route,l2pc_top,global route (stopped in hold repair),-0.2128,-11.9458,-0.2493,0,,,89e1512

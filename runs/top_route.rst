@@ -60,3 +60,17 @@ Timing on the global routes fell far below the clock tree stage, with 334 slew v
 
 Repair of slew (517 buffers) and setup brought the slow corner to -212.8 ps over 73 endpoints (``fill_ready``,
 ``record_bank``, ``record_segment``, all fed from the fill port's inputs at the congested west edge).
+
+The worst path at global route runs from ``u_bank0/writeback_data[16]`` to the first stage of the write-back chain. The
+bank's output drives 104 fF of global route (a slew of 1,687 ps, 897 ps in the bank's arc and 1,177 ps in the AO222),
+since the route from the north-west bank to the chain detours around the congested west end::
+
+   1  104.0 1686.8  897.4 1253.8 ^ u_bank0/writeback_data[16] (l2pc_bank)
+   1   11.8  132.5 1177.0 2430.8 ^ _21442_/Y (AO222x2_ASAP7_75t_R)
+                           -889.9   slack (VIOLATED)
+
+Hold repair at global route then found 820 endpoints (-249.3 ps at ``u_registers.counter[62]/SI``) and had not
+finished its first iteration after 15 minutes on one thread, so the run was stopped before detailed routing. The top
+was neither routed in detail nor finished. What it needs first is room at the west edge (the fence and the fill pins),
+then a lower clock latency: the bank's 291 ps of insertion and the 336 ps trunk put every top register at about 630 ps,
+and the derates on that latency are what the hold repair and the reset bound pay for.
