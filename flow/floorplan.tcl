@@ -252,7 +252,10 @@ if {$level eq "l2pc_bank"} {
   if {[llength $extent_srams] != 4 || [llength $pivot_srams] != 2} {
     error "expected four extent and two pivot SRAMs, found [llength $extent_srams] and [llength $pivot_srams]"
   }
-  set extent_bottom [expr {$core_top - $extent_height}]
+  # Put the SRAMs' bottom edges on the M4 track grid, because their pins are M4 stubs and a half-track offset leaves
+  # some of them without an access point (DRT-0255 in detailed route)
+  set m4_pitch 0.048
+  set extent_bottom [expr {floor(($core_top - $extent_height) / $m4_pitch + 1e-9) * $m4_pitch}]
   set pair_gap [expr {($core_width - 4 * $extent_width) / 2}]
   set extent_x [list \
     $core_left \
@@ -264,7 +267,7 @@ if {$level eq "l2pc_bank"} {
   }
 
   # Face the pivot SRAMs at the middle, under the extent SRAMs
-  set pivot_bottom [expr {$extent_bottom - $::env(BANK_PIVOT_DROP) - $pivot_height}]
+  set pivot_bottom [expr {floor(($extent_bottom - $::env(BANK_PIVOT_DROP) - $pivot_height) / $m4_pitch + 1e-9) * $m4_pitch}]
   set pivot_gap $::env(BANK_PIVOT_GAP)
   set pivot_x [list \
     [expr {$middle - $pivot_gap / 2 - $pivot_width}] \
