@@ -46,8 +46,11 @@ One SDC file serves both modes. It reads the mode from the environment variable 
 with both left free, as the flow does, so that shift paths get hold repair. The bank's timing views are written from a
 copy of its SDC without ``set_driving_cell``, because the timing model would otherwise count the driver into every arc.
 
-The flow now ends at placement, and the bank's abstract is written from the placed bank. The routed layout (GDS), the
-extracted parasitics (SPEF), the final netlists of both levels and the top's own LEF and Liberty are not built yet.
+The later stages (``bank-cts`` to ``bank-finish``, ``top-cts`` to ``top-finish``) write ``build/LEVEL/final.odb``, its
+DEF, ``final.v``, ``final.sdc``, the SPEF and ``final.gds``, and ``views`` collects the hand-off views of both levels in
+``build/views/``. So far the bank has reached GDS only from an RTL older than the current one, and the top has not been
+routed, so no final view of the top exists yet. The top's placement reads the bank's abstract written from the placed
+bank.
 
 Outline
 -------
