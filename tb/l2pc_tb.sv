@@ -210,6 +210,11 @@ module l2pc_tb;
   int update_accepts = 0;
   int update_stall_cycles = 0;
 
+  // Lookup answers of one watched segment, by status
+  bit watch_on = 0;
+  int unsigned watch_segment = 0;
+  int watch_answers[4] = '{default: 0};
+
   // Flush expectations: segment and the version it must have written
   typedef struct {
     int unsigned segment;
@@ -389,6 +394,11 @@ module l2pc_tb;
       fail("writeback beat changed or withdrawn before it was accepted");
     writeback_waiting = writeback_valid && !writeback_ready;
     writeback_held = now;
+
+    // Check the header mark on every offered beat, taken or not
+    if (writeback_valid && writeback_first != !writeback_active)
+      fail_kind("writeback_first", $sformatf("writeback_first is %0d on a beat that is %s", writeback_first,
+                                             writeback_active ? "not a header" : "a header"));
     if (!(writeback_valid && writeback_ready)) return;
 
     if (trace) note($sformatf("write-back beat first %0d last %0d data %032h", writeback_first, writeback_last,
@@ -837,6 +847,7 @@ module l2pc_tb;
     st = state_of(segment_of(entry.lpa));
     bank = bank_of(segment_of(entry.lpa));
     reason = "while its segment is filling";
+    if (watch_on && segment_of(entry.lpa) == watch_segment) watch_answers[lookup_rsp_status]++;
 
     // Take a lookup accepted at the edge that drives the fill status as accepted at either side of it
     if (entry.retry_for_fill && st.fill_done == entry.accept + 1 && st.fill_open == 0) begin
@@ -1432,6 +1443,67 @@ module l2pc_tb;
     fail($sformatf("segment %0h has no extent to extend", segment));
   endtask
 
+  // Segment whose first sixteen entries are runs of one, so that its first groups close on beats 1 and 2
+  function automatic raw_segment make_early_groups();
+    bit starts[ENTRIES];
+    foreach (starts[i]) starts[i] = (i <= 16);
+    return pattern_from_starts(rng, starts);
+  endfunction
+
+  task automatic watch_start(input int unsigned segment);
+    watch_segment = segment;
+    watch_answers = '{default: 0};
+    watch_on = 1;
+  endtask
+
+  // Overflow a dirty 63-extent segment with the write-back held, and check its lookups before and after
+  task automatic overflow_dirty(input int unsigned segment);
+    segment_state st = state_of(segment);
+    extent_list list;
+    int split = -1;
+    int writebacks_before;
+    logic [31:0] lpa;
+
+    // Dirty it without changing its extent count
+    make_dirty(segment);
+    wait_quiet(500);
+    list = st.current();
+    for (int k = 0; k < list.count() && split < 0; k++) if (list.item[k].length >= 3) split = k;
+    if (!st.dirty() || list.count() != MAX_EXTENTS - 1 || split < 0) begin
+      fail($sformatf("segment %0h is not a dirty 63-extent segment with an extent to split", segment));
+      return;
+    end
+
+    // Split one extent into three while writeback_ready is low
+    writebacks_before = writebacks_of.exists(segment) ? writebacks_of[segment] : 0;
+    writeback_mode = READY_LOW;
+    lpa = make_lpa(segment, int'(list.item[split].start) + 1);
+    update(lpa, list.item[split].ppa + 32'h0080_0000);
+    while (st.outstanding == 0) @(posedge core_clk);
+    cycles(2);
+    watch_start(segment);
+    for (int k = 0; k < 6; k++) lookup(make_lpa(segment, rng.range(0, ENTRIES - 1)), 3);
+    while (lookup_queue.size() > 0 || lookup_req_valid || lookup_expect.size() > 0) @(posedge core_clk);
+    cycles(40);
+    if (st.outstanding == 0) fail($sformatf("update %08h answered while its write-back was held", lpa));
+    if (watch_answers[LOOKUP_RETRY] != 6)
+      fail($sformatf("segment %0h under eviction: %0d of 6 lookups answered RETRY", segment, watch_answers[LOOKUP_RETRY]));
+
+    // Release the write-back, then the segment must miss
+    writeback_mode = READY_ALWAYS;
+    wait_quiet(1000);
+    if (!last_update_status.exists(lpa) || last_update_status[lpa] != UPDATE_OVERFLOW)
+      fail($sformatf("update %08h of a 63-extent segment not answered OVERFLOW", lpa));
+    if (!writebacks_of.exists(segment) || writebacks_of[segment] != writebacks_before + 1)
+      fail($sformatf("dirty segment %0h not written back once on OVERFLOW", segment));
+    watch_start(segment);
+    for (int k = 0; k < 4; k++) lookup(make_lpa(segment, rng.range(0, ENTRIES - 1)));
+    wait_quiet(200);
+    if (watch_answers[LOOKUP_MISS] != 4)
+      fail($sformatf("segment %0h after its eviction: %0d of 4 lookups answered MISS", segment, watch_answers[LOOKUP_MISS]));
+    watch_on = 0;
+  endtask
+
   function automatic int unsigned random_resident(int bank);
     int unsigned choice[$];
     foreach (state[s]) if (state[s].possible && (bank < 0 || bank_of(s) == bank)) choice.push_back(s);
@@ -1711,7 +1783,7 @@ module l2pc_tb;
     int unsigned extra;
     logic [31:0] lpa;
     logic [31:0] ppa;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
 
     note("fill_limits: 63, 64 and 65 extents, 1024 runs, one wrapping run");
     fill_pattern(s63, make_pattern(rng, 63));
@@ -1784,6 +1856,66 @@ module l2pc_tb;
     lookup_pages(extra, 30);
     probe_bank(4);
     wait_quiet(2000);
+
+    note("fill_limits: OVERFLOW of a dirty segment in every slot of bank 0");
+    for (int i = 0; i < SLOTS; i++) fill_pattern(segment_for(0, 40 + i), make_pattern(rng, MAX_EXTENTS - 1));
+    wait_quiet(SLOTS * 140 + 500);
+    for (int i = 0; i < SLOTS; i++) overflow_dirty(segment_for(0, 40 + i));
+
+    // Refill an evicted segment into a lower slot, so that the next victim is an invalid slot that still holds its tag
+    note("fill_limits: fills of bank 0 while updates search a tag also left in its invalid victim slot");
+    for (int round = 0; round < 6; round++) begin
+      int unsigned again = segment_for(0, 41 + 2 * round);
+      int unsigned fresh = segment_for(0, 80 + round);
+      fill_pattern(again, make_pattern(rng, 10));
+      wait_quiet(500);
+      for (int k = 0; k < 12; k++) update(make_lpa(again, 64 * k + round), rng.next());
+      cycles(2 + 3 * round);
+      fill_pattern(fresh, make_early_groups());
+      wait_quiet(3000);
+      if (last_fill_span != BEATS)
+        fail($sformatf("fill of segment %0h took %0d cycles with invalid slots in its bank", fresh, last_fill_span));
+    end
+
+    // Fill bank 0 up, dirty its lowest clean slots, and search a tag one bit away from the next victim's
+    note("fill_limits: fills of a full bank 0 while updates search a tag near its victim's");
+    begin
+      int unsigned victim_segment = segment_for(0, 83);
+      int unsigned near = victim_segment ^ (32'h20 << 3);
+      int index = 0;
+      if (!state_of(near).possible) begin
+        fill_pattern(near, make_pattern(rng, 10));
+        wait_quiet(500);
+      end
+      while (bank_resident[0] < SLOTS) begin
+        if (segment_for(0, 90 + index) != near) begin
+          fill_pattern(segment_for(0, 90 + index), make_pattern(rng, 10));
+          wait_quiet(500);
+        end
+        index++;
+      end
+      for (int round = 0; round < 3; round++) make_dirty(segment_for(0, 80 + round));
+      wait_quiet(1000);
+      for (int round = 0; round < 4; round++) begin
+        int unsigned fresh = segment_for(0, 120 + round);
+        for (int k = 0; k < 16; k++) begin
+          int offset = 64 * k + 7 * round;
+          update(make_lpa(near, offset), page_of(near, offset));
+        end
+        cycles(2 + 3 * round);
+        fill_pattern(fresh, make_early_groups());
+        wait_quiet(3000);
+        if (last_fill_span != BEATS)
+          fail($sformatf("fill of segment %0h took %0d cycles with clean slots in its bank", fresh, last_fill_span));
+        fill(victim_segment);
+        wait_quiet(1000);
+      end
+    end
+
+    // Every segment filled into bank 0 must still be resident
+    probe_bank(0);
+    for (int round = 0; round < 6; round++) lookup_pages(segment_for(0, 80 + round), 8);
+    wait_quiet(1000);
     finish_run();
   endtask
 
