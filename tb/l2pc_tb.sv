@@ -1489,13 +1489,17 @@ module l2pc_tb;
     if (watch_answers[LOOKUP_RETRY] != 6)
       fail($sformatf("segment %0h under eviction: %0d of 6 lookups answered RETRY", segment, watch_answers[LOOKUP_RETRY]));
 
-    // Release the write-back, then the segment must miss
+    // Flush everything during the eviction, and release the write-back
+    flush_request(1, 0);
     writeback_mode = READY_ALWAYS;
+    flush_wait(2000);
     wait_quiet(1000);
     if (!last_update_status.exists(lpa) || last_update_status[lpa] != UPDATE_OVERFLOW)
       fail($sformatf("update %08h of a 63-extent segment not answered OVERFLOW", lpa));
     if (!writebacks_of.exists(segment) || writebacks_of[segment] != writebacks_before + 1)
       fail($sformatf("dirty segment %0h not written back once on OVERFLOW", segment));
+
+    // Look the evicted segment up
     watch_start(segment);
     for (int k = 0; k < 4; k++) lookup(make_lpa(segment, rng.range(0, ENTRIES - 1)));
     wait_quiet(200);
@@ -1862,47 +1866,34 @@ module l2pc_tb;
     wait_quiet(SLOTS * 140 + 500);
     for (int i = 0; i < SLOTS; i++) overflow_dirty(segment_for(0, 40 + i));
 
-    // Refill an evicted segment into a lower slot, so that the next victim is an invalid slot that still holds its tag
-    note("fill_limits: fills of bank 0 while updates search a tag also left in its invalid victim slot");
+    // Each slot of bank 0 is now invalid and still holds the tag of its evicted segment. Updates to that segment are
+    // answered MISS one a cycle, and each searches its tag, which must not hold a fill that takes the slot.
+    note("fill_limits: fills of bank 0 while updates search the tag left in its invalid victim slot");
     for (int round = 0; round < 6; round++) begin
-      int unsigned again = segment_for(0, 41 + 2 * round);
+      int unsigned evicted = segment_for(0, 40 + round);
       int unsigned fresh = segment_for(0, 80 + round);
-      fill_pattern(again, make_pattern(rng, 10));
-      wait_quiet(500);
-      for (int k = 0; k < 12; k++) update(make_lpa(again, 64 * k + round), rng.next());
-      cycles(2 + 3 * round);
+      for (int k = 0; k < 48; k++) update(make_lpa(evicted, 16 * k + round), rng.next());
+      cycles(6 + round);
       fill_pattern(fresh, make_early_groups());
       wait_quiet(3000);
       if (last_fill_span != BEATS)
         fail($sformatf("fill of segment %0h took %0d cycles with invalid slots in its bank", fresh, last_fill_span));
     end
 
-    // Fill bank 0 up, dirty its lowest clean slots, and search a tag one bit away from the next victim's
+    // Fill bank 0 up, dirty its seven lowest slots, and search a tag one bit away from the next victim's
     note("fill_limits: fills of a full bank 0 while updates search a tag near its victim's");
+    for (int i = 0; i < 10; i++) fill_pattern(segment_for(0, 90 + i), make_pattern(rng, 10));
+    wait_quiet(2000);
+    for (int round = 0; round < 6; round++) make_dirty(segment_for(0, 80 + round));
+    make_dirty(segment_for(0, 90));
+    wait_quiet(1000);
     begin
-      int unsigned victim_segment = segment_for(0, 83);
+      int unsigned victim_segment = segment_for(0, 91);
       int unsigned near = victim_segment ^ (32'h20 << 3);
-      int index = 0;
-      if (!state_of(near).possible) begin
-        fill_pattern(near, make_pattern(rng, 10));
-        wait_quiet(500);
-      end
-      while (bank_resident[0] < SLOTS) begin
-        if (segment_for(0, 90 + index) != near) begin
-          fill_pattern(segment_for(0, 90 + index), make_pattern(rng, 10));
-          wait_quiet(500);
-        end
-        index++;
-      end
-      for (int round = 0; round < 3; round++) make_dirty(segment_for(0, 80 + round));
-      wait_quiet(1000);
-      for (int round = 0; round < 4; round++) begin
+      for (int round = 0; round < 4 && !state_of(near).possible; round++) begin
         int unsigned fresh = segment_for(0, 120 + round);
-        for (int k = 0; k < 16; k++) begin
-          int offset = 64 * k + 7 * round;
-          update(make_lpa(near, offset), page_of(near, offset));
-        end
-        cycles(2 + 3 * round);
+        for (int k = 0; k < 48; k++) update(make_lpa(near, 16 * k + round), rng.next());
+        cycles(6 + round);
         fill_pattern(fresh, make_early_groups());
         wait_quiet(3000);
         if (last_fill_span != BEATS)
