@@ -11,7 +11,7 @@ of the hardened partition `l2pc_bank`, 48 SRAM macros in all.
 
 ## Targets and results
 
-Figures come from the runs named in the table, on commit 785b7f1 unless the run names another. Runs are recorded in
+Figures come from the runs named in the table, on commit 29d0b6f unless the run names another. Runs are recorded in
 `runs/` (`runs.csv` and a record for each run that decided something).
 
 | target | limit | measured | run |
@@ -42,8 +42,8 @@ Closed:
 - Specification, interface, integration notes and the design review table, with the second review's six cases settled.
 - RTL of both levels at full size, eight banks of 16 slots and 48 SRAM macros.
 - Murphi models of the slot protocol and of the bank pipeline (`make model`, outside CI).
-- Self-checking testbench: twelve runs, all passing on the RTL; coverage passes at both levels; mutants pass at the
-  top (27 of 30, control 17 of 20).
+- Self-checking testbench: twelve runs, all passing on the RTL in 12.5 s; coverage passes at both levels; mutants pass
+  at the top (27 of 30, control 17 of 20) and with the bank alone mutated (26 of 30, control 17 of 20).
 - Constraints of both levels in modes `func` and `shift`, sign-off configurations, CI (`make test`).
 - Flow through placement at both levels, within the trial target of -50 ps at the slow corner.
 - Own checks: scan shift simulation through all 20 chains on the placed netlists, four-state reset simulation, the
@@ -51,11 +51,11 @@ Closed:
 
 Open:
 
-- The bank's layout from the current RTL is being rebuilt to GDS; the routed bank in the picture and in the table is
-  from commit 0e2b588, whose bank RTL is older than 3c3f626.
-- The top's clock tree misses setup on the reset input and hold on the lookup inputs, and its global route overflows
-  at the west edge of the spine unless a larger share of tracks is used; it has not been routed.
-- Bank mutants: 24 of 30 caught (85% needed).
+- The bank's layout from the current RTL is being rebuilt to GDS after a floorplan fix (commit 3df7f5a put the SRAMs
+  back on the M4 track grid); the routed bank in the picture and in the table is from commit 0e2b588, whose bank RTL
+  is older than 3c3f626.
+- The top's clock tree misses setup by 65 ps on the reset input and hold by 15 ps on the lookup inputs, and its global
+  route converges only with a smaller track reserve at the west edge of the spine; it has not been detail-routed.
 - IR drop, power, DRC, LVS, flat timing with parasitics and the record row need the routed levels.
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
 - The locked limits give `cells = 44000` for the bank and `34000` for the top, twice the planned sizes of the
