@@ -153,7 +153,9 @@ if {$level eq "l2pc_bank"} {
     if {[$inst getOrient] ne $wanted} {
       fail "extent SRAM [$inst getName] is [$inst getOrient], the pairs need $wanted"
     }
-    if {[[$inst getBBox] yMax] != [$core yMax]} {
+    # Allow less than one M4 pitch, because the floorplan drops each SRAM onto the M4 track grid for pin access
+    set edge_gap [expr {[$core yMax] - [[$inst getBBox] yMax]}]
+    if {$edge_gap < 0 || $edge_gap >= round(0.048 * [[ord::get_db_block] getDbUnitsPerMicron])} {
       fail "extent SRAM [$inst getName] does not stand on the north edge of the core"
     }
   }
