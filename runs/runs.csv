@@ -12,3 +12,4 @@ bank_second_route_via_in_pin,l2pc_bank,global route (DRT-0073 in detailed route)
 top_clock_tree,l2pc_top,clock tree,-0.0652,-0.1559,-0.0147,,,,89e1512
 top_route_quarter_tracks,l2pc_top,global route (overflow),,,,442,,,89e1512
 top_route,l2pc_top,global route (stopped in hold repair),-0.2128,-11.9458,-0.2493,0,,,89e1512
+bank_third_route,l2pc_bank,detailed route (extracted; ECO running at landing),-0.0516,,0.0065,0,0,,3df7f5a
