@@ -6,7 +6,7 @@ floorplan stood every SRAM half an M4 pitch off the track grid (bottom edges at 
 1337.5 pitches of 0.048 um). The floorplan now drops each SRAM's bottom edge onto the grid (83.376 and 64.176 um, commit
 3df7f5a), and the floorplan check allows the 24 nm that this leaves below the core's north edge (commit 9344f12).
 
-The third build ran from synthesis to the timing ECO with 8 threads, on the bank RTL of commit 8db634f::
+The third build ran from the floorplan to the timing ECO with 8 threads, on the bank RTL of commit 8db634f::
 
    placement: worst slack max 139.1 ps, failing setup endpoints 0, 52% utilization
    cts slow: setup -4.8 ps, tns -4.8 ps, hold 21.7 ps
