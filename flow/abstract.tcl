@@ -1,4 +1,5 @@
-# Bank abstract at one corner
+# Abstract of a level at one corner: its timing view, and at the slow corner its layout view
+set level $::env(LEVEL)
 set results $::env(RESULTS)
 set corner $::env(CORNER)
 file mkdir $results/abstract
@@ -27,10 +28,27 @@ close $sdc_file
 read_sdc $view_sdc
 
 # Write the timing view, then the layout view once
+# Time a routed database on its extracted wires, a placed one on estimates
 source $::env(RC_TCL)
-estimate_parasitics -placement
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name l2pc_bank_$corner -cell_name l2pc_bank $results/abstract/l2pc_bank_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $results/abstract/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/abstract/l2pc_bank.lef
+  write_abstract_lef -bloat_occupied_layers $results/abstract/$level.lef.raw
+  # Let the top mirror the block about the x axis (the south row of banks stands MX)
+  set lef_file [open $results/abstract/$level.lef.raw]
+  set text [read $lef_file]
+  close $lef_file
+  set count [regsub -line {^(\s*)(SIZE [^\n]*;)$} $text "\\1\\2\n\\1SYMMETRY X Y ;" text]
+  if {$count != 1} {
+    error "abstract: found $count SIZE lines in $level.lef.raw, expected one"
+  }
+  set lef_file [open $results/abstract/$level.lef w]
+  puts -nonewline $lef_file $text
+  close $lef_file
+  file delete $results/abstract/$level.lef.raw
 }

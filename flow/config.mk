@@ -1,5 +1,8 @@
 # Flow settings by stage
 
+# Settings of one level only
+include flow/config_bank.mk flow/config_top.mk
+
 # Kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -37,25 +40,6 @@ export BANK_RTL         = $(sort $(wildcard rtl/l2pc_bank*.sv)) rtl/l2pc_sram_25
                           rtl/l2pc_clock_gate.sv rtl/l2pc_sync.sv rtl/l2pc_reset_sync.sv
 export TOP_RTL          = $(filter-out $(wildcard rtl/l2pc_bank*.sv),$(sort $(wildcard rtl/*.sv)))
 
-# Floorplan of the bank
-export BANK_UTILIZATION   = 0.52
-export BANK_ASPECT        = 1.54
-export BANK_PAIR_GAP_MIN  = 12.0
-export BANK_HOLD_BAND     = 4.0
-export BANK_HOLD_DENSITY  = 50
-export BANK_PIVOT_DROP    = 8.0
-export BANK_PIVOT_GAP     = 10.0
-export BANK_MIN_LAYER     = M2
-export BANK_MAX_LAYER     = M6
-
-# Floorplan of the top
-export TOP_NORTH_STRIP    = 10.0
-export TOP_SOUTH_STRIP    = 6.0
-export TOP_CHANNEL        = 12.0
-export TOP_SPINE          = 50.0
-export TOP_MIN_LAYER      = M2
-export TOP_MAX_LAYER      = M7
-
 # Rows and taps
 export TAP_CELL     = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
@@ -66,25 +50,21 @@ export SUPPLY_V            = 0.7
 export EXTENT_SRAM_MW      = 3.0
 export PIVOT_SRAM_MW       = 0.5
 export CELL_UW             = 1.5
-export BANK_IR_PCT         = 1.0
 export M5_OHM_UM_MIN_WIDTH = 19.3
 export RAIL_OHM_UM         = 27.9
-export BANK_M5_WIDTH       = 0.12
-export BANK_M6_WIDTH       = 0.288
-export TOP_M5_PITCH        = 10.8
-export TOP_M6_PITCH        = 10.8
-export TOP_M7_PITCH        = 10.8
-export TOP_MESH_PITCH      = 40.0
 export CUT_PITCH_M6_M7     = 0.078
 export CUT_PITCH_M8_M9     = 0.114
 
 # Placement
-export BANK_PLACE_DENSITY = 0.62
-export TOP_PLACE_DENSITY  = 0.55
 export REPAIR_SLEW_MARGIN = 15
 export REPAIR_CAP_MARGIN  = 15
 
+# Routing and timing ECO: margins over the global-route and estimated wires, which read low against extraction
+export ROUTE_SETUP_MARGIN_PS = 40
+export ECO_SETUP_MARGIN_PS   = 20
+export ECO_HOLD_MARGIN_PS    = 10
+export ECO_SLEW_MARGIN       = 10
+export ECO_ROUNDS            = 3
+
 # Scan chains by clock domain, cut along bands of this height
 export SCAN_BAND          = 10.0
-export BANK_SCAN_CHAINS   = core_clk {0 1}
-export TOP_SCAN_CHAINS    = core_clk {16 17 18} hclk {19}

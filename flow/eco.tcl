@@ -3,7 +3,11 @@ set level $::env(LEVEL)
 set results $::env(RESULTS)
 file mkdir $results/reports
 
-read_db $results/6_route.odb
+# One round a session: read ECO_IN (database and its extracted wires), write ECO_OUT. The make rule runs up to
+# ECO_ROUNDS rounds, each on the last one's result, until a round reports "eco: met".
+set eco_in $results/$::env(ECO_IN)
+set eco_out $results/$::env(ECO_OUT)
+read_db $eco_in.odb
 set block [ord::get_db_block]
 
 # Read the cells and macros at both corners
@@ -71,8 +75,8 @@ proc join_fences {} {
 }
 
 # Time both corners on the routing stage's extracted wires
-read_spef -corner slow $results/6_route.spef
-read_spef -corner fast $results/6_route.spef
+read_spef -corner slow $eco_in.spef
+read_spef -corner fast $eco_in.spef
 proc corner_slacks {label} {
   set slacks {}
   foreach corner {slow fast} {
@@ -100,9 +104,11 @@ if {$worst < 0} {
   }
   # Leave out the moves that rewire cells in place (pin swaps, cloning, buffer removal), whose routes would go stale
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+  # The new wires are estimated from global routes, which read low against extraction, hence the margins
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 40
 
   # Legalize the new and resized cells only, so that the routes of the others stay valid
   set locked {}
@@ -143,12 +149,21 @@ if {$worst < 0} {
   global_connect
 }
 
-# Save, then extract the result for the report, since extraction drops the router's patches
-write_db $results/6_eco.odb
+# Save, then extract the result, since extraction drops the router's patches
+write_db $eco_out.odb
 if {$worst < 0} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $results/6_eco.spef
-  read_spef -corner slow $results/6_eco.spef
-  read_spef -corner fast $results/6_eco.spef
-  corner_slacks "after the ECO"
+  write_spef $eco_out.spef
+  read_spef -corner slow $eco_out.spef
+  read_spef -corner fast $eco_out.spef
+  set worst [corner_slacks "after the ECO"]
+  set slew_slack [sta::max_slew_check_slack]
+  set capacitance_slack [sta::max_capacitance_check_slack]
+  puts [format "eco: after the ECO: slew slack %.1f ps, capacitance slack %.2f fF" $slew_slack $capacitance_slack]
+  if {$slew_slack < 0 || $capacitance_slack < 0} {
+    set worst [expr {min($worst, -1.0)}]
+  }
+} else {
+  file copy -force $eco_in.spef $eco_out.spef
 }
+puts [expr {$worst >= 0 ? "eco: met" : "eco: not met"}]

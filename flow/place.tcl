@@ -154,4 +154,6 @@ if {$level eq "l2pc_top"} {
   set area [list 0 [expr {($spine_bottom - 10 * $dbu) / $dbu}] [expr {[$die xMax] / $dbu}] [expr {($spine_top + 10 * $dbu) / $dbu}]]
   save_image -area $area -width 4000 {*}$hidden $results/reports/4_place_spine.png
 }
+# Put the buffers that repair added on the supply nets
+global_connect
 write_db $results/4_place.odb

@@ -104,8 +104,10 @@ estimate_parasitics -global_routing
 corner_summary "global route"
 
 # Repair what the routes changed, then protect gates from antennas
+# Extraction reads about 60 ps worse than the global routes at the slow corner (runs/bank_route_third.rst: +8.1 ps at
+# global route, -51.6 ps extracted), so setup repair here aims above zero by ROUTE_SETUP_MARGIN_PS.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 join_fences

@@ -8,6 +8,8 @@ TOP_SDC  ?= constraints/l2pc_top.sdc
 BANK_ABSTRACT = $(BANK_DIR)/abstract/l2pc_bank.lef $(BANK_DIR)/abstract/l2pc_bank_slow.lib $(BANK_DIR)/abstract/l2pc_bank_fast.lib
 
 FLOW_COMMON = flow/config.mk
+BANK_COMMON = $(FLOW_COMMON) flow/config_bank.mk
+TOP_COMMON  = $(FLOW_COMMON) flow/config_top.mk
 
 .PHONY: bank top bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
         top-synth top-floorplan top-pdn top-place flow-clean-bank flow-clean-top
@@ -47,56 +49,58 @@ openroad_stage = set -o pipefail; mkdir -p $(BUILD)/$(1)/logs; \
   openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2)$(5).log > /dev/null
 
 # Bank stages
-$(eval $(call stamp,$(BANK_DIR)/stamps/1_synth.md5,$(BANK_RTL) flow/synth.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/1_synth.md5,$(BANK_RTL) flow/synth.tcl $(BANK_COMMON)))
 $(BANK_DIR)/1_synth.v: $(BANK_DIR)/stamps/1_synth.md5
 	@echo "l2pc_bank: synthesis"
 	@$(call yosys_stage,l2pc_bank,synth,$(BANK_RTL),)
 	@tail -n 4 $(BANK_DIR)/1_synth_cells.rpt
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/2_floorplan.md5,$(BANK_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/2_floorplan.md5,$(BANK_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl $(BANK_COMMON)))
 $(BANK_DIR)/2_floorplan.odb: $(BANK_DIR)/stamps/2_floorplan.md5
 	@echo "l2pc_bank: floorplan"
 	@$(call openroad_stage,l2pc_bank,floorplan,$(BANK_SDC))
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/3_pdn.md5,$(BANK_DIR)/2_floorplan.odb flow/pdn.tcl flow/libraries.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/3_pdn.md5,$(BANK_DIR)/2_floorplan.odb flow/pdn.tcl flow/libraries.tcl $(BANK_COMMON)))
 $(BANK_DIR)/3_pdn.odb: $(BANK_DIR)/stamps/3_pdn.md5
 	@echo "l2pc_bank: power grid"
 	@$(call openroad_stage,l2pc_bank,pdn,$(BANK_SDC))
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/4_place.md5,$(BANK_DIR)/3_pdn.odb $(BANK_SDC) flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/4_place.md5,$(BANK_DIR)/3_pdn.odb $(BANK_SDC) flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl $(BANK_COMMON)))
 $(BANK_DIR)/4_place.odb: $(BANK_DIR)/stamps/4_place.md5
 	@echo "l2pc_bank: placement"
 	@$(call openroad_stage,l2pc_bank,place,$(BANK_SDC))
 	@cat $(BANK_DIR)/reports/4_place_summary.rpt
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/5_abstract.md5,$(BANK_DIR)/4_place.odb $(BANK_SDC) flow/abstract.tcl flow/libraries.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/5_abstract.md5,$(BANK_DIR)/4_place.odb $(BANK_SDC) flow/abstract.tcl flow/libraries.tcl $(BANK_COMMON)))
 $(BANK_DIR)/abstract/l2pc_bank.lef: $(BANK_DIR)/stamps/5_abstract.md5
 	@echo "l2pc_bank: abstract at the slow corner"
 	@$(call openroad_stage,l2pc_bank,abstract,$(BANK_SDC),CORNER=slow,_slow)
+	@echo "l2pc_bank: abstract at the typical corner"
+	@$(call openroad_stage,l2pc_bank,abstract,$(BANK_SDC),CORNER=typical FAST_LIBS="$(TYPICAL_LIBS)",_typical)
 	@echo "l2pc_bank: abstract at the fast corner"
 	@$(call openroad_stage,l2pc_bank,abstract,$(BANK_SDC),CORNER=fast,_fast)
 	@ls $(BANK_ABSTRACT)
 
-$(BANK_DIR)/abstract/l2pc_bank_slow.lib $(BANK_DIR)/abstract/l2pc_bank_fast.lib: $(BANK_DIR)/abstract/l2pc_bank.lef ;
+$(BANK_DIR)/abstract/l2pc_bank_slow.lib $(BANK_DIR)/abstract/l2pc_bank_typical.lib $(BANK_DIR)/abstract/l2pc_bank_fast.lib: $(BANK_DIR)/abstract/l2pc_bank.lef ;
 
 # Top stages
-$(eval $(call stamp,$(TOP_DIR)/stamps/1_synth.md5,$(TOP_RTL) $(BANK_DIR)/abstract/l2pc_bank_slow.lib flow/synth.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/1_synth.md5,$(TOP_RTL) $(BANK_DIR)/abstract/l2pc_bank_slow.lib flow/synth.tcl $(TOP_COMMON)))
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/1_synth.md5
 	@echo "l2pc_top: synthesis"
 	@$(call yosys_stage,l2pc_top,synth,$(TOP_RTL),$(BANK_DIR)/abstract/l2pc_bank_slow.lib)
 	@tail -n 4 $(TOP_DIR)/1_synth_cells.rpt
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/2_floorplan.md5,$(TOP_DIR)/1_synth.v $(BANK_ABSTRACT) flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/2_floorplan.md5,$(TOP_DIR)/1_synth.v $(BANK_ABSTRACT) flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl $(TOP_COMMON)))
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/2_floorplan.md5
 	@echo "l2pc_top: floorplan"
 	@$(call openroad_stage,l2pc_top,floorplan,$(TOP_SDC))
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/3_pdn.md5,$(TOP_DIR)/2_floorplan.odb flow/pdn.tcl flow/libraries.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/3_pdn.md5,$(TOP_DIR)/2_floorplan.odb flow/pdn.tcl flow/libraries.tcl $(TOP_COMMON)))
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/stamps/3_pdn.md5
 	@echo "l2pc_top: power grid"
 	@$(call openroad_stage,l2pc_top,pdn,$(TOP_SDC))
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/4_place.md5,$(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/4_place.md5,$(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl $(TOP_COMMON)))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/4_place.md5
 	@echo "l2pc_top: placement"
 	@$(call openroad_stage,l2pc_top,place,$(TOP_SDC))

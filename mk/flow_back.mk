@@ -5,7 +5,8 @@ BANK_ROUTED_DIR := $(BANK_DIR)/routed
 TOP_ROUTED_DIR  := $(TOP_DIR)/routed
 BANK_VIEWS      = $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef \
                   $(foreach corner,slow typical fast,$(BANK_ROUTED_DIR)/abstract/l2pc_bank_$(corner).lib)
-BACK_COMMON     = $(FLOW_COMMON) mk/flow_back.mk
+BANK_BACK       = $(BANK_COMMON) mk/flow_back.mk
+TOP_BACK        = $(TOP_COMMON) mk/flow_back.mk
 TYPICAL_LIBS    = $(call corner_libs,TT)
 
 .PHONY: bank-cts bank-route bank-eco bank-finish bank-views top-cts top-route top-eco top-finish top-views views signoff
@@ -22,26 +23,39 @@ top-eco:     $(TOP_DIR)/6_eco.odb
 top-finish:  $(TOP_DIR)/final.gds
 top-views:   $(TOP_ROUTED_DIR)/abstract/l2pc_top.lef
 
+# Timing ECO in rounds, one a session, each on the last one's result, until a round meets timing or ECO_ROUNDS have
+# run; the last round's database is 6_eco.odb: level, SDC, environment
+define eco_rounds
+@rm -f $(BUILD)/$(1)/6_eco_*.odb $(BUILD)/$(1)/6_eco_*.spef $(BUILD)/$(1)/logs/eco_*.log
+@input=6_route; \
+for round in $$(seq 1 $(ECO_ROUNDS)); do \
+  echo "$(1): timing ECO, round $$round"; \
+  $(call openroad_stage,$(1),eco,$(2),$(3) ECO_IN=$$input ECO_OUT=6_eco_$$round,_$$round) || exit 1; \
+  grep "^eco:" $(BUILD)/$(1)/logs/eco_$$round.log; \
+  input=6_eco_$$round; \
+  grep -q "^eco: met" $(BUILD)/$(1)/logs/eco_$$round.log && break; \
+done; \
+cp $(BUILD)/$(1)/$$input.odb $(BUILD)/$(1)/6_eco.odb; cp $(BUILD)/$(1)/$$input.spef $(BUILD)/$(1)/6_eco.spef
+endef
+
 # Bank stages
-$(eval $(call stamp,$(BANK_DIR)/stamps/5_cts.md5,$(BANK_DIR)/4_place.odb $(BANK_SDC) flow/cts.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/5_cts.md5,$(BANK_DIR)/4_place.odb $(BANK_SDC) flow/cts.tcl $(BANK_BACK)))
 $(BANK_DIR)/5_cts.odb: $(BANK_DIR)/stamps/5_cts.md5
 	@echo "l2pc_bank: clock tree"
 	@$(call openroad_stage,l2pc_bank,cts,$(BANK_SDC))
 	@cat $(BANK_DIR)/reports/5_cts_summary.rpt
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/6_route.md5,$(BANK_DIR)/5_cts.odb $(BANK_SDC) flow/route.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/6_route.md5,$(BANK_DIR)/5_cts.odb $(BANK_SDC) flow/route.tcl $(BANK_BACK)))
 $(BANK_DIR)/6_route.odb: $(BANK_DIR)/stamps/6_route.md5
 	@echo "l2pc_bank: routing"
 	@$(call openroad_stage,l2pc_bank,route,$(BANK_SDC))
 	@cat $(BANK_DIR)/reports/6_route_summary.rpt
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/6_eco.md5,$(BANK_DIR)/6_route.odb $(BANK_SDC) flow/eco.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/6_eco.md5,$(BANK_DIR)/6_route.odb $(BANK_SDC) flow/eco.tcl $(BANK_BACK)))
 $(BANK_DIR)/6_eco.odb: $(BANK_DIR)/stamps/6_eco.md5
-	@echo "l2pc_bank: timing ECO"
-	@$(call openroad_stage,l2pc_bank,eco,$(BANK_SDC))
-	@grep "^eco:" $(BUILD)/l2pc_bank/logs/eco.log
+	$(call eco_rounds,l2pc_bank,$(BANK_SDC),)
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/7_finish.md5,$(BANK_DIR)/6_eco.odb $(BANK_SDC) flow/finish.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/7_finish.md5,$(BANK_DIR)/6_eco.odb $(BANK_SDC) flow/finish.tcl $(BANK_BACK)))
 $(BANK_DIR)/final.gds: $(BANK_DIR)/stamps/7_finish.md5
 	@echo "l2pc_bank: finishing"
 	@$(call openroad_stage,l2pc_bank,finish,$(BANK_SDC))
@@ -56,14 +70,14 @@ $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/final.gds
 define routed_views
 @rm -rf $(2) && mkdir -p $(2)
 @echo "$(1): views at the slow corner"
-@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) ABSTRACT_DB=$(BUILD)/$(1)/final.odb CORNER=slow $(4),_views_slow)
+@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) ABSTRACT_DB=$(BUILD)/$(1)/final.odb ABSTRACT_SPEF=$(BUILD)/$(1)/final.spef CORNER=slow $(4),_views_slow)
 @echo "$(1): views at the typical corner"
-@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) ABSTRACT_DB=$(BUILD)/$(1)/final.odb CORNER=typical FAST_LIBS="$(TYPICAL_LIBS)" $(4),_views_typical)
+@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) ABSTRACT_DB=$(BUILD)/$(1)/final.odb ABSTRACT_SPEF=$(BUILD)/$(1)/final.spef CORNER=typical FAST_LIBS="$(TYPICAL_LIBS)" $(4),_views_typical)
 @echo "$(1): views at the fast corner"
-@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) ABSTRACT_DB=$(BUILD)/$(1)/final.odb CORNER=fast $(4),_views_fast)
+@$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) ABSTRACT_DB=$(BUILD)/$(1)/final.odb ABSTRACT_SPEF=$(BUILD)/$(1)/final.spef CORNER=fast $(4),_views_fast)
 endef
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/8_views.md5,$(BANK_DIR)/final.gds $(BANK_DIR)/final.odb $(BANK_SDC) flow/abstract.tcl flow/libraries.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/8_views.md5,$(BANK_DIR)/final.gds $(BANK_DIR)/final.odb $(BANK_SDC) flow/abstract.tcl flow/libraries.tcl $(BANK_BACK)))
 $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef: $(BANK_DIR)/stamps/8_views.md5
 	$(call routed_views,l2pc_bank,$(BANK_ROUTED_DIR),$(BANK_SDC))
 	@ls $(BANK_VIEWS)
@@ -71,31 +85,29 @@ $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef: $(BANK_DIR)/stamps/8_views.md5
 # Top stages, timed with the routed bank's views
 TOP_BACK_ENV = BANK_ABSTRACT_DIR=$(BANK_ROUTED_DIR)/abstract BANK_GDS=$(BANK_DIR)/final.gds
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/5_cts.md5,$(TOP_DIR)/4_place.odb $(BANK_VIEWS) $(TOP_SDC) flow/cts.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/5_cts.md5,$(TOP_DIR)/4_place.odb $(BANK_VIEWS) $(TOP_SDC) flow/cts.tcl $(TOP_BACK)))
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts.md5
 	@echo "l2pc_top: clock tree"
 	@$(call openroad_stage,l2pc_top,cts,$(TOP_SDC),$(TOP_BACK_ENV))
 	@cat $(TOP_DIR)/reports/5_cts_summary.rpt
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/6_route.md5,$(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/route.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/6_route.md5,$(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/route.tcl $(TOP_BACK)))
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/stamps/6_route.md5
 	@echo "l2pc_top: routing"
 	@$(call openroad_stage,l2pc_top,route,$(TOP_SDC),$(TOP_BACK_ENV))
 	@cat $(TOP_DIR)/reports/6_route_summary.rpt
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/6_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/6_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl $(TOP_BACK)))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/stamps/6_eco.md5
-	@echo "l2pc_top: timing ECO"
-	@$(call openroad_stage,l2pc_top,eco,$(TOP_SDC),$(TOP_BACK_ENV))
-	@grep "^eco:" $(BUILD)/l2pc_top/logs/eco.log
+	$(call eco_rounds,l2pc_top,$(TOP_SDC),$(TOP_BACK_ENV))
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/7_finish.md5,$(TOP_DIR)/6_eco.odb $(BANK_DIR)/final.gds $(TOP_SDC) flow/finish.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/7_finish.md5,$(TOP_DIR)/6_eco.odb $(BANK_DIR)/final.gds $(TOP_SDC) flow/finish.tcl $(TOP_BACK)))
 $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/7_finish.md5
 	@echo "l2pc_top: finishing"
 	@$(call openroad_stage,l2pc_top,finish,$(TOP_SDC),$(TOP_BACK_ENV))
 	@cat $(TOP_DIR)/reports/7_final_summary.rpt
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/8_views.md5,$(TOP_DIR)/final.gds $(TOP_DIR)/final.odb $(BANK_VIEWS) $(TOP_SDC) flow/abstract.tcl flow/libraries.tcl $(BACK_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/8_views.md5,$(TOP_DIR)/final.gds $(TOP_DIR)/final.odb $(BANK_VIEWS) $(TOP_SDC) flow/abstract.tcl flow/libraries.tcl $(TOP_BACK)))
 $(TOP_ROUTED_DIR)/abstract/l2pc_top.lef: $(TOP_DIR)/stamps/8_views.md5
 	$(call routed_views,l2pc_top,$(TOP_ROUTED_DIR),$(TOP_SDC),BANK_ABSTRACT_DIR=$(BANK_ROUTED_DIR)/abstract)
 

@@ -1,0 +1,21 @@
+# Flow settings of the top level
+
+# Floorplan of the top
+export TOP_NORTH_STRIP    = 10.0
+export TOP_SOUTH_STRIP    = 6.0
+export TOP_CHANNEL        = 12.0
+export TOP_SPINE          = 50.0
+export TOP_MIN_LAYER      = M2
+export TOP_MAX_LAYER      = M7
+
+# Power grid
+export TOP_M5_PITCH        = 10.8
+export TOP_M6_PITCH        = 10.8
+export TOP_M7_PITCH        = 10.8
+export TOP_MESH_PITCH      = 40.0
+
+# Placement
+export TOP_PLACE_DENSITY  = 0.40
+
+# Scan chains by clock domain
+export TOP_SCAN_CHAINS    = core_clk {16 17 18} hclk {19}
