@@ -122,10 +122,12 @@ set_output_delay {*}$fabric -max $fabric_test_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 
 # Asynchronous resets
-set_input_delay {*}$core -max [expr {0.25 * $core_period}] [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric -max [expr {0.25 * $fabric_period}] [get_ports hresetn]
-set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# Time the resets from the clock's source edge, not from the mean register arrival. Their bounds below ignore clock
+# latency, so an input delay that counted the tree's 630 ps would leave the reset wire less than 400 ps.
+set_input_delay -clock core_clk -max [expr {0.25 * $core_period}] [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock hclk -max [expr {0.25 * $fabric_period}] [get_ports hresetn]
+set_input_delay -clock hclk -min 0 [get_ports hresetn]
 
 # Bound core_rst_n to one core_clk period and drop its hold and removal checks, because it is asserted without a clock
 # and released through the reset synchronizer.
