@@ -7,7 +7,7 @@ dir = "build/l2pc_bank"
 
 [files]
 synth = "$dir/1_synth.v"
-odb = "$dir/4_place.odb"
+odb = "$dir/final.odb"
 gds = "$dir/final.gds"
 
 [[macro]]

@@ -67,7 +67,7 @@ Open:
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks (`.ci/run` calls it): lock, design, bench and mutants at the top, bench of the bank, the bank's flow through placement with its own checks, early sign-off of both levels |
+| `make test` | the CI checks (`.ci/run` calls it): lock, design, bench, coverage and mutants at the top, bench and coverage of the bank, the bank's flow through placement with its own checks, early sign-off of both levels |
 | `make bank`, `make top` | one level through its stages, each saved as a database in `build/LEVEL/` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on both levels and the project's own checks |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/` |
