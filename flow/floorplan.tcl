@@ -326,8 +326,8 @@ if {$level eq "l2pc_bank"} {
   port_fence north_ports [list $margin [expr {$north_row + $bank_height}] [expr {$die_width - $margin}] $core_top] \
     {lookup_* update_*}
 
-  # Fence the fill and write-back port logic at the spine's west end, as deep as half the spine is high
-  port_fence west_ports [list $margin $spine_bottom [expr {$margin + $spine / 2}] $spine_top] {fill_* writeback_*}
+  # Fence the fill and write-back port logic at the spine's west end
+  port_fence west_ports [list $margin $spine_bottom [expr {$margin + $::env(TOP_WEST_FENCE)}] $spine_top] {fill_* writeback_*}
 
   # Place the AHB, test, fabric clock and reset pins on the south edge
   pin_group bottom [expr {0.30 * $die_width}] [expr {0.55 * $die_width}] {M5} {ahb_*}

@@ -39,6 +39,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Stitch the scan chains in placement order
 source flow/scan_stitch.tcl
 
+# Buffer every input and output port, so that each port sees one known cell
+buffer_ports
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
