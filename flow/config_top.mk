@@ -20,5 +20,9 @@ export TOP_MESH_PITCH      = 40.0
 # Placement
 export TOP_PLACE_DENSITY  = 0.40
 
+# Routing: share of each layer's tracks kept free for the detailed router. The west edge brings 445 fill and
+# write-back pins into 48 um, and a quarter off there overflowed by one or two tracks a cell.
+export TOP_ROUTE_ADJUSTMENT = 0.15
+
 # Scan chains by clock domain
 export TOP_SCAN_CHAINS    = core_clk {16 17 18} hclk {19}

@@ -40,7 +40,8 @@ if {$level eq "l2pc_bank"} {
   set max_layer $::env(TOP_MAX_LAYER)
 }
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+set adjustment [expr {$level eq "l2pc_bank" ? $::env(BANK_ROUTE_ADJUSTMENT) : $::env(TOP_ROUTE_ADJUSTMENT)}]
+set_global_routing_layer_adjustment $min_layer-$max_layer $adjustment
 set_thread_count $::env(THREADS)
 
 # Put each buffer that drives only cells of one fence into that fence, so that legalization keeps it beside them

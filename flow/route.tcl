@@ -39,9 +39,8 @@ if {$level eq "l2pc_bank"} {
 }
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-# Keep a quarter of each layer's tracks free for the detailed router. The top keeps less, since its west edge brings
-# 445 fill and write-back pins into 48 um, and a quarter off there overflowed by one or two tracks a cell.
-set adjustment [expr {$level eq "l2pc_bank" ? 0.25 : 0.15}]
+# Keep part of each layer's tracks free for the detailed router
+set adjustment [expr {$level eq "l2pc_bank" ? $::env(BANK_ROUTE_ADJUSTMENT) : $::env(TOP_ROUTE_ADJUSTMENT)}]
 set_global_routing_layer_adjustment $min_layer-$max_layer $adjustment
 set_thread_count $::env(THREADS)
 
