@@ -3,7 +3,7 @@ CHECKS_DIR    = $(BUILD)/checks
 CHECK_LEVELS  = l2pc_bank l2pc_top
 CHECK_MODELS  = $(CHECKS_DIR)/models/asap7_cells.v
 CHECK_OPENROAD = openroad -threads 1 -no_init -no_splash -exit
-OWN_CHECKS    = scan-sim xprop flat-timing targets
+OWN_CHECKS    = scan-sim xprop flat-timing targets ir-flat
 
 .PHONY: own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad flat-timing flat-timing-bad targets targets-bad \
         check-models
@@ -200,3 +200,37 @@ targets-bad:
 	  echo "targets-bad: caught $$expected"; \
 	done
 	@echo "targets-bad: PASS"
+
+# Flat static IR drop per rail: the top's drop at each bank's supply pins plus the bank's own worst drop
+IR_FLAT_DIR = $(CHECKS_DIR)/ir_flat
+.PHONY: ir-flat ir-flat-bad
+ir-flat:
+	@mkdir -p $(IR_FLAT_DIR)
+	@tclsh scripts/ir_flat.tcl $(SIGNOFF_DIR)/l2pc_bank $(SIGNOFF_DIR)/l2pc_top | tee $(IR_FLAT_DIR)/ir_flat.log; \
+	  grep -q "^IR FLAT PASS" $(IR_FLAT_DIR)/ir_flat.log
+
+# Expect a flat drop over the limit with one pin of a copy of the bank's VDD file lowered by 3% of the supply
+# (21 mV), and a missing bank with the rows of u_bank7 taken out of a copy of the top's VSS file
+IR_FLAT_BAD_DIR = $(CHECKS_DIR)/ir_flat_bad
+ir-flat-bad:
+	@rm -rf $(IR_FLAT_BAD_DIR)
+	@mkdir -p $(IR_FLAT_BAD_DIR)/l2pc_bank/ir $(IR_FLAT_BAD_DIR)/l2pc_top/ir
+	@for level in l2pc_bank l2pc_top; do for rail in VDD VSS; do \
+	  file=$(SIGNOFF_DIR)/$$level/ir/$$rail.voltage.csv; \
+	  [ -s $$file ] || { echo "ir-flat-bad: FAIL: missing $$file"; exit 1; }; \
+	  cp $$file $(IR_FLAT_BAD_DIR)/$$level/ir/; \
+	done; done
+	@awk -F, -v OFS=, 'NR == 2 { $$6 = sprintf("%.6f", $$6 - 0.021) } 1' $(SIGNOFF_DIR)/l2pc_bank/ir/VDD.voltage.csv \
+	  > $(IR_FLAT_BAD_DIR)/l2pc_bank/ir/VDD.voltage.csv
+	@echo "ir-flat-bad: lowered by 21 mV in a copy of the bank's VDD file: $$(sed -n 2p $(IR_FLAT_BAD_DIR)/l2pc_bank/ir/VDD.voltage.csv)"
+	@grep -v "^u_bank7," $(SIGNOFF_DIR)/l2pc_top/ir/VSS.voltage.csv > $(IR_FLAT_BAD_DIR)/l2pc_top/ir/VSS.voltage.csv
+	@if cmp -s $(SIGNOFF_DIR)/l2pc_top/ir/VSS.voltage.csv $(IR_FLAT_BAD_DIR)/l2pc_top/ir/VSS.voltage.csv; then \
+	  echo "ir-flat-bad: FAIL: the top's VSS file has no row of u_bank7"; exit 1; fi
+	@echo "ir-flat-bad: took the rows of u_bank7 out of a copy of the top's VSS file"
+	@tclsh scripts/ir_flat.tcl $(IR_FLAT_BAD_DIR)/l2pc_bank $(IR_FLAT_BAD_DIR)/l2pc_top | tee $(IR_FLAT_BAD_DIR)/ir_flat.log
+	@grep -q "^IR FLAT FAIL" $(IR_FLAT_BAD_DIR)/ir_flat.log || { echo "ir-flat-bad: FAIL: the damaged files passed"; exit 1; }
+	@for expected in "VDD worst u_bank[0-7] [0-9.]*% .* FAIL" "VSS FAIL: no pin of u_bank7 in"; do \
+	  grep -q "^ir-flat: $$expected" $(IR_FLAT_BAD_DIR)/ir_flat.log || { echo "ir-flat-bad: FAIL: no line $$expected"; exit 1; }; \
+	  echo "ir-flat-bad: caught $$expected"; \
+	done
+	@echo "ir-flat-bad: PASS"
