@@ -96,10 +96,10 @@ The cell counts below are the plan's estimates for 32 slots a bank, made before 
 
 The top's own units add up to 17,000 cells and a bank's to 22,000, so the design is about 8 × 22,000 + 17,000 = 193,000
 cells. The first bank run synthesized the bank to 29,364 cells at 32 slots, 4,529 of them flops, a third more than
-planned. The bank was then set to 16 slots (see `Sizing parameter`_), and the flow synthesized it to 24,171 cells and
-the top's own logic to 25,381, of which the run encoder is the largest unit. The design therefore comes to 8 × 24,171 +
-25,381 = 218,749 cells. Each bank holds four ``fakeram_256x128`` macros (16.72 × 84.0 µm) and two ``fakeram_32x46``
-macros (6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and synchronizers are used only through the wrappers
+planned. The bank was then set to 16 slots (see `Sizing parameter`_). At RTL freeze the flow synthesizes it to 24,877
+cells (4,064 flops) and the top's own logic to 25,571 (7,522 flops), of which the run encoder is the largest unit. The
+design therefore comes to 8 × 24,877 + 25,571 = 224,587 cells. Each bank holds four ``fakeram_256x128`` macros
+(16.72 × 84.0 µm) and two ``fakeram_32x46`` macros (6.08 × 11.2 µm), 48 macros in all. SRAMs, clock gates and synchronizers are used only through the wrappers
 ``l2pc_sram_256x128``, ``l2pc_sram_32x46``, ``l2pc_clock_gate``, ``l2pc_sync`` and ``l2pc_reset_sync``.
 
 Storage in a bank
@@ -487,8 +487,8 @@ Bank outline
 The bank's core is sized from its synthesized cell area, with the scan flops already swapped in, and its macro area, at
 the start utilization of 52% and an aspect of 1.54 (height over width). The width is rounded up to 0.432 µm and the
 height to four rows (1.08 µm), and a margin of 1.08 µm surrounds the core. The plan's figures gave the first estimate.
-The first bank run measured the outline at the plan's 32 slots, and the bank run at 16 slots gives the outline that the
-top now uses.
+The first bank run measured the outline at the plan's 32 slots, and the bank synthesized from the frozen RTL (see `RTL
+freeze`_) fixes the outline that the top uses.
 
 .. list-table:: Bank area
    :header-rows: 1
@@ -496,11 +496,11 @@ top now uses.
    * - item
      - plan, 32 slots
      - first bank run, 32 slots
-     - bank run, 16 slots
+     - frozen RTL, 16 slots
    * - standard cells
      - 22,000 × 0.13 µm² = 2,860 µm²
      - 29,364 cells, 4,148 µm²
-     - 24,171 cells, 3,442 µm²
+     - 24,877 cells, 3,532 µm²
    * - SRAMs (4 × 16.72 × 84.0 µm, 2 × 6.08 × 11.2 µm)
      - 5,754 µm²
      - 5,754 µm²
@@ -508,19 +508,19 @@ top now uses.
    * - core at 52%
      - 16,566 µm²
      - 19,042 µm²
-     - 17,685 µm²
+     - 17,858 µm²
    * - core at aspect 1.54, rounded
      - 103.7 × 159.8 µm
      - 111.456 × 171.720 µm (51.7%)
-     - 107.568 × 165.240 µm (51.7%)
+     - 108.000 × 166.320 µm (51.7%)
    * - bank outline with margins
      - about 104 × 160 µm
      - 113.616 × 173.880 µm
-     - 109.728 × 167.400 µm
+     - 110.160 × 168.480 µm
 
 At 32 slots the bank came out a third larger in cells than planned, and its outline 9% wider and taller. The macros are
 two thirds of the occupied area at the plan's count and 58% at the measured one, so the outline grows more slowly than
-the cell count. At 16 slots the outline is 5% wider and taller than the plan's. The core width is never less than 4 ×
+the cell count. At 16 slots the outline is 6% wider and 5% taller than the plan's. The core width is never less than 4 ×
 16.72 + 2 × 12 = 90.9 µm, which keeps at least 12 µm for each column of extent compare logic.
 
 The extent SRAMs set the bank's shape. They stand along the outer edge in two pairs. In each pair the west SRAM is
@@ -541,9 +541,9 @@ five M5 or six M3 tracks apart.
 Die outline
 ~~~~~~~~~~~
 
-The top's die follows from the bank's outline, the strips, the spine and the channels, and is fixed from the synthesized
-bank at RTL freeze. The strips and the spine are rounded up to whole rows of 0.27 µm (10.26, 6.21 and 50.22 µm), and the
-channels down to an even number of sites (11.988 µm). In the top's run a margin of 1.08 µm is kept at the east and west
+The top's die follows from the bank's outline, the strips, the spine and the channels, and was fixed from the bank
+synthesized at RTL freeze. The strips and the spine are rounded up to whole rows of 0.27 µm (10.26, 6.21 and 50.22
+µm), and the channels down to an even number of sites (11.988 µm). A margin of 1.08 µm is kept at the east and west
 edges.
 
 .. list-table:: Die outline
@@ -552,15 +552,19 @@ edges.
    * - direction
      - calculation
      - plan, 32 slots
-     - top run, 16 slots
+     - frozen RTL, 16 slots
    * - width
      - 4 banks + 3 channels + margins
      - 4 × 104 + 3 × 12 = 452 µm
-     - 4 × 109.728 + 3 × 11.988 + 2 × 1.08 = 477.0 µm
+     - 4 × 110.160 + 3 × 11.988 + 2 × 1.08 = 478.764 µm
    * - height
      - 2 banks + spine + north strip + south strip
      - 2 × 160 + 50 + 10 + 6 = 386 µm
-     - 2 × 167.4 + 50.22 + 10.26 + 6.21 = 401.5 µm
+     - 2 × 168.480 + 50.22 + 10.26 + 6.21 = 403.650 µm
+   * - area
+     - width × height
+     - 0.174 mm²
+     - 0.193 mm² (193,253 µm²)
    * - aspect
      - width / height
      - 1.17
@@ -570,7 +574,7 @@ At the 32-slot outline of the first bank run, the die would have been 490.5 × 4
 between the banks of a row are 12 µm at most, as the requirements allow. The west edge carries its pins at the spine's
 end.
 
-The spine's 50 µm are set by routing, not by cells. The top's run synthesized its own logic to 25,381 cells (4,300 µm²),
+The spine's 50 µm are set by routing, not by cells. The top's own logic synthesizes to 25,571 cells (4,327 µm²),
 about a fifth of the spine's 24,000 µm². The spine offers 50 / 0.048 = 1,041 tracks on M4 and 50 / 0.064 = 781 on M6,
 1,822 horizontal tracks in all. The cut beside the west end carries the group bus (about 560 wires with its controls),
 one write-back bus (131), the lookup and update buses to the banks and the per-bank controls, about 900 wires. That is
@@ -963,6 +967,47 @@ synthesized by the flow at three sizes.
 Each step of eight slots costs about 2,600 to 2,900 cells and 290 to 300 flops. 16 slots come nearest the planned 22,000
 cells, and the bank was set to 16. The cost is half the resident coverage of the plan, 128 segments of 1,024 pages. The
 SRAMs keep their size, so at 16 slots the upper half of each is unused.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4fe1519, the last change under ``rtl/`` (the bank's own units last changed at 8db634f). Its
+synthesized bank of 24,877 cells and 3,532 µm² sets the outline at the start utilization of 52%, and with it the die:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - bank core
+     - (3,532 + 5,754) µm² / 0.52 at aspect 1.54, width to 0.432 µm, height to 1.08 µm
+     - 108.000 × 166.320 µm, 51.7% utilized
+   * - bank outline
+     - core + 1.08 µm on each side
+     - 110.160 × 168.480 µm
+   * - die width
+     - 4 × 110.160 + 3 × 11.988 + 2 × 1.08
+     - 478.764 µm
+   * - die height
+     - 2 × 168.480 + 50.22 + 10.26 + 6.21
+     - 403.650 µm
+   * - die area and aspect
+     - width × height, width / height
+     - 193,253 µm², 1.19
+
+`Bank outline`_ and `Die outline`_ give the steps. A later change to the RTL needs a reason from a run report, a row of
+the design review table or a failing test, and is listed below with that reason.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - none
+     -
+     -
 
 Implementation
 --------------
