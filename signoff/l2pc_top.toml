@@ -11,7 +11,7 @@ views = "build/l2pc_bank/routed/abstract"
 
 [files]
 synth = "$dir/1_synth.v"
-odb = "$dir/4_place.odb"
+odb = "$dir/final.odb"
 gds = "$dir/final.gds"
 
 [[macro]]
