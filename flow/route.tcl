@@ -90,22 +90,22 @@ proc corner_summary {label} {
   }
 }
 
-# Route globally. Where congestion remains, free 0.05 more of each layer's tracks and route again, at most twice,
-# since the overflow seen so far was one track a cell at the pin edges. Stop if it still remains.
+# Route globally. Where overflow remains, free 0.05 more of each layer's tracks and route again, at most twice,
+# since the overflow seen so far was one track a cell at the pin edges. Stop if it still remains. The router's error
+# tells overflow, since its congestion report keeps the first attempt's entries.
 set report $results/reports/6_route
 for {set attempt 0} {$attempt < 3} {incr attempt} {
-  file delete -force $report.congestion.rpt
-  global_route -congestion_iterations 50 -congestion_report_file $report.congestion.rpt -allow_congestion -verbose
-  if {![file exists $report.congestion.rpt] || [file size $report.congestion.rpt] == 0} {
+  if {![catch {global_route -congestion_iterations 50 -congestion_report_file $report.congestion_$adjustment.rpt -verbose} \
+      message]} {
     break
   }
-  file copy -force $report.congestion.rpt $report.congestion_$adjustment.rpt
+  puts "route: global routing at a track reserve of $adjustment: $message"
   if {$attempt == 2} {
     write_db $results/6_global_route_failed.odb
-    error "route: global routing left congestion at a track reserve of $adjustment, see $report.congestion.rpt"
+    error "route: global routing left overflow at a track reserve of $adjustment"
   }
-  set adjustment [expr {$adjustment - 0.05}]
-  puts "route: congestion remains, routing again with a track reserve of $adjustment"
+  set adjustment [format %.2f [expr {$adjustment - 0.05}]]
+  puts "route: routing again with a track reserve of $adjustment"
   set_global_routing_layer_adjustment $min_layer-$max_layer $adjustment
 }
 puts "route: global routing converged without overflow at a track reserve of $adjustment"
