@@ -20,6 +20,9 @@ export TOP_MESH_PITCH      = 40.0
 # Placement
 export TOP_PLACE_DENSITY  = 0.40
 
+# Clock tree: repeater spacing of the bank clock trunk
+export TOP_TRUNK_SPACING = 100.0
+
 # Routing: share of each layer's tracks kept free for the detailed router. The west edge brings 445 fill and
 # write-back pins into 48 um, and a quarter off there overflowed by one or two tracks a cell.
 export TOP_ROUTE_ADJUSTMENT = 0.15

@@ -15,8 +15,111 @@ puts "cts: [llength $bank_pins] bank clock pins held out of the register tree"
 # bank lies 84 um from the nearest row.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffer_list -sink_clustering_enable \
   -dont_use_dummy_load -repair_clock_nets -obstruction_aware
-set register_front [$clock_net getITerms]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the late rising arrival at a sink pin, or nothing where no clock arrives
+proc sink_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {$arrival eq "" || $arrival eq "INF" ? {} : $arrival}]
+}
+
+# Return the output net of a clock buffer, inverter or gate on the tree, or NULL for a sink
+proc tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  foreach name {Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && ([string match BUF* $master] || [string match INV* $master] || [string match ICG* $master])} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Collect the sink arrivals below a clock net, through buffers, inverters and clock gates
+proc subtree_arrivals {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [tree_output [$iterm getInst]]
+    if {$output eq "NULL"} {
+      set arrival [sink_arrival $iterm]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    } elseif {[[$iterm getMTerm] getName] in {A CLK}} {
+      lappend arrivals {*}[subtree_arrivals $output]
+    }
+  }
+  return $arrivals
+}
+
+# Delay each subtree whose sinks all arrive early, and look inside the others, until its mean nears the target
+proc pad_early_subtrees {net target tolerance} {
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [tree_output $inst]
+    if {$output eq "NULL" || [[$iterm getMTerm] getName] ni {A CLK}} {
+      continue
+    }
+    set arrivals [subtree_arrivals $output]
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    if {$latest >= $target - $tolerance} {
+      incr added [pad_early_subtrees $output $target $tolerance]
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    set count 0
+    while {$mean < $target - $tolerance && $latest < $target + 3 * $tolerance && $count < 12} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [get_pins $pin_name] \
+        -location $location -buffer_name clock_pad -net_name clock_pad_net
+      estimate_parasitics -placement
+      set arrivals [subtree_arrivals $output]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      incr count
+    }
+    puts [format "cts: %-40s %4d sinks, %2d pad buffers, mean %.1f ps" $pin_name [llength $arrivals] $count $mean]
+    incr added $count
+  }
+  return $added
+}
+
+# Bring the tree to the arrival of the lookup and update port flops. They lie in the north strip, at the far end of
+# the tree's longest branches, and sign-off wants every port register near the mean arrival.
+set north_arrivals {}
+foreach inst [$block getInsts] {
+  set group [$inst getGroup]
+  set iterm [$inst findITerm CLK]
+  if {$group ne "NULL" && [$group getName] eq "north_ports" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend north_arrivals {*}[sink_arrival $iterm]
+  }
+}
+set north_mean [expr {[tcl::mathop::+ {*}$north_arrivals] / [llength $north_arrivals]}]
+set before [subtree_arrivals $clock_net]
+set pad_buffers [pad_early_subtrees $clock_net $north_mean 10.0]
+set after [subtree_arrivals $clock_net]
+puts [format "cts: %d north port flops at %.1f ps, registers from %.1f to %.1f ps mean with %d pad buffers" \
+  [llength $north_arrivals] $north_mean [expr {[tcl::mathop::+ {*}$before] / [llength $before]}] \
+  [expr {[tcl::mathop::+ {*}$after] / [llength $after]}] $pad_buffers]
+set register_front [$clock_net getITerms]
 
 # Find the bank columns and the middle of the spine between the rows
 set columns {}
@@ -36,6 +139,26 @@ set middle_x [expr {($x0 + $x3) / 2}]
 set west_x [expr {($x0 + $x1) / 2}]
 set east_x [expr {($x2 + $x3) / 2}]
 lassign [pin_location [lindex [$clock_port getBPins] 0]] port_x port_y
+
+# Run the trunk with BUFx16f repeaters TOP_TRUNK_SPACING apart, since the trunk's latency adds to every register's
+proc add_clock_branch {name from_x from_y to_x to_y input_net} {
+  set across [expr {abs($to_x - $from_x)}]
+  set length [expr {$across + abs($to_y - $from_y)}]
+  set count [expr {max(1, int(ceil($length / $::env(TOP_TRUNK_SPACING))))}]
+  set net $input_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set distance [expr {$length * $i / $count}]
+    if {$distance <= $across} {
+      set x [expr {$from_x + ($to_x > $from_x ? $distance : -$distance)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($distance - $across)}]
+    }
+    set net [add_clock_buffer ${name}_$i BUFx16f_ASAP7_75t_L $x $y $net]
+  }
+  return $net
+}
 
 # Run the trunk from the west end to the middle of the spine, then split it twice, so that every bank pin lies at
 # the same distance from the port
