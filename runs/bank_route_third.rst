@@ -23,3 +23,19 @@ Global routing had no overflow and detailed routing reached zero markers, so the
 60 ps of setup against global route, as in the first bank (+8.8 ps at the clock tree, -42.6 ps routed). The ECO's
 reroute was still running when this record was written, so the final slack, the GDS and the routed views of this build
 are not in the repository's figures; the README still quotes the first bank's GDS run.
+
+ECO result
+----------
+
+The ECO finished after the landing above, with one round, and the finishing stage wrote the GDS::
+
+   eco: after the ECO slow: setup -17.6 ps, hold 18.1 ps
+   eco: after the ECO fast: setup 194.7 ps, hold 6.1 ps
+   final, extracted slow: setup -17.6 ps, tns -53.3 ps, hold 18.1 ps
+   failing setup endpoints 5
+
+Repair had estimated the changed nets at +5.4 ps, but extraction read them 23 ps worse. The worst path runs from
+``group_valid_q`` through a BUFx10 with 91 loads (242 ps slew at its far end) to the write data of extent SRAM 0, which
+is clocked 105 ps before the flops. Three scan-enable pins were 1.5 ps over the 320 ps slew limit. These figures led to
+the margins that the flow now keeps: 40 ps of setup at global route, and 20 ps of setup and 10 ps of slew in each ECO
+round, with up to three rounds.

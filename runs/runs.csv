@@ -13,3 +13,6 @@ top_clock_tree,l2pc_top,clock tree,-0.0652,-0.1559,-0.0147,,,,89e1512
 top_route_quarter_tracks,l2pc_top,global route (overflow),,,,442,,,89e1512
 top_route,l2pc_top,global route (stopped in hold repair),-0.2128,-11.9458,-0.2493,0,,,89e1512
 bank_third_route,l2pc_bank,detailed route (extracted; ECO running at landing),-0.0516,,0.0065,0,0,,3df7f5a
+bank_third_eco,l2pc_bank,GDS (one ECO round),-0.0176,-0.0533,0.0061,0,0,10013,3df7f5a
+bank_fourth_route_quarter,l2pc_bank,global route (overflow with port buffers at 0.25),,,,19,,,e959835
+top_clock_tree_pad_trial,l2pc_top,clock tree (trial on 0266be6 placement),0.0023,0.0,0.0065,,,,ffc72e2
