@@ -339,6 +339,30 @@ if {$level eq "l2pc_bank"} {
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(MACRO_ROW_HALO) -halo_width_y $::env(MACRO_ROW_HALO)
 
+# Hand each fence the taps inside it, since an exclusive region may hold no cell outside its group
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getName] ne $::env(TAP_CELL)} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach boundary [$region getBoundaries] {
+      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] &&
+          [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "fence [$group getName]: $joined taps joined"
+}
+
 # Report and save
 set report [open $results/reports/2_floorplan.rpt w]
 puts $report [format "die %.3f x %.3f um" $die_width $die_height]
