@@ -7,9 +7,9 @@ export TOP_CHANNEL        = 12.0
 export TOP_SPINE          = 50.0
 export TOP_MIN_LAYER      = M2
 export TOP_MAX_LAYER      = M7
-# Depth of the fill and write-back port fence. At 25 um its 1,345 cells and the 445 west pins overflowed global
-# routing at the north-west bank's corner.
-export TOP_WEST_FENCE     = 50.0
+# Depth of the fill and write-back port fence, short of the tap column at 51 um. At 25 um its 1,345 cells and the
+# 445 west pins overflowed global routing at the north-west bank corner.
+export TOP_WEST_FENCE     = 49.5
 
 # Power grid
 export TOP_M5_PITCH        = 10.8
