@@ -19,8 +19,9 @@ export BANK_M6_WIDTH       = 0.288
 # Placement
 export BANK_PLACE_DENSITY = 0.62
 
-# Routing: share of each layer's tracks kept free for the detailed router
-export BANK_ROUTE_ADJUSTMENT = 0.25
+# Routing: share of each layer's tracks kept free for the detailed router. With the port buffers along the south edge,
+# a quarter overflowed there by one track a cell, and 0.20 converged.
+export BANK_ROUTE_ADJUSTMENT = 0.20
 
 # Scan chains by clock domain
 export BANK_SCAN_CHAINS   = core_clk {0 1}

@@ -121,7 +121,9 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 join_fences
 detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+# Bound the reroute of the repaired nets, which ran for over half an hour in congestion iterations on the bank after a
+# second global route, and let detailed routing judge what overflow remains
+global_route -end_incremental -congestion_iterations 20 -allow_congestion -congestion_report_file $report.congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 corner_summary "global route after repair"
