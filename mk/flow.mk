@@ -46,7 +46,7 @@ yosys_stage = set -o pipefail; mkdir -p $(BUILD)/$(1)/logs; \
   yosys -c flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log > /dev/null
 openroad_stage = set -o pipefail; mkdir -p $(BUILD)/$(1)/logs; \
   LEVEL=$(1) RESULTS=$(BUILD)/$(1) SDC_FILE=$(3) BANK_ABSTRACT_DIR=$(BANK_DIR)/abstract THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen $(4) \
-  openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2)$(5).log > /dev/null
+  stdbuf -oL openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2)$(5).log > /dev/null
 
 # Bank stages
 $(eval $(call stamp,$(BANK_DIR)/stamps/1_synth.md5,$(BANK_RTL) flow/synth.tcl $(BANK_COMMON)))
