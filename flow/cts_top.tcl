@@ -219,7 +219,8 @@ for {set round 0} {$round < 24} {incr round} {
   if {abs($difference) <= 12.0} {
     break
   }
-  set location [list [expr {$port_x + 3.0}] $port_y]
+  # Keep the balance buffers just east of the west port fence, whose rows take no other cell
+  set location [list [expr {$port_x + $::env(TOP_WEST_FENCE) + 3.0}] $port_y]
   if {$difference > 0} {
     set register_front [delay_loads $clock_net $register_front $location]
   } else {
