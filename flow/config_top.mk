@@ -7,9 +7,9 @@ export TOP_CHANNEL        = 12.0
 export TOP_SPINE          = 50.0
 export TOP_MIN_LAYER      = M2
 export TOP_MAX_LAYER      = M7
-# Depth of the fill and write-back port fence, short of the tap column at 51 um. At 25 um its 1,345 cells and the
-# 445 west pins overflowed global routing at the north-west bank corner.
-export TOP_WEST_FENCE     = 49.5
+# Depth of the fill and write-back port fence. At 49.5 um the clock tree's own buffers fell inside it and could not
+# be legalized (DPL-0036), so it stays at 25 um, and the lower placement density spreads the cells around it.
+export TOP_WEST_FENCE     = 25.0
 
 # Power grid
 export TOP_M5_PITCH        = 10.8
