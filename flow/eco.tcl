@@ -89,7 +89,40 @@ proc corner_slacks {label} {
   }
   return [tcl::mathfunc::min {*}$slacks]
 }
+# Find the clock nets whose register clock pins see more than 52 ps at the slow corner. Sign-off holds clock pins to
+# 60 ps at the typical corner, and the slow corner read only 2.5 ps more on the bank's long leaf nets, whose slew is
+# mostly their wire's.
+proc slow_clock_nets {limit} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" ||
+          [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+      if {$pin eq "" || ![sta::is_clock $pin]} {
+        continue
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lappend sinks $iterm
+    }
+    if {$worst > $limit && [llength $sinks] >= 2} {
+      lappend found [list $net $sinks $worst]
+    }
+  }
+  return $found
+}
+set clock_slew_limit 52.0
+set slow_clocks [slow_clock_nets $clock_slew_limit]
+puts "eco: [llength $slow_clocks] clock nets over $clock_slew_limit ps at their register clock pins"
+
 set worst [corner_slacks "routed"]
+if {[llength $slow_clocks]} {
+  set worst [expr {min($worst, -1.0)}]
+}
 set slew_slack [sta::max_slew_check_slack]
 set capacitance_slack [sta::max_capacitance_check_slack]
 puts [format "eco: routed: slew slack %.1f ps, capacitance slack %.2f fF" $slew_slack $capacitance_slack]
@@ -105,6 +138,27 @@ if {$worst < 0} {
   }
   # Leave out the moves that rewire cells in place (pin swaps, cloning, buffer removal), whose routes would go stale
   global_route -start_incremental
+
+  # Split each slow clock net in two, west and east of its sinks' middle, each half on a new buffer at its centre, so
+  # that both halves gain about the same delay
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $slow_clocks {
+    lassign $entry net sinks slew
+    set located [lsort -real -index 0 [lmap iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm
+    }]]
+    set half [expr {[llength $located] / 2}]
+    foreach part [list [lrange $located 0 [expr {$half - 1}]] [lrange $located $half end]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 0}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / [llength $part]}]
+      set names [lmap point $part {string cat [[[lindex $point 2] getInst] getName] /CLK}]
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins [lmap name $names {get_pins $name}] \
+        -location [list $x $y] -buffer_name clock_split -net_name clock_split_net
+    }
+    puts [format "eco: split clock net %s (%d sinks, %.1f ps)" [$net getName] [llength $sinks] $slew]
+  }
+
   # The new wires are estimated from global routes, which read low against extraction, hence the margins
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
@@ -158,6 +212,11 @@ if {$worst < 0} {
   read_spef -corner slow $eco_out.spef
   read_spef -corner fast $eco_out.spef
   set worst [corner_slacks "after the ECO"]
+  set slow_clocks [slow_clock_nets $clock_slew_limit]
+  puts "eco: after the ECO: [llength $slow_clocks] clock nets over $clock_slew_limit ps at their register clock pins"
+  if {[llength $slow_clocks]} {
+    set worst [expr {min($worst, -1.0)}]
+  }
   set slew_slack [sta::max_slew_check_slack]
   set capacitance_slack [sta::max_capacitance_check_slack]
   puts [format "eco: after the ECO: slew slack %.1f ps, capacitance slack %.2f fF" $slew_slack $capacitance_slack]
