@@ -17,3 +17,4 @@ bank_third_eco,l2pc_bank,GDS (one ECO round),-0.0176,-0.0533,0.0061,0,0,10013,3d
 bank_fourth_route_quarter,l2pc_bank,global route (overflow with port buffers at 0.25),,,,19,,,e959835
 top_clock_tree_pad_trial,l2pc_top,clock tree (trial on 0266be6 placement),0.0023,0.0,0.0065,,,,ffc72e2
 bank_fourth_finish,l2pc_bank,GDS and routed views (one ECO round),0.0195,0.0,0.0096,0,0,10031,b09dd70
+top_route_third,l2pc_top,global route (DPL-0036 after repair),-0.2807,-10.0534,-0.1623,0,,,64ca382
