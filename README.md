@@ -11,56 +11,70 @@ of the hardened partition `l2pc_bank`, 48 SRAM macros in all.
 
 ## Targets and results
 
-Figures come from the runs named in the table, on commit 29d0b6f unless the run names another. Runs are recorded in
-`runs/` (`runs.csv` and a record for each run that decided something).
+The RTL is frozen at commit 4fe1519 (see the specification's section RTL freeze). Figures come from the runs named in
+the table, on the commit that each names; runs are recorded in `runs/` (`runs.csv` and a record for each run that
+decided something).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, setup (bank) | 1.0 GHz, WNS >= 0 | +3.0 ps routed and extracted; +126.6 ps placed | `bank_finish` (0e2b588, bank RTL before 3c3f626); placement of 0266be6 |
-| core clock, setup (top) | 1.0 GHz, WNS >= 0 | -40.0 ps placed, ideal clocks; -65.2 ps after the clock tree with an estimated bank view | top placement of 0266be6; `top_clock_tree` (89e1512) |
-| hold, fast corner (bank) | >= 0 | +4.9 ps routed and extracted | `bank_finish` (0e2b588) |
-| lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL |
+| core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +19.5 ps routed and extracted (flow), +11.0 ps in sign-off | `bank_fourth_finish` (b09dd70), whole sign-off run on it |
+| hold, fast corner (bank) | >= 0 | +9.6 ps routed and extracted (flow and sign-off) | `bank_fourth_finish` (b09dd70) |
+| core clock, setup (top) | 1.0 GHz, WNS >= 0 | -77.1 ps placed, ideal clocks; -23.4 ps after the clock tree; -280.7 ps at global route before repair | `top_route_third` (64ca382) |
+| hold, fast corner (top) | >= 0 | -18.9 ps after the clock tree and 8,351 hold buffers | `top_route_third` (64ca382) |
+| lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL (whole bank sign-off run) |
 | lookups per cycle, uncontended | >= 1.0 | 1.0 | bench `workload`, RTL |
 | fill of a clean segment | <= 128 cycles | 128 | bench `workload`, RTL |
-| cells per bank (estimate) | about 22,000 | 24,877 at SLOTS = 16 (29,742 at 32) | synthesis |
-| top's own cells (estimate) | about 17,000 | 25,571 | synthesis |
-| bank start utilization | 52% | 51.7% (core 108.0 x 166.32 um) | bank floorplan, `make targets` |
+| cells per bank (estimate) | about 22,000 | 24,877 at SLOTS = 16 (29,742 at 32) | synthesis of 4fe1519 |
+| top's own cells (estimate) | about 17,000 | 25,571 | synthesis of 4fe1519 |
+| bank start utilization | 52% | 51.7% (core 108.000 x 166.320 um) | bank floorplan, `make targets` |
 | channels between banks | <= 12 um | 11.988 um | top floorplan, `make targets` |
-| die outline | rectangle, aspect <= 1.3 | 478.764 x 403.650 um, 1.19 | top floorplan |
-| SLVT share | <= 32% of cells | bank 15.8%, top 8.0% (synthesis) | synthesis |
-| static IR drop, flat | <= 3% per rail (1% bank, 2% top) | not measured | none yet |
-| sign-off at both levels and corners | SIGNOFF PASS | not signed off | see Status |
+| die outline | rectangle, aspect <= 1.3 | 478.764 x 403.650 um (193,253 um2), 1.19 | top floorplan |
+| SLVT share | <= 32% of cells | bank 15.8%, top 8.0% (synthesis) | synthesis of 4fe1519 |
+| static IR drop, bank | <= 1% per rail | passes in sign-off (whole bank run) | whole sign-off run on `bank_fourth_finish` |
+| static IR drop, flat | <= 3% per rail (1% bank, 2% top) | not measured: the top has no routed layout | `make ir-flat` needs both sign-off runs |
+| clock-pin slew, typical corner | <= 60 ps | bank 61.0 ps at 8 of 4,064 pins | whole sign-off run on `bank_fourth_finish` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: every item but clock slew and the record; top: not run | see Status |
+
+The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
+of its own; the flat timing script would read it at every clock pin if one were set.
 
 
 ## Status
 
-The design is **not signed off**. `make signoff` has not yet run to the end at either level, and every failing
-item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Every item that fails stands in `signoff/pending` with its figure and cause.
 
 Closed:
 
 - Specification, interface, integration notes and the design review table, with the second review's six cases settled.
-- RTL of both levels at full size, eight banks of 16 slots and 48 SRAM macros.
+- RTL of both levels at full size, eight banks of 16 slots and 48 SRAM macros, frozen at 4fe1519; the die outline is
+  fixed from the frozen bank.
 - Murphi models of the slot protocol and of the bank pipeline (`make model`, outside CI).
-- Self-checking testbench: twelve runs, all passing on the RTL in 12.5 s; coverage passes at both levels; mutants pass
-  at the top (27 of 30, control 17 of 20) and with the bank alone mutated (26 of 30, control 17 of 20).
+- Self-checking testbench: twelve runs, all passing on the RTL; coverage of lines and branches passes at both levels
+  and runs in CI; mutants pass at the top (27 of 30, control 17 of 20) and with the bank alone mutated.
 - Constraints of both levels in modes `func` and `shift`, sign-off configurations, CI (`make test`).
-- Flow through placement at both levels, within the trial target of -50 ps at the slow corner.
-- Own checks: scan shift simulation through all 20 chains on the placed netlists, four-state reset simulation, the
-  targets script, placement and floorplan checks; each is shown to fail on a damaged input.
+- The bank from synthesis to GDS and its routed views (LEF, GDS, Liberty at each corner, each view written in a run
+  with one corner loaded, from an SDC without a driving cell). The whole sign-off run on it passes every item but
+  clock-pin slew (61.0 ps against 60 ps at 8 pins) and the record row, which only a passing run writes.
+- Own checks: scan shift simulation through all 20 chains, four-state reset simulation, the targets script, placement
+  and floorplan checks, flat IR drop (`make ir-flat`); each is shown to fail on a damaged input.
 
 Open:
 
-- The bank's layout from the current RTL is being rebuilt to GDS after a floorplan fix (commit 3df7f5a put the SRAMs
-  back on the M4 track grid); the routed bank in the picture and in the table is from commit 0e2b588, whose bank RTL
-  is older than 3c3f626.
-- The top's clock tree misses setup by 65 ps on the reset input and hold by 15 ps on the lookup inputs, and its global
-  route converges only with a smaller track reserve at the west edge of the spine; it has not been detail-routed.
-- IR drop, power, DRC, LVS, flat timing with parasitics and the record row need the routed levels.
+- The bank's ECO now splits the clock nets whose register clock pins are slow; the bank is being rebuilt from its ECO
+  stage with it, and the whole sign-off run must be repeated and recorded (`--record`).
+- The top is placed and has its clock tree, and its global route converges without overflow, but legalization after
+  repair failed on 12 cells left over the banks; the routing stage now moves such cells off the banks first, which
+  has not yet run to the end. Top setup (-23.4 ps after the tree) and hold (-18.9 ps) are not closed, and the
+  top needs 8,351 hold buffers, mostly at the banks' 5,376 inputs, because the 5% derates act on about 560 ps of
+  clock latency on either side of every top-to-bank path.
+- Because the top is not routed: no top GDS, no whole sign-off run at the top, no flat timing with parasitics
+  (`make flat-timing`), no flat IR drop (`make ir-flat`), and no hand-off views of the top (`make views`).
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
 - The locked limits give `cells = 44000` for the bank and `34000` for the top, twice the planned sizes of the
   specification (22,000 and 17,000), so the size check allows twice what the plan does; this is listed in
   `signoff/pending` under `locked_cells`.
+- Top timing paths known from placement: `final_record` to the registered ready outputs of the update and lookup ports
+  (-77.1 ps, ideal clocks) and the write-back grant to `bank_writeback_ready` in earlier placements.
 
 
 ## Using the repository
