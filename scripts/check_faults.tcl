@@ -79,12 +79,25 @@ if {$fault eq "placed"} {
     }
   }
 
-  # Cut chain 0 after its first register
+  # Cut chain 0 after its first register, following the port buffer to it
   set first ""
-  foreach iterm [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set first [$iterm getInst]
+  set net [[$block findBTerm "scan_in\[0\]"] getNet]
+  for {set step 0} {$step < 4 && $first eq ""} {incr step} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set first [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [[$iterm getInst] findITerm Y] ne "NULL"} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
     }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  if {$first eq ""} {
+    error "check_faults: no first register found on chain 0"
   }
   foreach load [[[$first findITerm QN] getNet] getITerms] {
     if {[[$load getMTerm] getName] eq "SI"} {
