@@ -75,6 +75,64 @@ proc join_fences {} {
   puts "fences: $joined buffers joined the fences of the cells they drive"
 }
 
+# Move each cell that repair left over a hardened block to just outside the block's nearest edge, since the rows
+# under a bank lie out of the legalizer's reach
+proc clear_blocks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set core [$block getCoreArea]
+  set fences {}
+  foreach region [$block getRegions] {
+    lappend fences {*}[$region getBoundaries]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach box $boxes {
+      if {$x + $width > [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
+        set choices [list \
+          [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $dbu - $width}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $dbu}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $dbu - $height}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $dbu}]]]
+        # Skip the edges that open outside the core, onto another block or into a fence, which takes no cell from
+        # outside its group
+        set choices [lmap choice $choices {
+          lassign $choice distance new_x new_y
+          set blocked [expr {$new_x < [$core xMin] || $new_x + $width > [$core xMax] || $new_y < [$core yMin] ||
+            $new_y + $height > [$core yMax]}]
+          foreach other [concat $fences $boxes] {
+            if {$new_x + $width > [$other xMin] && $new_x < [$other xMax] && $new_y + $height > [$other yMin] &&
+                $new_y < [$other yMax]} {
+              set blocked 1
+            }
+          }
+          expr {$blocked ? [continue] : $choice}
+        }]
+        if {![llength $choices]} {
+          continue
+        }
+        lassign [lindex [lsort -real -index 0 $choices] 0] distance new_x new_y
+        $inst setLocation $new_x $new_y
+        incr moved
+        break
+      }
+    }
+  }
+  puts "route: $moved cells moved off the hardened blocks"
+}
+
 # Report a stage's timing at each corner
 proc write_report {file command} {
   sta::redirect_file_begin $file
@@ -113,17 +171,20 @@ estimate_parasitics -global_routing
 corner_summary "global route"
 
 # Repair what the routes changed, then protect gates from antennas
-# Extraction reads about 60 ps worse than the global routes at the slow corner (runs/bank_route_third.rst: +8.1 ps at
-# global route, -51.6 ps extracted), so setup repair here aims above zero by ROUTE_SETUP_MARGIN_PS.
+# Extraction reads about 60 ps worse than the global routes at the slow corner (third bank build: +8.1 ps at global
+# route, -51.6 ps extracted), so setup repair here aims above zero by ROUTE_SETUP_MARGIN_PS.
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
+clear_blocks
 join_fences
 detailed_placement
+
 # Bound the reroute of the repaired nets, which ran for over half an hour in congestion iterations on the bank after a
 # second global route, and let detailed routing judge what overflow remains
-global_route -end_incremental -congestion_iterations 20 -allow_congestion -congestion_report_file $report.congestion_repair.rpt
+global_route -end_incremental -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $report.congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 corner_summary "global route after repair"
