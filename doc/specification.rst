@@ -1028,11 +1028,10 @@ Estimates and measured figures
 ------------------------------
 
 Figures from the plan rest on estimates until a run replaces them. The SRAM views are typical-only, so any timing or
-power figure that includes an SRAM is an estimate as well. The measured figures below come from three runs: the first
-bank run (32 slots, through placement), the bank run at 16 slots (through the clock tree, with its abstract), and the
-top's runs (its latest synthesis and floorplan, and a first placement of an earlier netlist). The bench figures come
-from the testbench on the RTL in the sign-off run of the top. The bank reached its clock tree. No figure comes from a
-routed layout or extracted parasitics yet.
+power figure that includes an SRAM is an estimate as well. The measured figures below come from the first bank run (32
+slots, through placement), the bank runs at 16 slots (the fourth of them routed to GDS and judged by a whole sign-off
+run on its extracted layout), and the top's runs (placement, clock tree and global route, with the routed bank's
+views). The bench figures come from the testbench on the RTL in the whole sign-off run of the bank.
 
 .. list-table::
    :header-rows: 1
@@ -1105,6 +1104,23 @@ routed layout or extracted parasitics yet.
      - 1.0
      - 1.0
      - workload run on the RTL
+   * - bank slack, routed and extracted
+     -
+     - setup +11.0 ps (slow), hold +9.6 ps (fast)
+     - sign-off run on the fourth bank build
+   * - bank clock latency, skew and port skew, slow corner
+     - port registers within 50 ps of the mean
+     - 285.8 ps, 72.8 ps, 41.9 ps
+     - sign-off run on the fourth bank build
+   * - bank power on the workload run, typical corner
+     - 13 mW in the SRAMs (4 × 3 mW + 2 × 0.5 mW)
+     - 35.7 mW, of which 30.1 mW in the SRAMs
+     - sign-off run on the fourth bank build
+   * - bank static IR drop
+     - within 1%
+     - 0.85% (VDD), 0.92% (VSS)
+     - sign-off run on the fourth bank build
 
-In that sign-off run ten of the twelve bench runs passed. The collisions run failed on an update port stall of 59
-cycles (the case of review row R5), and the reset_fabric run failed on a counter read cut by a fabric reset.
+In that sign-off run all twelve bench runs passed, coverage reached 98.6% of lines and 98.2% of branches, and the
+mutants were caught at 26 of 30 and 17 of 20 in control logic. The SRAM power that sign-off reads from the SRAM views
+(30.1 mW a bank) is more than twice the requirements' figure, so the bank's IR drop is judged on the larger current.
