@@ -175,6 +175,11 @@ corner_summary "global route"
 # route, -51.6 ps extracted), so setup repair here aims above zero by ROUTE_SETUP_MARGIN_PS.
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100
+
+# Legalize before hold repair, which places its buffers by legalizing and stops on a cell left over a block
+clear_blocks
+join_fences
+detailed_placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 clear_blocks
