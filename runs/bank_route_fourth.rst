@@ -32,3 +32,24 @@ margin, and the routed views were written from the final database, one corner a 
 
 Detailed routing took about 50 minutes (3,453 markers after the third pass, 20 after the eighth, none at the end),
 longer than the third build, since 0.20 leaves the router fewer free tracks.
+
+Clock slew ECO
+--------------
+
+The whole sign-off run on this build passed every item but two: clock-pin slew at the typical corner (61.0 ps against
+60 ps, at 8 of 4,064 pins on two level-4 nets of the update unit's shift clock, each a BUFx12f driving 16 to 21 flops
+spread across the unit) and the record row. The slew was the wire's, not the driver's (64.4 ps at the slow corner, 61.9
+ps at the typical one), so upsizing could not cure it. The ECO now splits each clock net whose register pins see more
+than 52 ps at the slow corner into a west and an east half, each on a BUFx8 at its centre. A trial on the third build's
+database brought both nets under the limit, and the fourth build was rerun from its ECO stage (routing as before)::
+
+   eco: split clock net clknet_4_1_0_u_update.shift_clk (21 sinks, 55.9 ps)
+   eco: split clock net clknet_4_11_0_u_update.shift_clk (16 sinks, 63.6 ps)
+   eco: 126 cells new or resized
+   eco: after the ECO slow: setup 20.6 ps, hold 18.0 ps
+   eco: after the ECO fast: setup 163.8 ps, hold 9.4 ps
+   eco: after the ECO: 0 clock nets over 52.0 ps at their register clock pins
+   eco: after the ECO: slew slack 1.6 ps, capacitance slack 4.13 fF
+
+Detailed routing of the ECO took about an hour with 8 threads (1,726 markers after its first pass, 50 for several
+passes, none at the end).
