@@ -66,17 +66,32 @@ proc join_fences {} {
         }
       }
       if {[dict size $groups] == 1 && ![dict exists $groups ""]} {
-        [lindex [dict values $groups] 0] addInst $inst
-        incr joined
-        set changed 1
+        # Leave out a buffer that stands far from the fence, such as a repeater along a long wire into it, since the
+        # legalizer would have to carry it there
+        set group [lindex [dict values $groups] 0]
+        lassign [$inst getLocation] x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set near 0
+        foreach box [[$group getRegion] getBoundaries] {
+          set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+          set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+          if {max($dx, $dy) <= 5 * $dbu} {
+            set near 1
+          }
+        }
+        if {$near} {
+          $group addInst $inst
+          incr joined
+          set changed 1
+        }
       }
     }
   }
   puts "fences: $joined buffers joined the fences of the cells they drive"
 }
 
-# Move each cell that repair left over a hardened block to just outside the block's nearest edge, since the rows
-# under a bank lie out of the legalizer's reach
+# Move each cell that repair left over a hardened block, or in a fence that it does not belong to, to just outside
+# the nearest edge that opens onto free rows, since the rows under a bank lie out of the legalizer's reach
 proc clear_blocks {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -99,7 +114,7 @@ proc clear_blocks {} {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    foreach box $boxes {
+    foreach box [concat $boxes $fences] {
       if {$x + $width > [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
         set choices [list \
           [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $dbu - $width}] $y] \
@@ -130,7 +145,7 @@ proc clear_blocks {} {
       }
     }
   }
-  puts "route: $moved cells moved off the hardened blocks"
+  puts "route: $moved cells moved off the hardened blocks and out of fences"
 }
 
 # Report a stage's timing at each corner
@@ -176,15 +191,16 @@ corner_summary "global route"
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100
 
-# Legalize before hold repair, which places its buffers by legalizing and stops on a cell left over a block
+# Legalize before hold repair, which places its buffers by legalizing and stops on a cell left over a block. Let the
+# legalizer carry a cell up to 100 um, past half a bank's height, since its default of 100 rows is 27 um.
 clear_blocks
 join_fences
-detailed_placement
+detailed_placement -max_displacement {100 100}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 clear_blocks
 join_fences
-detailed_placement
+detailed_placement -max_displacement {100 100}
 
 # Bound the reroute of the repaired nets, which ran for over half an hour in congestion iterations on the bank after a
 # second global route, and let detailed routing judge what overflow remains
