@@ -7,7 +7,7 @@ cycles, an update port changes single pages, and dirty segments leave on a 128-b
 sit on an AHB-Lite slave. The block is built in ASAP7 at 1.0 GHz as the top level `l2pc_top` with eight placed copies
 of the hardened partition `l2pc_bank`, 48 SRAM macros in all.
 
-![routed bank partition, 110 x 168 um](runs/bank_final.png)
+![routed bank partition, 110 x 168 um, signed off](runs/bank_final.png)
 
 ## Targets and results
 
@@ -17,11 +17,11 @@ decided something).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +19.5 ps routed and extracted (flow), +11.0 ps in sign-off | `bank_fourth_finish` (b09dd70), whole sign-off run on it |
-| hold, fast corner (bank) | >= 0 | +9.6 ps routed and extracted (flow and sign-off) | `bank_fourth_finish` (b09dd70) |
+| core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +10.6 ps in sign-off (+20.6 ps in the flow's extraction) | `bank_fourth_clock_eco` (51ac956), whole sign-off run on it |
+| hold, fast corner (bank) | >= 0 | +9.4 ps in sign-off | `bank_fourth_clock_eco` (51ac956) |
 | core clock, setup (top) | 1.0 GHz, WNS >= 0 | -77.1 ps placed, ideal clocks; -23.4 ps after the clock tree; -280.7 ps at global route before repair | `top_route_third` (64ca382) |
 | hold, fast corner (top) | >= 0 | -18.9 ps after the clock tree and 8,351 hold buffers | `top_route_third` (64ca382) |
-| lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL (whole bank sign-off run) |
+| lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL, in the whole bank sign-off run |
 | lookups per cycle, uncontended | >= 1.0 | 1.0 | bench `workload`, RTL |
 | fill of a clean segment | <= 128 cycles | 128 | bench `workload`, RTL |
 | cells per bank (estimate) | about 22,000 | 24,877 at SLOTS = 16 (29,742 at 32) | synthesis of 4fe1519 |
@@ -30,10 +30,10 @@ decided something).
 | channels between banks | <= 12 um | 11.988 um | top floorplan, `make targets` |
 | die outline | rectangle, aspect <= 1.3 | 478.764 x 403.650 um (193,253 um2), 1.19 | top floorplan |
 | SLVT share | <= 32% of cells | bank 15.8%, top 8.0% (synthesis) | synthesis of 4fe1519 |
-| static IR drop, bank | <= 1% per rail | passes in sign-off (whole bank run) | whole sign-off run on `bank_fourth_finish` |
+| static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS) | whole sign-off run on `bank_fourth_clock_eco` |
 | static IR drop, flat | <= 3% per rail (1% bank, 2% top) | not measured: the top has no routed layout | `make ir-flat` needs both sign-off runs |
-| clock-pin slew, typical corner | <= 60 ps | bank 61.0 ps at 8 of 4,064 pins | whole sign-off run on `bank_fourth_finish` |
-| sign-off at both levels and corners | SIGNOFF PASS | bank: every item but clock slew and the record; top: not run | see Status |
+| clock-pin slew, typical corner | <= 60 ps | bank 44.7 ps after the clock split ECO (61.0 ps at 8 pins before it) | whole sign-off runs on `bank_fourth_clock_eco` and `bank_fourth_finish` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks), figures in `runs/signoff.csv`; top: not run | `signoff run signoff/l2pc_bank.toml` on `bank_fourth_clock_eco` |
 
 The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
 of its own; the flat timing script would read it at every clock pin if one were set.
@@ -41,7 +41,8 @@ of its own; the flat timing script would read it at every clock pin if one were 
 
 ## Status
 
-The design is **not signed off**. Every item that fails stands in `signoff/pending` with its figure and cause.
+The bank partition `l2pc_bank` is **signed off** (`SIGNOFF PASS l2pc_bank`, 28 checks). The top, and so the design,
+is **not signed off**: every item that is open stands in `signoff/pending` with its cause.
 
 Closed:
 
@@ -53,15 +54,16 @@ Closed:
   and runs in CI; mutants pass at the top (27 of 30, control 17 of 20) and with the bank alone mutated.
 - Constraints of both levels in modes `func` and `shift`, sign-off configurations, CI (`make test`).
 - The bank from synthesis to GDS and its routed views (LEF, GDS, Liberty at each corner, each view written in a run
-  with one corner loaded, from an SDC without a driving cell). The whole sign-off run on it passes every item but
-  clock-pin slew (61.0 ps against 60 ps at 8 pins) and the record row, which only a passing run writes.
+  with one corner loaded, from an SDC without a driving cell). The whole sign-off run on it (`signoff run
+  signoff/l2pc_bank.toml`, both modes, slow, typical and fast corners) ends in SIGNOFF PASS with all 28 checks, and
+  its figures stand in `runs/signoff.csv`, which `signoff run --record` writes. The bank's routing stage ran at
+  commit b09dd70 and its ECO at 51ac956; the routing script has changed since for the top's sake, so `make` routes
+  the bank again.
 - Own checks: scan shift simulation through all 20 chains, four-state reset simulation, the targets script, placement
   and floorplan checks, flat IR drop (`make ir-flat`); each is shown to fail on a damaged input.
 
 Open:
 
-- The bank's ECO now splits the clock nets whose register clock pins are slow; the bank is being rebuilt from its ECO
-  stage with it, and the whole sign-off run must be repeated and recorded (`--record`).
 - The top is placed and has its clock tree, and its global route converges without overflow, but legalization after
   repair failed on 12 cells left over the banks; the routing stage now moves such cells off the banks first, which
   has not yet run to the end. Top setup (-23.4 ps after the tree) and hold (-18.9 ps) are not closed, and the
