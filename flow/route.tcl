@@ -193,13 +193,13 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100
 
 # Legalize before hold repair, which places its buffers by legalizing and stops on a cell left over a block. Let the
 # legalizer carry a cell up to 100 um, past half a bank's height, since its default of 100 rows is 27 um.
-clear_blocks
 join_fences
+clear_blocks
 detailed_placement -max_displacement {100 100}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
-clear_blocks
 join_fences
+clear_blocks
 detailed_placement -max_displacement {100 100}
 
 # Bound the reroute of the repaired nets, which ran for over half an hour in congestion iterations on the bank after a
