@@ -33,3 +33,34 @@ Repair then added 145 slew buffers, resized 567 cells and found 811 hold endpoin
 ``rebuffer`` cells (``DPL-0036``), which repair had left over the banks, where no row lies within reach. The routing
 stage needs the placement stage's rule that hands such cells to the nearest free rows before legalizing. The top was
 not detail-routed, and no top GDS exists.
+
+Routing trials after the fix
+----------------------------
+
+The routing stage was rerun three times on this clock tree database in a scratch folder. Moving the cells that repair
+left over the banks before legalizing, and legalizing before hold repair (which legalizes its own buffers), took the
+stage through placement: 10 cells were moved after setup repair and legalization then placed every cell. The next
+attempt also cleared the fences of cells that do not belong to them, but it did so before hold buffers were joined to
+the fences of the flops that they serve, moved 368 of them away, and setup fell to -4,116.6 ps after repair. The stage
+now joins the fences first; that order has not run yet.
+
+Detailed routing then stopped in pin access on one pin of six banks::
+
+   [ERROR DRT-0073] No access point for u_bank0/control_flush_tag[0] (l2pc_bank).
+
+So the top has still not been detail-routed. The pin access on the bank's abstract and the fence order are the next
+steps.
+
+Whole sign-off run on the top
+-----------------------------
+
+A whole run on the top (``signoff run signoff/l2pc_top.toml``) with the signed-off bank's views judged what needs no
+top layout: lock, design, bench, coverage, mutants and goals pass, and size passes (its pending row went). Gate-level
+simulation of the synthesized top fails in every run, from random and all-ones starts, at the first edge (1 ns), on the
+bank arbiter's assertion that no group write meets an extent enable::
+
+   [1000] %Error: l2pc_bank_arbiter.sv:286: Assertion failed in l2pc_tb.dut.u_u_bank2.u_arbiter: 'assert' failed.
+
+Read from the logs and the RTL, and not yet proved: the banks leave reset only after the two plain stages of the core
+reset synchronizer, which start unknown, so in the first cycles the banks run on their random start state with reset
+low, and the assertion sees it. Every other item needs the top's final database and stays open.

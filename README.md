@@ -64,11 +64,17 @@ Closed:
 
 Open:
 
-- The top is placed and has its clock tree, and its global route converges without overflow, but legalization after
-  repair failed on 12 cells left over the banks; the routing stage now moves such cells off the banks first, which
-  has not yet run to the end. Top setup (-23.4 ps after the tree) and hold (-18.9 ps) are not closed, and the
-  top needs 8,351 hold buffers, mostly at the banks' 5,376 inputs, because the 5% derates act on about 560 ps of
-  clock latency on either side of every top-to-bank path.
+- The top is placed and has its clock tree, and its global route converges without overflow. Legalization after
+  repair now passes (cells left over the banks are moved off first), but detailed routing stopped in pin access on
+  one bank pin (`DRT-0073` on `control_flush_tag[0]` of six banks), and the last change to the routing stage (fences
+  joined before they are cleared) has not run yet. Top setup (-23.4 ps after the tree) and hold (-18.9 ps) are not
+  closed, and the top needs 8,351 hold buffers, mostly at the banks' 5,376 inputs, because the 5% derates act on
+  about 560 ps of clock latency on either side of every top-to-bank path.
+- Gate-level simulation of the synthesized top fails at the first edge on a bank assertion (see `signoff/pending`);
+  read from the logs, not proved, the banks run with reset low for their first cycles while the core reset
+  synchronizer's plain stages still hold their random start state. A fix there is an RTL change after the freeze.
+- The whole sign-off run at the top judged what needs no layout (lock, design, bench, coverage, mutants, goals and
+  size pass); every other item needs the top's final database.
 - Because the top is not routed: no top GDS, no whole sign-off run at the top, no flat timing with parasitics
   (`make flat-timing`), no flat IR drop (`make ir-flat`), and no hand-off views of the top (`make views`).
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
