@@ -65,11 +65,20 @@ if {$level eq "l2pc_bank"} {
   set bank_master [[ord::get_db] findMaster l2pc_bank]
   set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
   set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-  set channel [expr {floor($::env(TOP_CHANNEL) / (2 * $site_width) + 1e-9) * 2 * $site_width}]
+  # Keep every bank's origin on the M3 (0.036 um), M5 (0.048 um) and site (0.054 um) grids, whose common step is
+  # 0.432 um: the bank's pins stand on its own M3 and M5 tracks, and a bank off the top's tracks left one of its pins
+  # without an access point (DRT-0073 in detailed route). The bank's width is a whole number of steps, so the channels
+  # and the first bank's offset are too.
+  set grid_step 0.432
+  if {abs($bank_width / $grid_step - round($bank_width / $grid_step)) > 1e-6} {
+    error "bank width $bank_width um is not a multiple of $grid_step um"
+  }
+  set channel [expr {floor($::env(TOP_CHANNEL) / $grid_step + 1e-9) * $grid_step}]
+  set bank_left [snap_up $margin $grid_step]
   set north_strip [snap_up $::env(TOP_NORTH_STRIP) $row_height]
   set south_strip [snap_up $::env(TOP_SOUTH_STRIP) $row_height]
   set spine [snap_up $::env(TOP_SPINE) $row_height]
-  set die_width [expr {4 * $bank_width + 3 * $channel + 2 * $margin}]
+  set die_width [expr {4 * $bank_width + 3 * $channel + 2 * $bank_left}]
   set die_height [expr {$north_strip + 2 * $bank_height + $spine + $south_strip}]
   set core_width [expr {$die_width - 2 * $margin}]
   set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-9) * $row_height}]
@@ -304,7 +313,7 @@ if {$level eq "l2pc_bank"} {
   set north_row [expr {$die_height - $north_strip - $bank_height}]
   set south_row $south_strip
   foreach name $banks index {0 1 2 3 4 5 6 7} {
-    set x [expr {$margin + ($index % 4) * ($bank_width + $channel)}]
+    set x [expr {$bank_left + ($index % 4) * ($bank_width + $channel)}]
     if {$index < 4} {
       place_macro -macro_name $name -location [list $x $north_row] -orientation R0 -exact
     } else {

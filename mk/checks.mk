@@ -194,7 +194,7 @@ targets-bad:
 	  $(CHECK_OPENROAD) scripts/target_damage.tcl
 	@if ( $(call targets_run,$(TARGETS_BAD_DIR),$(TARGETS_BAD_DIR)/bank_report.json,$(TARGETS_BAD_DIR)/top_report.json,$(TARGETS_BAD_SDCS),$(TARGETS_BAD_DIR)/top.odb) ); then \
 	  echo "targets-bad: FAIL: the damaged inputs passed"; exit 1; fi
-	@for expected in "channels *FAIL widest 16.99" "ir_drop_flat *FAIL VDD 3.40%" "lookup_latency *FAIL .*bank 3 14" \
+	@for expected in "channels *FAIL widest 16.66" "ir_drop_flat *FAIL VDD 3.40%" "lookup_latency *FAIL .*bank 3 14" \
 	  "clock_path_slew *FAIL"; do \
 	  grep -q "^target $$expected" $(TARGETS_BAD_DIR)/targets.log || { echo "targets-bad: FAIL: no line $$expected"; exit 1; }; \
 	  echo "targets-bad: caught $$expected"; \

@@ -2,7 +2,8 @@
 module l2pc_reset_sync (
   input  logic clk,
   input  logic reset_n_async,
-  output logic reset_n
+  output logic reset_n,
+  output logic reset_n_early
 );
 
   logic sync_stage1;
@@ -28,5 +29,8 @@ module l2pc_reset_sync (
   end
 
   assign reset_n = pipe_stage2;
+
+  // The synchronizer's last stage: low at once when the input falls, high two edges before reset_n
+  assign reset_n_early = sync_stage2;
 
 endmodule

@@ -70,20 +70,26 @@ module l2pc_top (
 
   // Reset synchronizers and pipelines
   logic core_reset_n;
+  logic core_reset_early_n;
   logic fabric_reset_n;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic fabric_reset_early_n;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic core_reset;
   logic fabric_reset;
 
   l2pc_reset_sync u_core_reset_sync (
     .clk          (core_clk),
     .reset_n_async(core_rst_n),
-    .reset_n      (core_reset_n)
+    .reset_n      (core_reset_n),
+    .reset_n_early(core_reset_early_n)
   );
 
   l2pc_reset_sync u_fabric_reset_sync (
     .clk          (hclk),
     .reset_n_async(hresetn),
-    .reset_n      (fabric_reset_n)
+    .reset_n      (fabric_reset_n),
+    .reset_n_early(fabric_reset_early_n)
   );
 
   assign core_reset   = !core_reset_n;
@@ -105,6 +111,13 @@ module l2pc_top (
       ports_enabled <= enable_delay;
     end
   end
+
+  // The banks' reset input also falls at once with the core reset input, through the synchronizer's last stage, so
+  // that the banks see their reset from power-up on rather than only after the synchronizer's plain stages, which
+  // start unknown. It rises with the bank reset register, since the last stage rises two edges before that.
+  logic bank_reset_input_n;
+
+  assign bank_reset_input_n = bank_reset_n && core_reset_early_n;
 
   // Scan chains 16 to 19 are the top's own and are stitched after synthesis
   assign scan_out[19:16] = 4'd0;
@@ -153,7 +166,7 @@ module l2pc_top (
   // Banks
   l2pc_bank u_bank0 (
     .core_clk           (core_clk),
-    .core_rst_n         (bank_reset_n),
+    .core_rst_n         (bank_reset_input_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[1:0]),
@@ -205,7 +218,7 @@ module l2pc_top (
 
   l2pc_bank u_bank1 (
     .core_clk           (core_clk),
-    .core_rst_n         (bank_reset_n),
+    .core_rst_n         (bank_reset_input_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[3:2]),
@@ -256,7 +269,7 @@ module l2pc_top (
 
   l2pc_bank u_bank2 (
     .core_clk           (core_clk),
-    .core_rst_n         (bank_reset_n),
+    .core_rst_n         (bank_reset_input_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[5:4]),
@@ -307,7 +320,7 @@ module l2pc_top (
 
   l2pc_bank u_bank3 (
     .core_clk           (core_clk),
-    .core_rst_n         (bank_reset_n),
+    .core_rst_n         (bank_reset_input_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[7:6]),
@@ -358,7 +371,7 @@ module l2pc_top (
 
   l2pc_bank u_bank4 (
     .core_clk           (core_clk),
-    .core_rst_n         (bank_reset_n),
+    .core_rst_n         (bank_reset_input_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[9:8]),
@@ -409,7 +422,7 @@ module l2pc_top (
 
   l2pc_bank u_bank5 (
     .core_clk           (core_clk),
-    .core_rst_n         (bank_reset_n),
+    .core_rst_n         (bank_reset_input_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[11:10]),
@@ -460,7 +473,7 @@ module l2pc_top (
 
   l2pc_bank u_bank6 (
     .core_clk           (core_clk),
-    .core_rst_n         (bank_reset_n),
+    .core_rst_n         (bank_reset_input_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[13:12]),
@@ -511,7 +524,7 @@ module l2pc_top (
 
   l2pc_bank u_bank7 (
     .core_clk           (core_clk),
-    .core_rst_n         (bank_reset_n),
+    .core_rst_n         (bank_reset_input_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[15:14]),
