@@ -543,8 +543,12 @@ Die outline
 
 The top's die follows from the bank's outline, the strips, the spine and the channels, and was fixed from the bank
 synthesized at RTL freeze. The strips and the spine are rounded up to whole rows of 0.27 µm (10.26, 6.21 and 50.22
-µm), and the channels down to an even number of sites (11.988 µm). A margin of 1.08 µm is kept at the east and west
-edges.
+µm). Each bank's origin stands on a step of 0.432 µm, the common multiple of the M3 (0.036 µm), M5 (0.048 µm) and site
+(0.054 µm) pitches, because the bank's pins stand on its own M3 and M5 tracks and must meet the top's: with the
+channels at an even number of sites (11.988 µm), three of the four bank columns stood off the top's M5 tracks and one
+bank pin had no access point in detailed routing. The bank's width is 255 steps, so the channels are rounded down to
+27 steps (11.664 µm) and the first bank stands 3 steps (1.296 µm) from the west edge, with the same margin at the east
+edge.
 
 .. list-table:: Die outline
    :header-rows: 1
@@ -556,7 +560,7 @@ edges.
    * - width
      - 4 banks + 3 channels + margins
      - 4 × 104 + 3 × 12 = 452 µm
-     - 4 × 110.160 + 3 × 11.988 + 2 × 1.08 = 478.764 µm
+     - 4 × 110.160 + 3 × 11.664 + 2 × 1.296 = 478.224 µm
    * - height
      - 2 banks + spine + north strip + south strip
      - 2 × 160 + 50 + 10 + 6 = 386 µm
@@ -564,11 +568,11 @@ edges.
    * - area
      - width × height
      - 0.174 mm²
-     - 0.193 mm² (193,253 µm²)
+     - 0.193 mm² (193,035 µm²)
    * - aspect
      - width / height
      - 1.17
-     - 1.19 (limit 1.3)
+     - 1.18 (limit 1.3)
 
 At the 32-slot outline of the first bank run, the die would have been 490.5 × 414.5 µm (aspect 1.18). The channels
 between the banks of a row are 12 µm at most, as the requirements allow. The west edge carries its pins at the spine's
@@ -987,14 +991,14 @@ synthesized bank of 24,877 cells and 3,532 µm² sets the outline at the start u
      - core + 1.08 µm on each side
      - 110.160 × 168.480 µm
    * - die width
-     - 4 × 110.160 + 3 × 11.988 + 2 × 1.08
-     - 478.764 µm
+     - 4 × 110.160 + 3 × 11.664 + 2 × 1.296 (channels and margins on the 0.432 µm step of `Die outline`_)
+     - 478.224 µm
    * - die height
      - 2 × 168.480 + 50.22 + 10.26 + 6.21
      - 403.650 µm
    * - die area and aspect
      - width × height, width / height
-     - 193,253 µm², 1.19
+     - 193,035 µm², 1.18
 
 `Bank outline`_ and `Die outline`_ give the steps. A later change to the RTL needs a reason from a run report, a row of
 the design review table or a failing test, and is listed below with that reason.
@@ -1005,9 +1009,16 @@ the design review table or a failing test, and is listed below with that reason.
    * - commit
      - change
      - reason
-   * - none
-     -
-     -
+   * - 6fde356
+     - The banks' reset input (``bank_reset_input_n``) is the bank reset register ANDed with the core reset
+       synchronizer's last stage, which the synchronizer now brings out as ``reset_n_early``, so that it falls at once
+       with ``core_rst_n`` and rises as before. The bank arbiter's assertions are checked only while that input is high
+       as well as the bank's reset register. The bank now synthesizes to 24,962 cells and 3,548 µm² (51.8% of the
+       unchanged core).
+     - Gate-level simulation of the synthesized top (whole sign-off run of the top after the fourth bank build) failed
+       in every run at the first clock edge on the arbiter's assertion that no group write meets an extent enable: the
+       chain from ``core_rst_n`` to the banks' reset registers passes four plain registers that start unknown, so the
+       banks ran their first cycles out of reset from a random state.
 
 Implementation
 --------------

@@ -11,7 +11,8 @@ of the hardened partition `l2pc_bank`, 48 SRAM macros in all.
 
 ## Targets and results
 
-The RTL is frozen at commit 4fe1519 (see the specification's section RTL freeze). Figures come from the runs named in
+The RTL is frozen at commit 4fe1519 (see the specification's section RTL freeze); one change since, at 6fde356, is
+listed there with its reason (the banks' reset at power-up). Figures come from the runs named in
 the table, on the commit that each names; runs are recorded in `runs/` (`runs.csv` and a record for each run that
 decided something).
 
@@ -26,9 +27,9 @@ decided something).
 | fill of a clean segment | <= 128 cycles | 128 | bench `workload`, RTL |
 | cells per bank (estimate) | about 22,000 | 24,877 at SLOTS = 16 (29,742 at 32) | synthesis of 4fe1519 |
 | top's own cells (estimate) | about 17,000 | 25,571 | synthesis of 4fe1519 |
-| bank start utilization | 52% | 51.7% (core 108.000 x 166.320 um) | bank floorplan, `make targets` |
-| channels between banks | <= 12 um | 11.988 um | top floorplan, `make targets` |
-| die outline | rectangle, aspect <= 1.3 | 478.764 x 403.650 um (193,253 um2), 1.19 | top floorplan |
+| bank start utilization | 52% | 51.8% (core 108.000 x 166.320 um) | bank floorplan of 6fde356 |
+| channels between banks | <= 12 um | 11.664 um | top floorplan of 6fde356 |
+| die outline | rectangle, aspect <= 1.3 | 478.224 x 403.650 um (193,035 um2), 1.18 | top floorplan of 6fde356 |
 | SLVT share | <= 32% of cells | bank 15.8%, top 8.0% (synthesis) | synthesis of 4fe1519 |
 | static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS) | whole sign-off run on `bank_fourth_clock_eco` |
 | static IR drop, flat | <= 3% per rail (1% bank, 2% top) | not measured: the top has no routed layout | `make ir-flat` needs both sign-off runs |
@@ -41,8 +42,9 @@ of its own; the flat timing script would read it at every clock pin if one were 
 
 ## Status
 
-The bank partition `l2pc_bank` is **signed off** (`SIGNOFF PASS l2pc_bank`, 28 checks). The top, and so the design,
-is **not signed off**: every item that is open stands in `signoff/pending` with its cause.
+The bank partition `l2pc_bank` was **signed off** on the RTL of 4fe1519 (`SIGNOFF PASS l2pc_bank`, 28 checks, figures
+below). The RTL change of 6fde356 resynthesizes the bank, so it is being rebuilt and needs a new whole run. The top,
+and so the design, is **not signed off**: every item that is open stands in `signoff/pending` with its cause.
 
 Closed:
 
