@@ -481,6 +481,15 @@ and banks 4 to 7 the south row, both numbered from west to east, so banks ``b`` 
    +-------------------------------------------------------------+
    fill, write-back, core_clk and core_rst_n pins: west edge, at the spine
 
+The placement keeps this plan by fences and blockages. The lookup and update port logic is fenced into the north
+strip, the fill and write-back port logic into the spine's west end (25 µm), and the AHB slave with the registers of
+both domains and their crossings into a block of the spine, 20 µm high and as wide as its cells need at a density of
+0.45, at the mouth of the middle south channel that leads to the AHB pins and below the bank clock trunk. The channels
+between the banks hold only their rows' endcaps: the placement stage moves any cell that the global placer leaves
+there to the channel's end at the spine, and blocks the channel for every later legalization. Without this the
+register block was drawn into the south channels, and its event counters' carry logic, stretched along the channel,
+missed setup by 107 ps after detailed routing (run record ``top_route_fourth``).
+
 Bank outline
 ~~~~~~~~~~~~
 

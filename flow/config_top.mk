@@ -10,6 +10,10 @@ export TOP_MAX_LAYER      = M7
 # Depth of the fill and write-back port fence. At 49.5 um the clock tree's own buffers fell inside it and could not
 # be legalized (DPL-0036), so it stays at 25 um, and the lower placement density spreads the cells around it.
 export TOP_WEST_FENCE     = 25.0
+# Height of the register block's fence in the spine, below the bank clock trunk at the spine's middle, and the cell
+# density that sets its width
+export TOP_REGISTER_FENCE_HEIGHT  = 20.0
+export TOP_REGISTER_FENCE_DENSITY = 0.45
 
 # Power grid
 export TOP_M5_PITCH        = 10.8

@@ -196,15 +196,58 @@ proc port_logic {patterns} {
   return [dict keys $logic]
 }
 
+# Find the registers and clock gates whose names match the patterns, with the combinational cells that feed their
+# inputs up to the next register, clock gate, macro or port
+proc register_logic {patterns} {
+  set logic {}
+  set front {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set logic $inst 1
+        lappend front $inst
+        break
+      }
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $logic $source] || [$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+          continue
+        }
+        dict set logic $source 1
+        lappend next $source
+      }
+    }
+    set front $next
+  }
+  return [lmap inst [dict keys $logic] {expr {[$inst getGroup] eq "NULL" ? $inst : [continue]}}]
+}
+
 # Fence the logic of a set of ports into a box
 proc port_fence {name box patterns} {
+  fence_insts $name $box [port_logic $patterns]
+}
+
+# Fence a set of instances into a box
+proc fence_insts {name box insts} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
   $region setRegionType EXCLUSIVE
   set group [odb::dbGroup_create $region $name]
-  set insts [port_logic $patterns]
   set area 0.0
   foreach inst $insts {
     $group addInst $inst
@@ -338,6 +381,24 @@ if {$level eq "l2pc_bank"} {
   # Fence the fill and write-back port logic at the spine's west end
   port_fence west_ports [list $margin $spine_bottom [expr {$margin + $::env(TOP_WEST_FENCE)}] $spine_top] {fill_* writeback_*}
 
+  # Fence the AHB slave and the registers of both domains (event counters, flush control, the crossing's request,
+  # address, data and read data) in the spine at the mouth of the middle south channel, which leads to the AHB pins,
+  # below the bank clock trunk. Unfenced, the placer stretched them along the south channels, and the counters' carry
+  # logic missed setup by 141 ps at global route; moved out of the channels after global placement, they were split
+  # between both ends of each channel (-227 ps); with the core-domain registers alone fenced, the AHB read path ran
+  # from the south strip to the spine and back (-329 ps).
+  set register_cells [register_logic {u_registers.* register_* u_ahb.* ahb_* status_*}]
+  set register_area 0.0
+  foreach inst $register_cells {
+    set register_area [expr {$register_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  }
+  set fence_height [snap_up $::env(TOP_REGISTER_FENCE_HEIGHT) $row_height]
+  set fence_width [snap_up [expr {$register_area / $::env(TOP_REGISTER_FENCE_DENSITY) / $fence_height}] $site_width]
+  set fence_bottom [expr {$margin + [snap_up [expr {$spine_bottom + $::env(MACRO_ROW_HALO) - $margin}] $row_height]}]
+  set fence_left [expr {$die_width / 2 - $fence_width / 2}]
+  set register_box [list $fence_left $fence_bottom [expr {$fence_left + $fence_width}] \
+    [expr {$fence_bottom + $fence_height}]]
+
   # Place the AHB, test, fabric clock and reset pins on the south edge
   pin_group bottom [expr {0.30 * $die_width}] [expr {0.55 * $die_width}] {M5} {ahb_*}
   pin_group bottom [expr {0.56 * $die_width}] [expr {0.60 * $die_width}] {M5} {hclk hresetn}
@@ -347,6 +408,32 @@ if {$level eq "l2pc_bank"} {
 # Insert taps and endcaps, keeping rows clear of the macros
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(MACRO_ROW_HALO) -halo_width_y $::env(MACRO_ROW_HALO)
+
+# Widen the register block's fence over any tap that its sides cut, since a tap may stand neither half in a fence
+# nor out of it, then make the fence
+if {$level ne "l2pc_bank"} {
+  lassign $register_box left bottom right top
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TAP_CELL)} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    if {$y1 <= $bottom || $y0 >= $top} {
+      continue
+    }
+    if {$x0 < $left && $x1 > $left} {
+      set left $x0
+    }
+    if {$x0 < $right && $x1 > $right} {
+      set right $x1
+    }
+  }
+  fence_insts registers [list $left $bottom $right $top] $register_cells
+}
 
 # Hand each fence the taps inside it, since an exclusive region may hold no cell outside its group
 foreach group [[ord::get_db_block] getGroups] {

@@ -36,6 +36,134 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Keep the channels between the banks of a row plain, as the plan has it, with the AHB slave, the registers and the
+# crossings in the spine. Without this the placer drew the core-domain register block into the south channels, between
+# the AHB pins and the spine, and the carry logic of its event counters, stretched along the channel, missed setup by
+# 141 ps after repair at global route. The global placer can't be kept out of them: partial blockages made it count
+# their area into every fence and diverge, a fence with only the channel's taps diverged as well, and cut rows made
+# the detailed placer index rows out of range. So each cell that it leaves in a channel goes to the channel's end at
+# the spine, and a hard blockage over the channel keeps every later legalization out of it.
+proc plain_channels {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend banks [$inst getBBox]
+    }
+  }
+  set channels {}
+  foreach west $banks {
+    foreach east $banks {
+      set gap [expr {[$east xMin] - [$west xMax]}]
+      if {[$west yMin] == [$east yMin] && $gap > 0 && $gap <= 12 * $dbu} {
+        lappend channels [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+      }
+    }
+  }
+  if {[llength $channels] != 6} {
+    error "expected six channels between the banks, found [llength $channels]"
+  }
+  # The blockage leaves out the endcaps at both ends of each channel row, since the placement check takes a fixed cell
+  # under a blockage for one off its row
+  set endcap [[[ord::get_db] findMaster $::env(TAP_CELL)] getWidth]
+  set die_height [[$block getDieArea] yMax]
+  set moved 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    set row_left $x1
+    set row_right $x0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        set row_left [expr {min($row_left, [$box xMin])}]
+        set row_right [expr {max($row_right, [$box xMax])}]
+      }
+    }
+    if {$row_right - $row_left > 2 * $endcap} {
+      odb::dbBlockage_create $block [expr {$row_left + $endcap}] $y0 [expr {$row_right - $endcap}] $y1
+    }
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        continue
+      }
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set new_y [expr {$y0 + $y1 < $die_height ? $y1 : $y0 - $height}]
+      $inst setLocation [$box xMin] $new_y
+      incr moved
+    }
+  }
+  puts "place: $moved cells moved out of [llength $channels] channels, which are now blocked"
+}
+if {$level eq "l2pc_top"} {
+  plain_channels
+}
+
+# Move each cell that repair left over a bank, in a channel or in a fence that it does not belong to, to just outside
+# the nearest edge that opens onto free rows, since the legalizer can't reach the rows beyond a bank's middle
+proc clear_blocks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  set core [$block getCoreArea]
+  set fences {}
+  foreach region [$block getRegions] {
+    lappend fences {*}[$region getBoundaries]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach box [concat $boxes $fences] {
+      if {$x + $width > [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
+        set choices [list \
+          [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $dbu - $width}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $dbu}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $dbu - $height}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $dbu}]]]
+        set choices [lmap choice $choices {
+          lassign $choice distance new_x new_y
+          set blocked [expr {$new_x < [$core xMin] || $new_x + $width > [$core xMax] || $new_y < [$core yMin] ||
+            $new_y + $height > [$core yMax]}]
+          foreach other [concat $fences $boxes] {
+            if {$new_x + $width > [$other xMin] && $new_x < [$other xMax] && $new_y + $height > [$other yMin] &&
+                $new_y < [$other yMax]} {
+              set blocked 1
+            }
+          }
+          expr {$blocked ? [continue] : $choice}
+        }]
+        if {![llength $choices]} {
+          continue
+        }
+        lassign [lindex [lsort -real -index 0 $choices] 0] distance new_x new_y
+        $inst setLocation $new_x $new_y
+        incr moved
+        break
+      }
+    }
+  }
+  puts "place: $moved cells moved off the banks, out of the channels and out of fences"
+}
+
 # Stitch the scan chains in placement order
 source flow/scan_stitch.tcl
 
@@ -50,6 +178,8 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 # because the legalizer keeps every other cell out of the fence
 proc join_fences {} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
   set banks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -70,7 +200,14 @@ proc join_fences {} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       foreach boundary [$region getBoundaries] {
-        set inside [expr {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]}]
+        # A fence that reaches the core's edge also takes the port buffers beyond that edge, which stand on their pins
+        # at the die's edge and may reach past it
+        set far [expr {2 * ([$die xMax] + [$die yMax])}]
+        set x0 [expr {[$boundary xMin] == [$core xMin] ? -$far : [$boundary xMin]}]
+        set y0 [expr {[$boundary yMin] == [$core yMin] ? -$far : [$boundary yMin]}]
+        set x1 [expr {[$boundary xMax] == [$core xMax] ? $far : [$boundary xMax]}]
+        set y1 [expr {[$boundary yMax] == [$core yMax] ? $far : [$boundary yMax]}]
+        set inside [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
         foreach bank $banks {
           if {$x > [$bank xMin] && $x < [$bank xMax] && $y > [$bank yMin] && $y < [$bank yMax]} {
             set to_fence [expr {min(abs($y - [$boundary yMin]), abs($y - [$boundary yMax]))}]
@@ -89,12 +226,18 @@ proc join_fences {} {
   }
 }
 join_fences
+if {$level eq "l2pc_top"} {
+  clear_blocks
+}
 detailed_placement -max_displacement {60 90}
 
 # Repair again what legalizing stretched, then settle the new buffers
 estimate_parasitics -placement
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 join_fences
+if {$level eq "l2pc_top"} {
+  clear_blocks
+}
 detailed_placement -max_displacement {60 90}
 check_placement -verbose
 

@@ -191,11 +191,18 @@ corner_summary "global route"
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100
 
-# Legalize before hold repair, which places its buffers by legalizing and stops on a cell left over a block. Let the
-# legalizer carry a cell up to 100 um, past half a bank's height, since its default of 100 rows is 27 um.
-join_fences
-clear_blocks
-detailed_placement -max_displacement {100 100}
+# At the top, legalize before hold repair, which places its buffers by legalizing and stops on a cell left over a
+# bank. Let the legalizer carry a cell up to 100 um, past half a bank's height, since its default of 100 rows is 27 um.
+# The moves happen inside an incremental global route, so that the moved cells' nets are routed again: without it
+# the guides of those nets went stale, and a bank's detailed routing stalled at 8,700 markers.
+if {$level eq "l2pc_top"} {
+  global_route -start_incremental
+  join_fences
+  clear_blocks
+  detailed_placement -max_displacement {100 100}
+  global_route -end_incremental -congestion_iterations 20 -allow_congestion \
+    -congestion_report_file $report.congestion_setup_repair.rpt
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 join_fences

@@ -20,3 +20,4 @@ bank_fourth_finish,l2pc_bank,GDS and routed views (one ECO round),0.0195,0.0,0.0
 top_route_third,l2pc_top,global route (DPL-0036 after repair),-0.2807,-10.0534,-0.1623,0,,,64ca382
 bank_fourth_clock_eco,l2pc_bank,GDS and routed views (ECO with clock split),0.0206,0.0,0.0094,0,0,,51ac956
 top_signoff_partial,l2pc_top,whole sign-off run without a top layout (6 pass; gatesim fails),,,,,,,51ac956
+top_route_fourth,l2pc_top,detailed route (trial on the fourth bank's views; 0 markers),-0.1066,-0.4720,-0.0191,0,0,,6fde356
