@@ -1021,13 +1021,20 @@ the design review table or a failing test, and is listed below with that reason.
    * - 6fde356
      - The banks' reset input (``bank_reset_input_n``) is the bank reset register ANDed with the core reset
        synchronizer's last stage, which the synchronizer now brings out as ``reset_n_early``, so that it falls at once
-       with ``core_rst_n`` and rises as before. The bank arbiter's assertions are checked only while that input is high
-       as well as the bank's reset register. The bank now synthesizes to 24,962 cells and 3,548 µm² (51.8% of the
-       unchanged core).
+       with ``core_rst_n`` and rises as before. The top's registers and the reset timing of the banks are otherwise
+       unchanged.
      - Gate-level simulation of the synthesized top (whole sign-off run of the top after the fourth bank build) failed
-       in every run at the first clock edge on the arbiter's assertion that no group write meets an extent enable: the
-       chain from ``core_rst_n`` to the banks' reset registers passes four plain registers that start unknown, so the
-       banks ran their first cycles out of reset from a random state.
+       in every run at the first clock edge on the bank arbiter's assertion that no group write meets an extent
+       enable: the chain from ``core_rst_n`` to the banks' reset registers passes four plain registers that start
+       unknown, so the banks ran their first cycles out of reset from a random state.
+   * - 6fde356, withdrawn in the next commit
+     - The bank arbiter's assertions were to be checked only while the bank's reset input is high as well as its reset
+       register, since that register still starts unknown at the first edge. The bank's RTL is back at 4fe1519.
+     - Any edit of the bank's RTL, even of assertions alone, which synthesis drops, changes the synthesized netlist:
+       24,962 cells with a new arbiter port, 24,813 with the assertions moved to the bank's top module, against 24,877
+       at the freeze. The bank of 24,962 cells did not route: detailed routing stalled at 12,500 to 8,700 markers over
+       three to nine passes in two runs, where the frozen netlist had routed to none. The frozen bank stands, and gate
+       simulation of the top stays open (see the open items).
 
 Implementation
 --------------

@@ -138,6 +138,10 @@ source $::env(SDC_FILE)
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 join_fences
+if {$level eq "l2pc_top"} {
+  source flow/legalize.tcl
+  clear_blocks cts
+}
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -162,6 +166,9 @@ corner_summary "cts before repair"
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 join_fences
+if {$level eq "l2pc_top"} {
+  clear_blocks cts
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -105,64 +105,7 @@ if {$level eq "l2pc_top"} {
   plain_channels
 }
 
-# Move each cell that repair left over a bank, in a channel or in a fence that it does not belong to, to just outside
-# the nearest edge that opens onto free rows, since the legalizer can't reach the rows beyond a bank's middle
-proc clear_blocks {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend boxes [$inst getBBox]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    lappend boxes [$blockage getBBox]
-  }
-  set core [$block getCoreArea]
-  set fences {}
-  foreach region [$block getRegions] {
-    lappend fences {*}[$region getBoundaries]
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    foreach box [concat $boxes $fences] {
-      if {$x + $width > [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
-        set choices [list \
-          [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $dbu - $width}] $y] \
-          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $dbu}] $y] \
-          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $dbu - $height}]] \
-          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $dbu}]]]
-        set choices [lmap choice $choices {
-          lassign $choice distance new_x new_y
-          set blocked [expr {$new_x < [$core xMin] || $new_x + $width > [$core xMax] || $new_y < [$core yMin] ||
-            $new_y + $height > [$core yMax]}]
-          foreach other [concat $fences $boxes] {
-            if {$new_x + $width > [$other xMin] && $new_x < [$other xMax] && $new_y + $height > [$other yMin] &&
-                $new_y < [$other yMax]} {
-              set blocked 1
-            }
-          }
-          expr {$blocked ? [continue] : $choice}
-        }]
-        if {![llength $choices]} {
-          continue
-        }
-        lassign [lindex [lsort -real -index 0 $choices] 0] distance new_x new_y
-        $inst setLocation $new_x $new_y
-        incr moved
-        break
-      }
-    }
-  }
-  puts "place: $moved cells moved off the banks, out of the channels and out of fences"
-}
+source flow/legalize.tcl
 
 # Stitch the scan chains in placement order
 source flow/scan_stitch.tcl
@@ -227,7 +170,7 @@ proc join_fences {} {
 }
 join_fences
 if {$level eq "l2pc_top"} {
-  clear_blocks
+  clear_blocks place
 }
 detailed_placement -max_displacement {60 90}
 
@@ -236,7 +179,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 join_fences
 if {$level eq "l2pc_top"} {
-  clear_blocks
+  clear_blocks place
 }
 detailed_placement -max_displacement {60 90}
 check_placement -verbose

@@ -85,7 +85,7 @@ $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef: $(BANK_DIR)/stamps/8_views.md5
 # Top stages, timed with the routed bank's views
 TOP_BACK_ENV = BANK_ABSTRACT_DIR=$(BANK_ROUTED_DIR)/abstract BANK_GDS=$(BANK_DIR)/final.gds
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/5_cts.md5,$(TOP_DIR)/4_place.odb $(BANK_VIEWS) $(TOP_SDC) flow/cts.tcl flow/cts_top.tcl $(TOP_BACK)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/5_cts.md5,$(TOP_DIR)/4_place.odb $(BANK_VIEWS) $(TOP_SDC) flow/cts.tcl flow/cts_top.tcl flow/legalize.tcl $(TOP_BACK)))
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts.md5
 	@echo "l2pc_top: clock tree"
 	@$(call openroad_stage,l2pc_top,cts,$(TOP_SDC),$(TOP_BACK_ENV))

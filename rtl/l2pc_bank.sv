@@ -462,7 +462,6 @@ module l2pc_bank #(
   l2pc_bank_arbiter u_arbiter (
     .clk                   (core_clk),
     .reset                 (reset),
-    .reset_input_n         (core_rst_n),
     .scan_en               (scan_en),
     .lookup_valid          (lookup_valid_q),
     .hold_grant            (hold_grant_q),

@@ -2,7 +2,6 @@
 module l2pc_bank_arbiter (
   input  logic            clk,
   input  logic            reset,
-  input  logic            reset_input_n,
   input  logic            scan_en,
 
   // Dispatch from the input flops
@@ -281,10 +280,8 @@ module l2pc_bank_arbiter (
     end
   end
 
-  // Check only while both the bank's reset input and its register are released: the register starts unknown at
-  // power-up, while the input is low from the core reset's falling edge on
   always_ff @(posedge clk) begin
-    if (!reset && reset_input_n) begin
+    if (!reset) begin
       assert (!(lookup_valid && hold_grant));
       assert (!(lookup_extent_request && own_valid[1]));
       assert (!(group_write && (extent_enable != 4'd0)));

@@ -11,8 +11,8 @@ of the hardened partition `l2pc_bank`, 48 SRAM macros in all.
 
 ## Targets and results
 
-The RTL is frozen at commit 4fe1519 (see the specification's section RTL freeze); one change since, at 6fde356, is
-listed there with its reason (the banks' reset at power-up). Figures come from the runs named in
+The RTL is frozen at commit 4fe1519 (see the specification's section RTL freeze); one change to the top since, at
+6fde356, is listed there with its reason (the banks' reset at power-up). The bank's RTL is that of 4fe1519. Figures come from the runs named in
 the table, on the commit that each names; runs are recorded in `runs/` (`runs.csv` and a record for each run that
 decided something).
 
@@ -27,7 +27,7 @@ decided something).
 | fill of a clean segment | <= 128 cycles | 128 | bench `workload`, RTL |
 | cells per bank (estimate) | about 22,000 | 24,877 at SLOTS = 16 (29,742 at 32) | synthesis of 4fe1519 |
 | top's own cells (estimate) | about 17,000 | 25,571 | synthesis of 4fe1519 |
-| bank start utilization | 52% | 51.8% (core 108.000 x 166.320 um) | bank floorplan of 6fde356 |
+| bank start utilization | 52% | 51.7% (core 108.000 x 166.320 um) | bank floorplan, `make targets` |
 | channels between banks | <= 12 um | 11.664 um | top floorplan of 6fde356 |
 | die outline | rectangle, aspect <= 1.3 | 478.224 x 403.650 um (193,035 um2), 1.18 | top floorplan of 6fde356 |
 | SLVT share | <= 32% of cells | bank 15.8%, top 8.0% (synthesis) | synthesis of 4fe1519 |
@@ -43,7 +43,8 @@ of its own; the flat timing script would read it at every clock pin if one were 
 ## Status
 
 The bank partition `l2pc_bank` was **signed off** on the RTL of 4fe1519 (`SIGNOFF PASS l2pc_bank`, 28 checks, figures
-below). The RTL change of 6fde356 resynthesizes the bank, so it is being rebuilt and needs a new whole run. The top,
+below). Its RTL is unchanged, but the routing script has changed since for the top's sake, so `make` routes the bank
+again, and that build needs a new whole run. The top,
 and so the design, is **not signed off**: every item that is open stands in `signoff/pending` with its cause.
 
 Closed:
