@@ -1027,7 +1027,7 @@ the design review table or a failing test, and is listed below with that reason.
        in every run at the first clock edge on the bank arbiter's assertion that no group write meets an extent
        enable: the chain from ``core_rst_n`` to the banks' reset registers passes four plain registers that start
        unknown, so the banks ran their first cycles out of reset from a random state.
-   * - 6fde356, withdrawn in the next commit
+   * - 6fde356, withdrawn at f21aaab
      - The bank arbiter's assertions were to be checked only while the bank's reset input is high as well as its reset
        register, since that register still starts unknown at the first edge. The bank's RTL is back at 4fe1519.
      - Any edit of the bank's RTL, even of assertions alone, which synthesis drops, changes the synthesized netlist:
