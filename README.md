@@ -20,8 +20,8 @@ decided something).
 | --- | --- | --- | --- |
 | core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +10.6 ps in sign-off (+20.6 ps in the flow's extraction) | `bank_fourth_clock_eco` (51ac956), whole sign-off run on it |
 | hold, fast corner (bank) | >= 0 | +9.4 ps in sign-off | `bank_fourth_clock_eco` (51ac956) |
-| core clock, setup (top) | 1.0 GHz, WNS >= 0 | -77.1 ps placed, ideal clocks; -23.4 ps after the clock tree; -280.7 ps at global route before repair | `top_route_third` (64ca382) |
-| hold, fast corner (top) | >= 0 | -18.9 ps after the clock tree and 8,351 hold buffers | `top_route_third` (64ca382) |
+| core clock, setup (top) | 1.0 GHz, WNS >= 0 | -69.6 ps placed (ideal clocks); -3.5 ps after the clock tree; -51.7 ps at global route after repair (trial on the same inputs); -106.6 ps routed in an earlier trial before the channels were kept plain | `top_route_fourth` (6fde356) and the placement of c881728 |
+| hold, fast corner (top) | >= 0 | +6.3 ps after the clock tree; +0.5 ps at global route after repair (trial); -19.1 ps routed in the earlier trial | as above |
 | lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL, in the whole bank sign-off run |
 | lookups per cycle, uncontended | >= 1.0 | 1.0 | bench `workload`, RTL |
 | fill of a clean segment | <= 128 cycles | 128 | bench `workload`, RTL |
@@ -67,26 +67,27 @@ Closed:
 
 Open:
 
-- The top is placed and has its clock tree, and its global route converges without overflow. Legalization after
-  repair now passes (cells left over the banks are moved off first), but detailed routing stopped in pin access on
-  one bank pin (`DRT-0073` on `control_flush_tag[0]` of six banks), and the last change to the routing stage (fences
-  joined before they are cleared) has not run yet. Top setup (-23.4 ps after the tree) and hold (-18.9 ps) are not
-  closed, and the top needs 8,351 hold buffers, mostly at the banks' 5,376 inputs, because the 5% derates act on
-  about 560 ps of clock latency on either side of every top-to-bank path.
-- Gate-level simulation of the synthesized top fails at the first edge on a bank assertion (see `signoff/pending`);
-  read from the logs, not proved, the banks run with reset low for their first cycles while the core reset
-  synchronizer's plain stages still hold their random start state. A fix there is an RTL change after the freeze.
-- The whole sign-off run at the top judged what needs no layout (lock, design, bench, coverage, mutants, goals and
-  size pass); every other item needs the top's final database.
+- The bank is being built again by `make` (its RTL and netlist are those of the signed-off build; the routing script
+  changed for the top): its routing reproduced the signed-off build's global-route figures and ended with no marker;
+  its ECO, GDS, views and a new whole sign-off run follow.
+- The top is placed (the channels between banks kept plain, the AHB slave and registers fenced in the spine) and, in a
+  trial on the same inputs, has its clock tree (-3.5 ps setup, +6.3 ps hold) and global route (-51.7 ps after
+  repair); its detailed routing, ECO, GDS, views and the whole sign-off run at the top are not done. An earlier trial
+  routed in detail with no marker once the bank origins were put on the top's track grid (`runs/top_route_fourth.rst`).
+- Gate-level simulation of the top fails at the first edge on a bank arbiter assertion, because the bank's reset
+  register starts unknown and the bank's frozen RTL checks its assertions whenever that register reads released. The
+  fix in the bank passed every run, but any edit of the bank's RTL resynthesizes the bank, and the new netlist did not
+  route (`runs/bank_resynthesis_trials.rst`), so the fix was withdrawn; it needs a bank flow that routes the new
+  netlist.
 - Because the top is not routed: no top GDS, no whole sign-off run at the top, no flat timing with parasitics
-  (`make flat-timing`), no flat IR drop (`make ir-flat`), and no hand-off views of the top (`make views`).
+  (`make flat-timing`), no flat IR drop (`make ir-flat`), no hand-off views of the top (`make views`), and `make
+  signoff` has not run end to end.
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
 - The locked limits give `cells = 44000` for the bank and `34000` for the top, twice the planned sizes of the
   specification (22,000 and 17,000), so the size check allows twice what the plan does; this is listed in
   `signoff/pending` under `locked_cells`.
-- Top timing paths known from placement: `final_record` to the registered ready outputs of the update and lookup ports
-  (-77.1 ps, ideal clocks) and the write-back grant to `bank_writeback_ready` in earlier placements.
-
+- Top timing paths known from placement: `update_rsp_status` to its output port (-69.6 ps, ideal clocks), whose port
+  net also feeds the event counters in the spine; the write-back grant to `bank_writeback_ready` in earlier placements.
 
 ## Using the repository
 
