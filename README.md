@@ -42,9 +42,9 @@ of its own; the flat timing script would read it at every clock pin if one were 
 
 ## Status
 
-The bank partition `l2pc_bank` was **signed off** on the RTL of 4fe1519 (`SIGNOFF PASS l2pc_bank`, 28 checks, figures
-below). Its RTL is unchanged, but the routing script has changed since for the top's sake, so `make` routes the bank
-again, and that build needs a new whole run. The top,
+The bank partition `l2pc_bank` is **signed off**: `make` built it again from the commit 00b0275 (its RTL that of
+4fe1519; the routing script changed for the top's sake), the build reproduced the signed-off figures, and the whole
+run on it ended in `SIGNOFF PASS l2pc_bank` with 28 checks, its figures equal to those in `runs/signoff.csv`. The top,
 and so the design, is **not signed off**: every item that is open stands in `signoff/pending` with its cause.
 
 Closed:
@@ -60,16 +60,14 @@ Closed:
   with one corner loaded, from an SDC without a driving cell). The whole sign-off run on it (`signoff run
   signoff/l2pc_bank.toml`, both modes, slow, typical and fast corners) ends in SIGNOFF PASS with all 28 checks, and
   its figures stand in `runs/signoff.csv`, which `signoff run --record` writes. The bank's routing stage ran at
-  commit b09dd70 and its ECO at 51ac956; the routing script has changed since for the top's sake, so `make` routes
-  the bank again.
+  commit b09dd70 and its ECO at 51ac956; `make` routed it again with the script of 00b0275, which reproduced the same
+  netlist, routes (no marker), ECO (+20.6 ps setup, +9.4 ps hold in the flow's extraction) and byte-identical views,
+  and the whole run on that build passed as well (`runs/bank_rebuild.rst`).
 - Own checks: scan shift simulation through all 20 chains, four-state reset simulation, the targets script, placement
   and floorplan checks, flat IR drop (`make ir-flat`); each is shown to fail on a damaged input.
 
 Open:
 
-- The bank is being built again by `make` (its RTL and netlist are those of the signed-off build; the routing script
-  changed for the top): its routing reproduced the signed-off build's global-route figures and ended with no marker;
-  its ECO, GDS, views and a new whole sign-off run follow.
 - The top is placed (the channels between banks kept plain, the AHB slave and registers fenced in the spine) and, in a
   trial on the same inputs, has its clock tree (-3.5 ps setup, +6.3 ps hold) and global route (-51.7 ps after
   repair); its detailed routing, ECO, GDS, views and the whole sign-off run at the top are not done. An earlier trial
