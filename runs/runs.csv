@@ -24,3 +24,4 @@ top_route_fourth,l2pc_top,detailed route (trial on the fourth bank's views; 0 ma
 bank_resynthesized_route,l2pc_bank,detailed route stopped (24962-cell netlist of 6fde356; 12528 markers after three passes),-0.2180,-1.3934,0.0089,0,12528,10046,028a46f
 bank_rebuild_00b0275,l2pc_bank,GDS and routed views; whole sign-off run SIGNOFF PASS (28 checks),0.0106,0.0,0.0094,0,0,,00b0275
 top_route_fifth,l2pc_top,global route after repair (trial; detailed route running),-0.0517,-0.0963,0.0005,0,,,c881728
+top_clock_tree,l2pc_top,clock tree (make's build; routing running),0.0001,0.0,-0.0135,,,154442,54b33ba

@@ -20,8 +20,8 @@ decided something).
 | --- | --- | --- | --- |
 | core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +10.6 ps in sign-off (+20.6 ps in the flow's extraction) | `bank_fourth_clock_eco` (51ac956), whole sign-off run on it |
 | hold, fast corner (bank) | >= 0 | +9.4 ps in sign-off | `bank_fourth_clock_eco` (51ac956) |
-| core clock, setup (top) | 1.0 GHz, WNS >= 0 | -69.6 ps placed (ideal clocks); -3.5 ps after the clock tree; -51.7 ps at global route after repair (trial on the same inputs); -106.6 ps routed in an earlier trial before the channels were kept plain | `top_route_fourth` (6fde356) and the placement of c881728 |
-| hold, fast corner (top) | >= 0 | +6.3 ps after the clock tree; +0.5 ps at global route after repair (trial); -19.1 ps routed in the earlier trial | as above |
+| core clock, setup (top) | 1.0 GHz, WNS >= 0 | -70.4 ps placed (ideal clocks), +0.1 ps after the clock tree (make's build of 54b33ba); a trial on an earlier placement: -51.7 ps at global route after repair; -106.6 ps routed in the first routed trial, before the channels were kept plain | `top_clock_tree` (54b33ba), `top_route_fifth`, `top_route_fourth` |
+| hold, fast corner (top) | >= 0 | -13.5 ps after the clock tree at 10 endpoints (make's build); +0.5 ps at global route after repair (trial); -19.1 ps routed in the first routed trial | as above |
 | lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL, in the whole bank sign-off run |
 | lookups per cycle, uncontended | >= 1.0 | 1.0 | bench `workload`, RTL |
 | fill of a clean segment | <= 128 cycles | 128 | bench `workload`, RTL |
