@@ -28,4 +28,9 @@ legalization. Global route (converged at a track reserve of 0.15)::
 
 Against the first routed trial (``top_route_fourth``: -140.8 ps and TNS -731.6 ps after repair at global route), the
 counters no longer limit the top. Detailed routing: 23,248 markers after the first pass, 10,446 after the second,
-9,157 after the third.
+9,157 after the third, 6,211 after the fourth and 5,653 after the fifth, about 10 to 15 minutes a pass on 6 threads
+beside other runs. The trial was stopped there to leave the cores to make's own build of the top, whose placement
+differs only through the placed bank abstract.
+
+Make's build of the top at 54b33ba: placement -70.4 ps (ideal clocks); clock tree +0.1 ps setup, -13.5 ps hold at 10
+endpoints; global route after repair -2.5 ps setup (slow), -61.5 ps hold (fast).
