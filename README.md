@@ -68,10 +68,12 @@ Closed:
 
 Open:
 
-- The top is placed (the channels between banks kept plain, the AHB slave and registers fenced in the spine) and, in a
-  trial on the same inputs, has its clock tree (-3.5 ps setup, +6.3 ps hold) and global route (-51.7 ps after
-  repair); its detailed routing, ECO, GDS, views and the whole sign-off run at the top are not done. An earlier trial
-  routed in detail with no marker once the bank origins were put on the top's track grid (`runs/top_route_fourth.rst`).
+- The top is placed (the channels between banks kept plain, the AHB slave and registers fenced in the spine) and has
+  its clock tree in make's build (+0.1 ps setup, -13.5 ps hold) and its global route (-2.5 ps setup, -61.5 ps hold
+  after repair); its detailed routing was in its second pass (9,720 markers) when this was written, and its ECO, GDS,
+  views and the whole sign-off run at the top are not done. A trial on an earlier placement reached 5,653 markers
+  after five passes (`runs/top_route_fifth.rst`); the first routed trial ended with no marker once the bank origins
+  were put on the top's track grid (`runs/top_route_fourth.rst`).
 - Gate-level simulation of the top fails at the first edge on a bank arbiter assertion, because the bank's reset
   register starts unknown and the bank's frozen RTL checks its assertions whenever that register reads released. The
   fix in the bank passed every run, but any edit of the bank's RTL resynthesizes the bank, and the new netlist did not
