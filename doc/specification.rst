@@ -1035,7 +1035,7 @@ the design review table or a failing test, and is listed below with that reason.
        at the freeze. The bank of 24,962 cells did not route: detailed routing stalled at 12,500 to 8,700 markers over
        three to nine passes in two runs, where the frozen netlist had routed to none. The frozen bank stands, and gate
        simulation of the top stays open (see the open items).
-   * - (this change)
+   * - 5b0fb84
      - The bank arbiter's assertions are checked only once the bank's reset input (``core_rst_n``, reached by its upward
        name ``l2pc_bank.core_rst_n``) is released as well as the bank's reset register. The condition is written
        inside an ```ifndef SYNTHESIS`` on the assertions' own line, and no line of the synthesized code moves.
