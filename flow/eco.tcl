@@ -176,7 +176,15 @@ if {$worst < 0} {
     }
   }
   join_fences
-  detailed_placement
+  if {$level eq "l2pc_top"} {
+    # Repair at the top leaves buffers over the banks, whose rows the legalizer can't reach (DPL-0036 in a trial):
+    # move them out first, and let the legalizer carry a cell up to 100 um, as the routing stage does
+    source flow/legalize.tcl
+    clear_blocks eco
+    detailed_placement -max_displacement {100 100}
+  } else {
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
