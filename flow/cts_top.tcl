@@ -11,6 +11,25 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $bank_pins] bank clock pins held out of the register tree"
 
+# Take the north port flops off the net as well, to reach them by a branch of their own. They stand in the north
+# strip, beyond the north row of banks, and the tree builder reached them from the spine with unrepeated wires of 170
+# to 220 um across the banks, which global routing ran round a bank's west edge. Those wires' delay does not scale
+# with the corner as the buffers' does: at global route, as timed with derates, a lookup port flop's clock came 33 ps
+# before the reference register's at the slow corner and 132 ps after it at the fast one, and hold repair could not
+# meet the lookup inputs' hold at the fast corner (-61.5 ps) without breaking their setup at the slow one.
+set north_pins {}
+foreach inst [$block getInsts] {
+  set group [$inst getGroup]
+  set iterm [$inst findITerm CLK]
+  if {$group ne "NULL" && [$group getName] eq "north_ports" && $iterm ne "NULL" && [$iterm getNet] eq $clock_net} {
+    lappend north_pins $iterm
+  }
+}
+foreach iterm $north_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $north_pins] north port flops held out of the register tree"
+
 # Build the trees of the top's own registers. Keep the buffers off the banks, since a buffer over the middle of a
 # bank lies 84 um from the nearest row.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffer_list -sink_clustering_enable \
@@ -102,23 +121,176 @@ proc pad_early_subtrees {net target tolerance} {
   return $added
 }
 
-# Bring the tree to the arrival of the lookup and update port flops. They lie in the north strip, at the far end of
-# the tree's longest branches, and sign-off wants every port register near the mean arrival.
-set north_arrivals {}
+# Mean of a list of arrivals
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Mean rising arrival of a set of sink pins at each corner, in ps
+proc corner_means {iterms} {
+  # Bring the arrivals up to date, as the path iterators do not
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach iterm $iterms {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict for {corner seconds} [dict get $found core_clk] {
+      dict lappend sums $corner [expr {1e12 * $seconds}]
+    }
+  }
+  return [dict map {corner values} $sums {format %.1f [mean $values]}]
+}
+
+# Register sinks below a clock net, through buffers, inverters and clock gates
+proc subtree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || (![$iterm isInputSignal] && ![$iterm isClocked])} {
+      continue
+    }
+    set output [tree_output [$iterm getInst]]
+    if {$output eq "NULL"} {
+      if {[sink_arrival $iterm] ne ""} {
+        lappend sinks $iterm
+      }
+    } elseif {[[$iterm getMTerm] getName] in {A CLK}} {
+      lappend sinks {*}[subtree_sinks $output]
+    }
+  }
+  return $sinks
+}
+
+# Put a buffer in front of the loads on the port's net, and return the pin that now takes the clock
+proc delay_loads {net loads location} {
+  set names [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $names] \
+    -location $location -buffer_name clock_balance -net_name clock_balance_net
+  foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [[$iterm getInst] findITerm A]]
+    }
+  }
+  error "cts: no buffer in front of $names"
+}
+
+# Even out the register tree: pad each subtree whose sinks all arrive early up to the late tenth of the registers
+set register_sinks [subtree_sinks $clock_net]
+set register_arrivals [lsort -real [lmap iterm $register_sinks {sink_arrival $iterm}]]
+set register_target [lindex $register_arrivals [expr {int(0.9 * [llength $register_arrivals])}]]
+set pad_buffers [pad_early_subtrees $clock_net $register_target 10.0]
+puts [format "cts: registers from %.1f ps mean to %.1f ps mean with %d pad buffers (target %.1f ps)" \
+  [mean $register_arrivals] [mean [lmap iterm $register_sinks {sink_arrival $iterm}]] $pad_buffers $register_target]
+
+# The clock port
+lassign [pin_location [lindex [$clock_port getBPins] 0]] port_x port_y
+
+# Find the middle channel of the north row of banks, and leave a lane through its blockage for the north branch
+set north_banks {}
 foreach inst [$block getInsts] {
-  set group [$inst getGroup]
-  set iterm [$inst findITerm CLK]
-  if {$group ne "NULL" && [$group getName] eq "north_ports" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend north_arrivals {*}[sink_arrival $iterm]
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+    lappend north_banks [$inst getBBox]
   }
 }
-set north_mean [expr {[tcl::mathop::+ {*}$north_arrivals] / [llength $north_arrivals]}]
-set before [subtree_arrivals $clock_net]
-set pad_buffers [pad_early_subtrees $clock_net $north_mean 10.0]
-set after [subtree_arrivals $clock_net]
-puts [format "cts: %d north port flops at %.1f ps, registers from %.1f to %.1f ps mean with %d pad buffers" \
-  [llength $north_arrivals] $north_mean [expr {[tcl::mathop::+ {*}$before] / [llength $before]}] \
-  [expr {[tcl::mathop::+ {*}$after] / [llength $after]}] $pad_buffers]
+set north_banks [lsort -integer -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $north_banks]
+if {[llength $north_banks] != 4} {
+  error "cts: expected four banks in the north row, found [llength $north_banks]"
+}
+set channel_x0 [[lindex $north_banks 1] xMax]
+set channel_x1 [[lindex $north_banks 2] xMin]
+set channel_y0 [[lindex $north_banks 1] yMin]
+set channel_y1 [[lindex $north_banks 1] yMax]
+set lane_x [expr {($channel_x0 + $channel_x1) / 2.0 / $dbu}]
+set lane_x0 [expr {round(($lane_x - 2.0) * $dbu)}]
+set lane_x1 [expr {round(($lane_x + 3.5) * $dbu)}]
+set lanes 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1 && [$box yMin] >= $channel_y0 && [$box yMax] <= $channel_y1} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    odb::dbBlockage_destroy $blockage
+    odb::dbBlockage_create $block $x0 $y0 $lane_x0 $y1
+    odb::dbBlockage_create $block $lane_x1 $y0 $x1 $y1
+    incr lanes
+  }
+}
+if {$lanes != 1} {
+  error "cts: expected one blockage over the middle north channel, found $lanes"
+}
+
+# Run the north branch from the port along the spine's upper half to the middle channel and up its lane to the
+# channel's north end, with an even number of INVx13 stages TOP_TRUNK_SPACING apart at most. Inverters, since a buffer
+# that drives only a fence's cells joins that fence, and the chain would follow it into the north strip. From there
+# the branch splits in halves by x down to clusters of at most twelve flops, each node a buffer at its sinks' centre,
+# so that every north flop lies at the same depth. Trials at global route: with this branch the lookup inputs missed
+# hold at the fast corner by 19.2 ps at worst after repair (-61.5 ps with the tree builder's own branches); with stages
+# 30 um apart and the balance centred over both corners, by 27.3 ps.
+proc add_inverter_branch {name from_x from_y to_x to_y input_net} {
+  set across [expr {abs($to_x - $from_x)}]
+  set length [expr {$across + abs($to_y - $from_y)}]
+  set count [expr {max(2, int(ceil($length / $::env(TOP_TRUNK_SPACING))))}]
+  incr count [expr {$count % 2}]
+  set net $input_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set distance [expr {$length * $i / $count}]
+    if {$distance <= $across} {
+      set x [expr {$from_x + ($to_x > $from_x ? $distance : -$distance)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($distance - $across)}]
+    }
+    set net [add_clock_buffer ${name}_$i INVx13_ASAP7_75t_L $x $y $net]
+  }
+  return $net
+}
+set trunk_y [expr {$port_y + 12.0}]
+set trunk_end_y [expr {$channel_y1 / double($dbu) - 2.0}]
+set north_net [add_inverter_branch north_clock_trunk $port_x $trunk_y $lane_x $trunk_end_y $clock_net]
+proc north_tree {name iterms net} {
+  set points [lmap iterm $iterms {pin_location $iterm}]
+  set x [mean [lmap point $points {lindex $point 0}]]
+  set y [mean [lmap point $points {lindex $point 1}]]
+  if {[llength $iterms] <= 12} {
+    set output [add_clock_buffer $name BUFx8_ASAP7_75t_L $x $y $net]
+    foreach iterm $iterms {
+      $iterm connect $output
+    }
+    return 1
+  }
+  set output [add_clock_buffer $name BUFx12f_ASAP7_75t_L $x $y $net]
+  set sorted [lmap pair [lsort -real -index 0 [lmap iterm $iterms point $points {list [lindex $point 0] $iterm}]] {
+    lindex $pair 1
+  }]
+  set half [expr {[llength $sorted] / 2}]
+  return [expr {1 + [north_tree ${name}_0 [lrange $sorted 0 [expr {$half - 1}]] $output] +
+    [north_tree ${name}_1 [lrange $sorted $half end] $output]}]
+}
+set north_buffers [north_tree north_clock_node $north_pins $north_net]
+estimate_parasitics -placement
+
+# Bring the north branch to the registers' mean at the slow corner: delay its front, or the register tree's
+set north_front [list [[$block findInst north_clock_trunk_1] findITerm A]]
+set location [list [expr {$port_x + $::env(TOP_WEST_FENCE) + 3.0}] $port_y]
+for {set round 0} {$round < 24} {incr round} {
+  set register_mean [mean [lmap iterm $register_sinks {sink_arrival $iterm}]]
+  set north_mean [mean [lmap iterm $north_pins {sink_arrival $iterm}]]
+  puts [format "cts: north branch %.1f ps, registers %.1f ps, difference %.1f ps" $north_mean $register_mean \
+    [expr {$north_mean - $register_mean}]]
+  if {abs($north_mean - $register_mean) <= 10.0} {
+    break
+  }
+  if {$north_mean < $register_mean} {
+    set north_front [delay_loads $clock_net $north_front $location]
+  } else {
+    set register_front [lsearch -all -inline -not -exact [$clock_net getITerms] [lindex $north_front 0]]
+    set register_front [lmap iterm $register_front {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set register_front [delay_loads $clock_net $register_front $location]
+  }
+  estimate_parasitics -placement
+}
+puts [format "cts: %d north port flops on a branch of %d tree buffers, at %s ps; registers at %s ps" \
+  [llength $north_pins] $north_buffers [corner_means $north_pins] [corner_means $register_sinks]]
+
 set register_front [$clock_net getITerms]
 
 # Find the bank columns and the middle of the spine between the rows
@@ -138,7 +310,6 @@ lassign $column_xs x0 x1 x2 x3
 set middle_x [expr {($x0 + $x3) / 2}]
 set west_x [expr {($x0 + $x1) / 2}]
 set east_x [expr {($x2 + $x3) / 2}]
-lassign [pin_location [lindex [$clock_port getBPins] 0]] port_x port_y
 
 # Run the trunk with BUFx16f repeaters TOP_TRUNK_SPACING apart, since the trunk's latency adds to every register's
 proc add_clock_branch {name from_x from_y to_x to_y input_net} {
@@ -192,19 +363,6 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
   lappend tree_delays $value
 }
 set bank_insertion [expr {([lindex $tree_delays 0] + [lindex $tree_delays 1]) / 2}]
-
-# Put a buffer in front of the loads on the port's net, and return the pin that now takes the clock
-proc delay_loads {net loads location} {
-  set names [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $names] \
-    -location $location -buffer_name clock_balance -net_name clock_balance_net
-  foreach iterm [[[lindex $loads 0] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list [[$iterm getInst] findITerm A]]
-    }
-  }
-  error "cts: no buffer in front of $names"
-}
 
 # Balance the bank flops against the top's registers with buffers at the root of the earlier side
 set trunk_front [list [[$block findInst bank_clock_trunk_1] findITerm A]]
