@@ -1035,15 +1035,16 @@ the design review table or a failing test, and is listed below with that reason.
        at the freeze. The bank of 24,962 cells did not route: detailed routing stalled at 12,500 to 8,700 markers over
        three to nine passes in two runs, where the frozen netlist had routed to none. The frozen bank stands, and gate
        simulation of the top stays open (see the open items).
-   * - 5b0fb84
-     - The bank arbiter's assertions are checked only once the bank's reset input (``core_rst_n``, reached by its upward
-       name ``l2pc_bank.core_rst_n``) is released as well as the bank's reset register. The condition is written
-       inside an ```ifndef SYNTHESIS`` on the assertions' own line, and no line of the synthesized code moves.
-     - The same failing gate-level simulation of the top as above. With the condition outside synthesis and every
-       line of the synthesized code in place, the bank synthesizes to the frozen netlist byte for byte (checksum
-       b63976bed868f1b997970d766aa3cc55, 24,877 cells), so the signed-off layout stands; the top's gate-level
-       simulation on the synthesized top then passed all twelve runs from three random starts and from all ones
-       (``signoff run signoff/l2pc_top.toml --only gatesim``).
+   * - 5b0fb84, rewritten at (this change)
+     - Each of the bank arbiter's assertions checks only while the bank's reset input (``core_rst_n``, reached by its
+       upward name ``l2pc_bank.core_rst_n``) is high, as well as the bank's reset register released. The synthesized
+       code is unchanged: the condition stands in the assertions, which synthesis drops, and no other line moves. At
+       5b0fb84 the condition was written into the ``if`` under ```ifndef SYNTHESIS``, which the bank's whole sign-off
+       run failed (design: one tool reads other code than another).
+     - The same failing gate-level simulation of the top as above. With the RTL of this change the bank synthesizes to
+       the frozen netlist byte for byte (checksum b63976bed868f1b997970d766aa3cc55, 24,877 cells), so the signed-off
+       layout stands; the top's gate-level simulation on the synthesized top then passed all twelve runs from three
+       random starts and from all ones (``signoff run signoff/l2pc_top.toml --only gatesim``).
 
 Implementation
 --------------

@@ -281,13 +281,13 @@ module l2pc_bank_arbiter (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset `ifndef SYNTHESIS && l2pc_bank.core_rst_n `endif) begin
-      // The bank's reset register starts unknown at power-up: simulation checks only once the bank's reset input
-      // (core_rst_n, by its upward name) is released too; synthesis drops assertions and never reads it
-      assert (!(lookup_valid && hold_grant));
-      assert (!(lookup_extent_request && own_valid[1]));
-      assert (!(group_write && (extent_enable != 4'd0)));
-      assert (!(group_valid && grant_history[2]));
+    if (!reset) begin
+      // The bank's reset register starts unknown at power-up, so each check also waits for the bank's reset input
+      // (core_rst_n, by its upward name), which synthesis, dropping assertions, never reads
+      assert (!l2pc_bank.core_rst_n || !(lookup_valid && hold_grant));
+      assert (!l2pc_bank.core_rst_n || !(lookup_extent_request && own_valid[1]));
+      assert (!l2pc_bank.core_rst_n || !(group_write && (extent_enable != 4'd0)));
+      assert (!l2pc_bank.core_rst_n || !(group_valid && grant_history[2]));
     end
   end
 
