@@ -1035,7 +1035,7 @@ the design review table or a failing test, and is listed below with that reason.
        at the freeze. The bank of 24,962 cells did not route: detailed routing stalled at 12,500 to 8,700 markers over
        three to nine passes in two runs, where the frozen netlist had routed to none. The frozen bank stands, and gate
        simulation of the top stays open (see the open items).
-   * - 5b0fb84, rewritten at (this change)
+   * - 5b0fb84, rewritten at 19f79d3
      - Each of the bank arbiter's assertions checks only while the bank's reset input (``core_rst_n``, reached by its
        upward name ``l2pc_bank.core_rst_n``) is high, as well as the bank's reset register released. The synthesized
        code is unchanged: the condition stands in the assertions, which synthesis drops, and no other line moves. At
