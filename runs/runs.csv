@@ -25,3 +25,4 @@ bank_resynthesized_route,l2pc_bank,detailed route stopped (24962-cell netlist of
 bank_rebuild_00b0275,l2pc_bank,GDS and routed views; whole sign-off run SIGNOFF PASS (28 checks),0.0106,0.0,0.0094,0,0,,00b0275
 top_route_fifth,l2pc_top,global route after repair (trial; detailed route running),-0.0517,-0.0963,0.0005,0,,,c881728
 top_clock_tree,l2pc_top,clock tree (make's build; routing running),0.0001,0.0,-0.0135,,,154442,54b33ba
+bank_assertion_rewrite,l2pc_bank,whole sign-off run SIGNOFF PASS (28 checks) on the rewritten arbiter assertions; netlist unchanged,0.0106,0.0,0.0094,0,0,,60b7306
