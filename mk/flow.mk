@@ -6,6 +6,13 @@ TOP_DIR  := $(BUILD)/l2pc_top
 BANK_SDC ?= constraints/l2pc_bank.sdc
 TOP_SDC  ?= constraints/l2pc_top.sdc
 BANK_ABSTRACT = $(BANK_DIR)/abstract/l2pc_bank.lef $(BANK_DIR)/abstract/l2pc_bank_slow.lib $(BANK_DIR)/abstract/l2pc_bank_fast.lib
+# The routed bank's views, which the top's floorplan, power grid and placement read (flow_back.mk builds them). The
+# placed bank's abstract obstructs only its core (x 1.08 to 109.08 um), so the first routed top ran wires in the
+# bank's edge strips, where the routed bank has its own: 15 shorts in the whole run's LVS, and the macros check found
+# the bank's LEF in the layout differing from the routed one that sign-off reads.
+BANK_ROUTED_ABSTRACT_DIR = $(BANK_DIR)/routed/abstract
+BANK_ROUTED_ABSTRACT = $(BANK_ROUTED_ABSTRACT_DIR)/l2pc_bank.lef \
+  $(foreach corner,slow typical fast,$(BANK_ROUTED_ABSTRACT_DIR)/l2pc_bank_$(corner).lib)
 
 FLOW_COMMON = flow/config.mk
 BANK_COMMON = $(FLOW_COMMON) flow/config_bank.mk
@@ -90,20 +97,20 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/1_synth.md5
 	@$(call yosys_stage,l2pc_top,synth,$(TOP_RTL),$(BANK_DIR)/abstract/l2pc_bank_slow.lib)
 	@tail -n 4 $(TOP_DIR)/1_synth_cells.rpt
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/2_floorplan.md5,$(TOP_DIR)/1_synth.v $(BANK_ABSTRACT) flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl $(TOP_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/2_floorplan.md5,$(TOP_DIR)/1_synth.v $(BANK_ROUTED_ABSTRACT) flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl $(TOP_COMMON)))
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/2_floorplan.md5
 	@echo "l2pc_top: floorplan"
-	@$(call openroad_stage,l2pc_top,floorplan,$(TOP_SDC))
+	@$(call openroad_stage,l2pc_top,floorplan,$(TOP_SDC),BANK_ABSTRACT_DIR=$(BANK_ROUTED_ABSTRACT_DIR))
 
 $(eval $(call stamp,$(TOP_DIR)/stamps/3_pdn.md5,$(TOP_DIR)/2_floorplan.odb flow/pdn.tcl flow/libraries.tcl $(TOP_COMMON)))
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/stamps/3_pdn.md5
 	@echo "l2pc_top: power grid"
-	@$(call openroad_stage,l2pc_top,pdn,$(TOP_SDC))
+	@$(call openroad_stage,l2pc_top,pdn,$(TOP_SDC),BANK_ABSTRACT_DIR=$(BANK_ROUTED_ABSTRACT_DIR))
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/4_place.md5,$(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place.tcl flow/legalize.tcl flow/scan_stitch.tcl flow/libraries.tcl $(TOP_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/4_place.md5,$(TOP_DIR)/3_pdn.odb $(BANK_ROUTED_ABSTRACT) $(TOP_SDC) flow/place.tcl flow/legalize.tcl flow/scan_stitch.tcl flow/libraries.tcl $(TOP_COMMON)))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/4_place.md5
 	@echo "l2pc_top: placement"
-	@$(call openroad_stage,l2pc_top,place,$(TOP_SDC))
+	@$(call openroad_stage,l2pc_top,place,$(TOP_SDC),BANK_ABSTRACT_DIR=$(BANK_ROUTED_ABSTRACT_DIR))
 	@cat $(TOP_DIR)/reports/4_place_summary.rpt
 
 flow-clean-bank:
