@@ -6,10 +6,11 @@ TOP_DIR  := $(BUILD)/l2pc_top
 BANK_SDC ?= constraints/l2pc_bank.sdc
 TOP_SDC  ?= constraints/l2pc_top.sdc
 BANK_ABSTRACT = $(BANK_DIR)/abstract/l2pc_bank.lef $(BANK_DIR)/abstract/l2pc_bank_slow.lib $(BANK_DIR)/abstract/l2pc_bank_fast.lib
-# The routed bank's views, which the top's floorplan, power grid and placement read (flow_back.mk builds them). The
-# placed bank's abstract obstructs only its core (x 1.08 to 109.08 um), so the first routed top ran wires in the
-# bank's edge strips, where the routed bank has its own: 15 shorts in the whole run's LVS, and the macros check found
-# the bank's LEF in the layout differing from the routed one that sign-off reads.
+# The routed bank's views, whose LEF the top's floorplan reads (flow_back.mk builds them). The placed bank's abstract
+# obstructs only its core (x 1.08 to 109.08 um), so the first routed top ran wires in the bank's edge strips, where
+# the routed bank has its own: 15 shorts in the whole run's LVS, and the macros check found the bank's LEF in the
+# layout differing from the routed one that sign-off reads. Placement keeps timing with the placed bank's views: with
+# the routed ones its repair left a buffer that legalization could not place (DPL-0036 on wire14335).
 BANK_ROUTED_ABSTRACT_DIR = $(BANK_DIR)/routed/abstract
 BANK_ROUTED_ABSTRACT = $(BANK_ROUTED_ABSTRACT_DIR)/l2pc_bank.lef \
   $(foreach corner,slow typical fast,$(BANK_ROUTED_ABSTRACT_DIR)/l2pc_bank_$(corner).lib)
@@ -105,12 +106,12 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/2_floorplan.md5
 $(eval $(call stamp,$(TOP_DIR)/stamps/3_pdn.md5,$(TOP_DIR)/2_floorplan.odb flow/pdn.tcl flow/libraries.tcl $(TOP_COMMON)))
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/stamps/3_pdn.md5
 	@echo "l2pc_top: power grid"
-	@$(call openroad_stage,l2pc_top,pdn,$(TOP_SDC),BANK_ABSTRACT_DIR=$(BANK_ROUTED_ABSTRACT_DIR))
+	@$(call openroad_stage,l2pc_top,pdn,$(TOP_SDC))
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/4_place.md5,$(TOP_DIR)/3_pdn.odb $(BANK_ROUTED_ABSTRACT) $(TOP_SDC) flow/place.tcl flow/legalize.tcl flow/scan_stitch.tcl flow/libraries.tcl $(TOP_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/4_place.md5,$(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place.tcl flow/legalize.tcl flow/scan_stitch.tcl flow/libraries.tcl $(TOP_COMMON)))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/4_place.md5
 	@echo "l2pc_top: placement"
-	@$(call openroad_stage,l2pc_top,place,$(TOP_SDC),BANK_ABSTRACT_DIR=$(BANK_ROUTED_ABSTRACT_DIR))
+	@$(call openroad_stage,l2pc_top,place,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/4_place_summary.rpt
 
 flow-clean-bank:
