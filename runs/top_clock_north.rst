@@ -25,7 +25,8 @@ twelve, each node a buffer at its sinks' centre. The branch is balanced to the r
 BUFx4 stages at its front or at the register tree's. The register tree's early subtrees are padded to its late tenth
 (76 buffers), in place of the padding to the north flops' arrival.
 
-Trials, each from the placement in make's build (4_place.odb, unchanged from 54b33ba to d9cf109), global route with repair:
+Trials, each from the placement in make's build (4_place.odb, unchanged from 54b33ba to d9cf109), global route
+with repair:
 
 .. list-table::
    :header-rows: 1

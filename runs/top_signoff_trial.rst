@@ -44,7 +44,11 @@ Result: ``SIGNOFF FAIL l2pc_top``, 7 checks passed (lock, size, design, bench, c
      - no timing ECO on this trial
    * - ir
      - VDD 5.01% (35.1 mV at ``u_bank6``), VSS 5.86% (41.0 mV at ``u_bank2``), against 2%
-     - not yet read; the drop stands inside banks, fed through the top's M7 straps from the M8/M9 mesh
+     - read from ``ir/VDD.voltage.csv`` and ``VSS.voltage.csv`` of the run: the worst nodes are the banks' own
+       (the file gives each bank one node, at its centre; all eight banks between 27.6 and 35.1 mV on VDD and 33.9
+       and 41.0 mV on VSS); the worst top cells drop 29.2 mV on VDD (south strip, y = 5.1 um, x = 298 um) and 29.5 mV
+       on VSS (north strip, y = 402.3 um), beyond the last rows of feed points (VDD from y = 17 to 383 um, VSS from
+       42 to 358 um). Not yet changed.
    * - record
      - no row for the top in ``runs/signoff.csv``
      - written by the first whole run that passes
