@@ -56,3 +56,13 @@ tree's (BUFx4 pads, clock gates). Hold buffers cost about twice their fast-corne
 window of these paths (350 ps inside the port, as the requirements give the lookup budget) is nearly closed at this
 balance. Decided: d9cf109's branch is built and routed; the remaining lookup-input hold goes to the timing ECO and,
 where it stays, into the open items with its figure.
+
+Detailed routing of ``top_trial7`` (d9cf109, 8 threads) was stopped after its sixth pass, since its markers fell
+slowly (20,128 after the first pass, then 9,999, 9,171, 5,979, 5,468 and 5,066), where the first routed trial had
+fallen from 11,970 to 1,721 in one pass and reached none after eight. Its cause is not yet read.
+
+Make's build of 71c4bf0, whose floorplan reads the routed bank's LEF (``runs/top_signoff_trial.rst``), placed the top
+again (-44.1 ps, ideal clocks) and built this clock tree on it: the north branch at 400.0 ps (slow) and 271.5 ps
+(fast) against the registers' 407.1 and 246.2 ps; +1.3 ps setup and -15.2 ps hold (33 lookup input flops). Global
+route: -80.3 ps and -24.9 ps before repair, -16.6 ps (tns -183.3 ps) and -23.0 ps after it (4 hold buffers,
+``RSZ-0064``).

@@ -11,17 +11,18 @@ of the hardened partition `l2pc_bank`, 48 SRAM macros in all.
 
 ## Targets and results
 
-The RTL is frozen at commit 4fe1519 (see the specification's section RTL freeze); one change to the top since, at
-6fde356, is listed there with its reason (the banks' reset at power-up). The bank's RTL is that of 4fe1519. Figures come from the runs named in
-the table, on the commit that each names; runs are recorded in `runs/` (`runs.csv` and a record for each run that
-decided something).
+The RTL is frozen at commit 4fe1519 (see the specification's section RTL freeze). Two changes since are listed there
+with their reasons: the top's bank reset at power-up (6fde356) and a condition in the bank arbiter's assertions
+(19f79d3), which synthesis drops, so that the bank synthesizes to the frozen netlist byte for byte. Figures come from
+the runs named in the table, on the commit that each names; runs are recorded in `runs/` (`runs.csv` and a record for
+each run that decided something).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +10.6 ps in sign-off (+20.6 ps in the flow's extraction) | `bank_fourth_clock_eco` (51ac956), whole sign-off run on it |
 | hold, fast corner (bank) | >= 0 | +9.4 ps in sign-off | `bank_fourth_clock_eco` (51ac956) |
-| core clock, setup (top) | 1.0 GHz, WNS >= 0 | -70.4 ps placed (ideal clocks), +0.1 ps after the clock tree (make's build of 54b33ba); a trial on an earlier placement: -51.7 ps at global route after repair; -106.6 ps routed in the first routed trial, before the channels were kept plain | `top_clock_tree` (54b33ba), `top_route_fifth`, `top_route_fourth` |
-| hold, fast corner (top) | >= 0 | -13.5 ps after the clock tree at 10 endpoints (make's build); +0.5 ps at global route after repair (trial); -19.1 ps routed in the first routed trial | as above |
+| core clock, setup (top) | 1.0 GHz, WNS >= 0 | -44.1 ps placed (ideal clocks), +1.3 ps after the clock tree, -16.6 ps at global route after repair (make's build of 71c4bf0); -106.7 ps in the whole sign-off run on the first routed trial (no ECO) | `top_clock_north`, `top_signoff_trial` |
+| hold, fast corner (top) | >= 0 | -15.2 ps after the clock tree (33 lookup input flops), -23.0 ps at global route after repair (make's build of 71c4bf0); -19.5 ps in the whole run on the first routed trial | as above |
 | lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL, in the whole bank sign-off run |
 | lookups per cycle, uncontended | >= 1.0 | 1.0 | bench `workload`, RTL |
 | fill of a clean segment | <= 128 cycles | 128 | bench `workload`, RTL |
@@ -32,9 +33,9 @@ decided something).
 | die outline | rectangle, aspect <= 1.3 | 478.224 x 403.650 um (193,035 um2), 1.18 | top floorplan of 6fde356 |
 | SLVT share | <= 32% of cells | bank 15.8%, top 8.0% (synthesis) | synthesis of 4fe1519 |
 | static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS) | whole sign-off run on `bank_fourth_clock_eco` |
-| static IR drop, flat | <= 3% per rail (1% bank, 2% top) | not measured: the top has no routed layout | `make ir-flat` needs both sign-off runs |
+| static IR drop, flat | <= 3% per rail (1% bank, 2% top) | top's own check on the first routed trial: 5.01% (VDD), 5.86% (VSS) against its 2%; `make ir-flat` not run | `top_signoff_trial` |
 | clock-pin slew, typical corner | <= 60 ps | bank 44.7 ps after the clock split ECO (61.0 ps at 8 pins before it) | whole sign-off runs on `bank_fourth_clock_eco` and `bank_fourth_finish` |
-| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks), figures in `runs/signoff.csv`; top: not run | `signoff run signoff/l2pc_bank.toml` on `bank_fourth_clock_eco` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, figures in `runs/signoff.csv`; top: SIGNOFF FAIL on the first routed trial (7 checks pass, 16 more fail only on stale pending rows; lvs, macros, ir, slack, clocks, electrical open) | `bank_assertion_rewrite`, `top_signoff_trial` |
 
 The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
 of its own; the flat timing script would read it at every clock pin if one were set.
@@ -42,9 +43,9 @@ of its own; the flat timing script would read it at every clock pin if one were 
 
 ## Status
 
-The bank partition `l2pc_bank` is **signed off**: `make` built it again from the commit 00b0275 (its RTL that of
-4fe1519; the routing script changed for the top's sake), the build reproduced the signed-off figures, and the whole
-run on it ended in `SIGNOFF PASS l2pc_bank` with 28 checks, its figures equal to those in `runs/signoff.csv`. The top,
+The bank partition `l2pc_bank` is **signed off**: `make` built it from the commit 60b7306 (its synthesized netlist
+that of the frozen RTL, byte for byte), and the whole run on that build ended in `SIGNOFF PASS l2pc_bank` with 28
+checks, its figures equal to those in `runs/signoff.csv` (`runs/bank_assertion_rewrite.rst`). The top,
 and so the design, is **not signed off**: every item that is open stands in `signoff/pending` with its cause.
 
 Closed:
@@ -68,26 +69,27 @@ Closed:
 
 Open:
 
-- The top is placed (the channels between banks kept plain, the AHB slave and registers fenced in the spine) and has
-  its clock tree in make's build (+0.1 ps setup, -13.5 ps hold) and its global route (-2.5 ps setup, -61.5 ps hold
-  after repair); its detailed routing was in its second pass (9,720 markers) when this was written, and its ECO, GDS,
-  views and the whole sign-off run at the top are not done. A trial on an earlier placement reached 5,653 markers
-  after five passes (`runs/top_route_fifth.rst`); the first routed trial ended with no marker once the bank origins
-  were put on the top's track grid (`runs/top_route_fourth.rst`).
-- Gate-level simulation of the top fails at the first edge on a bank arbiter assertion, because the bank's reset
-  register starts unknown and the bank's frozen RTL checks its assertions whenever that register reads released. The
-  fix in the bank passed every run, but any edit of the bank's RTL resynthesizes the bank, and the new netlist did not
-  route (`runs/bank_resynthesis_trials.rst`), so the fix was withdrawn; it needs a bank flow that routes the new
-  netlist.
-- Because the top is not routed: no top GDS, no whole sign-off run at the top, no flat timing with parasitics
-  (`make flat-timing`), no flat IR drop (`make ir-flat`), no hand-off views of the top (`make views`), and `make
-  signoff` has not run end to end.
+- The top is not routed in make's build. Make's build of 71c4bf0 has its placement (-44.1 ps, ideal clocks), its
+  clock tree with the north port flops on a branch of their own (+1.3 ps setup, -15.2 ps hold at 33 lookup input
+  flops; `runs/top_clock_north.rst`) and its global route (-16.6 ps setup and -23.0 ps hold after repair); its detailed
+  routing was under way when this was written, and its ECO, GDS and views are not done. Trials on the earlier placement needed more than five passes of
+  detailed routing (5,066 markers after the sixth pass of the last one), against 73 minutes to no marker for the first
+  routed trial; why is not yet read.
+- The first whole sign-off run of the top, on the first routed trial (`runs/top_signoff_trial.rst`): every item of
+  16 checks passes (gate-level simulation of the final netlist included), and lvs (15 shorts, from the placed bank's
+  abstract that the trial was floorplanned with; the floorplan reads the routed bank's LEF since 293a58e), macros
+  (the same cause), ir (5.01% and 5.86% against 2%), slack (setup -106.7 ps, hold -19.5 ps, no ECO), clocks (port
+  skew 52.6 ps against 50, clock-pin slew 320 ps against 60) and electrical (slew) stay open. Its drc run had not
+  ended when this was written.
+- The lookup inputs' hold at the fast corner: their window is nearly closed at the north branch's balance, since its
+  delay lies more in wires and large cells than the register tree's (`runs/top_clock_north.rst`).
+- Static IR drop at the top: the banks' nodes and the strips beyond the last rows of feed points drop 4 to 6%.
+- No flat timing with parasitics (`make flat-timing`), no flat IR drop (`make ir-flat`), no hand-off views of the top
+  (`make views`), and `make signoff` has not run end to end.
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
 - The locked limits give `cells = 44000` for the bank and `34000` for the top, twice the planned sizes of the
   specification (22,000 and 17,000), so the size check allows twice what the plan does; this is listed in
   `signoff/pending` under `locked_cells`.
-- Top timing paths known from placement: `update_rsp_status` to its output port (-69.6 ps, ideal clocks), whose port
-  net also feeds the event counters in the spine; the write-back grant to `bank_writeback_ready` in earlier placements.
 
 ## Using the repository
 
