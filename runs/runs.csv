@@ -28,5 +28,5 @@ top_clock_tree,l2pc_top,clock tree (make's build; routing running),0.0001,0.0,-0
 bank_assertion_rewrite,l2pc_bank,whole sign-off run SIGNOFF PASS (28 checks) on the rewritten arbiter assertions; netlist unchanged,0.0106,0.0,0.0094,0,0,,60b7306
 top_clock_north_trial,l2pc_top,global route after repair (trial cts_north; own north clock branch),-0.0027,-0.0027,-0.0192,0,,,d9cf109
 top_trial7_route,l2pc_top,detailed route stopped (5066 markers after six passes),-0.0027,-0.0027,-0.0192,0,5066,,d9cf109
-top_signoff_trial,l2pc_top,whole sign-off run on the first routed trial (SIGNOFF FAIL; lvs shorts and ir open),-0.10665,-0.5439,-0.019482,0,0,,71c4bf0
+top_signoff_trial,l2pc_top,whole sign-off run on the first routed trial (SIGNOFF FAIL; lvs shorts and ir open),-0.10665,-0.5439,-0.019482,0,0,,293a58e
 top_build_71c4bf0,l2pc_top,global route after repair (make's build; detailed routing running),-0.0166,-0.1833,-0.0230,0,,154501,71c4bf0
