@@ -1,7 +1,7 @@
-Where the top's detailed routing stalls: markers after two passes
+Where the top's detailed routing stalls: markers after three passes
 =================================================================
 
-The router ran two passes on the global route of the d9cf109 trial (``top_trial7``; a session of its own,
+The router ran three passes (its passes 0 to 2) on the global route of the d9cf109 trial (``top_trial7``; a session of its own,
 ``detailed_route -droute_end_iter 2``, 6 threads) and wrote its markers: 9,465 (the full run at 8 threads had
 9,171 after the same passes).
 
