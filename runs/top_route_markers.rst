@@ -1,9 +1,9 @@
 Where the top's detailed routing stalls: markers after three passes
-=================================================================
+===================================================================
 
-The router ran three passes (its passes 0 to 2) on the global route of the d9cf109 trial (``top_trial7``; a session of its own,
-``detailed_route -droute_end_iter 2``, 6 threads) and wrote its markers: 9,465 (the full run at 8 threads had
-9,171 after the same passes).
+The router ran three passes (its passes 0 to 2) on the global route of the d9cf109 trial (``top_trial7``; a session
+of its own, ``detailed_route -droute_end_iter 2``, 6 threads) and wrote its markers: 9,465 (the full run at 8
+threads had 9,171 after the same passes).
 
 By type: end-of-line keep-out 4,267, shorts 2,099, metal spacing 1,001, end-of-line spacing 913, cut spacing 767,
 rechecks 307, cut shorts 111. By layer: M4 2,579, M2 2,535, M3 2,395, M5 750, V4 380, V3 367, M6 219, others under
