@@ -4,7 +4,8 @@ First whole sign-off run of the top, on the first routed trial
 The first top routed in detail (``runs/top_route_fourth.rst``: the RTL of 6fde356, the placement before the channels
 were kept plain, no router marker, no timing ECO) was finished outside make by ``flow/finish.tcl`` of 293a58e (fillers,
 extraction, GDS with the routed bank's GDS merged) and judged by the whole top configuration, as two runs on the same
-folder: every check but drc (``signoff run signoff/l2pc_top.toml -D dir=... --only <all but drc>``), and drc alone.
+folder: every check but drc (``signoff run signoff/l2pc_top.toml -D dir=... --only <all but drc>``), and drc
+alone.
 The bank's views and GDS were those of the signed-off bank (byte-identical views). Its figures are the trial's, not
 the design's; they show which items stay open once the top is routed.
 
@@ -49,6 +50,10 @@ Result: ``SIGNOFF FAIL l2pc_top``, 7 checks passed (lock, size, design, bench, c
        and 41.0 mV on VSS); the worst top cells drop 29.2 mV on VDD (south strip, y = 5.1 um, x = 298 um) and 29.5 mV
        on VSS (north strip, y = 402.3 um), beyond the last rows of feed points (VDD from y = 17 to 383 um, VSS from
        42 to 358 um). Not yet changed.
+   * - drc (run alone, 95 minutes; the deck ran on 394 of the die's 1,968 windows)
+     - 23 markers in three M4 rules (M4.AUX.3 7, M4.S.1 14, M4.S.2 2), all at banks' edges (x 110.5 to 111.1 and
+       232.7 um, y 174.3 and 225.1 um); 137,084 markers in 20 rules that stock blocks break too, not judged
+     - the top's M4 wires against the bank's own at its edges, the same cause as the shorts
    * - record
      - no row for the top in ``runs/signoff.csv``
      - written by the first whole run that passes

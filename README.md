@@ -35,7 +35,7 @@ each run that decided something).
 | static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS) | whole sign-off run on `bank_fourth_clock_eco` |
 | static IR drop, flat | <= 3% per rail (1% bank, 2% top) | top's own check on the first routed trial: 5.01% (VDD), 5.86% (VSS) against its 2%; `make ir-flat` not run | `top_signoff_trial` |
 | clock-pin slew, typical corner | <= 60 ps | bank 44.7 ps after the clock split ECO (61.0 ps at 8 pins before it) | whole sign-off runs on `bank_fourth_clock_eco` and `bank_fourth_finish` |
-| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, figures in `runs/signoff.csv`; top: SIGNOFF FAIL on the first routed trial (7 checks pass, 16 more fail only on stale pending rows; lvs, macros, ir, slack, clocks, electrical open) | `bank_assertion_rewrite`, `top_signoff_trial` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, figures in `runs/signoff.csv`; top: SIGNOFF FAIL on the first routed trial (7 checks pass, 16 more fail only on stale pending rows; lvs, macros, ir, slack, clocks, electrical and drc open) | `bank_assertion_rewrite`, `top_signoff_trial` |
 
 The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
 of its own; the flat timing script would read it at every clock pin if one were set.
@@ -81,8 +81,8 @@ Open:
   16 checks passes (gate-level simulation of the final netlist included), and lvs (15 shorts, from the placed bank's
   abstract that the trial was floorplanned with; the floorplan reads the routed bank's LEF since 293a58e), macros
   (the same cause), ir (5.01% and 5.86% against 2%), slack (setup -106.7 ps, hold -19.5 ps, no ECO), clocks (port
-  skew 52.6 ps against 50, clock-pin slew 320 ps against 60) and electrical (slew) stay open. Its drc run had not
-  ended when this was written.
+  skew 52.6 ps against 50, clock-pin slew 320 ps against 60), electrical (slew) and drc (23 markers in M4 rules at
+  the banks' edges, on a fifth of the die's windows) stay open.
 - The lookup inputs' hold at the fast corner: their window is nearly closed at the north branch's balance, since its
   delay lies more in wires and large cells than the register tree's (`runs/top_clock_north.rst`).
 - Static IR drop at the top: the banks' nodes and the strips beyond the last rows of feed points drop 4 to 6%.
