@@ -30,3 +30,4 @@ top_clock_north_trial,l2pc_top,global route after repair (trial cts_north; own n
 top_trial7_route,l2pc_top,detailed route stopped (5066 markers after six passes),-0.0027,-0.0027,-0.0192,0,5066,,d9cf109
 top_signoff_trial,l2pc_top,whole sign-off run on the first routed trial (SIGNOFF FAIL; lvs shorts and ir open),-0.10665,-0.5439,-0.019482,0,0,,293a58e
 top_build_71c4bf0,l2pc_top,global route after repair (make's build; detailed routing running),-0.0166,-0.1833,-0.0230,0,,154501,71c4bf0
+top_build_71c4bf0_route,l2pc_top,detailed route running (5225 markers after four passes when the session's records were written),-0.0166,-0.1833,-0.0230,0,5225,154501,71c4bf0

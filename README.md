@@ -72,11 +72,11 @@ Open:
 - The top is not routed in make's build. Make's build of 71c4bf0 has its placement (-44.1 ps, ideal clocks), its clock
   tree with the north port flops on a branch of their own (+1.3 ps setup, -15.2 ps hold at 33 lookup input flops;
   `runs/top_clock_north.rst`) and its global route (-16.6 ps setup and -23.0 ps hold after repair); its detailed
-  routing was under way when this was written, and its ECO, GDS and views are not done. Trials on the earlier
-  placement needed more than five passes of detailed routing (5,066 markers after the sixth pass of the last one),
-  against 73 minutes to no marker for the first routed trial. After three passes most markers lie at the spine's north
-  edge by the first north channel's mouth, where placement piles the channel's cells, and at the register fence
-  (`runs/top_route_markers.rst`).
+  routing was under way when this was written (17,289, 7,512, 7,015 and 5,225 markers after its first four passes),
+  and its ECO, GDS and views are not done. Trials on the earlier placement needed more than five passes of detailed
+  routing (5,066 markers after the sixth pass of the last one), against 73 minutes to no marker for the first routed
+  trial. After three passes most markers lie at the spine's north edge by the first north channel's mouth, where
+  placement piles the channel's cells, and at the register fence (`runs/top_route_markers.rst`).
 - The first whole sign-off run of the top, on the first routed trial (`runs/top_signoff_trial.rst`): every item of
   16 checks passes (gate-level simulation of the final netlist included), and lvs (15 shorts, from the placed bank's
   abstract that the trial was floorplanned with; the floorplan reads the routed bank's LEF since 293a58e), macros
