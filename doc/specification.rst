@@ -484,8 +484,11 @@ and banks 4 to 7 the south row, both numbered from west to east, so banks ``b`` 
 The placement keeps this plan by fences and blockages. The lookup and update port logic is fenced into the north
 strip, the fill and write-back port logic into the spine's west end (25 µm), and the AHB slave with the registers of
 both domains and their crossings into a block of the spine, 20 µm high and as wide as its cells need at a density of
-0.45, at the mouth of the middle south channel that leads to the AHB pins and below the bank clock trunk. The channels
-between the banks hold only their rows' endcaps. During global placement their rows are filled with fixed decap and
+0.45, at the mouth of the middle south channel that leads to the AHB pins and below the bank clock trunk. The fences
+bind global placement only: the placement stage lifts them once global placement has placed their cells, since the
+detailed placer packs a fence's cells against the fence's sides, and legalization then moves each cell only as far as
+overlaps need. Each cell keeps the name of its fence as a property, by which the clock tree finds the north port
+flops (run record ``top_fence_legalization``). The channels between the banks hold only their rows' endcaps. During global placement their rows are filled with fixed decap and
 filler cells, taken out afterwards, so that the placer spreads the spine's logic instead of piling the channels' share
 at their mouths (run record ``top_place_channels``); the placement stage moves any cell still left in a channel to its
 end at the spine, and blocks the channel for every later legalization. Without this the register block was drawn into

@@ -17,13 +17,17 @@ puts "cts: [llength $bank_pins] bank clock pins held out of the register tree"
 # with the corner as the buffers' does: at global route, as timed with derates, a lookup port flop's clock came 33 ps
 # before the reference register's at the slow corner and 132 ps after it at the fast one, and hold repair could not
 # meet the lookup inputs' hold at the fast corner (-61.5 ps) without breaking their setup at the slow one.
+# The placement stage lifts the fences and leaves each of their cells the name of its fence as the property "fence".
 set north_pins {}
 foreach inst [$block getInsts] {
-  set group [$inst getGroup]
+  set fence [odb::dbStringProperty_find $inst fence]
   set iterm [$inst findITerm CLK]
-  if {$group ne "NULL" && [$group getName] eq "north_ports" && $iterm ne "NULL" && [$iterm getNet] eq $clock_net} {
+  if {$fence ne "NULL" && [$fence getValue] eq "north_ports" && $iterm ne "NULL" && [$iterm getNet] eq $clock_net} {
     lappend north_pins $iterm
   }
+}
+if {![llength $north_pins]} {
+  error "cts: found no north port flop on $clock_net"
 }
 foreach iterm $north_pins {
   $iterm disconnect

@@ -109,10 +109,10 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/stamps/3_pdn.md5
 	@echo "l2pc_top: power grid"
 	@$(call openroad_stage,l2pc_top,pdn,$(TOP_SDC))
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/4_place.md5,$(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place.tcl flow/legalize.tcl flow/scan_stitch.tcl flow/libraries.tcl $(TOP_COMMON)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/4_place.md5,$(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place.tcl flow/place_top.tcl flow/legalize.tcl flow/scan_stitch.tcl flow/libraries.tcl $(TOP_COMMON)))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/4_place.md5
 	@echo "l2pc_top: placement"
-	@$(call openroad_stage,l2pc_top,place,$(TOP_SDC))
+	@$(call openroad_stage,l2pc_top,place_top,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/4_place_summary.rpt
 
 flow-clean-bank:
