@@ -39,3 +39,5 @@ top_build_c9cad61,l2pc_top,clock tree (make's build on a new machine; same figur
 top_route_plain_trial,l2pc_top,global route after repair (trial; routing script of c9cad61; detailed route stopped),-0.0336,-0.3138,-0.0115,0,,,c9cad61
 top_route_resistance_aware,l2pc_top,global route after repair (trials; resistance-aware global route; detailed route stopped at 6652 markers after two passes),0.0108,0.0,0.0100,0,6652,,c9cad61
 bank_rebuild_c9cad61,l2pc_bank,whole sign-off run SIGNOFF PASS (28 checks) on make's build on a new machine,0.0106,0.0,0.0094,0,0,,c9cad61
+top_route_c9cad61,l2pc_top,detailed route stopped after eight passes at 1588 markers (make's routing stage; global route after repair as in the trial),0.0108,0.0,0.0100,0,1588,,c9cad61
+top_fence_legalization,l2pc_top,clock tree (fences lifted after global placement; placement +4.7 ps),-0.0002,-0.0002,-0.0131,,,154468,db64cd7

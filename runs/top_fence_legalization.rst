@@ -1,0 +1,86 @@
+Top placement with the fences lifted before legalization
+=========================================================
+
+Inputs. Make's build of c9cad61 on this machine: the bank routed and signed off, the top through its clock tree, and
+the top's routing stage as make runs it (resistance-aware global routes, 12 threads).
+
+Routing stage of c9cad61. Global route after repair read the same figures as the trial before it (setup +10.8 ps at
+the slow corner, hold +10.0 ps at the fast one, no overflow). Detailed routing left these markers after its passes 0
+to 7, and was stopped then, since at that rate it would not end within the session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - markers
+     - 20,375
+     - 6,652
+     - 5,856
+     - 2,624
+     - 2,219
+     - 1,966
+     - 1,743
+     - 1,588
+
+Cause. The markers of the earlier trial (3,300 of 6,652 after pass 1) stood in the register fence (x 224.7 to
+253.5, y 175.8 to 196.0 um). Read on the global route: 2,483 nets have a pin in the fence and only 362 pass through
+it, so its own pins, not through traffic, fill it. A map of cell area in 2.5 um tiles over the fence showed a ring: 85
+to 113% of a tile along the fence's four sides, 0 to 10% in its middle, on make's placement; 95 to 99% along the sides
+after the clock tree. Snapshots of the placement stage, written before each legalization of a trial run, placed the
+ring's origin:
+
+- after global placement the fence's cells lay evenly, 30 to 70% of each tile;
+- the first ``detailed_placement`` (``-max_displacement {60 90}``) made the ring;
+- the same legalization of the same snapshot with the three fences' regions and groups removed kept the even spread
+  (at most 75% of a tile), with 14,111 um of displacement in all against 18,777 um, and 669,823 um of wire (HPWL)
+  against 673,219 um;
+- a fence put back on that even, legal placement and legalized once more formed the ring again (85 to 108% along
+  the sides, 0 to 9% in the middle), so the detailed placer's handling of a fence makes it, whatever it starts from.
+
+The snapshot trial also spread the fence's cells evenly over the fence after global placement; that step moved them
+0.55 um on average and changed nothing of the above, so it was dropped.
+
+Change (``flow/place_top.tcl``). The top's placement stage runs the shared placement script with the fences lifted
+once global placement has placed their cells: regions and groups are removed, and each cell keeps its fence's name as
+the property ``fence``, by which the clock-tree stage finds the north port flops (146, as before). The bank's
+placement is unchanged.
+
+Result. The stage as make runs it (8 threads, make's own stage rule, run outside make's build folder and installed
+into it with make's stamps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c9cad61
+     - fences lifted
+   * - placement, setup (slow, ideal clocks)
+     - +3.3 ps
+     - +4.7 ps
+   * - placement, hold (fast)
+     - +11.2 ps
+     - +11.3 ps
+   * - fullest 2.5 um tile in the register fence, placed
+     - 113%
+     - 80%
+   * - fullest 10 um tile of the top, placed (pins)
+     - 1,197 (in the register fence)
+     - 1,165 (in the spine, at the register block)
+   * - clock tree, setup (slow)
+     - -31.1 ps, TNS -73.2 ps
+     - -0.2 ps, TNS -0.2 ps
+   * - clock tree, hold (fast)
+     - -12.4 ps, 33 endpoints
+     - -13.1 ps, 33 endpoints
+
+At global route of c9cad61 the two 10 um tiles at the west edge in the port fence held 1,822 and 1,907 pins (82 and
+88% of their area in cells), more than any other; this has not yet been read on the new placement's routes. The hold
+misses after the clock tree are the 33 lookup input flops, as before, and are left to the routing stage's repair.
