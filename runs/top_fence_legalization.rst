@@ -84,3 +84,12 @@ into it with make's stamps):
 At global route of c9cad61 the two 10 um tiles at the west edge in the port fence held 1,822 and 1,907 pins (82 and
 88% of their area in cells), more than any other; this has not yet been read on the new placement's routes. The hold
 misses after the clock tree are the 33 lookup input flops, as before, and are left to the routing stage's repair.
+
+Routing stage of db64cd7 (make's build, 12 threads). Global routing left overflow at a track reserve of 0.15 (48 in
+all, at the west pin edge, x 5 to 8 and y 213 to 225 um, where the fill and write-back pins and their port buffers
+stand) and converged at 0.10, the stage's first fallback. Before repair it read setup -25.7 ps (TNS -528.6 ps) and
+hold -10.9 ps; after repair +10.6 ps setup (slow) and +9.7 ps hold (fast). Its detailed routing left 23,260 markers
+after pass 0 and 9,276 after pass 1, against 20,375 and 6,652 for c9cad61 at a reserve of 0.15, and was stopped
+there, since neither it nor the next session's ECO could end within this session. Its global route
+(``6_global_route.odb``) gave the register fence's part of the spine at most 56% of a 10 um tile in cells; the two
+west edge tiles held 87% and 74%, and the tile east of them (x 10 to 20, y 210 to 220 um) 59% with 1,355 pins.

@@ -21,8 +21,8 @@ each run that decided something).
 | --- | --- | --- | --- |
 | core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +10.6 ps in sign-off (+20.6 ps in the flow's extraction) | `bank_fourth_clock_eco` (51ac956), whole sign-off run on it |
 | hold, fast corner (bank) | >= 0 | +9.4 ps in sign-off | `bank_fourth_clock_eco` (51ac956) |
-| core clock, setup (top) | 1.0 GHz, WNS >= 0 | +3.3 ps placed (ideal clocks), -31.1 ps after the clock tree (make's builds of 8e78872 and c9cad61); at global route after repair -33.6 ps with the routing script of c9cad61 and +10.8 ps resistance-aware (trials on make's clock tree of c9cad61; the second is the routing stage since 3d92dc9); -106.7 ps in the whole sign-off run on the first routed trial (no ECO) | `top_place_channels`, `top_route_resistance_aware`, `top_signoff_trial` |
-| hold, fast corner (top) | >= 0 | -12.4 ps after the clock tree (33 lookup input flops; make's builds of 8e78872 and c9cad61); at global route after repair -11.5 ps with the routing script of c9cad61 and +10.0 ps resistance-aware (trials as above); -19.5 ps in the whole run on the first routed trial | as above |
+| core clock, setup (top) | 1.0 GHz, WNS >= 0 | +4.7 ps placed (ideal clocks), -0.2 ps after the clock tree and +10.6 ps at global route after repair (make's build of db64cd7, fences lifted after global placement); before it +3.3 ps placed and -31.1 ps after the clock tree (make's builds of 8e78872 and c9cad61), and at global route after repair -33.6 ps with the routing script of c9cad61 and +10.8 ps resistance-aware; -106.7 ps in the whole sign-off run on the first routed trial (no ECO) | `top_fence_legalization`, `top_place_channels`, `top_route_resistance_aware`, `top_signoff_trial` |
+| hold, fast corner (top) | >= 0 | -13.1 ps after the clock tree (33 lookup input flops) and +9.7 ps at global route after repair (make's build of db64cd7); before it -12.4 ps after the clock tree (c9cad61), and at global route after repair -11.5 ps with the routing script of c9cad61 and +10.0 ps resistance-aware; -19.5 ps in the whole run on the first routed trial | as above |
 | lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL, in the whole bank sign-off run |
 | lookups per cycle, uncontended | >= 1.0 | 1.0 | bench `workload`, RTL |
 | fill of a clean segment | <= 128 cycles | 128 | bench `workload`, RTL |
@@ -71,16 +71,16 @@ Closed:
 
 Open:
 
-- The top is not routed in make's build. Make's build of c9cad61 (on a new machine) has its placement (+3.3 ps,
-  ideal clocks; the channels held by fixed cells during global placement, `runs/top_place_channels.rst`) and its
-  clock tree (-31.1 ps setup, TNS -73.2 ps, -12.4 ps hold at 33 lookup input flops), the same figures as make's build
-  of 8e78872, whose detailed routing a machine shutdown ended at 4,334 markers after three passes. Since 3d92dc9 the
-  top's global routes are resistance-aware: on that clock tree a trial read +10.8 ps setup and +10.0 ps hold after
-  repair, against -33.6 ps and -11.5 ps without (`runs/top_route_resistance_aware.rst`). The routing stage as make
-  now runs it has not reached its end; its detailed routing, ECO, GDS and views are not done. Detailed routing is slow
-  on this machine: 2 h 8 min for the bank at 8 threads, so the top's routing and ECO stages run at 12. A trial of
-  the stage as make runs it left 6,652 markers after two passes, more than half in the register fence at the middle
-  south channel's mouth.
+- The top is not routed in make's build. Since db64cd7 the top's fences bind global placement only: the detailed
+  placer had packed the register fence's cells into a ring along its sides (up to 113% of a 2.5 um tile, its middle
+  empty), where the detailed routing of c9cad61 spent its passes; that routing was stopped after eight passes at
+  1,588 markers (`runs/top_fence_legalization.rst`). Make's build of db64cd7 has its placement (+4.7 ps, ideal
+  clocks; the register fence at most 80% full), clock tree (-0.2 ps setup, -13.1 ps hold at 33 lookup input flops)
+  and global route (+10.6 ps setup, +9.7 ps hold after repair). Its global routing overflowed at the west pin edge
+  with a track reserve of 0.15 and converged at 0.10, and its detailed routing left 23,260 markers after the first
+  pass and 9,276 after the second, against 20,375 and 6,652 for c9cad61; it was stopped there.
+  The top's detailed routing, ECO, GDS and views are not done. Detailed routing is slow on this machine (2 h 8 min
+  for the bank at 8 threads), so the top's routing and ECO stages run at 12 threads.
 - The first whole sign-off run of the top, on the first routed trial (`runs/top_signoff_trial.rst`): every item of
   16 checks passes (gate-level simulation of the final netlist included), and lvs (15 shorts, from the placed bank's
   abstract that the trial was floorplanned with; the floorplan reads the routed bank's LEF since 293a58e), macros
