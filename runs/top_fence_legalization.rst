@@ -93,3 +93,16 @@ after pass 0 and 9,276 after pass 1, against 20,375 and 6,652 for c9cad61 at a r
 there, since neither it nor the next session's ECO could end within this session. Its global route
 (``6_global_route.odb``) gave the register fence's part of the spine at most 56% of a 10 um tile in cells; the two
 west edge tiles held 87% and 74%, and the tile east of them (x 10 to 20, y 210 to 220 um) 59% with 1,355 pins.
+
+Markers after pass 1 of db64cd7. A run of the same detailed routing on make's ``6_global_route.odb`` outside make
+(12 threads, ``-drc_report_iter_step 1``) reproduced the counts (23,260 and 9,276) and wrote the markers of pass 1
+(the router writes none for pass 0). By type: end-of-line keep-out 3,896, shorts 2,095, metal spacing 1,056,
+end-of-line spacing 858, cut spacing 782, rechecks 485, cut shorts 102. By layer: M2 2,664, M4 2,323, M3 2,235, M5
+766, V4 422, M6 298, V3 256, others under 120. By place (10 um tiles, lower-left corner): x 0, y 210 um 4,047; x 0,
+y 220 um 953; x 0, y 200 um 674; x 10, y 210 um 263; x 10, y 220 um 149; no other tile over 140. The register
+fence's busiest tile (x 230, y 180 um) held 43, against 669 for c9cad61.
+
+Read: lifting the fences cleared the register block, and moved the stall to the west pin edge, where the fill and
+write-back port logic, unfenced, legalizes against its 445 pins in 48 um; c9cad61, with the west fence, had about 400
+markers there. Not yet changed: the next trial keeps the west port fence, or holds a lower density at that edge, and
+is judged at global route (no overflow at a reserve of 0.15) and at the markers of pass 1.

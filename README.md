@@ -78,7 +78,10 @@ Open:
   clocks; the register fence at most 80% full), clock tree (-0.2 ps setup, -13.1 ps hold at 33 lookup input flops)
   and global route (+10.6 ps setup, +9.7 ps hold after repair). Its global routing overflowed at the west pin edge
   with a track reserve of 0.15 and converged at 0.10, and its detailed routing left 23,260 markers after the first
-  pass and 9,276 after the second, against 20,375 and 6,652 for c9cad61; it was stopped there.
+  pass and 9,276 after the second, against 20,375 and 6,652 for c9cad61; it was stopped there. The register
+  fence's markers are gone (43 in its busiest 10 um tile, against 669), and 5,674 of the 9,276 now stand at the west
+  pin edge (x 0 to 10, y 200 to 230 um), where the fill and write-back port logic, no longer fenced, legalizes
+  against its pins; with the west fence kept, c9cad61 had about 400 there.
   The top's detailed routing, ECO, GDS and views are not done. Detailed routing is slow on this machine (2 h 8 min
   for the bank at 8 threads), so the top's routing and ECO stages run at 12 threads.
 - The first whole sign-off run of the top, on the first routed trial (`runs/top_signoff_trial.rst`): every item of
