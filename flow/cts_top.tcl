@@ -41,6 +41,57 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffer_list -sink_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Relay each tree net whose loads lie far from its driver through a buffer at the loads' centre, so that the long wire
+# drives one pin and not a cluster. Cause: the tree builder drove the 16 leaf buffers of the fill flops (x 4 to 18 um)
+# from a buffer at x 79.6 um. That stage took 68 ps at the fast corner against about 15 ps for a leaf stage elsewhere,
+# mostly wire, whose delay does not shrink with the corner as the buffers' does; the tree is balanced at the slow
+# corner, so at the fast one the fill flops were clocked 74 ps after the register from whose arrival the SDC times the
+# ports, and hold repair put up to nine BUFx2 in front of each fill flop (run top_west_edge_hold).
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc centre_y {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc relay_far_loads {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set relays 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set xs [lmap iterm $loads {centre_x [$iterm getInst]}]
+    set ys [lmap iterm $loads {centre_y [$iterm getInst]}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    set distance [expr {abs($x - [centre_x $inst] / double($dbu)) + abs($y - [centre_y $inst] / double($dbu))}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set names [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] -load_pins [get_pins $names] \
+      -location [list $x $y] -buffer_name clock_relay -net_name clock_relay_net
+    puts [format "cts: relayed %s: %d loads centred %.1f um from their driver" [$net getName] [llength $loads] $distance]
+    incr relays
+  }
+  return $relays
+}
+# A leaf stage elsewhere spans at most about 20 um from its driver to its loads' centre.
+set relays [relay_far_loads 25.0]
+estimate_parasitics -placement
+puts "cts: $relays tree nets relayed at their loads' centre"
+
 # Find the late rising arrival at a sink pin, or nothing where no clock arrives
 proc sink_arrival {iterm} {
   set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -398,3 +449,31 @@ foreach name $bank_pin_names arrival $pin_arrivals {
     [expr {$arrival + $bank_insertion}]]
 }
 close $report
+
+
+# Repair hold in two passes: with the hold delay cells (HB1xp67 to HB4xp67, which DONT_USE bars with every *xp* cell)
+# first, then with them barred again for what they could not mend. The repair takes one buffer for a whole pass, the
+# one of most delay per area: HB4xp67 (about 34 ps at the fast corner for 0.102 um2) where the cells are free, BUFx2
+# (about 13 ps for 0.073 um2) where not. With BUFx2 alone, the hold repair after the tree of db64cd7 put 8,370 buffers
+# into a placement of 29,304 cells, 1,988 of them in the 20 um tiles at the west pin edge, which global routing could
+# not route at a track reserve of 0.15 (run top_west_edge_hold). With HB4xp67 alone, a trial left 36 endpoints at up
+# to -73 ps, on inputs whose setup slack at the slow corner takes no HB4xp67. The bank keeps the shared DONT_USE.
+rename repair_timing repair_timing_shared
+proc repair_timing {args} {
+  if {"-hold" ni $args} {
+    return [uplevel 1 [list repair_timing_shared {*}$args]]
+  }
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  if {![llength $delay_cells]} {
+    error "cts: the libraries hold no HB1xp67 to HB4xp67"
+  }
+  foreach barred {0 1} {
+    if {$barred} {
+      set_dont_use $delay_cells
+    } else {
+      unset_dont_use $delay_cells
+    }
+    puts "cts: hold repair, delay cells [expr {$barred ? {barred} : {free}}]"
+    uplevel 1 [list repair_timing_shared {*}$args]
+  }
+}

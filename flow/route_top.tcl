@@ -1,5 +1,6 @@
 # Routing of the top: the shared routing script, with each global route (other than the start of an incremental one)
-# resistance-aware, so that the router puts the nets of least slack on the layers of least resistance.
+# resistance-aware, so that the router puts the nets of least slack on the layers of least resistance, and with hold
+# repair in two passes.
 #
 # Cause: at global route the top's worst paths ran from the north port flops to the request unit's credit registers
 # in the spine, and their nets crossed the north bank row on M3 down a channel, 157 um of wire and 120 ps of delay at
@@ -13,5 +14,26 @@ proc global_route {args} {
     lappend args -resistance_aware
   }
   uplevel 1 [list global_route_plain {*}$args]
+}
+# Repair hold in two passes, with the hold delay cells free and then barred, as the clock-tree stage does (see
+# flow/cts_top.tcl for the cause).
+rename repair_timing repair_timing_shared
+proc repair_timing {args} {
+  if {"-hold" ni $args} {
+    return [uplevel 1 [list repair_timing_shared {*}$args]]
+  }
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  if {![llength $delay_cells]} {
+    error "route: the libraries hold no HB1xp67 to HB4xp67"
+  }
+  foreach barred {0 1} {
+    if {$barred} {
+      set_dont_use $delay_cells
+    } else {
+      unset_dont_use $delay_cells
+    }
+    puts "route: hold repair, delay cells [expr {$barred ? {barred} : {free}}]"
+    uplevel 1 [list repair_timing_shared {*}$args]
+  }
 }
 source flow/route.tcl
