@@ -925,6 +925,15 @@ allows for the bank's insertion delay from its timing view, so top flops that ta
 bank's flops. The port registers at the north and west edges stay near the mean clock arrival. ``hclk`` enters from the
 south and serves only the AHB region of the spine.
 
+The top's tree stage relays each tree net whose loads' centre lies more than 25 µm from its driver through a buffer of
+the same size at that centre, so that no long wire drives a cluster. Wire delay does not shrink at the fast corner as
+buffer delay does, while the tree is balanced at the slow corner: the fill flops' 16 leaf buffers hung on a buffer
+77 µm away, and at the fast corner the fill flops were clocked 74 ps after the register from whose arrival the SDC
+times the ports (58 ps with the relay). Every input port therefore takes hold delay in front of its flop. The top's
+hold repair uses the HB4xp67 delay cell first and BUFx2 for what a whole delay cell cannot mend within the setup
+slack: with BUFx2 alone it put 8,370 buffers into the top, about 2,000 of them at the west pin edge, where global
+routing overflowed (run ``top_west_edge_hold``). The bank keeps BUFx2 alone.
+
 Inside a bank, the SRAM clock pins are clocked early by a planned offset of 30 ps. Every SRAM input needs 50 ps of hold,
 plus the 8 ps hold uncertainty. At the fast corner an LVT scan flop switches its output about 30 ps after its clock, so
 with the SRAM clocked together with its flops each input would need about 30 ps of added delay, three or four buffers.

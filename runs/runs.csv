@@ -42,3 +42,4 @@ bank_rebuild_c9cad61,l2pc_bank,whole sign-off run SIGNOFF PASS (28 checks) on ma
 top_route_c9cad61,l2pc_top,detailed route stopped after eight passes at 1588 markers (make's routing stage; global route after repair as in the trial),0.0108,0.0,0.0100,0,1588,,c9cad61
 top_fence_legalization,l2pc_top,clock tree (fences lifted after global placement; placement +4.7 ps),-0.0002,-0.0002,-0.0131,,,154468,db64cd7
 top_route_db64cd7,l2pc_top,detailed route stopped after two passes at 9276 markers (make's routing stage; global route converged at a track reserve of 0.10),0.0106,0.0,0.0097,0,9276,,db64cd7
+top_west_edge_hold,l2pc_top,clock tree (relays and hold repair with delay cells; placement of db64cd7 +4.7 ps),0.0,0.0,-0.0101,,,154346,5f3581d

@@ -21,8 +21,8 @@ each run that decided something).
 | --- | --- | --- | --- |
 | core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +10.6 ps in sign-off (+20.6 ps in the flow's extraction) | `bank_fourth_clock_eco` (51ac956), whole sign-off run on it |
 | hold, fast corner (bank) | >= 0 | +9.4 ps in sign-off | `bank_fourth_clock_eco` (51ac956) |
-| core clock, setup (top) | 1.0 GHz, WNS >= 0 | +4.7 ps placed (ideal clocks), -0.2 ps after the clock tree and +10.6 ps at global route after repair (make's build of db64cd7, fences lifted after global placement); before it +3.3 ps placed and -31.1 ps after the clock tree (make's builds of 8e78872 and c9cad61), and at global route after repair -33.6 ps with the routing script of c9cad61 and +10.8 ps resistance-aware; -106.7 ps in the whole sign-off run on the first routed trial (no ECO) | `top_fence_legalization`, `top_place_channels`, `top_route_resistance_aware`, `top_signoff_trial` |
-| hold, fast corner (top) | >= 0 | -13.1 ps after the clock tree (33 lookup input flops) and +9.7 ps at global route after repair (make's build of db64cd7); before it -12.4 ps after the clock tree (c9cad61), and at global route after repair -11.5 ps with the routing script of c9cad61 and +10.0 ps resistance-aware; -19.5 ps in the whole run on the first routed trial | as above |
+| core clock, setup (top) | 1.0 GHz, WNS >= 0 | +4.7 ps placed (ideal clocks), 0.0 ps after the clock tree and -3.2 ps at global route after repair (make's build of 5f3581d on the placement of db64cd7); db64cd7: -0.2 ps after the tree, +10.6 ps at global route after repair; -106.7 ps in the whole sign-off run on the first routed trial (no ECO) | `top_west_edge_hold`, `top_fence_legalization`, `top_signoff_trial` |
+| hold, fast corner (top) | >= 0 | -10.1 ps after the clock tree (33 lookup input flops) and +10.0 ps at global route after repair (make's build of 5f3581d); db64cd7: -13.1 ps after the tree, +9.7 ps at global route after repair; -19.5 ps in the whole run on the first routed trial | as above |
 | lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL, in the whole bank sign-off run |
 | lookups per cycle, uncontended | >= 1.0 | 1.0 | bench `workload`, RTL |
 | fill of a clean segment | <= 128 cycles | 128 | bench `workload`, RTL |
@@ -71,19 +71,15 @@ Closed:
 
 Open:
 
-- The top is not routed in make's build. Since db64cd7 the top's fences bind global placement only: the detailed
-  placer had packed the register fence's cells into a ring along its sides (up to 113% of a 2.5 um tile, its middle
-  empty), where the detailed routing of c9cad61 spent its passes; that routing was stopped after eight passes at
-  1,588 markers (`runs/top_fence_legalization.rst`). Make's build of db64cd7 has its placement (+4.7 ps, ideal
-  clocks; the register fence at most 80% full), clock tree (-0.2 ps setup, -13.1 ps hold at 33 lookup input flops)
-  and global route (+10.6 ps setup, +9.7 ps hold after repair). Its global routing overflowed at the west pin edge
-  with a track reserve of 0.15 and converged at 0.10, and its detailed routing left 23,260 markers after the first
-  pass and 9,276 after the second, against 20,375 and 6,652 for c9cad61; it was stopped there. The register
-  fence's markers are gone (43 in its busiest 10 um tile, against 669), and 5,674 of the 9,276 now stand at the west
-  pin edge (x 0 to 10, y 200 to 230 um), where the fill and write-back port logic, no longer fenced, legalizes
-  against its pins; with the west fence kept, c9cad61 had about 400 there.
-  The top's detailed routing, ECO, GDS and views are not done. Detailed routing is slow on this machine (2 h 8 min
-  for the bank at 8 threads), so the top's routing and ECO stages run at 12 threads.
+- The top is not routed in make's build yet. Since db64cd7 the top's fences bind global placement only (the detailed
+  placer had packed the register fence's cells into a ring, `runs/top_fence_legalization.rst`). Make's build of
+  db64cd7 then overflowed in global routing at the west pin edge, where the clock tree stage's hold repair had put
+  1,988 of its 8,370 BUFx2 next to the fill flops (`runs/top_west_edge_hold.rst`). Since 5f3581d the top's tree relays
+  far tree loads through a buffer at their centre and repairs hold with the HB4xp67 delay cell before BUFx2: 4,852
+  hold buffers, setup 0.0 ps and hold -10.1 ps after the tree (33 lookup inputs), global routing without overflow at
+  a track reserve of 0.15 (-3.2 ps setup, +10.0 ps hold after repair), and 15,497 markers after the first detailed
+  pass and 2,816 after the second, against 20,375 and 6,652 for c9cad61. The routing stage (make, 12 threads) was
+  still running at this commit; ECO, GDS and views of the top are not done.
 - The first whole sign-off run of the top, on the first routed trial (`runs/top_signoff_trial.rst`): every item of
   16 checks passes (gate-level simulation of the final netlist included), and lvs (15 shorts, from the placed bank's
   abstract that the trial was floorplanned with; the floorplan reads the routed bank's LEF since 293a58e), macros
