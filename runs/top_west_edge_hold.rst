@@ -88,5 +88,8 @@ Global route of 5f3581d (make's routing stage, 12 threads): converged without ov
 usage 18.51% against 19.57% for db64cd7 at its failed attempt at 0.15; before repair -16.6 ps setup (slow) and
 -10.3 ps hold (fast).
 
-Detailed routing of 5f3581d (same stage): 15,497 markers after pass 0 and 2,816 after pass 1, against 20,375 and 6,652
-for c9cad61 and 23,260 and 9,276 for db64cd7 (at 0.10).
+Detailed routing of 5f3581d (same stage) ended clean in 1 h 14 min: 15,497, 2,816, 2,255, 141, 4 and 0 markers after
+passes 0 to 5, against 20,375 and 6,652 after passes 0 and 1 for c9cad61 and 23,260 and 9,276 for db64cd7 (at 0.10).
+check_antennas found no violation. On the stage's extraction, before the ECO: setup -79.2 ps at the slow corner (tns
+-1,747 ps; from ``u_request.port_slot[57]`` to ``u_request.credit[6]``, 298.5 ps in one long net behind a BUFx6f that
+drives 81 fF), hold +0.6 ps at the fast corner, slew slack -286.9 ps, and two leaf nets over 52 ps of clock-pin slew.

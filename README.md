@@ -71,15 +71,16 @@ Closed:
 
 Open:
 
-- The top is not routed in make's build yet. Since db64cd7 the top's fences bind global placement only (the detailed
+- The top is routed in make's build, without its timing ECO yet. Since db64cd7 the top's fences bind global placement only (the detailed
   placer had packed the register fence's cells into a ring, `runs/top_fence_legalization.rst`). Make's build of
   db64cd7 then overflowed in global routing at the west pin edge, where the clock tree stage's hold repair had put
   1,988 of its 8,370 BUFx2 next to the fill flops (`runs/top_west_edge_hold.rst`). Since 5f3581d the top's tree relays
   far tree loads through a buffer at their centre and repairs hold with the HB4xp67 delay cell before BUFx2: 4,852
   hold buffers, setup 0.0 ps and hold -10.1 ps after the tree (33 lookup inputs), global routing without overflow at
-  a track reserve of 0.15 (-3.2 ps setup, +10.0 ps hold after repair), and 15,497 markers after the first detailed
-  pass and 2,816 after the second, against 20,375 and 6,652 for c9cad61. The routing stage (make, 12 threads) was
-  still running at this commit; ECO, GDS and views of the top are not done.
+  a track reserve of 0.15 (-3.2 ps setup, +10.0 ps hold after repair), and detailed routing clean after six passes
+  (15,497 and 2,816 markers after the first two, against 20,375 and 6,652 for c9cad61). Extracted before the ECO, the
+  routed top reads -79.2 ps setup (one long net from the request unit's port slots to its credit registers) and
+  +0.6 ps hold. The top's ECO was running at this commit; GDS and views of the top are not done.
 - The first whole sign-off run of the top, on the first routed trial (`runs/top_signoff_trial.rst`): every item of
   16 checks passes (gate-level simulation of the final netlist included), and lvs (15 shorts, from the placed bank's
   abstract that the trial was floorplanned with; the floorplan reads the routed bank's LEF since 293a58e), macros
