@@ -24,16 +24,16 @@ top-finish:  $(TOP_DIR)/final.gds
 top-views:   $(TOP_ROUTED_DIR)/abstract/l2pc_top.lef
 
 # Timing ECO in rounds, one a session, each on the last one's result, until a round meets timing or ECO_ROUNDS have
-# run; the last round's database is 6_eco.odb: level, SDC, environment, thread count (THREADS if empty)
+# run; the last round's database is 6_eco.odb: level, SDC, environment, thread count (THREADS if empty), stage script
 define eco_rounds
-@rm -f $(BUILD)/$(1)/6_eco_*.odb $(BUILD)/$(1)/6_eco_*.spef $(BUILD)/$(1)/logs/eco_*.log
+@rm -f $(BUILD)/$(1)/6_eco_*.odb $(BUILD)/$(1)/6_eco_*.spef $(BUILD)/$(1)/logs/$(5)_*.log
 @input=6_route; \
 for round in $$(seq 1 $(ECO_ROUNDS)); do \
   echo "$(1): timing ECO, round $$round"; \
-  $(call openroad_stage,$(1),eco,$(2),$(3) ECO_IN=$$input ECO_OUT=6_eco_$$round,_$$round,$(4)) || exit 1; \
-  grep "^eco:" $(BUILD)/$(1)/logs/eco_$$round.log; \
+  $(call openroad_stage,$(1),$(5),$(2),$(3) ECO_IN=$$input ECO_OUT=6_eco_$$round,_$$round,$(4)) || exit 1; \
+  grep "^eco:" $(BUILD)/$(1)/logs/$(5)_$$round.log; \
   input=6_eco_$$round; \
-  grep -q "^eco: met" $(BUILD)/$(1)/logs/eco_$$round.log && break; \
+  grep -q "^eco: met" $(BUILD)/$(1)/logs/$(5)_$$round.log && break; \
 done; \
 cp $(BUILD)/$(1)/$$input.odb $(BUILD)/$(1)/6_eco.odb; cp $(BUILD)/$(1)/$$input.spef $(BUILD)/$(1)/6_eco.spef
 endef
@@ -53,7 +53,7 @@ $(BANK_DIR)/6_route.odb: $(BANK_DIR)/stamps/6_route.md5
 
 $(eval $(call stamp,$(BANK_DIR)/stamps/6_eco.md5,$(BANK_DIR)/6_route.odb $(BANK_SDC) flow/eco.tcl $(BANK_BACK)))
 $(BANK_DIR)/6_eco.odb: $(BANK_DIR)/stamps/6_eco.md5
-	$(call eco_rounds,l2pc_bank,$(BANK_SDC),)
+	$(call eco_rounds,l2pc_bank,$(BANK_SDC),,,eco)
 
 $(eval $(call stamp,$(BANK_DIR)/stamps/7_finish.md5,$(BANK_DIR)/6_eco.odb $(BANK_SDC) flow/finish.tcl $(BANK_BACK)))
 $(BANK_DIR)/final.gds: $(BANK_DIR)/stamps/7_finish.md5
@@ -101,9 +101,9 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/stamps/6_route.md5
 	@$(call openroad_stage,l2pc_top,route_top,$(TOP_SDC),$(TOP_BACK_ENV),,$(TOP_ROUTE_THREADS))
 	@cat $(TOP_DIR)/reports/6_route_summary.rpt
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/6_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl $(TOP_BACK)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/6_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl flow/eco_top.tcl flow/legalize.tcl $(TOP_BACK)))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/stamps/6_eco.md5
-	$(call eco_rounds,l2pc_top,$(TOP_SDC),$(TOP_BACK_ENV),$(TOP_ROUTE_THREADS))
+	$(call eco_rounds,l2pc_top,$(TOP_SDC),$(TOP_BACK_ENV),$(TOP_ROUTE_THREADS),eco_top)
 
 $(eval $(call stamp,$(TOP_DIR)/stamps/7_finish.md5,$(TOP_DIR)/6_eco.odb $(BANK_DIR)/final.gds $(TOP_SDC) flow/finish.tcl $(TOP_BACK)))
 $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/7_finish.md5

@@ -1,0 +1,53 @@
+# Timing ECO of the top: the shared ECO script, with its detailed routing run again where the router stops on a pin
+# that has no access point (DRT-1231).
+#
+# Cause: on make's routed top of 5f3581d, the first round's detailed routing stopped in its third pass on
+# u_encoder.g1[350]$_SDFF_PP1_/SI, a pin of a cell that the ECO had not touched. Each stop names its pin only in the
+# log, so the pins are read from this stage's own log; the wires of their nets are removed, and the routing starts
+# again, at most ECO_ROUTE_ATTEMPTS times in all. The bank's ECO runs the shared script unchanged.
+set eco_log $::env(RESULTS)/logs/eco_top_[string range $::env(ECO_OUT) [string length 6_eco_] end].log
+if {![file exists $eco_log]} {
+  error "eco: no log $eco_log to read the router's stops from"
+}
+set ::eco_route_attempts 3
+rename detailed_route detailed_route_shared
+proc detailed_route {args} {
+  set unrouted {}
+  for {set attempt 1} {$attempt <= $::eco_route_attempts} {incr attempt} {
+    if {![catch {uplevel 1 [list detailed_route_shared {*}$args]} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $attempt == $::eco_route_attempts} {
+      error $message
+    }
+    # Read every pin that the router has named so far, and remove its net's wires
+    set log [open $::eco_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    set removed 0
+    foreach {line pin} $pins {
+      # The log gives the database's name, brackets escaped as in the database; try it unescaped too
+      set slash [string last / $pin]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: the router named $pin, whose instance is not in the design"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net ne "NULL" && $net ni $unrouted && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend unrouted $net
+        incr removed
+      }
+    }
+    if {$removed == 0} {
+      error "eco: the router stopped on a pin without access point (DRT-1231), and no wire was left to remove"
+    }
+    puts "eco: detailed routing stopped on a pin without access point; wires of $removed more nets removed, attempt [expr {$attempt + 1}]"
+  }
+}
+source flow/eco.tcl

@@ -33,9 +33,9 @@ each run that decided something).
 | die outline | rectangle, aspect <= 1.3 | 478.224 x 403.650 um (193,035 um2), 1.18 | top floorplan of 6fde356 |
 | SLVT share | <= 32% of cells | bank 15.8%, top 7.8% (synthesis) | synthesis of c9cad61 |
 | static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS) | whole sign-off run on `bank_fourth_clock_eco` |
-| static IR drop, flat | <= 3% per rail (1% bank, 2% top) | top: 1.56% (VDD), 1.47% (VSS) against its 2%, by sign-off's own solver script on make's placed top of 8e78872 (grid of 8e78872); 5.01% and 5.86% in the whole run on the first routed trial, with the grid before it; `make ir-flat` not run | `top_power_grid`, `top_signoff_trial` |
+| static IR drop, flat | <= 3% per rail (1% bank, 2% top) | top: 1.56% (VDD), 1.47% (VSS) against its 2% in the sign-off run on the routed top of 5f3581d before its ECO (trial finish); bank 0.85% and 0.92%; `make ir-flat` not run on a routed top | `top_signoff_before_eco`, `top_power_grid` |
 | clock-pin slew, typical corner | <= 60 ps | bank 44.7 ps after the clock split ECO (61.0 ps at 8 pins before it) | whole sign-off runs on `bank_fourth_clock_eco` and `bank_fourth_finish` |
-| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, and again on make's build of c9cad61 on a new machine, figures in `runs/signoff.csv`; top: SIGNOFF FAIL on the first routed trial (7 checks pass, 16 more fail only on stale pending rows; lvs, macros, ir, slack, clocks, electrical and drc open) | `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_trial` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, and again on make's build of c9cad61 on a new machine, figures in `runs/signoff.csv`; top: not signed off; on the routed top of 5f3581d before its ECO (trial finish, every check but drc) all items of 22 checks passed and slack, electrical and clocks stay open | `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_before_eco` |
 
 The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
 of its own; the flat timing script would read it at every clock pin if one were set.
@@ -71,28 +71,31 @@ Closed:
 
 Open:
 
-- The top is routed in make's build, without its timing ECO yet. Since db64cd7 the top's fences bind global placement only (the detailed
-  placer had packed the register fence's cells into a ring, `runs/top_fence_legalization.rst`). Make's build of
-  db64cd7 then overflowed in global routing at the west pin edge, where the clock tree stage's hold repair had put
-  1,988 of its 8,370 BUFx2 next to the fill flops (`runs/top_west_edge_hold.rst`). Since 5f3581d the top's tree relays
-  far tree loads through a buffer at their centre and repairs hold with the HB4xp67 delay cell before BUFx2: 4,852
-  hold buffers, setup 0.0 ps and hold -10.1 ps after the tree (33 lookup inputs), global routing without overflow at
-  a track reserve of 0.15 (-3.2 ps setup, +10.0 ps hold after repair), and detailed routing clean after six passes
-  (15,497 and 2,816 markers after the first two, against 20,375 and 6,652 for c9cad61). Extracted before the ECO, the
-  routed top reads -79.2 ps setup (one long net from the request unit's port slots to its credit registers) and
-  +0.6 ps hold. The top's ECO was running at this commit; GDS and views of the top are not done.
-- The first whole sign-off run of the top, on the first routed trial (`runs/top_signoff_trial.rst`): every item of
-  16 checks passes (gate-level simulation of the final netlist included), and lvs (15 shorts, from the placed bank's
-  abstract that the trial was floorplanned with; the floorplan reads the routed bank's LEF since 293a58e), macros
-  (the same cause), ir (5.01% and 5.86% against 2%), slack (setup -106.7 ps, hold -19.5 ps, no ECO), clocks (port
-  skew 52.6 ps against 50, clock-pin slew 320 ps against 60), electrical (slew) and drc (23 markers in M4 rules at
-  the banks' edges, on a fifth of the die's windows) stay open.
+- The top is routed in make's build (5f3581d), not yet through its timing ECO, GDS and views. Since db64cd7 the
+  top's fences bind global placement only (`runs/top_fence_legalization.rst`); make's build of db64cd7 then
+  overflowed in global routing at the west pin edge, where the clock tree stage's hold repair had put 1,988 of its
+  8,370 BUFx2 next to the fill flops (`runs/top_west_edge_hold.rst`). Since 5f3581d the top's tree relays far tree
+  loads through a buffer at their centre and repairs hold with the HB4xp67 delay cell before BUFx2: 4,852 hold
+  buffers, setup 0.0 ps and hold -10.1 ps after the tree (33 lookup inputs), global routing without overflow at a
+  track reserve of 0.15, and detailed routing clean after six passes (1 h 14 min). Make's ECO stage of those routes
+  stopped in its detailed routing on a pin without access point (`DRT-1231`); the top's ECO now runs
+  `flow/eco_top.tcl`, which removes the named pins' wires and routes again, and was running at this commit, not yet
+  past that point.
+- Sign-off checks on the routed top before its ECO, finished outside make (`runs/top_signoff_before_eco.rst`, every
+  check but drc; a trial, not the design's figures): the items of structure, equiv, antenna, placement, lvs, grid,
+  macros, crossings, power, rtl, gatesim, parasitics, corners, ir (1.56% and 1.47% against 2%), exceptions,
+  constrained and sdc all passed, and each of those checks failed only on its stale pending row; slack (setup
+  -164.2 ps at the slow corner, 43 endpoints, worst a 298 ps wire from `scan_in[18]` to the first flop of its chain
+  in the north strip; hold met), electrical (447 pins over the slew limit at the slow corner) and clocks (one pin at
+  60.47 ps against 60) stay open; drc was not run on it; levels, mutants, goals, faults and record had not ended.
+- The first whole sign-off run of the top, on the first routed trial (`runs/top_signoff_trial.rst`), is superseded
+  by the run above except for drc (23 markers in M4 rules at the banks' edges, from the placed bank's abstract that
+  the trial was floorplanned with).
 - The lookup inputs' hold at the fast corner: their window is nearly closed at the north branch's balance, since its
   delay lies more in wires and large cells than the register tree's (`runs/top_clock_north.rst`).
-- Static IR drop at the top: with the grid of 8e78872 (M8 and M9 mesh at 10 um, M7 straps at 5.4 um over the banks,
-  bump rows 25 um apart) sign-off's own solver script reads 1.56% (VDD) and 1.47% (VSS) on the placed top, against
-  5.0% and 5.9% before (`runs/top_power_grid.rst`); not yet read in a whole run on a routed top, nor the new straps
-  and vias in drc.
+- Static IR drop at the top: with the grid of 8e78872, the sign-off run on the routed top before its ECO read 1.56%
+  (VDD) and 1.47% (VSS) against 2% (`runs/top_signoff_before_eco.rst`); the grid's new straps and vias have not been
+  through drc.
 - No flat timing with parasitics (`make flat-timing`), no flat IR drop (`make ir-flat`), no hand-off views of the top
   (`make views`), and `make signoff` has not run end to end.
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
