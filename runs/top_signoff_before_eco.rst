@@ -13,7 +13,7 @@ left out, since it takes most of a top run (95 minutes on the first routed trial
 Result, per check (a "fail" on a check below is only its own pending row, which still says that the top is not
 routed, so the row is stale and the check's own items passed):
 
-- passed outright: lock, size, design, coverage, bench;
+- passed outright: lock, size, design, coverage, bench, mutants, goals;
 - all own items passed, failed only on the stale pending row: structure, equiv, antenna, placement, lvs (the
   netlist traced from the GDS, since the kit has no LVS deck), grid, macros, crossings, power, rtl, gatesim (the
   final netlist included), parasitics, corners, ir, exceptions, constrained, sdc;
@@ -44,7 +44,11 @@ routed, so the row is stale and the check's own items passed):
      - VDD 1.56%, VSS 1.47% against the top's 2% (passed)
      - the grid of 8e78872, first read in a whole run on a routed top
 
-levels, mutants, goals, faults and record had not ended when this record was written.
+mutants and goals passed, levels passed its items and failed only on its stale pending row, faults is not
+applicable (none listed), and record is open (``runs/signoff.csv`` has no row for the top). The run ended in
+``SIGNOFF FAIL l2pc_top`` with 7 checks passed, 19 failed only on stale pending rows, slack, clocks, electrical and
+record open, drc not run. Figures of the run: 40,066 timed endpoints, setup -164.2 ps, hold +0.6 ps, 292.64 mW, cell
+area 5,640.2 um2, wire 802,450 um.
 
 Make's ECO stage. Its first round (flow/eco.tcl, 12 threads) put 711 new or resized cells into the routed top, moved
 116 repair buffers off the banks, and its detailed routing left 13,719 markers after pass 0 and 1,113 after pass 1;

@@ -35,7 +35,7 @@ each run that decided something).
 | static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS) | whole sign-off run on `bank_fourth_clock_eco` |
 | static IR drop, flat | <= 3% per rail (1% bank, 2% top) | top: 1.56% (VDD), 1.47% (VSS) against its 2% in the sign-off run on the routed top of 5f3581d before its ECO (trial finish); bank 0.85% and 0.92%; `make ir-flat` not run on a routed top | `top_signoff_before_eco`, `top_power_grid` |
 | clock-pin slew, typical corner | <= 60 ps | bank 44.7 ps after the clock split ECO (61.0 ps at 8 pins before it) | whole sign-off runs on `bank_fourth_clock_eco` and `bank_fourth_finish` |
-| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, and again on make's build of c9cad61 on a new machine, figures in `runs/signoff.csv`; top: not signed off; on the routed top of 5f3581d before its ECO (trial finish, every check but drc) all items of 22 checks passed and slack, electrical and clocks stay open | `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_before_eco` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, and again on make's build of c9cad61 on a new machine, figures in `runs/signoff.csv`; top: not signed off; on the routed top of 5f3581d before its ECO (trial finish, every check but drc) all items of 25 checks passed and slack, electrical, clocks and record stay open | `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_before_eco` |
 
 The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
 of its own; the flat timing script would read it at every clock pin if one were set.
@@ -87,7 +87,8 @@ Open:
   constrained and sdc all passed, and each of those checks failed only on its stale pending row; slack (setup
   -164.2 ps at the slow corner, 43 endpoints, worst a 298 ps wire from `scan_in[18]` to the first flop of its chain
   in the north strip; hold met), electrical (447 pins over the slew limit at the slow corner) and clocks (one pin at
-  60.47 ps against 60) stay open; drc was not run on it; levels, mutants, goals, faults and record had not ended.
+  60.47 ps against 60) stay open; levels passed its items too, mutants and goals passed, record is open (no row
+  for the top), and drc was not run on it.
 - The first whole sign-off run of the top, on the first routed trial (`runs/top_signoff_trial.rst`), is superseded
   by the run above except for drc (23 markers in M4 rules at the banks' edges, from the placed bank's abstract that
   the trial was floorplanned with).
