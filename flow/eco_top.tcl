@@ -1,10 +1,16 @@
-# Timing ECO of the top: the shared ECO script, with its detailed routing run again where the router stops on a pin
-# that has no access point (DRT-1231).
+# Timing ECO of the top: the shared ECO script, with its detailed routing started from the global routes of every
+# signal net, and run again where the router stops on a pin that has no access point (DRT-1231).
 #
-# Cause: on make's routed top of 5f3581d, the first round's detailed routing stopped in its third pass on
-# u_encoder.g1[350]$_SDFF_PP1_/SI, a pin of a cell that the ECO had not touched. Each stop names its pin only in the
-# log, so the pins are read from this stage's own log; the wires of their nets are removed, and the routing starts
-# again, at most ECO_ROUTE_ATTEMPTS times in all. The bank's ECO runs the shared script unchanged.
+# Cause: make's ECO of the routed top of 5f3581d kept the routes of the untouched nets and routed only the changed
+# ones. Its detailed routing stopped in its third pass on a pin of a cell that the ECO had not touched, in each of the
+# first three attempts (u_encoder.g1[350]$_SDFF_PP1_/SI twice, then u_writeback.u_fifo.entry[544]$_DFF_P_/SE), each
+# about 40 minutes in; removing the named pins' wires and routing again moved the stop to another pin, and the markers
+# after the first pass grew from 13,818 to 14,910 and 15,821 from attempt to attempt, so the fourth attempt was
+# stopped. The routing stage, which routes every net from its guides, has not stopped so. The top's ECO therefore
+# removes every signal wire and routes the whole top again from the guides, which global routing has kept for the
+# untouched nets and made for the changed ones. A stop that still comes is handled as before: each names its pin only
+# in the log, so the pins are read from this stage's own log, the wires of their nets are removed, and the routing
+# starts again, three attempts in all. The bank's ECO runs the shared script unchanged.
 set eco_log $::env(RESULTS)/logs/eco_top_[string range $::env(ECO_OUT) [string length 6_eco_] end].log
 if {![file exists $eco_log]} {
   error "eco: no log $eco_log to read the router's stops from"
@@ -12,6 +18,14 @@ if {![file exists $eco_log]} {
 set ::eco_route_attempts 3
 rename detailed_route detailed_route_shared
 proc detailed_route {args} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "eco: wires of all $removed routed signal nets removed; detailed routing starts from the global routes"
   set unrouted {}
   for {set attempt 1} {$attempt <= $::eco_route_attempts} {incr attempt} {
     if {![catch {uplevel 1 [list detailed_route_shared {*}$args]} message]} {

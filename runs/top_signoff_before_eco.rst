@@ -29,9 +29,13 @@ routed, so the row is stale and the check's own items passed):
      - functional setup -164.2 ps at the slow corner (43 of 19,767 endpoints, 1.969 ns in all) and -15.9 ps at the
        typical one (1 endpoint); hold met at every corner; shift mode met
      - no ECO. The worst path runs from ``scan_in[18]`` on the south edge to ``u_request.port_lookup_lpa[1]`` (SI) in
-       the north strip, the first flop of its chain, with 298 ps in one long wire at maximum RC; the flow's own
-       extraction read the top's worst setup at -79.2 ps (``u_request.port_slot[57]`` to ``u_request.credit[6]``), so
-       the ECO, which times with the flow's extraction, may not see this path as the worst
+       the north strip, the first flop of its chain, with 298 ps in one long wire; the flow's own timing read the
+       top's worst setup at -79.2 ps (``u_request.port_slot[57]`` to ``u_request.credit[6]``). Correction, from a
+       later reading of both: the extractions agree (the routing stage's SPEF and sign-off's give the same -79.2 ps
+       and the same slew slack in one session with the slow Liberty); the difference is the SDC, which gives the
+       scan inputs a quarter of the period only in sign-off's modes and no outside delay in the flow, so the flow
+       read this path at +73.6 ps. This record first said "at maximum RC", which was wrong. Since fdc6381 the top's
+       ECO times the scan inputs with sign-off's functional budget (-176.4 ps on this path in its timing)
    * - electrical
      - 447 pins over the slew limit at the slow corner (worst ``wire14486/A``, 606.9 ps against 320), 98 at the
        typical and 94 at the fast corner, both modes
