@@ -45,3 +45,4 @@ top_route_db64cd7,l2pc_top,detailed route stopped after two passes at 9276 marke
 top_west_edge_hold,l2pc_top,clock tree (relays and hold repair with delay cells; placement of db64cd7 +4.7 ps),0.0,0.0,-0.0101,,,154346,5f3581d
 top_route_5f3581d,l2pc_top,detailed route clean after six passes (make's routing stage; extracted before the ECO),-0.0792,-1.7474,0.0006,0,0,,5f3581d
 top_signoff_before_eco,l2pc_top,sign-off run of every check but drc on the routed top before its ECO (trial finish outside make),-0.1642,-1.969,0.0006,0,,,5f3581d
+top_eco_access_stops,l2pc_top,ECO round 1 repaired (ECO's own timing before repair with the scan inputs' sign-off budget); its detailed routing stopped on pins without access point in three attempts,-0.1615,,0.0006,,,,fdc6381

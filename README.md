@@ -77,16 +77,21 @@ Open:
   8,370 BUFx2 next to the fill flops (`runs/top_west_edge_hold.rst`). Since 5f3581d the top's tree relays far tree
   loads through a buffer at their centre and repairs hold with the HB4xp67 delay cell before BUFx2: 4,852 hold
   buffers, setup 0.0 ps and hold -10.1 ps after the tree (33 lookup inputs), global routing without overflow at a
-  track reserve of 0.15, and detailed routing clean after six passes (1 h 14 min). Make's ECO stage of those routes
-  stopped in its detailed routing on a pin without access point (`DRT-1231`); the top's ECO now runs
-  `flow/eco_top.tcl`, which removes the named pins' wires and routes again, and was running at this commit, not yet
-  past that point.
+  track reserve of 0.15, and detailed routing clean after six passes (1 h 14 min).
+- The top's timing ECO (`runs/top_eco_access_stops.rst`). Since fdc6381 it times the scan inputs with sign-off's
+  functional budget of a quarter period, which the flow's SDC leaves out (sign-off's worst path, -164.2 ps from
+  `scan_in[18]`, read +73.6 ps in the flow); its first round then read -161.5 ps setup, +0.6 ps hold and -286.9 ps
+  slew slack on the routed top, and repaired it (247 buffers for 742 slew violations, 141 hold buffers, two clock
+  nets split). Its detailed routing of the changed nets, with the other routes kept, stopped on a pin without access
+  point (`DRT-1231`) in pass 2 of each of three attempts, on cells the ECO had not touched, and its markers grew from
+  attempt to attempt. Since 971dcf3 the top's ECO routes every signal net again from its global routes; make's run of
+  it had not ended at this commit. Each round takes over an hour, and make runs up to three.
 - Sign-off checks on the routed top before its ECO, finished outside make (`runs/top_signoff_before_eco.rst`, every
   check but drc; a trial, not the design's figures): the items of structure, equiv, antenna, placement, lvs, grid,
   macros, crossings, power, rtl, gatesim, parasitics, corners, ir (1.56% and 1.47% against 2%), exceptions,
   constrained and sdc all passed, and each of those checks failed only on its stale pending row; slack (setup
   -164.2 ps at the slow corner, 43 endpoints, worst a 298 ps wire from `scan_in[18]` to the first flop of its chain
-  in the north strip; hold met), electrical (447 pins over the slew limit at the slow corner) and clocks (one pin at
+  in the north strip, which the flow timed without the scan inputs' budget; hold met), electrical (447 pins over the slew limit at the slow corner) and clocks (one pin at
   60.47 ps against 60) stay open; levels passed its items too, mutants and goals passed, record is open (no row
   for the top), and drc was not run on it.
 - The first whole sign-off run of the top, on the first routed trial (`runs/top_signoff_trial.rst`), is superseded
