@@ -24,16 +24,30 @@ top-finish:  $(TOP_DIR)/final.gds
 top-views:   $(TOP_ROUTED_DIR)/abstract/l2pc_top.lef
 
 # Timing ECO in rounds, one a session, each on the last one's result, until a round meets timing or ECO_ROUNDS have
-# run; the last round's database is 6_eco.odb: level, SDC, environment, thread count (THREADS if empty), stage script
+# run; the last round's database is 6_eco.odb: level, SDC, environment, thread count (THREADS if empty), stage script.
+# A round that ended (database, SPEF and its verdict in its log) under the same stamp is kept, so that a build that was
+# stopped goes on from the next round; 6_eco_rounds.md5 holds the stamp that the kept rounds were made under.
 define eco_rounds
-@rm -f $(BUILD)/$(1)/6_eco_*.odb $(BUILD)/$(1)/6_eco_*.spef $(BUILD)/$(1)/logs/$(5)_*.log
+@stamp=$(BUILD)/$(1)/stamps/6_eco.md5; made=$(BUILD)/$(1)/6_eco_rounds.md5; \
+if ! cmp -s $$stamp $$made; then \
+  rm -f $(BUILD)/$(1)/6_eco_*.odb $(BUILD)/$(1)/6_eco_*.spef $(BUILD)/$(1)/logs/$(5)_*.log; cp $$stamp $$made; \
+fi
 @input=6_route; \
 for round in $$(seq 1 $(ECO_ROUNDS)); do \
-  echo "$(1): timing ECO, round $$round"; \
-  $(call openroad_stage,$(1),$(5),$(2),$(3) ECO_IN=$$input ECO_OUT=6_eco_$$round,_$$round,$(4)) || exit 1; \
-  grep "^eco:" $(BUILD)/$(1)/logs/$(5)_$$round.log; \
+  log=$(BUILD)/$(1)/logs/$(5)_$$round.log; \
+  if [ -f $(BUILD)/$(1)/6_eco_$$round.odb ] && [ -f $(BUILD)/$(1)/6_eco_$$round.spef ] && \
+     grep -q -E "^eco: (met|not met)" $$log 2>/dev/null; then \
+    echo "$(1): timing ECO, round $$round, kept from an earlier build under the same stamp"; \
+  else \
+    for later in $$(seq $$round $(ECO_ROUNDS)); do \
+      rm -f $(BUILD)/$(1)/6_eco_$$later.odb $(BUILD)/$(1)/6_eco_$$later.spef $(BUILD)/$(1)/logs/$(5)_$$later.log; \
+    done; \
+    echo "$(1): timing ECO, round $$round"; \
+    $(call openroad_stage,$(1),$(5),$(2),$(3) ECO_IN=$$input ECO_OUT=6_eco_$$round,_$$round,$(4)) || exit 1; \
+  fi; \
+  grep "^eco:" $$log; \
   input=6_eco_$$round; \
-  grep -q "^eco: met" $(BUILD)/$(1)/logs/$(5)_$$round.log && break; \
+  grep -q "^eco: met" $$log && break; \
 done; \
 cp $(BUILD)/$(1)/$$input.odb $(BUILD)/$(1)/6_eco.odb; cp $(BUILD)/$(1)/$$input.spef $(BUILD)/$(1)/6_eco.spef
 endef
