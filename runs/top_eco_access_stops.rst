@@ -69,5 +69,9 @@ marker. Since 971dcf3 the top's ECO removes every signal wire and routes the who
 bank's ECO is unchanged. The third attempt ran beside a drc run of sign-off (3 cores), so its pass times are not
 comparable with the first two.
 
+A drc run of sign-off on the trial finish before the ECO (``top_signoff_before_eco``; ``--only drc``, 3 cores,
+beside the ECO) was stopped after 82 minutes, with 130 of its 394 windows done, to give its cores to the ECO and CI;
+it gave no verdict, and drc has still not run on the grid of 8e78872.
+
 Not done here: no round of the top's ECO has ended, so there is no ECO'd database, GDS or view of the top, and no
 figure of the routed result after repair.
