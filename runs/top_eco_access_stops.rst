@@ -69,9 +69,36 @@ marker. Since 971dcf3 the top's ECO removes every signal wire and routes the who
 bank's ECO is unchanged. The third attempt ran beside a drc run of sign-off (3 cores), so its pass times are not
 comparable with the first two.
 
+Detailed routing of every signal net (971dcf3)
+----------------------------------------------
+
+Make's ECO stage of 971dcf3 (``make top-views THREADS=8``, ECO at 12 threads) repaired exactly as the first round
+above (the same figures, line for line), removed the wires of all 36,877 routed signal nets and routed the top again
+from the global routes. Markers after each pass, against the routing stage's on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - ECO, every net again
+     - routing stage (``top_route_5f3581d``)
+   * - 0
+     - 16,096
+     - 15,497
+   * - 1
+     - 3,055
+     - 2,816
+   * - 2
+     - 2,132
+     - 2,255
+
+No stop on a pin without access point through pass 2, where each incremental attempt had stopped. Passes 0 and 1
+ran beside two CI runs, and took 38 and 45 minutes against the routing stage's 18 and 26; pass 2 took 24 (18).
+The later passes, the extraction and the round's verdict had not come when this was written.
+
 A drc run of sign-off on the trial finish before the ECO (``top_signoff_before_eco``; ``--only drc``, 3 cores,
 beside the ECO) was stopped after 82 minutes, with 130 of its 394 windows done, to give its cores to the ECO and CI;
 it gave no verdict, and drc has still not run on the grid of 8e78872.
 
-Not done here: no round of the top's ECO has ended, so there is no ECO'd database, GDS or view of the top, and no
+Not done here: no round of the top's ECO had ended when this was written, so there is no ECO'd database, GDS or view of the top, and no
 figure of the routed result after repair.

@@ -85,7 +85,8 @@ Open:
   nets split). Its detailed routing of the changed nets, with the other routes kept, stopped on a pin without access
   point (`DRT-1231`) in pass 2 of each of three attempts, on cells the ECO had not touched, and its markers grew from
   attempt to attempt. Since 971dcf3 the top's ECO routes every signal net again from its global routes; make's run of
-  it had not ended at this commit. Each round takes over an hour, and make runs up to three; since fc01bd1 make
+  it passed pass 2 without a stop (markers 16,096, 3,055, 2,132 after passes 0 to 2, against the routing stage's
+  15,497, 2,816, 2,255) and had not ended at this commit. Each round takes over an hour, and make runs up to three; since fc01bd1 make
   keeps a round that ended under the same stamp, so that a stopped build goes on from the next round.
 - Sign-off checks on the routed top before its ECO, finished outside make (`runs/top_signoff_before_eco.rst`, every
   check but drc; a trial, not the design's figures): the items of structure, equiv, antenna, placement, lvs, grid,
