@@ -46,3 +46,6 @@ top_west_edge_hold,l2pc_top,clock tree (relays and hold repair with delay cells;
 top_route_5f3581d,l2pc_top,detailed route clean after six passes (make's routing stage; extracted before the ECO),-0.0792,-1.7474,0.0006,0,0,,5f3581d
 top_signoff_before_eco,l2pc_top,sign-off run of every check but drc on the routed top before its ECO (trial finish outside make),-0.1642,-1.969,0.0006,0,,,5f3581d
 top_eco_access_stops,l2pc_top,ECO round 1 repaired (ECO's own timing before repair with the scan inputs' sign-off budget); its detailed routing stopped on pins without access point in three attempts,-0.1615,,0.0006,,,,fdc6381
+top_eco_round1,l2pc_top,ECO round 1 routed clean with every net routed again; GDS and views; whole sign-off run with drc (make's build with ECO_ROUNDS=1),-0.3503,-11.15,0.0053,,0,154458,02a6d0e
+top_eco_second_repair_trial,l2pc_top,trial of a second repair_design after the ECO's legalization (estimates only: global-route parasitics stopped with RSZ-0074; placement parasitics -204.3 ps setup),,,,,,,02a6d0e
+top_wire_resistance_estimate,l2pc_top,routing stage's database timed with the resistances of 1281 long nets halved in a copy of its SPEF (estimate; slow corner with the scan inputs' budget),-0.0140,-0.1054,,,,,02a6d0e

@@ -21,8 +21,8 @@ each run that decided something).
 | --- | --- | --- | --- |
 | core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +10.6 ps in sign-off (+20.6 ps in the flow's extraction) | `bank_fourth_clock_eco` (51ac956), whole sign-off run on it |
 | hold, fast corner (bank) | >= 0 | +9.4 ps in sign-off | `bank_fourth_clock_eco` (51ac956) |
-| core clock, setup (top) | 1.0 GHz, WNS >= 0 | +4.7 ps placed (ideal clocks), 0.0 ps after the clock tree and -3.2 ps at global route after repair (make's build of 5f3581d on the placement of db64cd7); db64cd7: -0.2 ps after the tree, +10.6 ps at global route after repair; -106.7 ps in the whole sign-off run on the first routed trial (no ECO) | `top_west_edge_hold`, `top_fence_legalization`, `top_signoff_trial` |
-| hold, fast corner (top) | >= 0 | -10.1 ps after the clock tree (33 lookup input flops) and +10.0 ps at global route after repair (make's build of 5f3581d); db64cd7: -13.1 ps after the tree, +9.7 ps at global route after repair; -19.5 ps in the whole run on the first routed trial | as above |
+| core clock, setup (top) | 1.0 GHz, WNS >= 0 | -350.3 ps at the slow corner (-59.1 ps typical) in the whole sign-off run on make's final top after one ECO round (built from 02a6d0e); -79.2 ps in the routing stage's extraction before the ECO (5f3581d); +4.7 ps placed (ideal clocks), 0.0 ps after the clock tree | `top_eco_round1`, `top_route_5f3581d`, `top_west_edge_hold` |
+| hold, fast corner (top) | >= 0 | +5.3 ps in the whole sign-off run on make's final top (02a6d0e); -10.1 ps after the clock tree (33 lookup input flops) | `top_eco_round1`, `top_west_edge_hold` |
 | lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL, in the whole bank sign-off run |
 | lookups per cycle, uncontended | >= 1.0 | 1.0 | bench `workload`, RTL |
 | fill of a clean segment | <= 128 cycles | 128 | bench `workload`, RTL |
@@ -33,9 +33,9 @@ each run that decided something).
 | die outline | rectangle, aspect <= 1.3 | 478.224 x 403.650 um (193,035 um2), 1.18 | top floorplan of 6fde356 |
 | SLVT share | <= 32% of cells | bank 15.8%, top 7.8% (synthesis) | synthesis of c9cad61 |
 | static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS) | whole sign-off run on `bank_fourth_clock_eco` |
-| static IR drop, flat | <= 3% per rail (1% bank, 2% top) | top: 1.56% (VDD), 1.47% (VSS) against its 2% in the sign-off run on the routed top of 5f3581d before its ECO (trial finish); bank 0.85% and 0.92%; `make ir-flat` not run on a routed top | `top_signoff_before_eco`, `top_power_grid` |
-| clock-pin slew, typical corner | <= 60 ps | bank 44.7 ps after the clock split ECO (61.0 ps at 8 pins before it) | whole sign-off runs on `bank_fourth_clock_eco` and `bank_fourth_finish` |
-| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, and again on make's build of c9cad61 on a new machine, figures in `runs/signoff.csv`; top: not signed off; on the routed top of 5f3581d before its ECO (trial finish, every check but drc) all items of 25 checks passed and slack, electrical, clocks and record stay open | `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_before_eco` |
+| static IR drop, flat | <= 3% per rail (1% bank, 2% top) | flat (`make ir-flat`): 2.41% (VDD, `u_bank3`), 2.38% (VSS, `u_bank7`); top alone 1.56% and 1.47% against its 2%; bank 0.85% and 0.92% | `top_eco_round1` (make's final top of 02a6d0e), `top_power_grid` |
+| clock-pin slew, typical corner | <= 60 ps | bank 44.7 ps after the clock split ECO (61.0 ps at 8 pins before it); top 70.43 ps at one pin (`bank_open_valid[4]`) after its ECO's split | whole sign-off runs on `bank_fourth_clock_eco`, `bank_fourth_finish` and `top_eco_round1` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, and again on make's build of c9cad61 on a new machine, figures in `runs/signoff.csv`; top: SIGNOFF FAIL on make's final top after one ECO round (02a6d0e, whole run with drc): every item of 27 checks passed, and slack, electrical (169 pins over the slew limit at the slow corner), clocks (one pin) and record stay open | `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_eco_round1` |
 
 The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
 of its own; the flat timing script would read it at every clock pin if one were set.
@@ -47,8 +47,10 @@ The bank partition `l2pc_bank` is **signed off**: `make` built it from the commi
 that of the frozen RTL, byte for byte), and the whole run on that build ended in `SIGNOFF PASS l2pc_bank` with 28
 checks, its figures equal to those in `runs/signoff.csv` (`runs/bank_assertion_rewrite.rst`). Make rebuilt it from
 c9cad61 on a new machine, with the same synthesis, ECO and sign-off figures, and the whole run on that build passed
-too (`runs/bank_rebuild_c9cad61.rst`). The top, and so the design, is **not signed off**: every item that is open
-stands in `signoff/pending` with its cause.
+too (`runs/bank_rebuild_c9cad61.rst`). The top, and so the design, is **not signed off**: make built it from
+02a6d0e to its GDS and views with one ECO round, and the whole sign-off run on that build left slack, electrical,
+clocks and record open (`runs/top_eco_round1.rst`, layout in `runs/top_final.png`); every item that is open stands in
+`signoff/pending` with its cause.
 
 Closed:
 
@@ -71,41 +73,31 @@ Closed:
 
 Open:
 
-- The top is routed in make's build (5f3581d), not yet through its timing ECO, GDS and views. Since db64cd7 the
-  top's fences bind global placement only (`runs/top_fence_legalization.rst`); make's build of db64cd7 then
-  overflowed in global routing at the west pin edge, where the clock tree stage's hold repair had put 1,988 of its
-  8,370 BUFx2 next to the fill flops (`runs/top_west_edge_hold.rst`). Since 5f3581d the top's tree relays far tree
-  loads through a buffer at their centre and repairs hold with the HB4xp67 delay cell before BUFx2: 4,852 hold
-  buffers, setup 0.0 ps and hold -10.1 ps after the tree (33 lookup inputs), global routing without overflow at a
-  track reserve of 0.15, and detailed routing clean after six passes (1 h 14 min).
-- The top's timing ECO (`runs/top_eco_access_stops.rst`). Since fdc6381 it times the scan inputs with sign-off's
-  functional budget of a quarter period, which the flow's SDC leaves out (sign-off's worst path, -164.2 ps from
-  `scan_in[18]`, read +73.6 ps in the flow); its first round then read -161.5 ps setup, +0.6 ps hold and -286.9 ps
-  slew slack on the routed top, and repaired it (247 buffers for 742 slew violations, 141 hold buffers, two clock
-  nets split). Its detailed routing of the changed nets, with the other routes kept, stopped on a pin without access
-  point (`DRT-1231`) in pass 2 of each of three attempts, on cells the ECO had not touched, and its markers grew from
-  attempt to attempt. Since 971dcf3 the top's ECO routes every signal net again from its global routes; make's run of
-  it passed pass 2 without a stop (markers 16,096, 3,055, 2,132 after passes 0 to 2, against the routing stage's
-  15,497, 2,816, 2,255) and had not ended at this commit. Each round takes over an hour, and make runs up to three; since fc01bd1 make
-  keeps a round that ended under the same stamp, so that a stopped build goes on from the next round.
-- Sign-off checks on the routed top before its ECO, finished outside make (`runs/top_signoff_before_eco.rst`, every
-  check but drc; a trial, not the design's figures): the items of structure, equiv, antenna, placement, lvs, grid,
-  macros, crossings, power, rtl, gatesim, parasitics, corners, ir (1.56% and 1.47% against 2%), exceptions,
-  constrained and sdc all passed, and each of those checks failed only on its stale pending row; slack (setup
-  -164.2 ps at the slow corner, 43 endpoints, worst a 298 ps wire from `scan_in[18]` to the first flop of its chain
-  in the north strip, which the flow timed without the scan inputs' budget; hold met), electrical (447 pins over the slew limit at the slow corner) and clocks (one pin at
-  60.47 ps against 60) stay open; levels passed its items too, mutants and goals passed, record is open (no row
-  for the top), and drc was not run on it.
-- The first whole sign-off run of the top, on the first routed trial (`runs/top_signoff_trial.rst`), is superseded
-  by the run above except for drc (23 markers in M4 rules at the banks' edges, from the placed bank's abstract that
-  the trial was floorplanned with).
-- The lookup inputs' hold at the fast corner: their window is nearly closed at the north branch's balance, since its
-  delay lies more in wires and large cells than the register tree's (`runs/top_clock_north.rst`).
-- Static IR drop at the top: with the grid of 8e78872, the sign-off run on the routed top before its ECO read 1.56%
-  (VDD) and 1.47% (VSS) against 2% (`runs/top_signoff_before_eco.rst`); the grid's new straps and vias have not been
-  through drc.
-- No flat timing with parasitics (`make flat-timing`), no flat IR drop (`make ir-flat`), no hand-off views of the top
-  (`make views`), and `make signoff` has not run end to end.
+- The top's timing. Make built the top from 02a6d0e to its GDS and views with one ECO round (`make top-views
+  ECO_ROUNDS=1`; `runs/top_eco_round1.rst`): the round routed every net again with no marker after eight passes
+  (2 h 17 min), and the whole sign-off run on the result, drc included, ended in SIGNOFF FAIL with every item of 27
+  checks passed and four open: slack (functional setup -350.3 ps at the slow corner, 43 endpoints; -59.1 ps typical;
+  output setup -56.1 ps at `scan_out[1]`; hold met, +5.3 ps at the fast corner), electrical (169 pins over the slew
+  limit at the slow corner, worst 984.8 ps against 320), clocks (`bank_open_valid[4]`, 70.43 ps against 60) and
+  record. The ECO made its worst path worse: repeaters that repair_design inserted for the middle of wires across a
+  bank were moved off the bank to its nearest edge, beside their drivers, so a BUFx2 now drives a 168 um crossing.
+  A top net crosses a bank on M7 alone (the bank's abstract blocks M1 to M6 over its outline), in one wire of 4 to 8
+  kOhm with no place for a repeater; that is also where the 447 slew violations of the routing stage's result were.
+  The clock split divided its leaf at the sinks' median, which left `bank_open_valid[4]` 80 um from its new buffer.
+  Neither is fixed in the flow at this commit; `flow/config.mk` keeps three rounds.
+- Make's build of the top before 02a6d0e: since 5f3581d the top's tree relays far tree loads through a buffer at
+  their centre and repairs hold with the HB4xp67 delay cell before BUFx2 (4,852 hold buffers, setup 0.0 ps and hold
+  -10.1 ps after the tree), global routing without overflow at a track reserve of 0.15, and detailed routing clean
+  after six passes (`runs/top_west_edge_hold.rst`, `runs/top_fence_legalization.rst`). Since fdc6381 the top's ECO
+  times the scan inputs with sign-off's functional budget, which the flow's SDC leaves out; since 971dcf3 it routes
+  every signal net again from its global routes, as the incremental routing of the changed nets stopped on pins
+  without access point (`runs/top_eco_access_stops.rst`); since fc01bd1 make keeps an ECO round that ended under the
+  same stamp. The flow's SDC still gives the scan inputs and outputs no outside delay outside sign-off.
+- `make flat-timing` on the final top: FAIL in functional mode at the slow corner (-350.3 ps; paths through the bank
+  pins down to -175.4 ps on the input side and -104.8 ps on the output side, not reported one by one); functional
+  fast, shift slow and shift fast passed, hold through every bank's pins met. `make ir-flat` on the final top: PASS,
+  2.41% (VDD) and 2.38% (VSS) against 3%. `make scan-sim` on the final top had not ended at this commit.
+- `make signoff` has not run end to end from a clean checkout; the top has no row in `runs/signoff.csv`.
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
 - The locked limits give `cells = 44000` for the bank and `34000` for the top, twice the planned sizes of the
   specification (22,000 and 17,000), so the size check allows twice what the plan does; this is listed in
