@@ -1,5 +1,7 @@
 # Timing ECO of the top: the shared ECO script, with its detailed routing started from the global routes of every
-# signal net, and run again where the router stops on a pin that has no access point (DRT-1231).
+# signal net, and run again where the router stops on a pin that has no access point (DRT-1231); with the scan
+# inputs' sign-off budget; with the new buffers that repair leaves over a bank or a blockage removed and their drivers
+# sized up; and with a slow clock leaf split at the widest gap between its sinks.
 #
 # Cause: make's ECO of the routed top of 5f3581d kept the routes of the untouched nets and routed only the changed
 # ones. Its detailed routing stopped in its third pass on a pin of a cell that the ECO had not touched, in each of the
@@ -80,6 +82,136 @@ proc read_sdc {args} {
     set budget [expr {0.25 * [get_property [get_clocks $clock] period]}]
     set_input_delay {*}[at_mean_arrival $clock] -max $budget $inputs
     puts [format "eco: %d scan inputs on %s timed with %.1f ps of outside delay" [llength $inputs] $clock $budget]
+  }
+}
+# Repair may leave new buffers over a bank or in a channel's blockage, where no row can take them. Moved to the
+# nearest free edge (flow/legalize.tcl), a repeater meant for the middle of a wire across a bank ended beside its own
+# driver: in make's first round on the routed top of 5f3581d, a BUFx2 (wire20521) drove the whole 168 um crossing over
+# u_bank1, 971 ps of slew at its far end, and setup fell from -161.5 to -350.3 ps after routing. So each new buffer
+# that repair_design or setup repair leaves over a bank or a blockage is removed, and each buffer that drives such a
+# net is sized up to BUFx16f of its threshold voltage. Hold buffers are left to the shared script.
+proc eco_block_boxes {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  return $boxes
+}
+proc eco_over_blocks {inst boxes} {
+  lassign [$inst getLocation] x y
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach command {repair_design repair_timing} {
+  rename $command ${command}_shared
+  proc $command {args} [string map [list CMD $command] {
+    if {"-hold" in $args} {
+      return [uplevel 1 [list CMD_shared {*}$args]]
+    }
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
+    uplevel 1 [list CMD_shared {*}$args]
+    set boxes [eco_block_boxes]
+    set over {}
+    set input_nets {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[eco_over_blocks $inst $boxes]} {
+        lappend over [$inst getName]
+        lappend input_nets [[[$inst findITerm A] getNet] getName]
+      }
+    }
+    # remove_buffers with no argument would remove every buffer, the clock tree's too
+    if {[llength $over]} {
+      remove_buffers {*}$over
+    }
+    set sized 0
+    foreach name [lsort -unique $input_nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} $master -> vt] && ![string match BUFx16f* $master] &&
+            ![string match BUFx24* $master]} {
+          replace_cell [$inst getName] BUFx16f_ASAP7_75t_$vt
+          incr sized
+        }
+      }
+    }
+    puts "eco: CMD left [llength $over] new buffers over banks or blockages, removed; $sized buffer drivers sized up"
+  }]
+}
+
+# The shared script splits a slow clock leaf at its sinks' median in x. On the routed top of 5f3581d that put
+# bank_open_valid[4] (x 128.5 um) under a buffer at x 48.3 um with two fill-port registers at x 7, and its clock pin
+# went from 60.47 to 70.43 ps at the typical corner in sign-off. The top splits at the widest gap between sinks in x:
+# the shared script's two calls for one net are held until both are in, and then made with the new halves.
+set ::eco_split_first {}
+rename insert_buffer insert_buffer_shared
+proc insert_buffer {args} {
+  if {[llength $args] % 2 || ![dict exists $args -buffer_name] || [dict get $args -buffer_name] ne "clock_split"} {
+    return [uplevel 1 [list insert_buffer_shared {*}$args]]
+  }
+  set net [dict get $args -net]
+  if {![dict exists $::eco_split_first $net]} {
+    dict set ::eco_split_first $net [dict get $args -load_pins]
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set located {}
+  foreach pin [concat [dict get $::eco_split_first $net] [dict get $args -load_pins]] {
+    set name [get_full_name $pin]
+    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: clock split of $net: no instance $inst_name"
+    }
+    set box [$inst getBBox]
+    lappend located [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $pin]
+  }
+  set located [lsort -real -index 0 $located]
+  set cut 1
+  set widest -1.0
+  for {set i 1} {$i < [llength $located]} {incr i} {
+    set gap [expr {[lindex $located $i 0] - [lindex $located [expr {$i - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  foreach part [list [lrange $located 0 [expr {$cut - 1}]] [lrange $located $cut end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 0}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / [llength $part]}]
+    dict set args -load_pins [lmap point $part {lindex $point 2}]
+    dict set args -location [list $x $y]
+    insert_buffer_shared {*}$args
+    puts [format "eco: clock split of %s at the widest gap: %d sinks, buffer at %.1f %.1f um" $net [llength $part] $x $y]
   }
 }
 source flow/eco.tcl

@@ -91,6 +91,27 @@ routing, timed the result with estimated parasitics and repeated repair_design a
 Neither estimate tracks the extraction on these wires, so neither was taken into the flow. The trial's count of
 changed cells was wrong (it counted cells that are not PLACED), so it ran three passes where one changed nothing.
 
+A trial of the changes now in ``flow/eco_top.tcl`` (outside make)
+-----------------------------------------------------------------
+
+Two runs of the ECO script on the routing stage's database (4 and 3 threads), each stopped after the ECO's
+legalization, globally routed afresh and timed on the global routes' parasitics: one with the ECO of 02a6d0e, one
+with three wrappers in the top's ECO script that remove each new buffer that repair_design or setup repair leaves over
+a bank or a blockage (instead of moving it to an edge), size each buffer that drives such a net up to BUFx16f, and
+split a slow clock leaf at the widest gap between its sinks in x:
+
+- repair_design left 116 new buffers over banks or blockages; all were removed, and 61 buffer drivers sized up;
+  setup repair left none;
+- ``clknet_leaf_82_core_clk_regs`` split into four sinks (buffer at x 6.0 um) and ``bank_open_valid[4]`` alone
+  (x 129.2 um); ``clknet_leaf_55_core_clk_regs`` into five and two;
+- slew slack on the global routes: -388.7 ps (43 pins over) against -507.4 ps (44) for the ECO of 02a6d0e; setup
+  +5.2 ps and hold -41.4 ps at the slow corner in both, which this estimate does not share with the extraction (the
+  worst path after routing, -350.3 ps, reads over +5 ps here).
+
+The far ends of the crossings stay at 600 to 700 ps of slew on the global routes after the change, so the wires
+themselves remain to be dealt with; the change only stops the ECO from making them worse. Make has not run the ECO
+with it at this commit.
+
 What lower wire resistance would give (estimate, outside make)
 --------------------------------------------------------------
 
@@ -159,5 +180,5 @@ The project's own checks on this build
 - ``make scan-sim``: both chains of the bank passed (4,076 cycles); the simulation of the final top's 20 chains was
   still running when this was written, with no mismatch through cycle 3,000 of 4,944.
 
-Not done here: no second ECO round, no change to the flow from these findings, and no sign-off run after the pending
-rows were removed.
+Not done here: no second ECO round, no make run of the changed ECO, and no sign-off run after the pending rows were
+removed.
