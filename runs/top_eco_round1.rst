@@ -177,8 +177,11 @@ The project's own checks on this build
   hold) passed. The paths through the bank pins were not reported one by one in this run.
 - ``make ir-flat``: PASS, VDD 2.407% (``u_bank3``: the top's drop at the bank's pins plus the bank's own 0.848%), VSS
   2.384% (``u_bank7``), against 3%.
-- ``make scan-sim``: both chains of the bank passed (4,076 cycles); the simulation of the final top's 20 chains was
-  still running when this was written, with no mismatch through cycle 3,000 of 4,944.
+- ``make scan-sim``: PASS, all 20 chains of the final top (4,945 cycles) and both chains of the bank (4,076).
+- ``make xprop``: PASS, no control output unknown from 16 core cycles after reset.
+- ``make targets``: PASS, 7 lines; the SLVT share of the final build is 7.6% of all cells (top 1,055 of 36,374, each
+  bank 2,603 of 31,635), flat IR drop 2.41% (VDD) and 2.38% (VSS); the clock-path slew line is skipped, since no
+  committed SDC sets a clock-path transition limit.
 
 Not done here: no second ECO round, no make run of the changed ECO, and no sign-off run after the pending rows were
 removed.

@@ -31,7 +31,7 @@ each run that decided something).
 | bank start utilization | 52% | 51.7% (core 108.000 x 166.320 um) | bank floorplan, `make targets` |
 | channels between banks | <= 12 um | 11.664 um | top floorplan of 6fde356 |
 | die outline | rectangle, aspect <= 1.3 | 478.224 x 403.650 um (193,035 um2), 1.18 | top floorplan of 6fde356 |
-| SLVT share | <= 32% of cells | bank 15.8%, top 7.8% (synthesis) | synthesis of c9cad61 |
+| SLVT share | <= 32% of cells | 7.6% of all cells in make's final build (top 2.9%, bank 8.2%); synthesis: bank 15.8%, top 7.8% | `make targets` on `top_eco_round1` (02a6d0e); synthesis of c9cad61 |
 | static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS) | whole sign-off run on `bank_fourth_clock_eco` |
 | static IR drop, flat | <= 3% per rail (1% bank, 2% top) | flat (`make ir-flat`): 2.41% (VDD, `u_bank3`), 2.38% (VSS, `u_bank7`); top alone 1.56% and 1.47% against its 2%; bank 0.85% and 0.92% | `top_eco_round1` (make's final top of 02a6d0e), `top_power_grid` |
 | clock-pin slew, typical corner | <= 60 ps | bank 44.7 ps after the clock split ECO (61.0 ps at 8 pins before it); top 70.43 ps at one pin (`bank_open_valid[4]`) after its ECO's split | whole sign-off runs on `bank_fourth_clock_eco`, `bank_fourth_finish` and `top_eco_round1` |
@@ -100,7 +100,7 @@ Open:
 - `make flat-timing` on the final top: FAIL in functional mode at the slow corner (-350.3 ps; paths through the bank
   pins down to -175.4 ps on the input side and -104.8 ps on the output side, not reported one by one); functional
   fast, shift slow and shift fast passed, hold through every bank's pins met. `make ir-flat` on the final top: PASS,
-  2.41% (VDD) and 2.38% (VSS) against 3%. `make scan-sim` on the final top had not ended at this commit.
+  2.41% (VDD) and 2.38% (VSS) against 3%. `make scan-sim` (all 20 chains), `make xprop` and `make targets` on the final top: PASS.
 - `make signoff` has not run end to end from a clean checkout; the top has no row in `runs/signoff.csv`.
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
 - The locked limits give `cells = 44000` for the bank and `34000` for the top, twice the planned sizes of the
