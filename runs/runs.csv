@@ -50,3 +50,4 @@ top_eco_round1,l2pc_top,ECO round 1 routed clean with every net routed again; GD
 top_eco_second_repair_trial,l2pc_top,trial of a second repair_design after the ECO's legalization (estimates only: global-route parasitics stopped with RSZ-0074; placement parasitics -204.3 ps setup),,,,,,,02a6d0e
 top_wire_resistance_estimate,l2pc_top,routing stage's database timed with the resistances of 1281 long nets halved in a copy of its SPEF (estimate; slow corner with the scan inputs' budget),-0.0140,-0.1054,,,,,02a6d0e
 top_eco_blocked_buffers_trial,l2pc_top,trial of the ECO with new buffers over banks removed and drivers sized up and the clock split at the widest gap (to a fresh global route; slew slack -388.7 ps against -507.4 ps),,,,,,,02a6d0e
+top_eco_round1_224c87d,l2pc_top,ECO round 1 with the blocked buffers removed and the clock split at the widest gap; routed clean after seven passes; GDS and views (no sign-off run),-0.2474,-7.1828,0.0018,,0,154462,224c87d

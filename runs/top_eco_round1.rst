@@ -185,3 +185,34 @@ The project's own checks on this build
 
 Not done here: no second ECO round, no make run of the changed ECO, and no sign-off run after the pending rows were
 removed.
+
+Make's ECO round with the changes of 224c87d
+--------------------------------------------
+
+Make's build of 224c87d (``make top-views THREADS=8 ECO_ROUNDS=1``, ECO at 12 threads, beside two CI runs for its
+first 30 minutes) repaired as in the trial: both clock leaves split at the widest gap, 116 new buffers over banks or
+blockages removed and 61 buffer drivers sized up, no cell moved off the banks, 666 cells new or resized. Its detailed
+routing of every net again ended with no marker after seven passes (16,193, 2,983, 2,282, 82, 6, 6, 0). The round's
+own timing on its extraction, against round 1 of 02a6d0e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 02a6d0e
+     - 224c87d
+   * - setup, slow corner
+     - -350.3 ps
+     - -247.4 ps
+   * - hold, slow / fast corner
+     - +15.1 / +5.3 ps
+     - +13.9 / +1.8 ps
+   * - clock nets over 52 ps at their register clock pins
+     - 1
+     - 0
+   * - slew slack
+     - -664.8 ps
+     - -484.2 ps
+
+Its verdict is ``not met``. The finishing stage read -247.4 ps setup (36 failing endpoints, TNS -7,182.8 ps) and
++1.8 ps hold at the fast corner, and the views stage wrote the top's views. No sign-off run has read this build.

@@ -84,9 +84,11 @@ Open:
   A top net crosses a bank on M7 alone (the bank's abstract blocks M1 to M6 over its outline), in one wire of 4 to 8
   kOhm with no place for a repeater; that is also where the 447 slew violations of the routing stage's result were.
   The clock split divided its leaf at the sinks' median, which left `bank_open_valid[4]` 80 um from its new buffer.
-  Since this commit the top's ECO removes the new buffers that repair leaves over a bank or a blockage and sizes up
+  Since 224c87d the top's ECO removes the new buffers that repair leaves over a bank or a blockage and sizes up
   their drivers, and splits a slow clock leaf at the widest gap between its sinks; a trial to a fresh global route
-  took the estimated slew slack from -507.4 to -388.7 ps, and make has not built the top with it yet. The long
+  took the estimated slew slack from -507.4 to -388.7 ps. Make's round with it (make's build of
+  224c87d) read -247.4 ps setup at the slow corner, hold met, no clock net over 52 ps and -484.2 ps slew slack
+  on its extraction, against -350.3 ps and -664.8 ps before; no sign-off run has read it. The long
   crossings themselves (600 to 700 ps at their far ends on the global routes) are not dealt with.
   `flow/config.mk` keeps three rounds.
 - Make's build of the top before 02a6d0e: since 5f3581d the top's tree relays far tree loads through a buffer at
