@@ -1,7 +1,8 @@
-# Timing ECO of the top: the shared ECO script, with its detailed routing started from the global routes of every
-# signal net, and run again where the router stops on a pin that has no access point (DRT-1231); with the scan
-# inputs' sign-off budget; with the new buffers that repair leaves over a bank or a blockage removed and their drivers
-# sized up; and with a slow clock leaf split at the widest gap between its sinks.
+# Timing ECO of the top: the shared ECO script, with its detailed routing started from new global routes of every
+# signal net, in which the nets may cross the banks on M7, and run again where the router stops on a pin that has no
+# access point (DRT-1231); with the scan inputs' sign-off budget; with the new buffers that repair leaves over a bank
+# or a blockage removed and their drivers sized up; and with a slow clock leaf split at the widest gap between its
+# sinks.
 #
 # Cause: make's ECO of the routed top of 5f3581d kept the routes of the untouched nets and routed only the changed
 # ones. Its detailed routing stopped in its third pass on a pin of a cell that the ECO had not touched, in each of the
@@ -9,8 +10,8 @@
 # about 40 minutes in; removing the named pins' wires and routing again moved the stop to another pin, and the markers
 # after the first pass grew from 13,818 to 14,910 and 15,821 from attempt to attempt, so the fourth attempt was
 # stopped. The routing stage, which routes every net from its guides, has not stopped so. The top's ECO therefore
-# removes every signal wire and routes the whole top again from the guides, which global routing has kept for the
-# untouched nets and made for the changed ones. A stop that still comes is handled as before: each names its pin only
+# removes every signal wire and routes the whole top again from guides, which a new global route makes for every net
+# (see eco_global_route below). A stop that still comes is handled as before: each names its pin only
 # in the log, so the pins are read from this stage's own log, the wires of their nets are removed, and the routing
 # starts again, three attempts in all. The bank's ECO runs the shared script unchanged.
 set eco_log $::env(RESULTS)/logs/eco_top_[string range $::env(ECO_OUT) [string length 6_eco_] end].log
@@ -18,6 +19,106 @@ if {![file exists $eco_log]} {
   error "eco: no log $eco_log to read the router's stops from"
 }
 set ::eco_route_attempts 3
+
+# Route every signal net globally again before detailed routing, with each bank shown to the global router as a core
+# cell. Cause: the global router gives a block instance's area no capacity on M7, the layer above the bank
+# abstract's topmost obstruction (M6), though the abstract has no M7 shape. So no top net crossed a bank: each of the
+# 168 um crossings between the north or south strip and the spine ran down a channel's edge on M3 or M5, with its
+# jogs on M2 in the strip and the spine (net14749: 102 um of M2 and 173 um of M3, 9.0 kOhm extracted, 804 ps of slew at
+# its far end in make's build of 224c87d). In a trial on that build's ECO database (every signal wire removed, then
+# a resistance-aware global route as here), the router counted 852,966 M7 resources with the banks as blocks and
+# 3,296,971 with them as core cells, whose obstructions on M1 to M6 it still honours; net14749, net12893, net12896
+# and net14480 went straight over their bank on M7 instead of down a channel, no layer overflowed, and the slew slack
+# on the global routes' estimate went from -175.1 to -68.9 ps. The master is a block again before detailed routing,
+# which reads the abstract's obstructions as they are.
+#
+# While the banks are open, each M7 supply strap is shown to the global router widened by the spacing that a signal
+# wire keeps from it, 88 nm on each side (M7's spacing to a wire wider than 33 nm, 72 nm, plus half a 32 nm wire), as
+# an obstruction that is removed again before detailed routing. Cause: the router counts an M7 track as free where no
+# strap covers it, so it also counted the two tracks in the 128 nm gap between a bank's VSS and VDD straps and the
+# ones beside them, which no on-grid wire can use. Make's round of cbbcc04 routed net14518 and net10298 straight over
+# a bank in such a one-gcell column (x 353.97 to 354.54 and 221.16 to 221.73 um), and in a trial of that round on 12
+# threads with detailed routing stopped after its sixth pass, the router's report put its last two markers there:
+# net14518's wire 8 nm from VDD's strap (spacing) and net10298's overlapping it by 8 nm (short), each along the whole
+# bank. A global route of that trial's database with the widened straps left no M7 guide over a bank without a usable
+# track (3 before, those two among them), with 5% fewer M7 resources and no overflow.
+proc eco_global_route {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && $master ni $masters} {
+      lappend masters $master
+    }
+  }
+  if {![llength $masters]} {
+    error "eco: no block master to route over"
+  }
+  foreach master $masters {
+    $master setType CORE
+  }
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set margin [expr {round(0.088 * [$block getDbUnitsPerMicron]) - 1}]
+  set obstructions {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no supply net $name"
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m7} {
+          lappend obstructions [odb::dbObstruction_create $block $m7 [expr {[$box xMin] - $margin}] [$box yMin] \
+            [expr {[$box xMax] + $margin}] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {![llength $obstructions]} {
+    error "eco: no M7 supply strap to widen"
+  }
+  puts "eco: [llength $obstructions] M7 supply straps widened for global routing"
+  set failed [catch {global_route -resistance_aware -congestion_iterations 50 -verbose \
+    -congestion_report_file $::env(RESULTS)/reports/6_eco_global.congestion.rpt} message]
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach master $masters {
+    $master setType BLOCK
+  }
+  if {$failed} {
+    error "eco: global routing with the banks open on M7 failed: $message"
+  }
+  # Count the nets whose guides cross a bank on M7
+  set banks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend banks [$inst getBBox]
+    }
+  }
+  set crossing 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getName] ne "M7" || [$box dy] <= [$box dx]} {
+        continue
+      }
+      set over 0
+      foreach bank $banks {
+        if {[$box xMin] >= [$bank xMin] && [$box xMax] <= [$bank xMax] && [$box yMin] < [$bank yMax] &&
+            [$box yMax] > [$bank yMin]} {
+          set over 1
+          break
+        }
+      }
+      if {$over} {
+        incr crossing
+        break
+      }
+    }
+  }
+  puts "eco: global routes made again with the banks open on M7: $crossing nets cross a bank on M7"
+}
 rename detailed_route detailed_route_shared
 proc detailed_route {args} {
   set removed 0
@@ -27,7 +128,9 @@ proc detailed_route {args} {
       incr removed
     }
   }
-  puts "eco: wires of all $removed routed signal nets removed; detailed routing starts from the global routes"
+  puts "eco: wires of all $removed routed signal nets removed"
+  eco_global_route
+  puts "eco: detailed routing starts from the new global routes"
   set unrouted {}
   for {set attempt 1} {$attempt <= $::eco_route_attempts} {incr attempt} {
     if {![catch {uplevel 1 [list detailed_route_shared {*}$args]} message]} {
