@@ -93,3 +93,35 @@ one the sign-off run above read). Not tried yet: giving M7 over the banks less t
 route, so that detailed routing has room beside the banks' M7 supply straps; a detailed routing that stops after its
 seventh pass to write the marker report; the same global route at the routing stage, which still sends the crossings
 down the channels.
+
+Where the two markers lay: a trial stopped after six passes
+-----------------------------------------------------------
+
+A trial of cbbcc04's round outside make (the same script on 12 threads, the routing stage's database of 5f3581d as
+input, detailed routing limited to six passes so that the router writes its report) repeated make's round pass for
+pass: 16,212 / 3,043 / 2,172 / 118 / 8 / 2 markers, 1 h 15 min of detailed routing, 23.1 GB at the peak, 1 h 22 min in
+all with the extraction. The report's two markers, both on M7 and each along a whole bank:
+
+- metal spacing, ``net14518`` and ``VDD``, x 354.336 to 354.344 um, y 7.28 to 168.88 um (``u_bank6``);
+- short, ``net10298`` and ``VDD``, x 221.720 to 221.728 um, y 227.28 to 391.22 um (``u_bank1``).
+
+Each net's M7 guide was one gcell wide (0.57 um: x 353.97 to 354.54 and 221.16 to 221.73 um) and lay over a pair of
+the bank's supply straps: ``VSS`` at x 353.672 to 354.216 and ``VDD`` at 354.344 to 354.888 um, 128 nm apart. M7
+allows wires on its tracks only (16 nm plus multiples of 64 nm), 72 nm from a wire wider than 33 nm, so no track in
+that column can take a wire; the two in the gap sit 24 and 8 nm from the straps. The global router counted them
+free, as no strap covers them, and detailed routing did not leave the column. A probe of the trial's guides found
+three M7 guides over a bank with no usable track (these two and a clock trunk at the east edge of ``u_bank1``, which
+routed clean).
+
+On its extraction (flow's timing, both corners): setup -77.1 ps at the slow corner and +178.7 ps at the fast one,
+hold +15.7 and +1.1 ps, no clock net over 52 ps, slew slack -258.9 ps (177 pins over the limit at the slow corner,
+nearly all at the inputs of the buffers that repair put along long nets, ``wire14672/A`` 578.9 ps the worst). The
+worst setup endpoints are ``u_bank0/scan_in[1]`` (-87.4 ps on the slow corner alone) and ``u_bank4/scan_in[1]``
+(-35.8 ps); no other endpoint fails. Make's build of 224c87d read -247.4 ps and -484.2 ps on the same timing
+(``runs/top_eco_round1.rst``).
+
+Change (aa1122a): while the banks are open to the global router, each M7 supply strap is shown to it widened by
+88 nm on each side (72 nm of spacing plus half a 32 nm wire) as an obstruction, removed again before detailed
+routing. A global route of the trial's database so (every signal wire removed, as in the ECO) left no M7 guide over
+a bank without a usable track, with 3,123,338 M7 resources (3,296,971 without the widening) and no overflow on any
+layer.

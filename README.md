@@ -31,9 +31,9 @@ each run that decided something).
 | bank start utilization | 52% | 51.7% (core 108.000 x 166.320 um) | bank floorplan, `make targets` |
 | channels between banks | <= 12 um | 11.664 um | top floorplan of 6fde356 |
 | die outline | rectangle, aspect <= 1.3 | 478.224 x 403.650 um (193,035 um2), 1.18 | top floorplan of 6fde356 |
-| SLVT share | <= 32% of cells | 7.6% of all cells in make's final build (top 2.9%, bank 8.2%); synthesis: bank 15.8%, top 7.8% | `make targets` on `top_eco_round1` (02a6d0e); synthesis of c9cad61 |
+| SLVT share | <= 32% of cells | 7.6% of all cells in make's final build (top 2.9%, bank 8.2%); synthesis: bank 15.8%, top 7.8% | `make targets` on make's final top of 224c87d (`top_signoff_224c87d`); synthesis of c9cad61 |
 | static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS) | whole sign-off run on `bank_fourth_clock_eco` |
-| static IR drop, flat | <= 3% per rail (1% bank, 2% top) | flat (`make ir-flat`): 2.41% (VDD, `u_bank3`), 2.38% (VSS, `u_bank7`); top alone 1.56% and 1.47% against its 2%; bank 0.85% and 0.92% | `top_eco_round1` (make's final top of 02a6d0e), `top_power_grid` |
+| static IR drop, flat | <= 3% per rail (1% bank, 2% top) | flat (`make ir-flat`): 2.41% (VDD, `u_bank3`), 2.38% (VSS, `u_bank7`); top alone 1.56% and 1.47% against its 2%; bank 0.85% and 0.92% | `make ir-flat` on make's final top of 224c87d (`top_signoff_224c87d`), `top_power_grid` |
 | clock-pin slew, typical corner | <= 60 ps | bank 44.7 ps after the clock split ECO (61.0 ps at 8 pins before it); top 37.8 ps at the worst pin on make's final top of 224c87d (70.43 ps at `bank_open_valid[4]` on that of 02a6d0e, whose ECO split its leaf at the sinks' median) | whole sign-off runs on `bank_fourth_clock_eco`, `bank_fourth_finish`, `top_eco_round1` and `top_signoff_224c87d` |
 | sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, and again on make's build of c9cad61 on a new machine, figures in `runs/signoff.csv`; top: SIGNOFF FAIL on make's final top of 224c87d after one ECO round (whole run with drc): 26 checks passed, slack and electrical (159 pins over the slew limit at the slow corner) and record open, clocks failed only on its pending row, which nothing failed under and which is removed | `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_224c87d` |
 
@@ -100,10 +100,11 @@ Open:
   every signal net again from its global routes, as the incremental routing of the changed nets stopped on pins
   without access point (`runs/top_eco_access_stops.rst`); since fc01bd1 make keeps an ECO round that ended under the
   same stamp. The flow's SDC still gives the scan inputs and outputs no outside delay outside sign-off.
-- `make flat-timing` on make's final top of 02a6d0e: FAIL in functional mode at the slow corner (-350.3 ps; paths through the bank
-  pins down to -175.4 ps on the input side and -104.8 ps on the output side, not reported one by one); functional
-  fast, shift slow and shift fast passed, hold through every bank's pins met. `make ir-flat` on that top: PASS,
-  2.41% (VDD) and 2.38% (VSS) against 3%. `make scan-sim` (all 20 chains), `make xprop` and `make targets` on that top: PASS.
+- `make flat-timing` on make's final top of 224c87d (sign-off's extraction of both levels): FAIL in functional mode
+  at the slow corner (-247.4 ps; paths through the bank pins down to -72.1 ps on the input side at `u_bank0` and
+  -39.7 ps on the output side, at banks 0, 3, 4 and 7); functional fast (+64.4 ps setup, +1.8 ps hold), shift slow
+  and shift fast passed. On the same build `make ir-flat` passed (2.41% VDD at `u_bank3`, 2.38% VSS at `u_bank7`,
+  against 3%), and `make scan-sim` (all 20 chains, 4,945 cycles at the top), `make xprop` and `make targets` passed.
 - `make signoff` has not run end to end from a clean checkout; the top has no row in `runs/signoff.csv`.
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
 - The locked limits give `cells = 44000` for the bank and `34000` for the top, twice the planned sizes of the
