@@ -42,6 +42,15 @@ set ::eco_route_attempts 3
 # net14518's wire 8 nm from VDD's strap (spacing) and net10298's overlapping it by 8 nm (short), each along the whole
 # bank. A global route of that trial's database with the widened straps left no M7 guide over a bank without a usable
 # track (3 before, those two among them), with 5% fewer M7 resources and no overflow.
+#
+# The channels between the banks of a row are closed on M2, M3 and M5 for the same route (up to 1 um from the banks'
+# ends), so that a crossing that keeps to a channel runs on M7 there. Cause: in that trial many crossings still ran
+# down a channel on M3 beside their driver (wire14672's input net: 176 um of M3 and 23 um of M2 from a BUFx16f, 578.9
+# ps of slew at the slow corner on the trial's extraction); 177 pins were over the slew limit. On the global routes'
+# estimate of the trial's database, the slew slack went from -73.3 ps (110 pins) with the banks open and the straps
+# widened to -45.1 ps (79 pins) with the channels closed as well, M7's demand from 35,865 to 70,009, no overflow. An
+# earlier trial on make's ECO database of 224c87d with the banks still shut had closed the channels so (-175.1 to
+# -143.7 ps).
 proc eco_global_route {} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -53,10 +62,36 @@ proc eco_global_route {} {
   if {![llength $masters]} {
     error "eco: no block master to route over"
   }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] in $masters} {
+      set box [$inst getBBox]
+      lappend banks [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set channels 0
+  set banks [lsort -integer -index 0 [lsort -integer -index 1 $banks]]
+  foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] {
+    lassign $west y0 x0 x1 y1
+    if {[lindex $east 0] != $y0 || [lindex $east 1] <= $x1} {
+      continue
+    }
+    set region [list [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu + 1.0}] \
+      [expr {double([lindex $east 1]) / $dbu}] [expr {double($y1) / $dbu - 1.0}]]
+    foreach layer {M2 M3 M5} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+    incr channels
+    puts [format "eco: channel %.3f %.3f %.3f %.3f um closed on M2, M3 and M5 for global routing" {*}$region]
+  }
+  if {$channels == 0} {
+    error "eco: no channel between two banks of a row"
+  }
   foreach master $masters {
     $master setType CORE
   }
-  set block [ord::get_db_block]
   set m7 [[ord::get_db_tech] findLayer M7]
   set margin [expr {round(0.088 * [$block getDbUnitsPerMicron]) - 1}]
   set obstructions {}
