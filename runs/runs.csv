@@ -59,3 +59,4 @@ top_eco_banks_open_m7_12threads,l2pc_top,ECO round 1 with the banks open on M7 a
 top_eco_banks_open_m7_10threads,l2pc_top,the same on 10 threads (3c2eaaa): the same markers after seven passes; stubborn-tiles passes 7 and 11 left 2 on M7; stopped in pass 15 as not converging,,,,0,2,,3c2eaaa
 top_eco_banks_open_m7_trial,l2pc_top,trial of the ECO of cbbcc04 on 12 threads with detailed routing stopped after six passes: 2 markers on M7 (net14518 and net10298 in the gap between a bank's supply straps); flow's extraction: setup -77.1 ps; 177 pins over the slew limit (-258.9 ps),-0.0771,,0.0011,0,2,,cbbcc04
 top_gr_widened_straps_trial,l2pc_top,global route of that trial's database with every signal wire removed and the M7 supply straps widened by a wire's spacing (as aa1122a): no M7 guide over a bank without a usable track (3 before); M7 resources 3123338,,,,0,,,aa1122a
+top_gr_open_banks_closed_channels_trial,l2pc_top,global route of that trial's database with the banks open and the straps widened and the channels closed on M2 M3 M5 (as 021184b): estimated slew slack -45.1 ps at 79 pins against -73.3 ps at 110 without the channels closed,,,,0,,,021184b

@@ -125,3 +125,23 @@ Change (aa1122a): while the banks are open to the global router, each M7 supply 
 routing. A global route of the trial's database so (every signal wire removed, as in the ECO) left no M7 guide over
 a bank without a usable track, with 3,123,338 M7 resources (3,296,971 without the widening) and no overflow on any
 layer.
+
+The crossings that kept to the channels
+---------------------------------------
+
+On the trial's extraction most of the 177 pins over the slew limit were the far ends of crossings that still ran
+down a channel on M3 beside their driver, the banks being open: ``wire14672``'s input net 176 um of M3 and 23 um of
+M2 from a BUFx16f (578.9 ps), ``wire10274``'s 191 um of M3 (563.8 ps), ``place13623``'s 172 um of M3 and 49 um of
+M2 (555.2 ps). Global routes of the trial's database (every signal wire removed, banks open, straps widened), with
+the slew estimated on the guides:
+
+==========================================  ==============  ==============  ====================================
+trial                                       M7 demand       overflow        estimated slew slack (pins over)
+==========================================  ==============  ==============  ====================================
+as aa1122a                                  35,865          none            -73.3 ps (110)
+and the channels closed on M2, M3, M5       70,009          none            -45.1 ps (79)
+  (up to 1 um from the banks' ends)
+==========================================  ==============  ==============  ====================================
+
+Change (021184b): the ECO's global route closes the six channels between the banks of a row on M2, M3 and M5 as in
+the second trial. Make's first round of aa1122a was stopped 15 minutes in, before its detailed routing, for this.
