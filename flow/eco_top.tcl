@@ -51,6 +51,15 @@ set ::eco_route_attempts 3
 # widened to -45.1 ps (79 pins) with the channels closed as well, M7's demand from 35,865 to 70,009, no overflow. An
 # earlier trial on make's ECO database of 224c87d with the banks still shut had closed the channels so (-175.1 to
 # -143.7 ps).
+#
+# M7 is closed for the same route over a band 1.14 um wide (two gcells) along each bank's west and east edges. Cause:
+# a bank's obstructions on M1 to M6 start 25 nm inside its west edge, and the router does not count a gcell edge as
+# blocked unless an obstruction spans it from centre to centre. In make's first round of 021184b, whose west edge of
+# u_bank1 lies on a gcell boundary (x 123.12 um), it routed net12983 and net19872 from buffers in the channel up M7 in
+# the gcell column just inside the bank and dropped them to M6 there; detailed routing left both vias' M6 landings on
+# the bank's obstruction (two shorts after its last pass). In a global route of that round's database with the bands
+# closed, no guide on M2 to M6 lay inside a bank away from its pin edge (2 without them, those two nets), no layer
+# overflowed, and the estimated slew slack went from -45.1 to -32.2 ps.
 proc eco_global_route {} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -113,6 +122,13 @@ proc eco_global_route {} {
     error "eco: no M7 supply strap to widen"
   }
   puts "eco: [llength $obstructions] M7 supply straps widened for global routing"
+  set band [expr {round(1.14 * $dbu)}]
+  foreach bank $banks {
+    lassign $bank y0 x0 x1 y1
+    lappend obstructions [odb::dbObstruction_create $block $m7 $x0 $y0 [expr {$x0 + $band}] $y1]
+    lappend obstructions [odb::dbObstruction_create $block $m7 [expr {$x1 - $band}] $y0 $x1 $y1]
+  }
+  puts "eco: M7 closed for global routing along the west and east edges of [llength $banks] banks"
   set failed [catch {global_route -resistance_aware -congestion_iterations 50 -verbose \
     -congestion_report_file $::env(RESULTS)/reports/6_eco_global.congestion.rpt} message]
   foreach obstruction $obstructions {
