@@ -60,3 +60,5 @@ top_eco_banks_open_m7_10threads,l2pc_top,the same on 10 threads (3c2eaaa): the s
 top_eco_banks_open_m7_trial,l2pc_top,trial of the ECO of cbbcc04 on 12 threads with detailed routing stopped after six passes: 2 markers on M7 (net14518 and net10298 in the gap between a bank's supply straps); flow's extraction: setup -77.1 ps; 177 pins over the slew limit (-258.9 ps),-0.0771,,0.0011,0,2,,cbbcc04
 top_gr_widened_straps_trial,l2pc_top,global route of that trial's database with every signal wire removed and the M7 supply straps widened by a wire's spacing (as aa1122a): no M7 guide over a bank without a usable track (3 before); M7 resources 3123338,,,,0,,,aa1122a
 top_gr_open_banks_closed_channels_trial,l2pc_top,global route of that trial's database with the banks open and the straps widened and the channels closed on M2 M3 M5 (as 021184b): estimated slew slack -45.1 ps at 79 pins against -73.3 ps at 110 without the channels closed,,,,0,,,021184b
+top_eco_021184b_round1,l2pc_top,ECO round 1 with the banks open and the straps widened and the channels closed at global route (138 nets over a bank on M7): detailed routing left 2 M6 shorts at u_bank1's west edge after 64 passes; flow's extraction: slew slack -201.5 ps,-0.0512,,0.0048,0,2,,021184b
+top_gr_bank_edge_bands_trial,l2pc_top,global route of that round's database with M7 closed along the banks' west and east edges (as 84e3bb3): no guide below M7 inside a bank (2 before); estimated slew slack -32.2 ps against -45.1,,,,0,,,84e3bb3

@@ -145,3 +145,37 @@ and the channels closed on M2, M3, M5       70,009          none            -45.
 
 Change (021184b): the ECO's global route closes the six channels between the banks of a row on M2, M3 and M5 as in
 the second trial. Make's first round of aa1122a was stopped 15 minutes in, before its detailed routing, for this.
+
+Make's rounds of 021184b
+------------------------
+
+``make top-views THREADS=8 ECO_ROUNDS=2`` (routing stage of 5f3581d unchanged; ECO on 12 threads).
+
+Round 1 repaired as the rounds before it (116 buffers over banks or blockages removed, 61 drivers sized up, 666
+cells new or resized); its global route closed the six channels, widened 588 M7 strap boxes and put 138 nets over a
+bank on M7, with no overflow. Detailed routing: 15,083 / 2,883 / 2,152 / 138 / 17 / 6 markers after its first six
+passes, 2 from then on to its 64th and last pass (1 h 17 min, 21.2 GB at the peak; the stubborn-tiles passes took
+seconds here). On its extraction: setup -51.2 ps at the slow corner and +175.6 ps at the fast one, hold +13.1 and
++4.8 ps, no clock net over 52 ps, slew slack -201.5 ps; not met, so make went on to round 2.
+
+The two markers, both shorts on M6 at the west edge of ``u_bank1`` (x 123.145 to 123.179 um, y 322.8 and 324.2 um),
+are the M6 landings of two M6-to-M7 vias of ``net12983`` and ``net19872``, which run from buffers in the channel
+(x 120.8 um) up to the north strip: the router gave each an M7 guide in the gcell column x 123.12 to 123.69 um, wholly
+inside the bank, whose west edge lies on a gcell boundary, and an M6 guide into that column. The bank's obstructions
+on M1 to M6 start 25 nm inside its edge, and the global router does not count a gcell edge as blocked unless an
+obstruction spans it from centre to centre.
+
+Global routes of round 1's database (every signal wire removed; banks open, straps widened, channels closed):
+
+===============================================  ======================  ====================================
+trial                                            guides below M7 inside  estimated slew slack
+                                                 a bank, off its pins
+===============================================  ======================  ====================================
+as 021184b                                       2 (the two nets)        -45.1 ps
+and M2 to M6 closed in bands of 1.14 um at the   3                       -32.4 ps
+  banks' west and east edges
+and instead M7 closed in those bands (84e3bb3)   0                       -32.2 ps
+===============================================  ======================  ====================================
+
+No layer overflowed in any of them. Change (84e3bb3): the third. Make's round 2 was then already running under
+021184b's script, and was left to end.
