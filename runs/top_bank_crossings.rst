@@ -179,3 +179,18 @@ and instead M7 closed in those bands (84e3bb3)   0                       -32.2 p
 
 No layer overflowed in any of them. Change (84e3bb3): the third. Make's round 2 was then already running under
 021184b's script, and was left to end.
+
+Round 2 (on round 1's extraction) removed 12 new buffers over banks or blockages, sized up 3 drivers and left 204
+cells new or resized; its global route put 135 nets over a bank on M7, with no overflow. Detailed routing: 15,253 /
+2,919 / 2,009 / 152 / 7 / 6 markers after its first six passes, and the same two M6 shorts as round 1 at its 64th and
+last (``net12983`` and ``net19872`` at x 123.145 to 123.179 um, y 324.5 and 323.6 um; 1 h 19 min, 21.0 GB at the
+peak). On its extraction: setup -17.4 ps at the slow corner and +172.8 ps at the fast one, hold +12.1 and +5.2 ps, no
+clock net over 52 ps, slew slack -163.2 ps; not met.
+
+The round's database, SPEF and verdict were written, and then the stage ended in an error ("Ambiguous command name
+t" at line 356 of ``flow/eco_top.tcl``), which stopped make. The commit of 84e3bb3 had changed that script 16
+minutes into the round, and OpenROAD reads its script file as it goes: after ``flow/eco.tcl`` returned, it read on
+in the longer file from the old offset. Nothing that the round wrote depends on that tail. Make was run again with
+021184b's ``flow/eco_top.tcl`` in the working tree, under which it kept both rounds as made under the same stamp, and
+went on to finishing and views; the working tree was set back to 84e3bb3 after. A stage's script is not to be
+changed while the stage runs.
