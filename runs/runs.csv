@@ -63,3 +63,4 @@ top_gr_open_banks_closed_channels_trial,l2pc_top,global route of that trial's da
 top_eco_021184b_round1,l2pc_top,ECO round 1 with the banks open and the straps widened and the channels closed at global route (138 nets over a bank on M7): detailed routing left 2 M6 shorts at u_bank1's west edge after 64 passes; flow's extraction: slew slack -201.5 ps,-0.0512,,0.0048,0,2,,021184b
 top_gr_bank_edge_bands_trial,l2pc_top,global route of that round's database with M7 closed along the banks' west and east edges (as 84e3bb3): no guide below M7 inside a bank (2 before); estimated slew slack -32.2 ps against -45.1,,,,0,,,84e3bb3
 top_eco_021184b_round2,l2pc_top,ECO round 2 of 021184b on round 1's extraction (204 cells new or resized; 135 nets over a bank on M7): the same 2 M6 shorts at u_bank1's west edge after 64 passes; flow's extraction: slew slack -163.2 ps; the stage then failed on its script changed under it (84e3bb3); kept by make under the same stamp,-0.0174,,0.0052,0,2,,021184b
+top_signoff_021184b,l2pc_top,whole sign-off run with drc on make's build of 021184b after two ECO rounds (26 checks passed; routing failed on 2 M6 shorts; slack and electrical (78 pins) and record open),-0.0174,-0.0241,0.0053,,2,,021184b

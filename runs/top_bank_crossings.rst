@@ -194,3 +194,27 @@ in the longer file from the old offset. Nothing that the round wrote depends on 
 021184b's ``flow/eco_top.tcl`` in the working tree, under which it kept both rounds as made under the same stamp, and
 went on to finishing and views; the working tree was set back to 84e3bb3 after. A stage's script is not to be
 changed while the stage runs.
+
+The whole sign-off run on make's build of 021184b
+-------------------------------------------------
+
+``signoff run signoff/l2pc_top.toml -j 12 --out build/signoff/l2pc_top``, drc included, 49 min, on make's build of
+021184b after two ECO rounds (finishing and views from round 2's database): ``SIGNOFF FAIL l2pc_top``, 26 checks
+passed; failed: routing; open: slack, electrical, record.
+
+- routing: the two M6 shorts of the ECO's detailed routing, ``u_bank1`` with ``net12983`` at 123.162, 324.560 um
+  and with ``net19872`` at 123.162, 323.600 um. A pending row now names them and their cause.
+- slack: functional setup -17.4 ps at the slow corner at 2 of 19,767 endpoints (24.1 ps in all), worst
+  ``u_bank0/lookup_hold`` to ``lookup_req_ready``, whose last net (from ``wire14463``, a BUFx16f in the spine, to the
+  port register in the north strip, 44.3 fF) has 343 ps of slew and 113 ps of delay at its end; the typical and fast
+  corners, hold (+5.3 ps at the fast corner), output setup and shift mode met (35 of 36 items).
+- electrical: 78 pins over the slew limit at the slow corner (worst ``output14310/A`` 483.2 ps and ``wire14743/A``
+  482.4 ps, against 320), 28 at the typical and 27 at the fast corner, in both modes.
+- Passed among the others: drc (394 of 1,968 windows, no violation; 287,961 markers in 20 rules that stock blocks
+  break too, not judged), lvs (traced to the cells' pins), clocks, ir, power (292.61 mW), parasitics, sdc,
+  exceptions, corners.
+
+Against the run on make's build of 224c87d: setup -247.4 to -17.4 ps (38 to 2 endpoints), slew 159 to 78 pins at the
+slow corner (804.3 to 483.2 ps at the worst), and two routing shorts where that build had none. Not done: make's
+rounds of 84e3bb3, which should remove the shorts; the remaining slew misses, which are long nets between the spine
+and the strips that the ECO's global route still keeps below M7, were not read one by one.

@@ -21,8 +21,8 @@ each run that decided something).
 | --- | --- | --- | --- |
 | core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +10.6 ps in sign-off (+20.6 ps in the flow's extraction) | `bank_fourth_clock_eco` (51ac956), whole sign-off run on it |
 | hold, fast corner (bank) | >= 0 | +9.4 ps in sign-off | `bank_fourth_clock_eco` (51ac956) |
-| core clock, setup (top) | 1.0 GHz, WNS >= 0 | -247.4 ps at the slow corner (-20.6 ps typical) in the whole sign-off run on make's final top of 224c87d after one ECO round; -350.3 ps (-59.1 ps typical) on that of 02a6d0e; -79.2 ps in the routing stage's extraction before the ECO (5f3581d); +4.7 ps placed (ideal clocks), 0.0 ps after the clock tree | `top_signoff_224c87d`, `top_eco_round1`, `top_route_5f3581d`, `top_west_edge_hold` |
-| hold, fast corner (top) | >= 0 | +1.8 ps in the whole sign-off run on make's final top of 224c87d (+5.3 ps on that of 02a6d0e); -10.1 ps after the clock tree (33 lookup input flops) | `top_signoff_224c87d`, `top_eco_round1`, `top_west_edge_hold` |
+| core clock, setup (top) | 1.0 GHz, WNS >= 0 | -17.4 ps at the slow corner (2 of 19,767 endpoints; typical and fast met) in the whole sign-off run on make's final top of 021184b after two ECO rounds with the bank crossings on M7; -247.4 ps (-20.6 ps typical) on that of 224c87d after one round; -79.2 ps in the routing stage's extraction before the ECO (5f3581d); +4.7 ps placed (ideal clocks), 0.0 ps after the clock tree | `top_signoff_021184b`, `top_signoff_224c87d`, `top_route_5f3581d`, `top_west_edge_hold` |
+| hold, fast corner (top) | >= 0 | +5.3 ps in the whole sign-off run on make's final top of 021184b (+1.8 ps on that of 224c87d); -10.1 ps after the clock tree (33 lookup input flops) | `top_signoff_021184b`, `top_signoff_224c87d`, `top_west_edge_hold` |
 | lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL, in the whole bank sign-off run |
 | lookups per cycle, uncontended | >= 1.0 | 1.0 | bench `workload`, RTL |
 | fill of a clean segment | <= 128 cycles | 128 | bench `workload`, RTL |
@@ -35,7 +35,7 @@ each run that decided something).
 | static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS) | whole sign-off run on `bank_fourth_clock_eco` |
 | static IR drop, flat | <= 3% per rail (1% bank, 2% top) | flat (`make ir-flat`): 2.41% (VDD, `u_bank3`), 2.38% (VSS, `u_bank7`); top alone 1.56% and 1.47% against its 2%; bank 0.85% and 0.92% | `make ir-flat` on make's final top of 224c87d (`top_signoff_224c87d`), `top_power_grid` |
 | clock-pin slew, typical corner | <= 60 ps | bank 44.7 ps after the clock split ECO (61.0 ps at 8 pins before it); top 37.8 ps at the worst pin on make's final top of 224c87d (70.43 ps at `bank_open_valid[4]` on that of 02a6d0e, whose ECO split its leaf at the sinks' median) | whole sign-off runs on `bank_fourth_clock_eco`, `bank_fourth_finish`, `top_eco_round1` and `top_signoff_224c87d` |
-| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, and again on make's build of c9cad61 on a new machine, figures in `runs/signoff.csv`; top: SIGNOFF FAIL on make's final top of 224c87d after one ECO round (whole run with drc): 26 checks passed, slack and electrical (159 pins over the slew limit at the slow corner) and record open, clocks failed only on its pending row, which nothing failed under and which is removed | `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_224c87d` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, and again on make's build of c9cad61 on a new machine, figures in `runs/signoff.csv`; top: SIGNOFF FAIL on make's final top of 021184b after two ECO rounds (whole run with drc): 26 checks passed, routing failed (2 M6 shorts at a bank's edge), slack (-17.4 ps), electrical (78 pins over the slew limit at the slow corner) and record open; on that of 224c87d: 26 passed, slack (-247.4 ps), electrical (159 pins) and record open | `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_021184b`, `top_signoff_224c87d` |
 
 The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
 of its own; the flat timing script would read it at every clock pin if one were set.
@@ -48,8 +48,9 @@ that of the frozen RTL, byte for byte), and the whole run on that build ended in
 checks, its figures equal to those in `runs/signoff.csv` (`runs/bank_assertion_rewrite.rst`). Make rebuilt it from
 c9cad61 on a new machine, with the same synthesis, ECO and sign-off figures, and the whole run on that build passed
 too (`runs/bank_rebuild_c9cad61.rst`). The top, and so the design, is **not signed off**: make built it from
-224c87d to its GDS and views with one ECO round, and the whole sign-off run on that build left slack, electrical and
-record open (`runs/top_bank_crossings.rst`; layout of the build of 02a6d0e in `runs/top_final.png`); every item that
+021184b to its GDS and views with two ECO rounds, and the whole sign-off run on that build failed routing (two M6
+shorts) and left slack (-17.4 ps at 2 endpoints), electrical (78 pins) and record open (`runs/top_bank_crossings.rst`;
+layout of that build in `runs/top_final.png`); every item that
 is open stands in `signoff/pending` with its cause.
 
 Closed:
@@ -73,25 +74,26 @@ Closed:
 
 Open:
 
-- The top's timing. Make built the top from 224c87d to its GDS and views with one ECO round (`make top-views
-  ECO_ROUNDS=1`), and the whole sign-off run on it, drc included, ended in SIGNOFF FAIL with 26 checks passed and
-  slack (functional setup -247.4 ps at the slow corner, 38 endpoints; -20.6 ps typical at one; hold met, +1.8 ps at
-  the fast corner; output setup and shift met), electrical (159 pins over the slew limit at the slow corner, worst
-  804.3 ps against 320) and record open; clocks passed all its items (worst clock pin 37.8 ps) and failed only on
-  its pending row, now removed (`runs/top_bank_crossings.rst`). The cause of both: no top net crossed a bank. The
-  global router gives a block instance's area no M7 capacity, so every crossing between the north or south strip and
-  the spine ran down the edge of a channel on M3 or M5 with jogs on M2 (`net14749`: 9.0 kOhm, 804 ps of slew at its
-  far end); the earlier reading, a crossing on M7 over the bank with no place for a repeater, was wrong. In a global
-  route of that build's ECO database with the bank master shown as a core cell, the router still honoured the
-  obstructions on M1 to M6, took the crossings straight over the banks on M7, and the estimated slew slack went from
-  -175.1 to -68.9 ps. cbbcc04 made the top's ECO route every net globally again that way; make's round with it
-  left two markers on M7 after seven passes of detailed routing, which the router's stubborn-tiles passes did not
-  clear (on 12 threads the first of them was killed for memory at 49 GB; on 10 threads three more iterations left
-  both), so the round was stopped and both commits were reverted: the top's ECO is that of 224c87d again, and the
-  crossings still run down the channels. Next: less M7 capacity over the banks at global route, and the markers'
-  places. Before that, the ECO of 02a6d0e had made its worst path worse (-350.3 ps, repeaters
-  moved beside their drivers), which 224c87d removed (`runs/top_eco_round1.rst`). `flow/config.mk` keeps three
-  rounds.
+- The top's timing. Make built the top from 021184b to its GDS and views with two ECO rounds (`make top-views
+  ECO_ROUNDS=2`), and the whole sign-off run on it, drc included, ended in SIGNOFF FAIL with 26 checks passed, routing failed on two M6 shorts (below) and slack,
+  electrical and record open; drc passed on its windows; slack:
+  functional setup -17.4 ps at the slow corner at 2 of 19,767 endpoints (worst `u_bank0/lookup_hold` to
+  `lookup_req_ready`), the typical and fast corners, hold (+5.3 ps at the fast corner), output setup and shift mode
+  met; electrical: 78 pins over the slew limit at the slow corner (worst `output14310/A`, 483.2 ps against 320), 28
+  at the typical and 27 at the fast corner; record open (`runs/top_bank_crossings.rst`). On make's build of 224c87d
+  the same run read -247.4 ps and 159 pins. The cause found there: the global router gives a block instance's area
+  no M7 capacity, so every crossing between the north or south strip and the spine ran down a channel's edge on M3
+  or M5 (`net14749`: 9.0 kOhm, 804 ps of slew). Since 021184b the top's ECO routes every net globally again with the
+  banks shown to the router as core cells (their obstructions on M1 to M6 still honoured), each M7 supply strap
+  widened by a wire's spacing (a trial had put two crossings in the 128 nm gap between a bank's straps, where the
+  router's last two markers stayed), and the channels between the banks closed on M2, M3 and M5; 135 nets then
+  crossed a bank on M7. Both rounds of 021184b ended with two M6 shorts at the west edge of `u_bank1`, where two
+  nets from buffers in the channel dropped from M7 to M6 in the gcell column just inside the bank. 84e3bb3 closes M7
+  for that global route in a band of two gcells along each bank's west and east edges; a global route of round 1's
+  database with it left no guide below M7 inside a bank (estimated slew slack -45.1 to -32.2 ps), but make has not
+  built it: the build in the cache and every figure above are of 021184b. Next: make's rounds of 84e3bb3, then the
+  last slew misses (long nets from the spine to the strips that still run on low layers) by ECO on the routed
+  database. `flow/config.mk` keeps three rounds.
 - Make's build of the top before 02a6d0e: since 5f3581d the top's tree relays far tree loads through a buffer at
   their centre and repairs hold with the HB4xp67 delay cell before BUFx2 (4,852 hold buffers, setup 0.0 ps and hold
   -10.1 ps after the tree), global routing without overflow at a track reserve of 0.15, and detailed routing clean
