@@ -75,8 +75,8 @@ Closed:
 Open:
 
 - The top's timing. Make built the top from 021184b to its GDS and views with two ECO rounds (`make top-views
-  ECO_ROUNDS=2`), and the whole sign-off run on it, drc included, ended in SIGNOFF FAIL with 26 checks passed, routing failed on two M6 shorts (below) and slack,
-  electrical and record open; drc passed on its windows; slack:
+  ECO_ROUNDS=2`), and the whole sign-off run on it, drc included, ended in SIGNOFF FAIL with 26 checks passed,
+  routing failed on two M6 shorts (below) and slack, electrical and record open; drc passed on its windows; slack:
   functional setup -17.4 ps at the slow corner at 2 of 19,767 endpoints (worst `u_bank0/lookup_hold` to
   `lookup_req_ready`), the typical and fast corners, hold (+5.3 ps at the fast corner), output setup and shift mode
   met; electrical: 78 pins over the slew limit at the slow corner (worst `output14310/A`, 483.2 ps against 320), 28
@@ -107,6 +107,7 @@ Open:
   -39.7 ps on the output side, at banks 0, 3, 4 and 7); functional fast (+64.4 ps setup, +1.8 ps hold), shift slow
   and shift fast passed. On the same build `make ir-flat` passed (2.41% VDD at `u_bank3`, 2.38% VSS at `u_bank7`,
   against 3%), and `make scan-sim` (all 20 chains, 4,945 cycles at the top), `make xprop` and `make targets` passed.
+  None of these was run on make's build of 021184b.
 - `make signoff` has not run end to end from a clean checkout; the top has no row in `runs/signoff.csv`.
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
 - The locked limits give `cells = 44000` for the bank and `34000` for the top, twice the planned sizes of the
