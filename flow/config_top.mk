@@ -36,3 +36,7 @@ export TOP_ROUTE_ADJUSTMENT = 0.15
 
 # Scan chains by clock domain
 export TOP_SCAN_CHAINS    = core_clk {16 17 18} hclk {19}
+
+# The top's detailed routing takes most of its build, so its routing and ECO stages run on more threads than the
+# rest. The count is fixed here, whatever THREADS says, since the router's result depends on it.
+TOP_ROUTE_THREADS := 12

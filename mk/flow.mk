@@ -74,7 +74,7 @@ $(BANK_DIR)/3_pdn.odb: $(BANK_DIR)/stamps/3_pdn.md5
 	@echo "l2pc_bank: power grid"
 	@$(call openroad_stage,l2pc_bank,pdn,$(BANK_SDC))
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/4_place.md5,$(BANK_DIR)/3_pdn.odb $(BANK_SDC) flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl $(BANK_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/4_place.md5,$(BANK_DIR)/3_pdn.odb $(BANK_SDC) flow/place.tcl flow/legalize.tcl flow/scan_stitch.tcl flow/libraries.tcl $(BANK_COMMON)))
 $(BANK_DIR)/4_place.odb: $(BANK_DIR)/stamps/4_place.md5
 	@echo "l2pc_bank: placement"
 	@$(call openroad_stage,l2pc_bank,place,$(BANK_SDC))

@@ -5,8 +5,11 @@ BANK_ROUTED_DIR := $(BANK_DIR)/routed
 TOP_ROUTED_DIR  := $(TOP_DIR)/routed
 BANK_VIEWS      = $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef \
                   $(foreach corner,slow typical fast,$(BANK_ROUTED_DIR)/abstract/l2pc_bank_$(corner).lib)
-BANK_BACK       = $(BANK_COMMON) mk/flow_back.mk
-TOP_BACK        = $(TOP_COMMON) mk/flow_back.mk
+# A backend stage's stamp holds its inputs, its scripts and the flow's settings (flow/config*.mk), as the front end's
+# do; it does not hold the make rules, so that a change to one rule does not make every stage of both levels again.
+# A rule's settings that change a stage's result, such as the top's routing thread count, live in flow/config*.mk.
+BANK_BACK       = $(BANK_COMMON)
+TOP_BACK        = $(TOP_COMMON)
 TYPICAL_LIBS    = $(call corner_libs,TT)
 
 .PHONY: bank-cts bank-route bank-eco bank-finish bank-views top-cts top-route top-eco top-finish top-views views signoff
@@ -99,10 +102,6 @@ $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef: $(BANK_DIR)/stamps/8_views.md5
 # Top stages, timed with the routed bank's views
 TOP_BACK_ENV = BANK_ABSTRACT_DIR=$(BANK_ROUTED_DIR)/abstract BANK_GDS=$(BANK_DIR)/final.gds
 
-# The top's detailed routing takes most of its build, so its routing and ECO stages run on more threads than the
-# rest. The count is fixed here, whatever THREADS says, since the router's result depends on it.
-TOP_ROUTE_THREADS := 12
-
 $(eval $(call stamp,$(TOP_DIR)/stamps/5_cts.md5,$(TOP_DIR)/4_place.odb $(BANK_VIEWS) $(TOP_SDC) flow/cts.tcl flow/cts_top.tcl flow/legalize.tcl $(TOP_BACK)))
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts.md5
 	@echo "l2pc_top: clock tree"
@@ -119,11 +118,14 @@ $(eval $(call stamp,$(TOP_DIR)/stamps/6_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/stamps/6_eco.md5
 	$(call eco_rounds,l2pc_top,$(TOP_SDC),$(TOP_BACK_ENV),$(TOP_ROUTE_THREADS),eco_top)
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/7_finish.md5,$(TOP_DIR)/6_eco.odb $(BANK_DIR)/final.gds $(TOP_SDC) flow/finish.tcl $(TOP_BACK)))
+# The top's finishing, after a threshold-voltage swap on the last misses (flow/finish_top.tcl, which sources
+# flow/finish.tcl)
+$(eval $(call stamp,$(TOP_DIR)/stamps/7_finish.md5,$(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(BANK_DIR)/final.gds $(TOP_SDC) flow/finish.tcl flow/finish_top.tcl flow/vt_swap.tcl flow/scan_budget.tcl $(TOP_BACK)))
 $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/7_finish.md5
-	@echo "l2pc_top: finishing"
-	@$(call openroad_stage,l2pc_top,finish,$(TOP_SDC),$(TOP_BACK_ENV))
+	@echo "l2pc_top: finishing, after a threshold-voltage swap"
+	@$(call openroad_stage,l2pc_top,finish_top,$(TOP_SDC),$(TOP_BACK_ENV))
 	@cat $(TOP_DIR)/reports/7_final_summary.rpt
+	@grep "^vt swap:" $(TOP_DIR)/logs/finish_top.log
 
 $(eval $(call stamp,$(TOP_DIR)/stamps/8_views.md5,$(TOP_DIR)/final.gds $(TOP_DIR)/final.odb $(BANK_VIEWS) $(TOP_SDC) flow/abstract.tcl flow/libraries.tcl $(TOP_BACK)))
 $(TOP_ROUTED_DIR)/abstract/l2pc_top.lef: $(TOP_DIR)/stamps/8_views.md5
