@@ -6,7 +6,7 @@ CI_SIGNOFF_THREADS = 8
 CI_BANK     = $(CI_FLOW)/l2pc_bank
 CI_TOP      = $(CI_FLOW)/l2pc_top
 CI_STEPS    = top_function bank_function bank_flow check_placed check_placed_faults check_floorplan \
-              check_floorplan_faults bank_early top_flow top_early vt_swap
+              check_floorplan_faults bank_early top_flow top_early vt_swap view_merge
 CI_TOP_CHECKS  = lock,design,bench,coverage,mutants
 CI_BANK_CHECKS = lock,design,bench,coverage
 CI_OPENROAD = LEVEL=l2pc_bank RESULTS=$(CI_BANK) timeout 1800 openroad -threads $(CI_THREADS) -no_init -no_splash -exit
@@ -16,7 +16,7 @@ ci_expect = while read -r expected; do grep -qF -- "$$expected" $(1).log || { ec
   echo "caught: $$expected"; done < $(1).expect
 
 .PHONY: test ci-steps ci-top-function ci-bank-function ci-bank-flow ci-bank-placed ci-bank-placed-faults \
-        ci-bank-floorplan ci-bank-floorplan-faults ci-bank-early ci-top-flow ci-top-early ci-vt-swap
+        ci-bank-floorplan ci-bank-floorplan-faults ci-bank-early ci-top-flow ci-top-early ci-vt-swap ci-view-merge
 
 # Run one step into its log and record its result. A failing step that signoff/pending lists under its own name is
 # open and counts as passed; a listed step that passes fails, so that its row is removed.
@@ -49,7 +49,7 @@ test:
 	test $$failed -eq 0
 
 ci-steps: ci-top-function ci-bank-function ci-bank-placed ci-bank-placed-faults ci-bank-floorplan \
-          ci-bank-floorplan-faults ci-bank-early ci-top-early ci-vt-swap
+          ci-bank-floorplan-faults ci-bank-early ci-top-early ci-vt-swap ci-view-merge
 
 # Lock, design and bench of both levels, mutants at the top
 ci-top-function:
@@ -112,3 +112,12 @@ ci-vt-swap:
 	  ! timeout 600 openroad -no_init -no_splash -exit scripts/vt_swap_damage.tcl > $(CI_DIR)/vt_swap_bad/check.log 2>&1 && \
 	  grep "^VT SWAP CHECK FAIL" $(CI_DIR)/vt_swap_bad/check.log && \
 	  grep "differ in outline or pins" $(CI_DIR)/vt_swap_bad/check.log)
+
+# The merge of the timing views written at several input transitions into tables: a merge of two views passes, and
+# one whose views differ in more than their constraints fails
+ci-view-merge:
+	$(call ci_step,view_merge,timeout 60 tclsh scripts/view_merge_check.tcl && \
+	  mkdir -p $(CI_DIR)/view_merge_bad && \
+	  ! timeout 60 tclsh scripts/view_merge_check.tcl damaged > $(CI_DIR)/view_merge_bad/check.log 2>&1 && \
+	  grep "^VIEW MERGE CHECK FAIL" $(CI_DIR)/view_merge_bad/check.log && \
+	  grep "differs from .* in more than its constraint values" $(CI_DIR)/view_merge_bad/check.log)

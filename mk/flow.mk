@@ -80,7 +80,7 @@ $(BANK_DIR)/4_place.odb: $(BANK_DIR)/stamps/4_place.md5
 	@$(call openroad_stage,l2pc_bank,place,$(BANK_SDC))
 	@cat $(BANK_DIR)/reports/4_place_summary.rpt
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/5_abstract.md5,$(BANK_DIR)/4_place.odb $(BANK_SDC) flow/abstract.tcl flow/libraries.tcl $(BANK_COMMON)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/5_abstract.md5,$(BANK_DIR)/4_place.odb $(BANK_SDC) flow/abstract.tcl flow/view_merge.tcl flow/libraries.tcl $(BANK_COMMON)))
 $(BANK_DIR)/abstract/l2pc_bank.lef: $(BANK_DIR)/stamps/5_abstract.md5
 	@echo "l2pc_bank: abstract at the slow corner"
 	@$(call openroad_stage,l2pc_bank,abstract,$(BANK_SDC),CORNER=slow,_slow)

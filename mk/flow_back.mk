@@ -94,7 +94,7 @@ define routed_views
 @$(call openroad_stage,$(1),abstract,$(3),RESULTS=$(2) ABSTRACT_DB=$(BUILD)/$(1)/final.odb ABSTRACT_SPEF=$(BUILD)/$(1)/final.spef CORNER=fast $(4),_views_fast)
 endef
 
-$(eval $(call stamp,$(BANK_DIR)/stamps/8_views.md5,$(BANK_DIR)/final.gds $(BANK_DIR)/final.odb $(BANK_SDC) flow/abstract.tcl flow/libraries.tcl $(BANK_BACK)))
+$(eval $(call stamp,$(BANK_DIR)/stamps/8_views.md5,$(BANK_DIR)/final.gds $(BANK_DIR)/final.odb $(BANK_SDC) flow/abstract.tcl flow/view_merge.tcl flow/libraries.tcl $(BANK_BACK)))
 $(BANK_ROUTED_DIR)/abstract/l2pc_bank.lef: $(BANK_DIR)/stamps/8_views.md5
 	$(call routed_views,l2pc_bank,$(BANK_ROUTED_DIR),$(BANK_SDC))
 	@ls $(BANK_VIEWS)
@@ -127,7 +127,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/7_finish.md5
 	@cat $(TOP_DIR)/reports/7_final_summary.rpt
 	@grep "^vt swap:" $(TOP_DIR)/logs/finish_top.log
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/8_views.md5,$(TOP_DIR)/final.gds $(TOP_DIR)/final.odb $(BANK_VIEWS) $(TOP_SDC) flow/abstract.tcl flow/libraries.tcl $(TOP_BACK)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/8_views.md5,$(TOP_DIR)/final.gds $(TOP_DIR)/final.odb $(BANK_VIEWS) $(TOP_SDC) flow/abstract.tcl flow/view_merge.tcl flow/libraries.tcl $(TOP_BACK)))
 $(TOP_ROUTED_DIR)/abstract/l2pc_top.lef: $(TOP_DIR)/stamps/8_views.md5
 	$(call routed_views,l2pc_top,$(TOP_ROUTED_DIR),$(TOP_SDC),BANK_ABSTRACT_DIR=$(BANK_ROUTED_DIR)/abstract)
 
