@@ -231,24 +231,12 @@ proc detailed_route {args} {
     puts "eco: detailed routing stopped on a pin without access point; wires of $removed more nets removed, attempt [expr {$attempt + 1}]"
   }
 }
-# Time the scan inputs as sign-off's functional mode does. The SDC gives them a quarter of the period in either
-# sign-off mode, but no outside delay in the flow (they switch only in shift); sign-off's functional mode still times
-# scan_in to each chain's first register, and on the routed top of 5f3581d its worst setup path was scan_in[18]
-# (-164.2 ps at the slow corner), which the flow's timing did not see (+73.6 ps). The ECO adds that delay after the
-# shared script reads the SDC.
-rename read_sdc read_sdc_shared
-proc read_sdc {args} {
-  uplevel 1 [list read_sdc_shared {*}$args]
-  foreach {clock chains} {core_clk {0 18} hclk {19 19}} {
-    set inputs {}
-    for {set chain [lindex $chains 0]} {$chain <= [lindex $chains 1]} {incr chain} {
-      lappend inputs [get_ports "scan_in\[$chain\]"]
-    }
-    set budget [expr {0.25 * [get_property [get_clocks $clock] period]}]
-    set_input_delay {*}[at_mean_arrival $clock] -max $budget $inputs
-    puts [format "eco: %d scan inputs on %s timed with %.1f ps of outside delay" [llength $inputs] $clock $budget]
-  }
-}
+# Time the scan inputs as sign-off's functional mode does (flow/scan_budget.tcl). The SDC gives them a quarter of the
+# period in either sign-off mode, but no outside delay in the flow (they switch only in shift); sign-off's functional
+# mode still times scan_in to each chain's first register, and on the routed top of 5f3581d its worst setup path was
+# scan_in[18] (-164.2 ps at the slow corner), which the flow's timing did not see (+73.6 ps). The ECO adds that delay
+# after the shared script reads the SDC.
+source flow/scan_budget.tcl
 # Repair may leave new buffers over a bank or in a channel's blockage, where no row can take them. Moved to the
 # nearest free edge (flow/legalize.tcl), a repeater meant for the middle of a wire across a bank ended beside its own
 # driver: in make's first round on the routed top of 5f3581d, a BUFx2 (wire20521) drove the whole 168 um crossing over

@@ -1,7 +1,7 @@
 # Time the scan inputs as sign-off's functional mode does, after the shared scripts read the SDC. The SDC gives them
 # a quarter of the period in either sign-off mode, but no outside delay in the flow (they switch only in shift);
-# sign-off's functional mode still times scan_in to each chain's first register. The top's ECO stage
-# (flow/eco_top.tcl) holds the same wrapper in its own text.
+# sign-off's functional mode still times scan_in to each chain's first register. The top's ECO (flow/eco_top.tcl) and
+# finishing (flow/finish_top.tcl) source it.
 rename read_sdc read_sdc_shared
 proc read_sdc {args} {
   uplevel 1 [list read_sdc_shared {*}$args]
