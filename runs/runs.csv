@@ -74,3 +74,10 @@ top_eco_ac36272_round2,l2pc_top,ECO round 2 of ac36272 on round 1's extraction (
 top_finish_61162b5,l2pc_top,make's finishing of 61162b5 on round 2: threshold-voltage swap of 8 cells (setup +7.9 to +23.0 ps; slew slack -16.2 to +4.9 ps; hold +3.8 ps unchanged); fill; extraction; GDS and views,0.0230,0.0,0.0038,,,154495,61162b5
 top_signoff_61162b5_stopped,l2pc_top,whole sign-off run on make's build of 61162b5 stopped after 16 min once slack and electrical had passed every item and failed only on their pending rows,0.0152,,0.0038,,,,61162b5
 top_signoff_61162b5,l2pc_top,whole sign-off run with drc and --record on make's build of 61162b5: SIGNOFF PASS (29 checks passed; frozen antenna rebuilt faults record not applicable); no slew or capacitance miss (worst 315.1 ps); routing clean; 292.60 mW,0.0152,0.0,0.0038,,0,,61162b5
+top_place_view_tables_trial,l2pc_top,placement (trial outside make with the placed bank's table views of bf5c91c in place of the routed ones; worst path inside the request unit),-0.0019,-0.0019,0.0113,,,153516,bf5c91c
+top_cts_view_tables_trial,l2pc_top,clock tree on that trial placement (not a measure: the placed bank's view gives 977.3 ps of clock latency),-0.2040,-83.5917,-0.3486,,,154756,bf5c91c
+bank_rebuild_560b375,l2pc_bank,whole sign-off run SIGNOFF PASS (27 checks) on make's build from an empty build folder (views as tables of the input transition; same synthesis routing and ECO figures as before),0.0106,0.0,0.0094,0,0,,560b375
+top_build_560b375_place,l2pc_top,placement (make's build from an empty build folder with the routed bank's table views; worst path inside the write-back unit),-0.0545,-0.2178,0.0112,,,153495,560b375
+top_build_560b375_cts,l2pc_top,clock tree (29 lookup input flops short of hold at the fast corner),0.0001,0.0,-0.0094,,,154335,560b375
+top_build_560b375_route,l2pc_top,detailed route clean (make's routing stage on 12 threads; 11:08 to 12:25),,,,0,0,,560b375
+top_eco_560b375_round1,l2pc_top,ECO round 1 (169 nets over a bank on M7): flow's extraction setup -9.3 ps and hold -11.6 ps (fast) and slew slack -21.7 ps; not met; round 2 running when recorded,-0.0093,,-0.0116,0,,,560b375

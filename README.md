@@ -55,7 +55,13 @@ swap at finishing) to its GDS and views, and the whole sign-off run on that buil
 PASS l2pc_top` with 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable), its figures
 recorded in `runs/signoff.csv` by that run (`runs/top_edge_columns.rst`; layout in `runs/top_final.png`). What stays
 open is listed below; `signoff/pending` holds only the locked limits' cell counts. The figures of the top here are
-of make's build of 61162b5; the commits after it change records and documentation only.
+of make's build of 61162b5.
+
+Since then the flow has changed (bf5c91c): each level's timing views give setup and hold at each input as tables of
+the input's transition, where they gave one value at an ideal edge, since flat timing on the build of 61162b5 missed
+setup at bank 7 where sign-off on the old views met it (`runs/view_tables.rst`). The top's timing changes with it,
+so **the design at the current commit is not signed off** until make's build of it is. That build started from an
+empty build folder at 03081e2 (the build cache of 61162b5 was gone); its progress is under Open.
 
 Closed:
 
@@ -81,31 +87,41 @@ Closed:
   capacitance limit (worst 315.1 ps against 320), routing clean, drc on its windows, IR drop 1.56% and 1.47% against
   2%, 292.60 mW (`runs/top_edge_columns.rst`).
 - Own checks: scan shift simulation through all 20 chains, four-state reset simulation, the targets script, placement
-  and floorplan checks, flat IR drop (`make ir-flat`), the threshold-voltage swap check; each is shown to fail on a
-  damaged input.
+  and floorplan checks, flat IR drop (`make ir-flat`), the threshold-voltage swap check, the merge of the timing
+  views into tables (CI step `view_merge`); each is shown to fail on a damaged input.
+- Make rules: every stage in one rule (the top's finishing with its threshold-voltage swap is back in
+  `mk/flow_back.mk`, so make no longer warns of an overridden recipe); a backend stage's stamp holds its inputs,
+  scripts and the flow's settings but not the make rules; the bank's placement stamp lists `flow/legalize.tcl`; the
+  scan inputs' budget is one wrapper (`flow/scan_budget.tcl`) that the top's ECO and finishing both source.
 
 Open:
 
 - `make flat-timing` on make's build of 61162b5 (sign-off's extraction of both levels, each bank with its own
   SPEF): FAIL in functional mode at the slow corner, -22.4 ps from `bank_lookup_offset[6]` into
   `u_bank7/lookup_offset_q[6]` (the top's net from `place10724`, a BUFx6f, reads 396.7 ps up to the output of the
-  bank's first buffer), -2.1 ps on the same bit into `u_bank3` and -1.4 ps from `scan_in[0]` into `u_bank0`; the bank's input
-  budget so does not hold at banks 0, 3 and 7 when timed flat, though sign-off, which times the bank by its Liberty
-  view, meets it. Functional fast passed (+157.3 ps setup, +3.8 ps hold); shift slow and fast passed (hold +30.4 and +10.1 ps). On the
-  same build `make targets`, `make ir-flat` (2.41% VDD, 2.38% VSS against 3%), `make scan-sim` (all 20 chains, 4,944
-  cycles at the top) and `make xprop` passed.
-- `make signoff` has not run end to end from a clean checkout: each level was built by make stage by stage in one
-  build cache across sessions (the top's routing stage of 5f3581d, its ECO of ac36272, its finishing of 61162b5).
-- The top's finishing rule lives in `mk/flow_top_finish.mk` and overrides the one in `mk/flow_back.mk`, so make
-  warns on every run: every backend stage's stamp holds the text of `mk/flow_back.mk`, and changing the rule there
-  would have made every stage of both levels again. The next full rebuild should move the rule back and narrow the
-  stamps. In the build cache that the figures come from, two of the bank's stamps (clock tree and routing) were
-  written again by hand after a stopped run had rewritten them (`runs/top_edge_columns.rst`).
-- Thin margins at the top: the worst slew is 315.1 ps against 320 (`place11495/Y`, a spine buffer that drives
-  several banks), hold +3.8 ps at the fast corner, core_clk port skew 40.5 ps against 50.
+  bank's first buffer), -2.1 ps on the same bit into `u_bank3` and -1.4 ps from `scan_in[0]` into `u_bank0`; the
+  bank's input budget so did not hold at banks 0, 3 and 7 when timed flat, though sign-off, which times the bank by
+  its Liberty view, met it. Functional fast passed (+157.3 ps setup, +3.8 ps hold); shift slow and fast passed (hold
+  +30.4 and +10.1 ps). On the same build `make targets`, `make ir-flat` (2.41% VDD, 2.38% VSS against 3%), `make
+  scan-sim` (all 20 chains, 4,944 cycles at the top) and `make xprop` passed. Cause and change: the views' scalar
+  constraints at an ideal edge; they are tables of the input transition since bf5c91c (on the placed bank, setup at
+  320 ps lies 31.0 to 48.3 ps above that at 5 ps at the slow corner). Flat timing is to run again on the rebuild.
+- The rebuild of HEAD's flow from an empty build folder (`make`, stage by stage, in this machine's build cache):
+  the bank from synthesis to its routed views (07:45 to 10:40 on 8 threads) with the same synthesis (24,877
+  cells), routing (no marker), ECO (+20.6 ps setup, +9.4 ps hold in the flow's extraction) and sign-off figures as
+  before, and the whole bank sign-off run on it (`signoff run signoff/l2pc_bank.toml --record`, 560b375) ended in
+  SIGNOFF PASS l2pc_bank with 27 checks, `runs/signoff.csv` unchanged by its record. The top: placement -54.5 ps
+  (inside the write-back unit), clock tree +0.1 ps setup and -9.4 ps hold (29 lookup input flops, as before the
+  change: -10.1 ps at 33), routing clean, ECO round 1 setup -9.3 ps, hold -11.6 ps at the fast corner, slew slack
+  -21.7 ps (ac36272's round 1: -21.9 ps, +4.1 ps, -21.6 ps); round 2 was running when these figures were written.
+  Finishing, views, the whole top sign-off run and the own checks (flat timing above all) are still to run on it
+  (`runs/view_tables.rst`).
+- `make signoff` has not run end to end in one go from a clean checkout; the rebuild above is make's build of every
+  stage from an empty folder, but run as `make bank-views`, `make top-views` and so on across sessions.
+- Thin margins at the top of 61162b5's build: the worst slew is 315.1 ps against 320 (`place11495/Y`, a spine
+  buffer that drives several banks), hold +3.8 ps at the fast corner, core_clk port skew 40.5 ps against 50.
 - The flow's SDC gives the scan inputs and outputs no outside delay outside sign-off; the top's ECO and finishing
-  add the scan inputs' budget by a wrapper that is held twice (`flow/eco_top.tcl`, `flow/scan_budget.tcl`). The
-  bank's placement stamp does not list `flow/legalize.tcl`, which the bank's placement sources too.
+  add the scan inputs' budget with `flow/scan_budget.tcl`.
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
 - The locked limits give `cells = 44000` for the bank and `34000` for the top, twice the planned sizes of the
   specification (22,000 and 17,000), so the size check allows twice what the plan does; this is listed in
@@ -115,7 +131,7 @@ Open:
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks (`.ci/run` calls it): lock, design, bench, coverage and mutants at the top, bench and coverage of the bank, the bank's flow through placement with its own checks, early sign-off of both levels, and the check of the top's threshold-voltage swap (`scripts/vt_swap_check.tcl`, with its damaged case) |
+| `make test` | the CI checks (`.ci/run` calls it): lock, design, bench, coverage and mutants at the top, bench and coverage of the bank, the bank's flow through placement with its own checks, early sign-off of both levels, the check of the top's threshold-voltage swap (`scripts/vt_swap_check.tcl`, with its damaged case) and of the views' merge (`scripts/view_merge_check.tcl`, with its damaged case) |
 | `make bank`, `make top` | one level through its stages, each saved as a database in `build/LEVEL/` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on both levels and the project's own checks |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/` |
@@ -132,7 +148,7 @@ model` needs Debian's `rumur`. `build/` is local: link it to a cache folder if y
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/`, `mk/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `signoff/` | sign-off configurations, locked limits, open items (`pending`) |
-| `scripts/` | the project's own checks: scan shift, four-state reset, flat timing, targets, placement and floorplan checks, threshold-voltage swap |
+| `scripts/` | the project's own checks: scan shift, four-state reset, flat timing, targets, placement and floorplan checks, threshold-voltage swap, views' merge |
 | `model/` | Murphi models |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | run table (`runs.csv`), run records and layout pictures |
