@@ -115,6 +115,52 @@ proc slow_clock_nets {limit} {
   }
   return $found
 }
+# Find the signal nets that extraction puts over the slew limit at a cell pin and whose driver is weaker than the
+# slew buffer. Their global routes read low, so repair_design, which estimates from them, leaves such a net as it is
+# (make's build of the bank at b50b146: a scan flop's QN on a long two-load net read 404 ps against 320 after its
+# round). A buffer beside a stronger driver only weakens the net (the scan-enable trees, whose drivers are BUFx12f
+# and larger, went from 329 to 439 ps when every net over the limit was so buffered): those stay with repair_design.
+set slew_buffer BUFx4_ASAP7_75t_L
+proc drive_strength {master} {
+  if {![regexp {x(\d*)(?:p(\d+))?f?_ASAP7} $master -> whole fraction] || "$whole$fraction" eq ""} {
+    error "eco: no drive strength in the cell name $master"
+  }
+  return [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0.0 : "0.$fraction")}]
+}
+proc weak_slow_nets {buffer} {
+  set limit [sta::max_slew_check_limit]
+  set buffer_strength [drive_strength $buffer]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set drivers {}
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend loads $pin
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $limit || [llength $drivers] != 1} {
+      continue
+    }
+    set master [[[lindex $drivers 0] getInst] getMaster]
+    if {[$master isBlock] || [drive_strength [$master getName]] >= $buffer_strength} {
+      continue
+    }
+    lappend found [list $net [lindex $drivers 0] $loads $worst]
+  }
+  return $found
+}
+set weak_nets [weak_slow_nets $slew_buffer]
+puts "eco: [llength $weak_nets] signal nets over the slew limit on a driver weaker than $slew_buffer"
+
 set clock_slew_limit 52.0
 set slow_clocks [slow_clock_nets $clock_slew_limit]
 puts "eco: [llength $slow_clocks] clock nets over $clock_slew_limit ps at their register clock pins"
@@ -157,6 +203,18 @@ if {$worst < 0} {
         -location [list $x $y] -buffer_name clock_split -net_name clock_split_net
     }
     puts [format "eco: split clock net %s (%d sinks, %.1f ps)" [$net getName] [llength $sinks] $slew]
+  }
+
+  # Drive each such net from a new buffer beside its weak driver
+  foreach entry $weak_nets {
+    lassign $entry net driver loads slew
+    set box [[$driver getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $slew_buffer -net [$net getName] -load_pins $loads -location [list $x $y] \
+      -buffer_name slew_split -net_name slew_split_net
+    puts [format "eco: buffered net %s beside its driver %s (%s, %d loads, %.1f ps)" [$net getName] \
+      [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [llength $loads] $slew]
   }
 
   # The new wires are estimated from global routes, which read low against extraction, hence the margins
