@@ -5,7 +5,8 @@ CHECK_MODELS  = $(CHECKS_DIR)/models/asap7_cells.v
 CHECK_OPENROAD = openroad -threads 1 -no_init -no_splash -exit
 OWN_CHECKS    = scan-sim xprop flat-timing targets ir-flat
 
-.PHONY: own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad flat-timing flat-timing-bad targets targets-bad \
+.PHONY: own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad flat-timing flat-timing-bad flat-timing-derate-bad \
+        targets targets-bad \
         check-models
 
 own-checks: $(OWN_CHECKS)
@@ -99,13 +100,14 @@ FLAT_MODES   = func shift
 FLAT_CORNERS = SS FF
 FLAT_SPEF    = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 
-# Run every mode and corner in its own session: log folder, SDC; the shell's state, top and bank name the netlists
+# Run every mode and corner in its own session: log folder, top SDC, bank SDC (BANK_SDC if empty); the shell's state,
+# top and bank name the netlists
 define flat_run
 failed=""; mkdir -p $(1); \
 for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
   case $$corner in SS) libs="$(SLOW_LIBS) $(MACRO_LIBS)";; *) libs="$(FAST_LIBS) $(MACRO_LIBS)";; esac; \
   SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_STATE=$$state FLAT_TOP_NETLIST=$$top FLAT_BANK_NETLIST=$$bank \
-  FLAT_TOP_SDC=$(2) FLAT_BANK_SDC=$(BANK_SDC) FLAT_TOP_SPEF=$(call FLAT_SPEF,l2pc_top,$$corner) FLAT_BANK_SPEF=$(call FLAT_SPEF,l2pc_bank,$$corner) \
+  FLAT_TOP_SDC=$(2) FLAT_BANK_SDC=$(or $(3),$(BANK_SDC)) FLAT_TOP_SPEF=$(call FLAT_SPEF,l2pc_top,$$corner) FLAT_BANK_SPEF=$(call FLAT_SPEF,l2pc_bank,$$corner) \
   FLAT_LIBS="$$libs" timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(1)/$$mode.$$corner.log 2>&1; \
   grep -E "^(flat:|FLAT|bank |u_bank|Error)" $(1)/$$mode.$$corner.log; \
   grep -q "^FLAT PASS" $(1)/$$mode.$$corner.log || failed="$$failed $$mode/$$corner"; \
@@ -137,7 +139,7 @@ flat-timing:
 FLAT_BAD_DIR = $(CHECKS_DIR)/flat_bad
 flat-timing-bad: FLAT_MODES = func
 flat-timing-bad: FLAT_CORNERS = SS
-flat-timing-bad:
+flat-timing-bad: flat-timing-derate-bad
 	@mkdir -p $(FLAT_BAD_DIR)
 	@sed 's/10000.0 : 1000.0/10000.0 : 300.0/' $(TOP_SDC) > $(FLAT_BAD_DIR)/l2pc_top.sdc
 	@if cmp -s $(TOP_SDC) $(FLAT_BAD_DIR)/l2pc_top.sdc; then echo "flat-timing-bad: FAIL: the core period was not found"; exit 1; fi
@@ -150,6 +152,21 @@ flat-timing-bad:
 	@grep -q "^flat: clock slew .*, [1-9][0-9]* over$$" $(FLAT_BAD_DIR)/func.SS.log || \
 	  { echo "flat-timing-bad: FAIL: no clock slew over the limit reported"; exit 1; }
 	@echo "flat-timing-bad: PASS"
+
+# Expect a refusal, with a copy of the bank SDC that lacks the SRAM derate
+FLAT_DERATE_BAD_DIR = $(CHECKS_DIR)/flat_derate_bad
+flat-timing-derate-bad: FLAT_MODES = func
+flat-timing-derate-bad: FLAT_CORNERS = SS
+flat-timing-derate-bad:
+	@mkdir -p $(FLAT_DERATE_BAD_DIR)
+	@sed '/^set_timing_derate .*sram_cells/d' $(BANK_SDC) > $(FLAT_DERATE_BAD_DIR)/l2pc_bank.sdc
+	@if cmp -s $(BANK_SDC) $(FLAT_DERATE_BAD_DIR)/l2pc_bank.sdc; then echo "flat-timing-derate-bad: FAIL: no SRAM derate found"; exit 1; fi
+	@echo "flat-timing-derate-bad: SRAM derate removed from a copy of $(BANK_SDC)"
+	@if ( $(flat_inputs); $(call flat_run,$(FLAT_DERATE_BAD_DIR),$(TOP_SDC),$(FLAT_DERATE_BAD_DIR)/l2pc_bank.sdc) ); then \
+	  echo "flat-timing-derate-bad: FAIL: the bank SDC without the SRAM derate passed"; exit 1; fi
+	@grep -q "flat: expected an early and a late SRAM derate" $(FLAT_DERATE_BAD_DIR)/func.SS.log || \
+	  { echo "flat-timing-derate-bad: FAIL: no refusal of the missing SRAM derate"; exit 1; }
+	@echo "flat-timing-derate-bad: PASS"
 
 # Targets that sign-off does not measure, one line each
 TARGETS_DIR  = $(CHECKS_DIR)/targets
