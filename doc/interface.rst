@@ -754,7 +754,8 @@ driven by one. In the timing rules below, cycle ``t`` is the rising edge at whic
      - in
      - 1, 3, 512
      - one group of eight extents of the oldest answered fill that has not ended its groups, extent ``j`` in bits
-       [64j+63:64j]; it may follow the previous fill's last group at once
+       [64j+63:64j]. A group that is not its fill's last may follow the previous fill's last group at once; a fill's
+       last group comes no earlier than the cycle in which the previous fill's ``group_done`` is 1
    * - ``group_last``, ``group_count``
      - in
      - 1, 7
