@@ -1,9 +1,11 @@
 Repairs of the RTL, and make's build of them from an empty build folder
 ========================================================================
 
-Inputs. Make's build of 9406f20 (RTL of b50b146, the bank's core at the frozen 108.000 x 166.320 um) from an empty
-build folder on this machine, bank on 8 threads; OpenROAD 26Q2, sign-off 1.6d. The bench, coverage and mutation
-figures come from `signoff run signoff/l2pc_top.toml --only bench,coverage,mutants` at the commits named.
+Inputs. Make's builds of 9406f20 and of 9fc6b0b (both with the RTL of b50b146 and the bank's core at the frozen
+108.000 x 166.320 um), each from an empty build folder, the bank on 8 threads and the top's routing and ECO on 12;
+OpenROAD 26Q2, sign-off 1.6d. The build of 9fc6b0b ran on a new machine and differs from the first only in the ECO
+script (49d4404). The bench, coverage and mutation figures come from `signoff run signoff/l2pc_top.toml --only
+bench,coverage,mutants` at the commits named.
 
 Causes and repairs
 ------------------
@@ -41,8 +43,11 @@ mutation check catching 30 of 30 mutants and 20 of 20 of the control set. On 940
 af5f860, it had caught 27 of 30 and 17 of 20; those cases catch all six survivors. Each new case for a repaired fault failed on
 the RTL before its repair (bench runs collisions, fill_limits, reset_fabric, reset_both and reset_core on 7759374).
 
-Bank layout (make's build of 9406f20)
--------------------------------------
+Bank layout
+-----------
+
+Make's builds of 9406f20 and 9fc6b0b gave the same figures from synthesis to the routed database, and the ECO rounds
+of 9fc6b0b (the first ECO round of 9406f20 is described further down).
 
 =================== ============================================================================
 stage               result
@@ -53,10 +58,43 @@ placement           setup +109.3 ps, hold -10.2 ps (before the clock tree), 53% 
 clock tree          slow: setup +19.0 ps, hold +17.7 ps; fast: setup +199.1 ps, hold +9.8 ps
 global route        no overflow at a track reserve of 0.2; slow setup -29.0 ps after repair
 detailed route      no marker; 15,577, 3,387, 2,861, 211, 74, 72, 48, 45, 45 and 0 markers after
-                    its ten passes (about two hours)
+                    its ten passes (about two hours in 9406f20's build, 48 minutes in 9fc6b0b's)
 after routing       flow's extraction: slow setup -37.6 ps, hold +14.6 ps (slow), +5.3 ps (fast);
                     slew slack -72.3 ps
+ECO round 1         86 cells new or resized, five clock leaves of ``u_update.shift_clk`` split,
+                    one net buffered beside its driver; slow setup +23.0 ps, hold +11.1 ps; fast
+                    hold -1.1 ps; slew slack +21.5 ps (not met)
+ECO round 2         21 cells new or resized (hold buffers and three slew repairs); detailed route
+                    clean; slow setup +22.7 ps, hold +15.8 ps; fast setup +159.4 ps, hold +9.9 ps;
+                    slew slack +5.1 ps, capacitance slack 8.49 fF (met)
+finishing           10,124 um2 of cells, 56% utilization, no failing endpoint; GDS and views
 =================== ============================================================================
+
+The ECO of 49d4404 buffers a signal net over the slew limit in the extracted database only when its driver is weaker
+than a BUFx4. On the routed database it picked one net, the one that ``repair_design`` (estimating from global
+routes) had left over the limit::
+
+   eco: buffered net _04321_ beside its driver status_victim_ready$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L, 2 loads, 392.3 ps)
+
+The scan-enable trees, driven by BUFx12f and larger, stay with ``repair_design``. Make's build of 9fc6b0b took 1 h
+57 min from synthesis to the bank's routed views on 8 threads.
+
+Whole sign-off run on make's build of 9fc6b0b (``signoff run signoff/l2pc_bank.toml -j 3 --record``, 35 minutes):
+SIGNOFF FAIL, 26 checks passed and one failed::
+
+   PASS  slack        48 of 48 items passed, 966 s
+   PASS  drc          3 of 3 items passed, 1826 s
+   FAIL  mutants      1 of 2 items passed, 2088 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL l2pc_bank (not signed off): 26 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup slack is +16.9 ps at the slow corner and hold +9.9 ps at the fast one, with 35.9 mW. The mutants drawn in the
+bank's repaired RTL had not run before: six of the "all" draw survive (the second stage of the bank's reset
+synchronizer, slot 3's eviction, two in the write-back unit, the update unit's response status reset and
+``update_taken_q``), and two of the control draw, which passes at 18 of 20.
+
+First ECO round of 9406f20
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first ECO round (86 cells new or resized, five clock leaves split, about 55 minutes with its routing) gave, in
 the flow's extraction, slow setup +20.8 ps and hold +10.6 ps, fast hold -1.2 ps, and slew slack -84.1 ps. Its
@@ -78,13 +116,11 @@ on 134 pins::
    u_arbiter.update_write_data[108]$_DFFE_PP_/SE  320.0  438.8 -118.8 (VIOLATED)
    u_arbiter.update_write_data[107]$_DFFE_PP_/SE  320.0  438.2 -118.2 (VIOLATED)
 
-The change was reverted (a5fcade) and the build stopped. The repair of the one net (a stronger driver or a buffer
-for a weak driver only) and of the fast hold is still to be made, and the ECO rounds to run again from the routed
-database. The second round of the first try was stopped before its result.
+The change was reverted (a5fcade) and the build stopped before its second round ended. The ECO of 49d4404, which
+buffers only nets whose driver is weaker than a BUFx4, is the repair that make's build of 9fc6b0b ran.
 
-Routing took about twice as long as the frozen bank's (13,166 and 2,914 markers after its first two passes, none
-after nine, in 42 minutes) but ended clean. The ECO, finishing, views and the bank's whole sign-off run are still to
-run; the top's synthesis gave 25,555 cells, and its layout waits for the bank's routed views.
+Routing in the build of 9406f20 took about twice as long as the frozen bank's (13,166 and 2,914 markers after its
+first two passes, none after nine, in 42 minutes) but ended clean.
 
 Not run or not checked
 ----------------------

@@ -86,3 +86,11 @@ bank_repairs_9406f20_cts,l2pc_bank,clock tree (hold +9.8 ps at the fast corner),
 bank_repairs_9406f20_route,l2pc_bank,detailed route clean after ten passes (15577 markers after the first); flow's extraction after routing,-0.0376,,0.0053,0,0,,9406f20
 bank_repairs_9406f20_eco_round1,l2pc_bank,ECO round 1 (86 cells; five clock leaves split): met setup but fast hold -1.2 ps and one net at 404.1 ps against the 320 ps slew limit (status_victim_ready's flop); rounds restarted with b8fb391,0.0208,,-0.0012,0,,,9406f20
 bank_repairs_eco_buffer_trial,l2pc_bank,ECO round 1 with b8fb391 (nine nets over the slew limit buffered beside their drivers; scan-enable nets weakened): slew slack -118.8 ps on 134 pins; change reverted at a5fcade,0.0229,,-0.0015,0,,,b8fb391
+bank_build_9fc6b0b_route,l2pc_bank,detailed route clean after ten passes (make's build from an empty build folder on a new machine; the same markers and figures as 9406f20's build; 48 minutes on 8 threads); flow's extraction after routing,-0.0376,,0.0053,0,0,,9fc6b0b
+bank_build_9fc6b0b_eco_round1,l2pc_bank,ECO round 1 of 49d4404 (86 cells; five clock leaves split; status_victim_ready's net buffered beside its SDFHx1 driver): slow setup +23.0 ps; fast hold -1.1 ps; slew slack +21.5 ps; not met,0.0230,,-0.0011,0,0,,9fc6b0b
+bank_build_9fc6b0b_eco_round2,l2pc_bank,ECO round 2 (21 cells): met; slow setup +22.7 ps and hold +15.8 ps; fast hold +9.9 ps; slew slack +5.1 ps; capacitance slack 8.49 fF,0.0227,,0.0099,0,0,,9fc6b0b
+bank_build_9fc6b0b_finish,l2pc_bank,finishing and routed views (no failing endpoint; 56% utilization),0.0227,0.0,0.0099,,,10124,9fc6b0b
+bank_signoff_9fc6b0b,l2pc_bank,whole sign-off run with --record on make's build of 9fc6b0b: SIGNOFF FAIL (26 checks passed; mutants failed at 24 of 30 caught against 26; control 18 of 20 passed); setup +16.9 ps slow and hold +9.9 ps fast; 35.91 mW,0.0169,0.0,0.0099,,0,,9fc6b0b
+top_build_9fc6b0b_place,l2pc_top,placement (make's build with the routed bank views of 9fc6b0b; worst path abort_record to update_req_ready inside the top),-0.0508,-0.5572,0.0115,,,153526,9fc6b0b
+top_build_9fc6b0b_cts,l2pc_top,clock tree (one setup endpoint at the slow corner; 33 hold endpoints short at the fast corner),-0.0082,-0.0082,-0.0084,,,154361,9fc6b0b
+top_build_9fc6b0b_route,l2pc_top,detailed route clean (12 threads; 14474 markers after the first pass; 56 minutes); flow's extraction after routing: slow setup -132.1 ps; slew slack -286.3 ps,-0.1321,,0.0061,0,0,,9fc6b0b
