@@ -795,6 +795,20 @@ module l2pc_tb;
     end
     why = "";
 
+    // A lookup that did not wait at dispatch and was accepted before the edge that starts driving the answer of an
+    // update of its segment gets RETRY, whatever that update's outcome
+    if (item.status != LOOKUP_RETRY && item.answered - item.entry.accept == LOOKUP_LATENCY) begin
+      for (int i = 0; i < item.entry.window_count; i++) begin
+        int serial = item.entry.window_serial[i];
+        if (!update_outcome.exists(serial)) return 2;
+        if (update_outcome[serial] != UPDATE_RETRY && item.entry.accept < update_answer_cycle[serial] - 1) begin
+          why = $sformatf("answered %0s at cycle %0d, but an update of its segment was answered only at cycle %0d",
+                          item.status == LOOKUP_HIT ? "HIT" : "MISS", item.answered, update_answer_cycle[serial]);
+          return 0;
+        end
+      end
+    end
+
     // An answer with the outcome of an update to the page never leaves ahead of that update's own answer
     if (item.status != LOOKUP_RETRY && item.entry.own_serial >= 0) begin
       int own = item.entry.own_serial;
