@@ -1,0 +1,88 @@
+Bank mutation run
+=================
+
+The bank's mutants are placed in ``dut.u_bank0`` and judged by the top's testbench, so a mutant is caught only when
+bank 0 shows the change at one of the top's ports. The figures come from
+``signoff run signoff/l2pc_bank.toml --only bench,mutants`` (sign-off 1.6d, default draw) on the RTL of df6fcd1.
+
+Cause and fix
+-------------
+
+On df6fcd1 the check caught 24 of the 30 mutants of the whole draw, where it needs 26, and 18 of the 20 of the control
+draw. The bench accepted a lookup of a segment with an unanswered update U as long as its answer did not leave ahead of
+U's own answer. The interface is stricter: a lookup accepted before the edge that starts driving U's response, and
+that did not wait at dispatch, is answered RETRY. The bench now checks that rule, which catches mutant 30
+(``update_taken_q`` stuck at 1). With it, the bank frees an answered queue entry before the top has driven its answer,
+and a lookup accepted in between gets the new outcome:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 1220: lookup 41680064 accepted at 1209 during an update of its segment: answered MISS at
+   cycle 1220, but an update of its segment was answered only at cycle 1219
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all (26 of 30 needed)
+     - control (14 of 20 needed)
+     - verdict
+   * - df6fcd1
+     - 24 of 30
+     - 18 of 20
+     - FAIL
+   * - 0a69cdd
+     - 25 of 30
+     - 18 of 20
+     - FAIL
+
+With the new check, ``signoff run signoff/l2pc_bank.toml --only bench,coverage,mutants`` passes bench and coverage
+and fails only the whole draw at 25 of 30 (83.3 %, at least 85 % needed). At the top, the same options pass all three
+checks, with 30 of 30 and 20 of 20 mutants caught. The twelve bench runs take about 13 s together.
+
+Survivors that the top's ports cannot show
+------------------------------------------
+
+The remaining survivors change bank 0 only in states that the top never produces, or at bank outputs that the top
+ignores. No input sequence at the top's ports can tell them from the RTL, so a better test cannot catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 9 (all)
+     - bank reset synchronizer's second stage loses its asynchronous clear
+     - bank 0 enters reset one edge after the top's logic. In that cycle the top's flops are already in reset and
+       ignore the bank's outputs, and everything the bank does then is cleared one edge later, before the minimum
+       reset length has passed.
+   * - 11 (all)
+     - slot 3 never enters EVICTING after an OVERFLOW
+     - a slot is evicting only while its overflowing update is still in the bank's queue, and a lookup of that
+       segment is already answered RETRY for the queued update. The slot stays locked, so it is neither a victim nor
+       picked for a write-back either way.
+   * - 14 (all)
+     - ``writeback_first`` is set whenever the beat counter is 0, also without a beat
+     - the top's write-back chain takes ``writeback_first`` from a bank only with that bank's ``writeback_valid``, and
+       with a beat the two versions agree
+   * - 19 (all)
+     - ``update_rsp_status`` loses its reset
+     - it differs only in reset, with ``update_rsp_valid`` at 0, and the top's response capture takes the status
+       only with the valid bit
+   * - 20 (all)
+     - ``finish_valid`` also in state LOAD
+     - ``writeback_done`` for bank 0 follows only that bank's last beat, and the bank waits in WAIT_DONE for it, so
+       it never comes in LOAD
+   * - 105 (control)
+     - neighbour registers also load on the update's group reads
+     - the neighbour extents are used only up to the rewrite plan, before the group reads, and the next update's
+       search loads them again
+   * - 109 (control)
+     - the held slot is loaded in every cycle
+     - while an update is in progress its slot is locked and matches the same tag, so the loaded value does not
+       change, and outside an update the held slot is not used
+
+Since five survivors of the whole draw cannot be caught, the bank's mutation check stays at 25 of 30 with the
+default draw. Meeting the bar needs a change outside the testbench (RTL without the masked logic, or a bench at the
+bank's own ports), which was not made here.
