@@ -44,7 +44,8 @@ Survivors that the top's ports cannot show
 ------------------------------------------
 
 The remaining survivors change bank 0 only in states that the top never produces, or at bank outputs that the top
-ignores. No input sequence at the top's ports can tell them from the RTL, so a better test cannot catch them.
+ignores. The reasons below come from reading the RTL; no probe or proof has confirmed that no input sequence at the
+top's ports shows them.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +84,7 @@ ignores. No input sequence at the top's ports can tell them from the RTL, so a b
      - while an update is in progress its slot is locked and matches the same tag, so the loaded value does not
        change, and outside an update the held slot is not used
 
-Since five survivors of the whole draw cannot be caught, the bank's mutation check stays at 25 of 30 with the
-default draw. Meeting the bar needs a change outside the testbench (RTL without the masked logic, or a bench at the
-bank's own ports), which was not made here.
+The bank's mutation check stays at 25 of 30 with the default draw, one short of its bar, so the bank's sign-off
+fails on it. Mutants 14 and 19 change bank outputs while their valid bit is 0, and 9 changes the cycle in which the
+bank enters reset, so a bench at the bank's own ports could see them only with a rule on those outputs that the
+interface does not state. The project has no such bench; this miss is open.
