@@ -122,9 +122,38 @@ buffers only nets whose driver is weaker than a BUFx4, is the repair that make's
 Routing in the build of 9406f20 took about twice as long as the frozen bank's (13,166 and 2,914 markers after its
 first two passes, none after nine, in 42 minutes) but ended clean.
 
+Top layout (make's build of 9fc6b0b)
+------------------------------------
+
+=================== ============================================================================
+stage               result
+=================== ============================================================================
+synthesis           25,555 cells, 7,533 flops, SLVT 8.0%
+placement           setup -50.8 ps (``abort_record`` to ``update_req_ready``, inside the top), 80%
+clock tree          slow setup -8.2 ps (one endpoint); fast hold -8.4 ps (33 endpoints)
+detailed route      no marker after five passes (14,474 after the first), 56 minutes on 12 threads;
+                    flow's extraction: slow setup -132.1 ps, fast hold +6.1 ps, slew slack -286.3 ps
+ECO round 1         1,342 cells new or resized; every signal wire removed and routed again (15,455
+                    markers after the first pass, none after seven); slow setup -59.4 ps, fast hold
+                    -2.2 ps, slew slack -39.1 ps (not met)
+=================== ============================================================================
+
+The ECO of 49d4404 found 911 signal nets over the slew limit on a driver weaker than a BUFx4 in the routed top, most
+of them spine buffers (BUFx2 and BUFx3 with three or four loads, 320 to 650 ps in extraction), and placed a BUFx4
+beside each of them::
+
+   eco: buffered net net11045 beside its driver place11046 (BUFx2_ASAP7_75t_L, 4 loads, 554.8 ps)
+   eco: repair_design left 109 new buffers over banks or blockages, removed; 53 buffer drivers sized up
+
+The second round was running when this record was written; its paths have not been read.
+
 Not run or not checked
 ----------------------
 
-The layout of the top, both whole sign-off runs, flat timing, scan simulation, four-state reset simulation, targets
-and flat IR drop on this build. The flat timing script's refusal of a bank SDC without the SRAM derate has not yet
-been seen to fail, since it needs a routed build.
+The top's ECO rounds after the first, finishing and views on make's build of 9fc6b0b, its whole sign-off run, and flat timing, scan
+simulation, four-state reset simulation, targets and flat IR drop on that build. The bank's whole sign-off run was
+not repeated with the bench check of 0a69cdd; with it, ``--only bench,coverage,mutants`` passes bench and coverage
+and catches 25 of 30 mutants of the whole draw (``runs/bank_mutants.rst``), still one short of the bar. A whole run
+without ``--record`` at f321b52 (that bench) failed on mutants (25 of 30) and on record, since ``runs/signoff.csv``
+still holds the figures of the signed-off build of 61162b5 (synthesis 24,877 cells against 25,822 now); its other 26
+checks passed.

@@ -94,3 +94,5 @@ bank_signoff_9fc6b0b,l2pc_bank,whole sign-off run with --record on make's build 
 top_build_9fc6b0b_place,l2pc_top,placement (make's build with the routed bank views of 9fc6b0b; worst path abort_record to update_req_ready inside the top),-0.0508,-0.5572,0.0115,,,153526,9fc6b0b
 top_build_9fc6b0b_cts,l2pc_top,clock tree (one setup endpoint at the slow corner; 33 hold endpoints short at the fast corner),-0.0082,-0.0082,-0.0084,,,154361,9fc6b0b
 top_build_9fc6b0b_route,l2pc_top,detailed route clean (12 threads; 14474 markers after the first pass; 56 minutes); flow's extraction after routing: slow setup -132.1 ps; slew slack -286.3 ps,-0.1321,,0.0061,0,0,,9fc6b0b
+top_eco_9fc6b0b_round1,l2pc_top,ECO round 1 of 49d4404 (1342 cells; 911 nets over the slew limit buffered beside weak drivers; every signal wire routed again; detailed route clean after seven passes): slow setup -59.4 ps; fast hold -2.2 ps; slew slack -39.1 ps; not met,-0.0594,,-0.0022,0,0,,9fc6b0b
+bank_signoff_f321b52,l2pc_bank,whole sign-off run without --record on make's build of 9fc6b0b with the bench of f321b52: SIGNOFF FAIL (26 checks passed; mutants 25 of 30 against 26; record failed on runs/signoff.csv holding 61162b5's figures),0.0169,0.0,0.0099,,0,,f321b52

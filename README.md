@@ -7,7 +7,7 @@ cycles, an update port changes single pages, and dirty segments leave on a 128-b
 sit on an AHB-Lite slave. The block is built in ASAP7 at 1.0 GHz as the top level `l2pc_top` with eight placed copies
 of the hardened partition `l2pc_bank`, 48 SRAM macros in all.
 
-![routed bank partition, 110 x 168 um, RTL before the repairs of b50b146](runs/bank_final.png)
+![routed bank partition, 110 x 168 um, make's build of 9fc6b0b with the repaired RTL](runs/bank_final.png)
 
 ![routed top, 478 x 404 um, eight banks, make's build of 61162b5, before the repairs](runs/top_final.png)
 
@@ -18,14 +18,15 @@ its reason). The changes of b50b146, 9218b5b and 14fd929 repair faults that benc
 MISS before its page's update answer had left the update port, a back-to-back fill of one bank that took more than
 128 cycles, AHB transfers taken after `hresetn` fell, core register read data reloaded in a core reset, and the banks'
 reset input falling into a plain flop. The bank grows with them (25,822 cells in synthesis) while its outline stays
-frozen. **The layout figures in the table are of make's build of 61162b5**, the last design that was signed off, unless
-a row names another build; the build of the repaired RTL is under way (see Status). Runs are recorded in `runs/`
+frozen. **The top's layout figures in the table are of make's build of 61162b5**, the last design that was signed off,
+and the bank's of make's build of 9fc6b0b, whose RTL is that of HEAD, unless a row names another build; the top's
+build of the repaired RTL is under way (see Status). Runs are recorded in `runs/`
 (`runs.csv` and a record for each run that decided something).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +10.6 ps in sign-off (+20.6 ps in the flow's extraction) | `bank_fourth_clock_eco` (51ac956), whole sign-off run on it |
-| hold, fast corner (bank) | >= 0 | +9.4 ps in sign-off | `bank_fourth_clock_eco` (51ac956) |
+| core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +16.9 ps in sign-off (+22.7 ps in the flow's extraction); +10.6 ps on the bank of 61162b5's build | whole sign-off run on make's build of 9fc6b0b (`bank_signoff_9fc6b0b`), `bank_fourth_clock_eco` |
+| hold, fast corner (bank) | >= 0 | +9.9 ps in sign-off (+9.4 ps on the bank of 61162b5's build) | `bank_signoff_9fc6b0b`, `bank_fourth_clock_eco` |
 | core clock, setup (top) | 1.0 GHz, WNS >= 0 | +15.2 ps at the slow corner (+119.3 typical, +169.1 fast) in the whole sign-off run on make's build of 61162b5 (two ECO rounds of ac36272, threshold-voltage swap at finishing); +23.0 ps in the flow's extraction; -17.4 ps on make's build of 021184b, -247.4 ps on that of 224c87d | `top_signoff_61162b5`, `top_signoff_021184b`, `top_signoff_224c87d` |
 | hold, fast corner (top) | >= 0 | +3.8 ps in the whole sign-off run on make's build of 61162b5 (+5.3 ps on that of 021184b); -10.1 ps after the clock tree (33 lookup input flops) | `top_signoff_61162b5`, `top_signoff_021184b`, `top_west_edge_hold` |
 | lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL, in the whole bank sign-off run |
@@ -37,10 +38,10 @@ a row names another build; the build of the repaired RTL is under way (see Statu
 | channels between banks | <= 12 um | 11.664 um | top floorplan of 6fde356 |
 | die outline | rectangle, aspect <= 1.3 | 478.224 x 403.650 um (193,035 um2), 1.18 | top floorplan of 6fde356 |
 | SLVT share | <= 32% of cells | 7.6% of all cells in make's build of 61162b5 (21,904 of 289,564; top 1,080 of 36,484, bank 2,603 of 31,635); synthesis: bank 15.8%, top 7.8% | `make targets` on make's build of 61162b5 (`top_signoff_61162b5`); synthesis of c9cad61 |
-| static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS) | whole sign-off run on `bank_fourth_clock_eco` |
+| static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS), on both builds | `bank_signoff_9fc6b0b`, `bank_fourth_clock_eco` |
 | static IR drop, flat | <= 3% per rail (1% bank, 2% top) | flat (`make ir-flat`): 2.41% (VDD, `u_bank3`), 2.38% (VSS, `u_bank7`); top alone 1.56% and 1.47% against its 2%; bank 0.85% and 0.92% | `make ir-flat` on make's build of 61162b5 (`top_signoff_61162b5`), `top_power_grid` |
-| clock-pin slew, typical corner | <= 60 ps | bank 44.7 ps after the clock split ECO (61.0 ps at 8 pins before it); top 38.5 ps at the worst pin (`u_writeback.chain[128]`) on make's build of 61162b5 (70.43 ps at `bank_open_valid[4]` on that of 02a6d0e, whose ECO split its leaf at the sinks' median) | whole sign-off runs on `bank_fourth_clock_eco`, `bank_fourth_finish`, `top_eco_round1` and `top_signoff_61162b5` |
-| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF PASS (28 checks) on make's build of 60b7306, and again on make's build of c9cad61 on a new machine; top: SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, faults and record not applicable) on make's build of 61162b5, whole run with drc and `--record`; figures of both in `runs/signoff.csv` | `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_61162b5` |
+| clock-pin slew, typical corner | <= 60 ps | bank 43.2 ps on make's build of 9fc6b0b (`bank_signoff_9fc6b0b`), 44.7 ps on that of 61162b5 after the clock split ECO (61.0 ps at 8 pins before it); top 38.5 ps at the worst pin (`u_writeback.chain[128]`) on make's build of 61162b5 (70.43 ps at `bank_open_valid[4]` on that of 02a6d0e, whose ECO split its leaf at the sinks' median) | whole sign-off runs on `bank_fourth_clock_eco`, `bank_fourth_finish`, `top_eco_round1` and `top_signoff_61162b5` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF FAIL on make's build of 9fc6b0b with the repaired RTL (26 checks passed, mutants 24 of 30 caught against 26; 25 of 30 with the bench at HEAD), SIGNOFF PASS (28 checks) before the repairs on make's builds of 60b7306 and c9cad61; top: SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, faults and record not applicable) on make's build of 61162b5, whole run with drc and `--record`; figures of both in `runs/signoff.csv` | `bank_signoff_9fc6b0b`, `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_61162b5` |
 
 The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
 of its own; the flat timing script would read it at every clock pin if one were set.
@@ -50,19 +51,22 @@ of its own; the flat timing script would read it at every clock pin if one were 
 
 **The design at the current commit is not signed off.** The RTL changed after the last sign-off (make's build of
 61162b5, whole runs with `SIGNOFF PASS` at both levels, figures in `runs/signoff.csv`), so both levels are being
-built again by make from an empty build folder, and each must pass its whole sign-off run before the design is
-signed off again. Progress of that build (make's build of 9406f20, whose RTL is that of b50b146 and HEAD):
+built again by make, and each must pass its whole sign-off run before the design is signed off again. Progress of
+make's build of 9fc6b0b from an empty build folder (RTL of b50b146 and HEAD; `runs/rtl_repairs.rst`):
 
-- Bank: synthesis 25,822 cells (4,175 flops), the frozen core at 52.3%, placement +109.3 ps, clock tree +19.0 ps
-  setup and +9.8 ps hold at their worst corners, routing clean (detailed routing from 15,577 markers to none in ten
-  passes), setup -37.6 ps and slew slack -72.3 ps after routing in the flow's extraction. The first ECO round met
-  setup (+20.8 ps) but left hold at -1.2 ps at the fast corner and one net over the slew limit (404.1 ps against
-  320 at `hold6577/A`, driven by `status_victim_ready`'s flop). A change that buffered every such net beside its
-  driver (b8fb391) also weakened the scan-enable nets and ended at -118.8 ps on 134 pins, so it was reverted
-  (a5fcade); the ECO's repair of that net is open (`runs/rtl_repairs.rst`).
-- Top: synthesis 25,555 cells; its layout waits for the bank's routed views.
-- At HEAD the bench (twelve runs), coverage and mutants (30 of 30, control 20 of 20) pass, and CI (`make test`)
-  passes on a clean clone of the commit before this README's.
+- Bank: synthesis 25,822 cells (4,175 flops), the frozen core at 52.3%, routing clean, and the ECO of 49d4404 met
+  timing in two rounds (flow's extraction: slow setup +22.7 ps, fast hold +9.9 ps, slew slack +5.1 ps). Its whole
+  sign-off run (`bank_signoff_9fc6b0b`) ended in **SIGNOFF FAIL**: 26 checks passed (slack +16.9 ps setup and
+  +9.9 ps hold, drc, lvs, equivalence, gate-level simulation, IR drop 0.92%) and mutants failed at 24 of 30 caught
+  against a bar of 26. A bench check added since catches one more (25 of 30, `runs/bank_mutants.rst`); the other
+  five survivors change bank 0 only where the top's ports, through which the bank is tested, do not show it.
+- Top: placement -50.8 ps, clock tree -8.2 ps setup and -8.4 ps hold (33 endpoints) at their worst corners, routing
+  clean in 56 minutes with setup -132.1 ps and slew slack -286.3 ps after routing in the flow's extraction. The
+  first ECO round (1,342 cells new or resized, among them a buffer beside each of 911 weak drivers, most of them spine buffers, over
+  the slew limit) ended at slow setup -59.4 ps, fast hold -2.2 ps and slew slack -39.1 ps, not met, with detailed
+  routing clean; the second round was running when this README was written.
+- At HEAD the bench (twelve runs), coverage and the top's mutants (30 of 30, control 20 of 20) pass, and CI
+  (`make test`) passes on a clean clone of the commit before this README's.
 
 Closed:
 
@@ -74,7 +78,7 @@ Closed:
 - Murphi models of the slot protocol and of the bank pipeline (`make model`, outside CI).
 - Self-checking testbench: twelve runs, all passing on the RTL at HEAD, each repaired fault with a case that fails
   on the RTL before its repair; coverage of lines and branches passes at both levels and runs in CI; mutants at the
-  top 30 of 30 (control 20 of 20) on the bench of af5f860.
+  top 30 of 30 (control 20 of 20) at HEAD.
 - Constraints of both levels in modes `func` and `shift`, sign-off configurations, CI (`make test`); `make views`
   hands off each level's committed SDC for both modes, and flat timing applies the bank's SRAM derate.
 - On make's build of 61162b5 (before the repairs): both levels from synthesis to GDS and views, each with a whole
@@ -82,20 +86,23 @@ Closed:
   (`runs/bank_rebuild.rst`, `runs/top_edge_columns.rst`).
 - Own checks: scan shift simulation through all 20 chains, four-state reset simulation, the targets script, placement
   and floorplan checks, flat IR drop (`make ir-flat`), the threshold-voltage swap check, the merge of the timing
-  views into tables (CI step `view_merge`); each is shown to fail on a damaged input.
+  views into tables (CI step `view_merge`), and flat timing's refusal of a bank SDC without the SRAM derate (`make
+  flat-timing-derate-bad`, run at 9fc6b0b); each is shown to fail on a damaged input.
 - Make rules: every stage in one rule; a backend stage's stamp holds its inputs, scripts and the flow's settings.
 
 Open:
 
-- The layout of the repaired RTL: the bank's ECO (a repair for the one net over the slew limit and the fast hold
-  of -1.2 ps, then its rounds again from the routed database), finishing and views, its whole sign-off run, then the top from
-  floorplan to views and its whole sign-off run, and the own checks (flat timing, scan simulation, four-state reset,
-  targets, flat IR drop) on that build. Until then no layout figure of HEAD is signed off.
+- The layout of the repaired RTL at the top: its ECO rounds, finishing and views, its whole sign-off run, and the
+  own checks (flat timing, scan simulation, four-state reset, targets, flat IR drop) on make's build of 9fc6b0b.
+  Until then no layout figure of the top at HEAD is signed off.
+- The bank's mutation check: 25 of 30 of the whole draw caught (26 needed; control 18 of 20 passes), so the bank's
+  sign-off fails. The five survivors (the second stage of the bank's reset synchronizer, slot 3's eviction state,
+  `writeback_first` and `update_rsp_status` while their valid bit is 0, and the write-back finish in state LOAD)
+  were judged from the RTL, not proved, to change nothing that the top's ports show; the bank has no bench at its
+  own ports (`runs/bank_mutants.rst`).
 - Flat timing last ran on make's build of 61162b5 and failed at the slow corner (-22.4 ps into `u_bank7`), because
   the views then gave scalar setup and hold at an ideal edge; they are tables of the input transition since bf5c91c
   (`runs/view_tables.rst`), and flat timing now also applies the bank's SRAM derate, which its earlier runs left out.
-  The flat timing check's refusal of a bank SDC without the SRAM derate has not been seen to fail on such an input
-  yet, since it needs a routed build.
 - `make signoff` has not run end to end in one go from a clean checkout.
 - Thin margins at the top of 61162b5's build: the worst slew is 315.1 ps against 320, hold +3.8 ps at the fast
   corner, core_clk port skew 40.5 ps against 50.
