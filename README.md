@@ -59,12 +59,13 @@ make's build of 9fc6b0b from an empty build folder (RTL of b50b146 and HEAD; `ru
   sign-off run (`bank_signoff_9fc6b0b`) ended in **SIGNOFF FAIL**: 26 checks passed (slack +16.9 ps setup and
   +9.9 ps hold, drc, lvs, equivalence, gate-level simulation, IR drop 0.92%) and mutants failed at 24 of 30 caught
   against a bar of 26. A bench check added since catches one more (25 of 30, `runs/bank_mutants.rst`); the other
-  five survivors change bank 0 only where the top's ports, through which the bank is tested, do not show it.
+  five survivors, judged from the RTL and not proved, change bank 0 only where the top's ports, through which the bank
+  is tested, do not show it.
 - Top: placement -50.8 ps, clock tree -8.2 ps setup and -8.4 ps hold (33 endpoints) at their worst corners, routing
   clean in 56 minutes with setup -132.1 ps and slew slack -286.3 ps after routing in the flow's extraction. The
-  first ECO round (1,342 cells new or resized, among them a buffer beside each of 911 weak drivers, most of them spine buffers, over
-  the slew limit) ended at slow setup -59.4 ps, fast hold -2.2 ps and slew slack -39.1 ps, not met, with detailed
-  routing clean; the second round was running when this README was written.
+  first ECO round (1,342 cells new or resized, among them a buffer beside each of 911 weak drivers over the slew
+  limit, most of them spine buffers) ended at slow setup -59.4 ps, fast hold -2.2 ps and slew slack -39.1 ps, not
+  met, with detailed routing clean; the second round was running when this README was written.
 - At HEAD the bench (twelve runs), coverage and the top's mutants (30 of 30, control 20 of 20) pass, and CI
   (`make test`) passes on a clean clone of the commit before this README's.
 
