@@ -205,9 +205,34 @@ if {$worst < 0} {
     puts [format "eco: split clock net %s (%d sinks, %.1f ps)" [$net getName] [llength $sinks] $slew]
   }
 
-  # Drive each such net from a new buffer beside its weak driver
+  # Drive each such net from a new buffer beside its weak driver. A weak buffer or inverter is sized up instead, to
+  # the size of its kind and threshold voltage that is at least the slew buffer's and carries its slew times 1.25
+  # below the limit at a drive inversely proportional to size, since a buffer beside it would add a stage. Cause: on
+  # make's routed top of 9fc6b0b the first round found 911 such nets, most of them driven by the spine's BUFx2 and
+  # BUFx3 buffers into three or four banks (over 320 ps in extraction), and buffered each beside its driver; its slow
+  # setup slack was -59.4 ps, against -9.3 ps for the first round of 560b375, whose ECO added no such buffers (the RTL
+  # differs between the two as well). The bank's net (a scan flop's QN) keeps its buffer.
+  set slew_limit [sta::max_slew_check_limit]
   foreach entry $weak_nets {
     lassign $entry net driver loads slew
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {[regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(\w+)$} $driver_master -> kind strength vt]} {
+      set sizes [expr {$kind eq "BUF" ? {2 BUFx2 3 BUFx3 4 BUFx4 5 BUFx5 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12f 16 BUFx16f}
+                                       : {1 INVx1 2 INVx2 3 INVx3 4 INVx4 5 INVx5 6 INVx6 8 INVx8 11 INVx11 13 INVx13}}]
+      set wanted [expr {max([drive_strength $slew_buffer], $strength * $slew / $slew_limit * 1.25)}]
+      set chosen [lindex $sizes end]
+      foreach {size name} $sizes {
+        if {$size >= $wanted} {
+          set chosen $name
+          break
+        }
+      }
+      replace_cell [$driver_inst getName] ${chosen}_ASAP7_75t_$vt
+      puts [format "eco: sized up driver %s of net %s from %s to %s (%d loads, %.1f ps)" [$driver_inst getName] \
+        [$net getName] $driver_master ${chosen}_ASAP7_75t_$vt [llength $loads] $slew]
+      continue
+    }
     set box [[$driver getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
