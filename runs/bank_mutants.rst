@@ -35,6 +35,10 @@ and a lookup accepted in between gets the new outcome:
      - 25 of 30
      - 18 of 20
      - FAIL
+   * - 9e828f9
+     - 25 of 30
+     - 18 of 20
+     - FAIL
 
 With the new check, ``signoff run signoff/l2pc_bank.toml --only bench,coverage,mutants`` passes bench and coverage
 and fails only the whole draw at 25 of 30 (83.3 %, at least 85 % needed). At the top, the same options pass all three
@@ -83,6 +87,61 @@ top's ports shows them.
      - the held slot is loaded in every cycle
      - while an update is in progress its slot is locked and matches the same tag, so the loaded value does not
        change, and outside an update the held slot is not used
+
+Probe runs against the survivors
+--------------------------------
+
+The survivors were then run against the top's ports. A copy of the testbench, not kept in the project, printed every
+core output at each ``core_clk`` edge and the AHB outputs at each ``hclk`` edge. It ran once with no mutant and once
+with each survivor switched on (``+signoff_mutant=N``), on the mutated bank netlist of
+``signoff run signoff/l2pc_bank.toml --only bench,coverage,mutants -j 4`` on 9e828f9, and the two traces were
+compared line by line. Because the testbench reacts to the outputs, equal traces mean that the stimulus was equal too.
+The copy added two runs:
+
+- ``probe_reset`` asserts ``core_rst_n`` at a random phase of traffic that is heavy on bank 0 (lookups, updates,
+  fills, a FLUSH of all segments or of one dirty segment, and write-backs with ``writeback_ready`` random). In trial
+  ``t`` it stops ``core_clk`` after ``t`` mod 9 edges of the reset for 10 to 150 ns (no stop for 8), then runs the
+  clock for the minimum reset length. STATUS and FLUSH are read over AHB during the reset.
+- ``probe_overflow`` fills three segments into bank 0 first, so that each 63-extent segment lands in slot 3. It makes
+  that segment dirty and overflows it with ``writeback_ready`` low. During the eviction it sends lookups and
+  updates of the segment, dirties the other slots, flushes one or all segments, and, once the bank is full, fills a
+  new segment that needs a victim. Two variants flush the segment before the overflow.
+
+A check of the method with mutant 1, which the bench catches, gave a trace that differs at line 15,526 of
+``+test=traffic +seed=1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutants
+     - result
+   * - ``probe_reset +seed=5 +trials=27``
+     - 9, 19
+     - BENCH PASS, traces equal (50,477 lines)
+   * - ``probe_reset +seed=7 +trials=45``
+     - 9, 19, 20
+     - BENCH PASS, traces equal (101,213 lines)
+   * - ``probe_overflow +seed=2``
+     - 11
+     - BENCH PASS, traces equal (15,997 lines), 14 OVERFLOW answers and 30 write-backs
+   * - ``fill_limits``
+     - 11, 14, 20
+     - BENCH PASS, traces equal
+   * - ``writeback``
+     - 14, 20
+     - BENCH PASS, traces equal
+   * - ``traffic +seed=1``
+     - 9, 11, 14, 19, 20
+     - BENCH PASS, traces equal
+   * - ``reset_core``, ``reset_both +seed=3``
+     - 9, 19, 20
+     - BENCH PASS, traces equal
+
+No survivor changed a port in any of these runs, so none could be shown with a rule that the interface states, and
+the testbench is unchanged. For mutant 9, the stopped clock delays the top and bank 0 alike. The bank enters reset
+one edge after the top in every case, and at that edge the top's flops are in reset and take nothing from the bank.
+These runs support the reasons in the table above but do not prove them.
 
 The bank's mutation check stays at 25 of 30 with the default draw, one short of its bar, so the bank's sign-off
 fails on it. Mutants 14 and 19 change bank outputs while their valid bit is 0, and 9 changes the cycle in which the
