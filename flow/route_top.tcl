@@ -10,7 +10,7 @@
 # The bank's routing runs the shared script unchanged, so that its signed-off routes stay as they are.
 rename global_route global_route_plain
 proc global_route {args} {
-  if {"-start_incremental" ni $args} {
+  if {"-start_incremental" ni $args && "-resistance_aware" ni $args} {
     lappend args -resistance_aware
   }
   uplevel 1 [list global_route_plain {*}$args]
@@ -35,5 +35,15 @@ proc repair_timing {args} {
     puts "route: hold repair, delay cells [expr {$barred ? {barred} : {free}}]"
     uplevel 1 [list repair_timing_shared {*}$args]
   }
+}
+# Route every signal net globally again with the banks open on M7 just before detailed routing, as the ECO does. The
+# repairs keep the first global route, whose crossings run down the channels. Cause: make's build of 9fc6b0b routed
+# in detail from that first route and read -132.1 ps setup and -286.3 ps slew slack at the slow corner after routing,
+# and its first ECO round then removed every wire and routed the top again from the open banks' global route.
+source flow/global_route_top.tcl
+rename detailed_route detailed_route_plain
+proc detailed_route {args} {
+  open_bank_global_route route $::env(RESULTS)/reports/6_route_open_banks.congestion.rpt
+  uplevel 1 [list detailed_route_plain {*}$args]
 }
 source flow/route.tcl
