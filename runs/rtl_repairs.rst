@@ -147,13 +147,52 @@ beside each of them::
 
 The second round was running when this record was written; its paths have not been read.
 
+Make's build of 57baeb1
+-----------------------
+
+The build folder was lost again with the machine, and make rebuilt both levels from empty on a machine whose cores
+run at 2.0 GHz. The bank's detailed routing took 1 h 40 min on 8 threads (48 minutes before), and each of its ECO
+rounds about 45 minutes. Every figure of the bank, from synthesis through both ECO rounds, finishing and views, equals
+that of make's build of 9fc6b0b, and so do the top's synthesis, placement and clock tree:
+
+=================== ============================================================================
+stage               result
+=================== ============================================================================
+bank, routing       no marker after ten passes, 1 h 40 min on 8 threads
+bank, ECO           round 1: 86 cells, not met; round 2: 21 cells, met (slow setup +22.7 ps, fast
+                    hold +9.9 ps, slew slack +5.1 ps)
+top, placement      setup -50.8 ps, 80%
+top, clock tree     slow setup -8.2 ps (one endpoint); fast hold -8.4 ps (33 endpoints)
+=================== ============================================================================
+
+Two flow changes were made ahead of the top's routing, neither of which the bank's build exercises:
+
+- The ECO sizes up a weak buffer or inverter that drives a net over the slew limit, to the size of its kind that
+  carries the slew times 1.25 below the limit (at least a x4), instead of placing a BUFx4 beside it (9e828f9). The
+  first round of 9fc6b0b's top had added such a buffer on 911 nets, most of them the spine's BUFx2 and BUFx3
+  drivers, and ended at -59.4 ps of setup. The bank's only such net is driven by a scan flop and keeps its buffer,
+  so the bank's rounds did not change.
+- The top's routing stage routes every signal net globally again with the banks open on M7 (the ECO's global route,
+  now in ``flow/global_route_top.tcl``) just before detailed routing (57baeb1). The routing stage of 9fc6b0b's build
+  routed in detail from the channel routes and read -132.1 ps setup and -286.3 ps slew slack after routing.
+
+The bank's whole sign-off run on this build (``signoff run signoff/l2pc_bank.toml -j 3``, without ``--record``)
+passed the same 26 checks with the same figures as that of 9fc6b0b (setup +16.9 ps, hold +9.9 ps, 35.91 mW) and
+failed on mutants (25 of 30 caught, 26 needed) and on record::
+
+   FAIL  mutants      1 of 2 items passed, 3230 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   FAIL  record       21 of 24 items passed, 0 s
+   SIGNOFF FAIL l2pc_bank (not signed off): 26 passed; failed: mutants, record
+
+At the top's routing stage, global routing and its repairs ended at slow setup -2.6 ps and fast hold +10.0 ps on the
+global routes' estimate (-25.1 ps and -7.0 ps before repair), and the open-bank global route then started. The stage
+was still running when these records were written, so neither flow change has a routed result yet.
+
 Not run or not checked
 ----------------------
 
-The top's ECO rounds after the first, finishing and views on make's build of 9fc6b0b, its whole sign-off run, and flat timing, scan
-simulation, four-state reset simulation, targets and flat IR drop on that build. The bank's whole sign-off run was
-not repeated with the bench check of 0a69cdd; with it, ``--only bench,coverage,mutants`` passes bench and coverage
-and catches 25 of 30 mutants of the whole draw (``runs/bank_mutants.rst``), still one short of the bar. A whole run
-without ``--record`` at f321b52 (that bench) failed on mutants (25 of 30) and on record, since ``runs/signoff.csv``
-still holds the figures of the signed-off build of 61162b5 (synthesis 24,877 cells against 25,822 now); its other 26
-checks passed.
+The top's detailed routing, ECO rounds, finishing and views on make's build of 57baeb1, its whole sign-off run, and
+flat timing, scan simulation, four-state reset simulation, targets and flat IR drop on that build. The bank's whole
+sign-off runs of f321b52 and 57baeb1 were made without ``--record``, since ``runs/signoff.csv`` holds the figures of the signed-off build of
+61162b5 (synthesis 24,877 cells against 25,822 now) and a failing run is not recorded there.

@@ -96,3 +96,7 @@ top_build_9fc6b0b_cts,l2pc_top,clock tree (one setup endpoint at the slow corner
 top_build_9fc6b0b_route,l2pc_top,detailed route clean (12 threads; 14474 markers after the first pass; 56 minutes); flow's extraction after routing: slow setup -132.1 ps; slew slack -286.3 ps,-0.1321,,0.0061,0,0,,9fc6b0b
 top_eco_9fc6b0b_round1,l2pc_top,ECO round 1 of 49d4404 (1342 cells; 911 nets over the slew limit buffered beside weak drivers; every signal wire routed again; detailed route clean after seven passes): slow setup -59.4 ps; fast hold -2.2 ps; slew slack -39.1 ps; not met,-0.0594,,-0.0022,0,0,,9fc6b0b
 bank_signoff_f321b52,l2pc_bank,whole sign-off run without --record on make's build of 9fc6b0b with the bench of f321b52: SIGNOFF FAIL (26 checks passed; mutants 25 of 30 against 26; record failed on runs/signoff.csv holding 61162b5's figures),0.0169,0.0,0.0099,,0,,f321b52
+bank_build_57baeb1,l2pc_bank,synthesis to routed views (make's build from an empty build folder on a new machine with 2.0 GHz cores; every stage's figures equal to those of 9fc6b0b's build; detailed route clean after ten passes in 1 h 40 min on 8 threads; ECO rounds of 86 and 21 cells; met; 56% utilization),0.0227,0.0,0.0099,0,0,10124,57baeb1
+top_build_57baeb1_place,l2pc_top,placement (make's build with the routed bank views of 57baeb1; figures equal to those of 9fc6b0b's build),-0.0508,-0.5572,0.0115,,,153526,57baeb1
+top_build_57baeb1_cts,l2pc_top,clock tree (figures equal to those of 9fc6b0b's build; one setup endpoint at the slow corner; 33 hold endpoints short at the fast corner),-0.0082,-0.0082,-0.0084,,,154361,57baeb1
+bank_signoff_57baeb1,l2pc_bank,whole sign-off run without --record on make's build of 57baeb1: SIGNOFF FAIL (26 checks passed; mutants 25 of 30 against 26; record failed on runs/signoff.csv holding 61162b5's figures); setup +16.9 ps slow and hold +9.9 ps fast; 35.91 mW,0.0169,0.0,0.0099,,0,,57baeb1

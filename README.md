@@ -19,13 +19,13 @@ MISS before its page's update answer had left the update port, a back-to-back fi
 128 cycles, AHB transfers taken after `hresetn` fell, core register read data reloaded in a core reset, and the banks'
 reset input falling into a plain flop. The bank grows with them (25,822 cells in synthesis) while its outline stays
 frozen. **The top's layout figures in the table are of make's build of 61162b5**, the last design that was signed off,
-and the bank's of make's build of 9fc6b0b, whose RTL is that of HEAD, unless a row names another build; the top's
-build of the repaired RTL is under way (see Status). Runs are recorded in `runs/`
+and the bank's of make's build of 9fc6b0b, whose RTL is that of HEAD, unless a row names another build (make's build
+of 57baeb1 repeated every bank figure); the top's build of the repaired RTL is under way (see Status). Runs are recorded in `runs/`
 (`runs.csv` and a record for each run that decided something).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +16.9 ps in sign-off (+22.7 ps in the flow's extraction); +10.6 ps on the bank of 61162b5's build | whole sign-off run on make's build of 9fc6b0b (`bank_signoff_9fc6b0b`), `bank_fourth_clock_eco` |
+| core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +16.9 ps in sign-off (+22.7 ps in the flow's extraction); +10.6 ps on the bank of 61162b5's build | whole sign-off runs on make's builds of 9fc6b0b and 57baeb1 (`bank_signoff_9fc6b0b`, `bank_signoff_57baeb1`), `bank_fourth_clock_eco` |
 | hold, fast corner (bank) | >= 0 | +9.9 ps in sign-off (+9.4 ps on the bank of 61162b5's build) | `bank_signoff_9fc6b0b`, `bank_fourth_clock_eco` |
 | core clock, setup (top) | 1.0 GHz, WNS >= 0 | +15.2 ps at the slow corner (+119.3 typical, +169.1 fast) in the whole sign-off run on make's build of 61162b5 (two ECO rounds of ac36272, threshold-voltage swap at finishing); +23.0 ps in the flow's extraction; -17.4 ps on make's build of 021184b, -247.4 ps on that of 224c87d | `top_signoff_61162b5`, `top_signoff_021184b`, `top_signoff_224c87d` |
 | hold, fast corner (top) | >= 0 | +3.8 ps in the whole sign-off run on make's build of 61162b5 (+5.3 ps on that of 021184b); -10.1 ps after the clock tree (33 lookup input flops) | `top_signoff_61162b5`, `top_signoff_021184b`, `top_west_edge_hold` |
@@ -41,7 +41,7 @@ build of the repaired RTL is under way (see Status). Runs are recorded in `runs/
 | static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS), on both builds | `bank_signoff_9fc6b0b`, `bank_fourth_clock_eco` |
 | static IR drop, flat | <= 3% per rail (1% bank, 2% top) | flat (`make ir-flat`): 2.41% (VDD, `u_bank3`), 2.38% (VSS, `u_bank7`); top alone 1.56% and 1.47% against its 2%; bank 0.85% and 0.92% | `make ir-flat` on make's build of 61162b5 (`top_signoff_61162b5`), `top_power_grid` |
 | clock-pin slew, typical corner | <= 60 ps | bank 43.2 ps on make's build of 9fc6b0b (`bank_signoff_9fc6b0b`), 44.7 ps on that of 61162b5 after the clock split ECO (61.0 ps at 8 pins before it); top 38.5 ps at the worst pin (`u_writeback.chain[128]`) on make's build of 61162b5 (70.43 ps at `bank_open_valid[4]` on that of 02a6d0e, whose ECO split its leaf at the sinks' median) | whole sign-off runs on `bank_fourth_clock_eco`, `bank_fourth_finish`, `top_eco_round1` and `top_signoff_61162b5` |
-| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF FAIL on make's build of 9fc6b0b with the repaired RTL (26 checks passed, mutants 24 of 30 caught against 26; 25 of 30 with the bench at HEAD), SIGNOFF PASS (28 checks) before the repairs on make's builds of 60b7306 and c9cad61; top: SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, faults and record not applicable) on make's build of 61162b5, whole run with drc and `--record`; figures of both in `runs/signoff.csv` | `bank_signoff_9fc6b0b`, `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_61162b5` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF FAIL on make's build of 9fc6b0b with the repaired RTL (26 checks passed, mutants 24 of 30 caught against 26; 25 of 30 with the bench at HEAD, also on make's build of 57baeb1), SIGNOFF PASS (28 checks) before the repairs on make's builds of 60b7306 and c9cad61; top: SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, faults and record not applicable) on make's build of 61162b5, whole run with drc and `--record`; figures of both in `runs/signoff.csv` | `bank_signoff_9fc6b0b`, `bank_signoff_57baeb1`, `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_61162b5` |
 
 The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
 of its own; the flat timing script would read it at every clock pin if one were set.
@@ -51,21 +51,24 @@ of its own; the flat timing script would read it at every clock pin if one were 
 
 **The design at the current commit is not signed off.** The RTL changed after the last sign-off (make's build of
 61162b5, whole runs with `SIGNOFF PASS` at both levels, figures in `runs/signoff.csv`), so both levels are being
-built again by make, and each must pass its whole sign-off run before the design is signed off again. Progress of
-make's build of 9fc6b0b from an empty build folder (RTL of b50b146 and HEAD; `runs/rtl_repairs.rst`):
+built again by make, and each must pass its whole sign-off run before the design is signed off again. Make's
+build of 57baeb1 from an empty build folder (RTL of b50b146 and HEAD; `runs/rtl_repairs.rst`) reached the top's
+routing stage:
 
-- Bank: synthesis 25,822 cells (4,175 flops), the frozen core at 52.3%, routing clean, and the ECO of 49d4404 met
-  timing in two rounds (flow's extraction: slow setup +22.7 ps, fast hold +9.9 ps, slew slack +5.1 ps). Its whole
-  sign-off run (`bank_signoff_9fc6b0b`) ended in **SIGNOFF FAIL**: 26 checks passed (slack +16.9 ps setup and
-  +9.9 ps hold, drc, lvs, equivalence, gate-level simulation, IR drop 0.92%) and mutants failed at 24 of 30 caught
-  against a bar of 26. A bench check added since catches one more (25 of 30, `runs/bank_mutants.rst`); the other
-  five survivors, judged from the RTL and not proved, change bank 0 only where the top's ports, through which the bank
-  is tested, do not show it.
-- Top: placement -50.8 ps, clock tree -8.2 ps setup and -8.4 ps hold (33 endpoints) at their worst corners, routing
-  clean in 56 minutes with setup -132.1 ps and slew slack -286.3 ps after routing in the flow's extraction. The
-  first ECO round (1,342 cells new or resized, among them a buffer beside each of 911 weak drivers over the slew
-  limit, most of them spine buffers) ended at slow setup -59.4 ps, fast hold -2.2 ps and slew slack -39.1 ps, not
-  met, with detailed routing clean; the second round was running when this README was written.
+- Bank: every figure equals that of make's build of 9fc6b0b. Synthesis 25,822 cells (4,175 flops), the frozen core
+  at 52.3%, routing clean, and two ECO rounds met timing (flow's extraction: slow setup +22.7 ps, fast hold +9.9 ps,
+  slew slack +5.1 ps). Its whole sign-off run (`bank_signoff_57baeb1`, without `--record`) ended in **SIGNOFF
+  FAIL**: 26 checks passed (slack +16.9 ps setup and +9.9 ps hold, drc, lvs, equivalence, gate-level simulation, IR
+  drop 0.92%), and mutants failed at 25 of 30 caught against a bar of 26 (record failed as well, since
+  `runs/signoff.csv` holds the signed-off figures of 61162b5). The five survivors were judged from the RTL to change
+  bank 0 only where the top's ports, through which the bank is tested, do not show it, and probe runs that traced
+  every port with and without each survivor found no difference (`runs/bank_mutants.rst`); this is not a proof.
+- Top: synthesis, placement (-50.8 ps) and clock tree (-8.2 ps setup, -8.4 ps hold at 33 endpoints) equal those of
+  9fc6b0b's build. Its routing stage, with the open-bank global route of 57baeb1 before detailed routing, was
+  running when this README was written (global route after repair: slow setup -2.6 ps, fast hold +10.0 ps on the
+  routes' estimate). On 9fc6b0b's build, routing from the channel routes had read -132.1 ps setup and -286.3 ps
+  slew slack, and the first ECO round, which buffered 911 weak drivers (mostly spine buffers), ended at -59.4 ps
+  setup; the ECO now sizes such buffers and inverters up instead (9e828f9).
 - At HEAD the bench (twelve runs), coverage and the top's mutants (30 of 30, control 20 of 20) pass, and CI
   (`make test`) passes on a clean clone of the commit before this README's.
 
@@ -93,14 +96,16 @@ Closed:
 
 Open:
 
-- The layout of the repaired RTL at the top: its ECO rounds, finishing and views, its whole sign-off run, and the
-  own checks (flat timing, scan simulation, four-state reset, targets, flat IR drop) on make's build of 9fc6b0b.
+- The layout of the repaired RTL at the top: its detailed routing, ECO rounds, finishing and views, its whole
+  sign-off run, and the own checks (flat timing, scan simulation, four-state reset, targets, flat IR drop) on
+  make's build of 57baeb1. The effect of the two flow changes of 9e828f9 and 57baeb1 on the top is not yet known.
   Until then no layout figure of the top at HEAD is signed off.
 - The bank's mutation check: 25 of 30 of the whole draw caught (26 needed; control 18 of 20 passes), so the bank's
   sign-off fails. The five survivors (the second stage of the bank's reset synchronizer, slot 3's eviction state,
   `writeback_first` and `update_rsp_status` while their valid bit is 0, and the write-back finish in state LOAD)
-  were judged from the RTL, not proved, to change nothing that the top's ports show; the bank has no bench at its
-  own ports (`runs/bank_mutants.rst`).
+  were judged from the RTL, not proved, to change nothing that the top's ports show, and probe runs in reset,
+  stopped-clock, overflow and write-back cases found no port difference; the bank has no bench at its own ports
+  (`runs/bank_mutants.rst`).
 - Flat timing last ran on make's build of 61162b5 and failed at the slow corner (-22.4 ps into `u_bank7`), because
   the views then gave scalar setup and hold at an ideal edge; they are tables of the input transition since bf5c91c
   (`runs/view_tables.rst`), and flat timing now also applies the bank's SRAM derate, which its earlier runs left out.
