@@ -61,7 +61,7 @@ reason = "the top asserts the bank reset without a clock, so that the bank is in
 # The top's bench ignores bank outputs outside a response, so this bench checks the bank at its own ports
 [[extra_bench]]
 top = "l2pc_bank_tb"
-files = ["tb/l2pc_bank_tb.sv", "tb/l2pc_ref_pkg.sv", "tb/l2pc_support_pkg.sv"]
+files = ["tb/l2pc_ref_pkg.sv", "tb/l2pc_support_pkg.sv", "tb/l2pc_bank_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=traffic +seed=1", "+test=reset +seed=2", "+test=slots +seed=3"]
