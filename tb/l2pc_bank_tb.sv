@@ -178,16 +178,16 @@ module l2pc_bank_tb;
   update_entry_t update_forced[$];
 
   // Write-back stream
-  bit wb_active;
-  int wb_tag;
-  int wb_slot;
-  int wb_count;
-  int wb_beat;
-  int wb_base;
-  logic [63:0] wb_word[$];
-  bit wb_request_seen;
-  longint wb_pause_until;
-  bit wb_extra_ready;
+  bit stream_active;
+  int stream_tag;
+  int stream_slot;
+  int stream_count;
+  int stream_beat;
+  int stream_base;
+  logic [63:0] stream_word[$];
+  bit request_seen;
+  longint ready_pause_until;
+  bit extra_ready;
 
   typedef struct {
     longint at;
@@ -222,17 +222,18 @@ module l2pc_bank_tb;
   longint zero_from = 1 << 30;
   longint zero_until = -1;
 
-  // Traffic settings
-  int p_lookup = 40;
-  int p_update = 20;
-  int p_open = 4;
-  int p_group = 70;
-  int p_grant = 85;
-  int p_ready = 70;
-  int p_flush = 1;
-  int p_taken = 60;
-  int p_abort = 10;
-  int p_big = 25;
+  // Traffic settings, in percent per cycle
+  int lookup_rate = 40;
+  int update_rate = 20;
+  int open_rate = 4;
+  int group_rate = 70;
+  int grant_rate = 85;
+  int ready_rate = 70;
+  int flush_rate = 1;
+  int taken_rate = 60;
+  int abort_rate = 10;
+  int large_rate = 25;
+  int done_delay_min = 3;
   int done_delay_max = 12;
   bit traffic_on;
   int tag_pool[$];
@@ -258,7 +259,7 @@ module l2pc_bank_tb;
   int fall_after_done = -100;
   int fall_after_update = -100;
 
-  // Find the resident slot of a tag, or the slot being filled for it
+  // Slot that holds a tag, or -1
   function automatic int resident_slot(int tag);
     for (int s = 0; s < SLOTS; s++)
       if (slot[s].valid && slot[s].tag == tag) return s;
@@ -290,6 +291,11 @@ module l2pc_bank_tb;
     return 0;
   endfunction
 
+  function automatic bit writeback_owed(int tag);
+    foreach (done_plan[k]) if (done_plan[k].tag == tag) return 1;
+    return 0;
+  endfunction
+
   // Drop a tag from the segments that the flush still owes
   function automatic void flush_settled(int tag);
     foreach (flush_tag_set[k]) if (flush_tag_set[k] == tag) begin
@@ -310,14 +316,15 @@ module l2pc_bank_tb;
     update_wait.delete();
     update_answered.delete();
     update_forced.delete();
-    wb_active = 0;
-    wb_word.delete();
-    wb_request_seen = 0;
-    wb_extra_ready = 0;
+    stream_active = 0;
+    stream_word.delete();
+    request_seen = 0;
+    extra_ready = 0;
     done_plan.delete();
     flush_active = 0;
     flush_busy_seen = 0;
     flush_tag_set.delete();
+    victim_wait = 0;
     foreach (hold_at[k]) hold_at[k] = 0;
   endfunction
 
@@ -439,6 +446,8 @@ module l2pc_bank_tb;
           fail($sformatf("%s: status %0d, expected OVERFLOW", what, update_rsp_status));
         if (slot[s].dirty && slot[s].writeback_done_edge < item.at)
           fail({what, ": OVERFLOW of a dirty segment before its write-back was done"});
+        if ((stream_active && stream_tag == item.tag) || writeback_owed(item.tag))
+          fail({what, ": OVERFLOW answered before the write-back of the segment was done"});
         count_overflow++;
         flush_settled(item.tag);
         slot[s] = new();
@@ -533,63 +542,74 @@ module l2pc_bank_tb;
 
   // Write-back beats
   function automatic void check_writeback(longint n);
-    if (writeback_request) wb_request_seen = 1;
+    if (writeback_request) request_seen = 1;
     if (!writeback_valid) return;
     if (!ready_at[(n - 1) % 16]) fail("write-back beat without writeback_ready at the edge before");
-    if (!wb_active) begin
+    if (!stream_active) begin
       if (!writeback_first) begin
         fail("write-back beat without a header");
         return;
       end
       if (writeback_last) fail("header beat with writeback_last");
-      if (!wb_request_seen) fail("header beat without writeback_request");
+      if (!request_seen) fail("header beat without writeback_request");
       if (writeback_data[127:29] != 0 || writeback_data[2:0] != 0)
         fail($sformatf("header beat %h has bits outside segment[21:3] and count", writeback_data));
-      wb_tag = int'(writeback_data[21:3]);
-      wb_count = int'(writeback_data[28:22]);
-      wb_slot = resident_slot(wb_tag);
-      note($sformatf("write-back header tag %h count %0d slot %0d", wb_tag, wb_count, wb_slot));
-      wb_beat = 0;
-      wb_word.delete();
-      wb_active = 1;
-      wb_request_seen = 0;
-      if (wb_slot < 0) begin
-        fail($sformatf("write-back of tag %h, which is not resident", wb_tag));
-        wb_base = 0;
+      stream_tag = int'(writeback_data[21:3]);
+      stream_count = int'(writeback_data[28:22]);
+      stream_slot = resident_slot(stream_tag);
+      note($sformatf("write-back header tag %h count %0d slot %0d", stream_tag, stream_count, stream_slot));
+      stream_beat = 0;
+      stream_word.delete();
+      stream_active = 1;
+      request_seen = 0;
+      if (stream_slot < 0) begin
+        fail($sformatf("write-back of tag %h, which is not resident", stream_tag));
+        stream_base = 0;
       end else begin
-        if (!slot[wb_slot].dirty && !update_unanswered(wb_tag))
-          fail($sformatf("write-back of tag %h, which is clean", wb_tag));
-        wb_base = slot[wb_slot].version.size() - 1;
+        if (!slot[stream_slot].dirty && !update_unanswered(stream_tag))
+          fail($sformatf("write-back of tag %h, which is clean", stream_tag));
+        stream_base = slot[stream_slot].version.size() - 1;
       end
       return;
     end
     if (writeback_first) fail("writeback_first on a beat after the header");
-    wb_beat++;
-    wb_word.push_back(writeback_data[63:0]);
-    wb_word.push_back(writeback_data[127:64]);
-    if (writeback_last != (wb_beat == (wb_count + 1) / 2))
-      fail($sformatf("writeback_last %0d on beat %0d of a segment of %0d extents", writeback_last, wb_beat, wb_count));
+    stream_beat++;
+    stream_word.push_back(writeback_data[63:0]);
+    stream_word.push_back(writeback_data[127:64]);
+    if (writeback_last != (stream_beat == (stream_count + 1) / 2))
+      fail($sformatf("writeback_last %0d on beat %0d of a segment of %0d extents", writeback_last, stream_beat, stream_count));
     if (!writeback_last) return;
-    wb_active = 0;
-    wb_pause_until = n + rng.range(1, 4);
-    wb_extra_ready = rng.chance(50);
+    stream_active = 0;
+    ready_pause_until = n + rng.range(1, 4);
+    extra_ready = rng.chance(50);
     count_writeback++;
     begin
       int matched = -1;
-      if (wb_slot >= 0) begin
-        for (int v = wb_base; v < slot[wb_slot].version.size(); v++) begin
-          extent_list list = slot[wb_slot].version[v];
-          bit same = list.count() == wb_count;
-          for (int k = 0; k < wb_word.size() && same; k++)
-            if (wb_word[k] != (k < list.count() ? extent_word(list.item[k]) : 64'd0)) same = 0;
+      if (stream_slot >= 0) begin
+        for (int v = stream_base; v < slot[stream_slot].version.size(); v++) begin
+          extent_list list = slot[stream_slot].version[v];
+          bit same = list.count() == stream_count;
+          for (int k = 0; k < stream_word.size() && same; k++)
+            if (stream_word[k] != (k < list.count() ? extent_word(list.item[k]) : 64'd0)) same = 0;
           if (same) matched = v;
         end
-        if (matched < 0) fail($sformatf("write-back of tag %h matches no version of the segment", wb_tag));
+        if (matched < 0) fail($sformatf("write-back of tag %h matches no version of the segment", stream_tag));
       end
       note($sformatf("write-back last beat, version %0d", matched));
-      done_plan.push_back('{at: n + 1 + rng.range(3, done_delay_max), slot_index: wb_slot, tag: wb_tag,
+      done_plan.push_back('{at: n + 1 + rng.range(done_delay_min, done_delay_max), slot_index: stream_slot, tag: stream_tag,
                             version: matched});
     end
+  endfunction
+
+  // A bank with an invalid slot and no fill has a victim ready
+  int victim_wait;
+
+  function automatic void check_victim();
+    bit invalid = 0;
+    for (int s = 0; s < SLOTS; s++) if (!slot[s].valid && !slot[s].filling) invalid = 1;
+    if (invalid && absent(open_wait) && fills.size() == 0 && !status_victim_ready) victim_wait++;
+    else victim_wait = 0;
+    if (victim_wait == 8) fail("status_victim_ready 0 for 8 cycles with an invalid slot and no fill");
   endfunction
 
   // Flush busy
@@ -683,7 +703,7 @@ module l2pc_bank_tb;
         end
         if (!fills[k].resident) older_open = 1;
       end
-      if (!absent(fill) && fill.ack_edge < c && rng.chance(p_group)) begin
+      if (!absent(fill) && fill.ack_edge < c && rng.chance(group_rate)) begin
         bit closing = fill.abort ? (fill.next_group == fill.abort_after) : (fill.next_group == fill.groups - 1);
         if (!closing || !older_open) begin
           group_plan_t plan;
@@ -707,7 +727,7 @@ module l2pc_bank_tb;
 
     // Grant the hold, or let a lookup through
     if (!group_owner && hold_at[(c - 2) % 16] && !(lookup_waited && lookup_pending.size() > 0)
-        && rng.chance(p_grant)) begin
+        && rng.chance(grant_rate)) begin
       lookup_hold_grant = 1;
       grant_owner = 1;
       lookup_waited = lookup_pending.size() > 0;
@@ -730,7 +750,7 @@ module l2pc_bank_tb;
           fall_after_update = -100;
         end
         count_update++;
-      end else if (traffic_on && rng.chance(p_update) && tag_pool.size() > 0) begin
+      end else if (traffic_on && rng.chance(update_rate) && tag_pool.size() > 0) begin
         int tag = tag_pool[rng.range(0, tag_pool.size() - 1)];
         if (newest_fill(tag) == null) begin
           update_entry_t item;
@@ -753,7 +773,7 @@ module l2pc_bank_tb;
     end
 
     // Queue new lookups and send the oldest when the cycle is free
-    if (traffic_on && lookup_pending.size() < 2 && rng.chance(p_lookup) && tag_pool.size() > 0) begin
+    if (traffic_on && lookup_pending.size() < 2 && rng.chance(lookup_rate) && tag_pool.size() > 0) begin
       lookup_item_t item;
       item.tag = tag_pool[rng.range(0, tag_pool.size() - 1)];
       item.offset = pick_offset(item.tag);
@@ -799,13 +819,13 @@ module l2pc_bank_tb;
     end
 
     // Take answered updates in order
-    if (update_answered.size() > 0 && update_answered[0].answer_edge + 4 <= c && rng.chance(p_taken)) begin
+    if (update_answered.size() > 0 && update_answered[0].answer_edge + 4 <= c && rng.chance(taken_rate)) begin
       void'(update_answered.pop_front());
       update_rsp_taken = 1;
     end
 
     // Open a fill once the previous open is answered
-    if (traffic_on && absent(open_wait) && fills.size() < 2 && rng.chance(p_open) && tag_pool.size() > 0) begin
+    if (traffic_on && absent(open_wait) && fills.size() < 2 && rng.chance(open_rate) && tag_pool.size() > 0) begin
       int tag = tag_pool[rng.range(0, tag_pool.size() - 1)];
       fill_record earlier = newest_fill(tag);
       bit fresh = resident_slot(tag) < 0 && absent(earlier);
@@ -815,10 +835,10 @@ module l2pc_bank_tb;
         fill.open_edge = c;
         fill.wait_previous = !absent(earlier);
         fill.expect_resident = resident_slot(tag) >= 0 || !absent(earlier);
-        fill.abort = rng.chance(p_abort);
+        fill.abort = rng.chance(abort_rate);
         fill.list = new();
         begin
-          int count = rng.chance(p_big) ? rng.range(60, 64) : rng.range(1, 40);
+          int count = rng.chance(large_rate) ? rng.range(60, 64) : rng.range(1, 40);
           fill.list.encode(make_pattern(rng, fill.abort ? 64 : count));
         end
         fill.groups = (fill.list.count() - 1) / 8 + 1;
@@ -833,10 +853,10 @@ module l2pc_bank_tb;
     end
 
     // Write-back ready and done
-    if (wb_extra_ready) begin
+    if (extra_ready) begin
       writeback_ready = 1;
-      wb_extra_ready = 0;
-    end else if ((wb_active || (writeback_request && c > wb_pause_until)) && rng.chance(p_ready)) begin
+      extra_ready = 0;
+    end else if ((stream_active || (writeback_request && c > ready_pause_until)) && rng.chance(ready_rate)) begin
       writeback_ready = 1;
     end
     ready_at[c % 16] = writeback_ready;
@@ -857,7 +877,7 @@ module l2pc_bank_tb;
     end
 
     // Flush one tag or every dirty slot
-    if (traffic_on && !flush_active && !status_flush_busy && rng.chance(p_flush) && tag_pool.size() > 0) begin
+    if (traffic_on && !flush_active && !status_flush_busy && rng.chance(flush_rate) && tag_pool.size() > 0) begin
       bit all = rng.chance(40);
       int tag = tag_pool[rng.range(0, tag_pool.size() - 1)];
       flush_active = 1;
@@ -893,6 +913,7 @@ module l2pc_bank_tb;
       check_open(n);
       check_writeback(n);
       check_flush(n);
+      check_victim();
     end
 
     drive(n);
@@ -960,12 +981,12 @@ module l2pc_bank_tb;
       waited++;
       if (lookup_wait.size() == 0 && lookup_pending.size() == 0 && update_wait.size() == 0
           && update_answered.size() == 0 && fills.size() == 0 && absent(open_wait) && group_plan.size() == 0
-          && !wb_active && done_plan.size() == 0 && !flush_active && !status_flush_busy && !writeback_request)
+          && !stream_active && done_plan.size() == 0 && !flush_active && !status_flush_busy && !writeback_request)
         break;
     end
     if (waited >= limit)
       fail($sformatf("bank not idle after %0d cycles: %0d lookups, %0d updates, %0d fills, write-back %0d, flush %0d",
-                     limit, lookup_wait.size(), update_wait.size() + update_answered.size(), fills.size(), wb_active,
+                     limit, lookup_wait.size(), update_wait.size() + update_answered.size(), fills.size(), stream_active,
                      flush_active));
     traffic_on = saved;
   endtask
@@ -1053,6 +1074,21 @@ module l2pc_bank_tb;
     while (cycle + 1 < traffic_from) run(1);
   endtask
 
+  // Flush one tag or every dirty slot from the test flow
+  task automatic flush_now(int tag, bit all);
+    run(1);
+    flush_active = 1;
+    flush_edge = cycle + 1;
+    flush_busy_seen = 0;
+    flush_tag_set.delete();
+    for (int s = 0; s < SLOTS; s++)
+      if (slot[s].valid && slot[s].dirty && (all || slot[s].tag == tag)) flush_tag_set.push_back(slot[s].tag);
+    control_flush_valid = 1;
+    control_flush_all = all;
+    control_flush_tag = 19'(tag);
+    count_flush++;
+  endtask
+
   // Offset in the middle of the longest extent, and a PPA that splits it there
   function automatic int split_offset(int tag);
     int s = resident_slot(tag);
@@ -1081,10 +1117,10 @@ module l2pc_bank_tb;
     for (int k = 0; k < 12; k++) tag_pool.push_back(int'(rng.next() & 32'h7FFFF));
     for (int round = 0; round < 5; round++) begin
       phase($sformatf("traffic round %0d", round));
-      p_lookup = rng.range(20, 70);
-      p_update = rng.range(10, 40);
-      p_ready = rng.range(30, 90);
-      p_grant = rng.range(50, 100);
+      lookup_rate = rng.range(20, 70);
+      update_rate = rng.range(10, 40);
+      ready_rate = rng.range(30, 90);
+      grant_rate = rng.range(50, 100);
       done_delay_max = rng.chance(50) ? 8 : 40;
       traffic_on = 1;
       run(rng.range(1200, 2000));
@@ -1162,34 +1198,26 @@ module l2pc_bank_tb;
       wait_fills(300);
       force_update(tag, 3, rng.next());
       wait_updates(400);
-      p_ready = round < 3 ? 0 : 30;
+      ready_rate = round < 3 ? 0 : 30;
       done_delay_max = 30;
-      run(1);
-      flush_active = 1;
-      flush_edge = cycle + 1;
-      flush_busy_seen = 0;
-      flush_tag_set.delete();
-      flush_tag_set.push_back(tag);
-      control_flush_valid = 1;
-      control_flush_all = round % 2;
-      control_flush_tag = 19'(tag);
+      flush_now(tag, round % 2);
       run(rng.range(4, 30));
       core_reset(rng.range(4, 20), rng.range(0, 2));
-      p_ready = 70;
+      ready_rate = 70;
     end
 
     // Reset at random points of busy traffic
     phase("reset in traffic");
     traffic_on = 1;
-    p_lookup = 60;
-    p_update = 40;
-    p_open = 8;
-    p_flush = 2;
+    lookup_rate = 60;
+    update_rate = 40;
+    open_rate = 8;
+    flush_rate = 2;
     for (int round = 0; round < 16; round++) begin
       int waited = 0;
       run(rng.range(100, 300));
       while (waited < 200) begin
-        bit busy = round % 4 == 0 ? wb_active : round % 4 == 1 ? update_wait.size() > 0 :
+        bit busy = round % 4 == 0 ? stream_active : round % 4 == 1 ? update_wait.size() > 0 :
                    round % 4 == 2 ? fills.size() > 0 : update_answered.size() > 0;
         if (busy) break;
         run(1);
@@ -1207,10 +1235,10 @@ module l2pc_bank_tb;
       tag[k] = int'(rng.next() & 32'h7FFFF);
       tag_pool.push_back(tag[k]);
     end
-    p_lookup = 0;
-    p_update = 0;
-    p_open = 0;
-    p_flush = 0;
+    lookup_rate = 0;
+    update_rate = 0;
+    open_rate = 0;
+    flush_rate = 0;
 
     // Fill slots 0 to 3
     phase("fill slots 0 to 3");
@@ -1223,7 +1251,7 @@ module l2pc_bank_tb;
     phase("overflow of a dirty slot 3");
     force_update(tag[3], 11, same_ppa(tag[3], 11));
     wait_updates(400);
-    p_ready = 0;
+    ready_rate = 0;
     for (int k = 0; k < 4; k++) force_lookup(tag[3], rng.range(0, 1023));
     force_update(tag[3], split_offset(tag[3]), split_ppa(tag[3], split_offset(tag[3])));
     force_update(tag[3], 1, rng.next());
@@ -1232,7 +1260,7 @@ module l2pc_bank_tb;
       force_lookup(tag[rng.range(2, 3)], rng.range(0, 1023));
       run(2);
     end
-    p_ready = 70;
+    ready_rate = 70;
     wait_updates(600);
     run(20);
     for (int k = 0; k < 10; k++) force_lookup(tag[3], rng.range(0, 1023));
@@ -1251,16 +1279,42 @@ module l2pc_bank_tb;
     run(20);
 
     // Hold updates in the queue while their segment is opened
+    // Overflow slot 3 while a flush of it waits for its last beat or for writeback_done
+    phase("overflow of slot 3 behind a flush");
+    for (int round = 0; round < 3; round++) begin
+      int victim = int'(rng.next() & 32'h7FFFF);
+      fill_tag(victim, 64, 0);
+      wait_fills(300);
+      force_update(victim, 40, same_ppa(victim, 40));
+      wait_updates(400);
+      ready_rate = round == 0 ? 20 : 100;
+      done_delay_min = 30;
+      done_delay_max = 40;
+      flush_now(victim, round == 2);
+      run(round == 0 ? 8 : 1);
+      while (round > 0 && !writeback_owed(victim) && cycle < flush_edge + 400) run(1);
+      force_update(victim, split_offset(victim), split_ppa(victim, split_offset(victim)));
+      for (int k = 0; k < 6; k++) begin
+        force_lookup(victim, rng.range(0, 1023));
+        run(4);
+      end
+      wait_updates(600);
+      ready_rate = 70;
+      done_delay_min = 3;
+      done_delay_max = 12;
+      drain(400);
+    end
+
     phase("update queued across an open");
     fill_tag(tag[3], 30, 0);
     wait_fills(300);
-    p_grant = 0;
+    grant_rate = 0;
     for (int k = 0; k < 3; k++) force_update(tag[3], rng.range(0, 1023), rng.next());
     force_update(tag[5], 9, rng.next(), 1);
     run(4);
     fill_tag(tag[5], 20, 0);
     run(20);
-    p_grant = 90;
+    grant_rate = 90;
     wait_updates(600);
     wait_fills(600);
     drain(1000);
@@ -1271,7 +1325,7 @@ module l2pc_bank_tb;
     wait_fills(2000);
     for (int s = 0; s < SLOTS; s++) if (slot[s].valid) force_update(slot[s].tag, 17, rng.next());
     wait_updates(2000);
-    p_ready = 0;
+    ready_rate = 0;
     while (resident_count() < SLOTS) begin
       int extra = int'(rng.next() & 32'h7FFFF);
       fill_tag(extra, 12, 0);
@@ -1282,7 +1336,7 @@ module l2pc_bank_tb;
     run(20);
     fill_tag(tag[19], 40, 0);
     run(100);
-    p_ready = 60;
+    ready_rate = 60;
     done_delay_max = 40;
     wait_fills(2000);
     drain(3000);
@@ -1292,17 +1346,9 @@ module l2pc_bank_tb;
     for (int s = 0; s < SLOTS; s++) if (slot[s].valid) force_update(slot[s].tag, rng.range(0, 1023), rng.next());
     wait_updates(3000);
     for (int round = 0; round < 3; round++) begin
-      p_ready = round == 0 ? 100 : 40;
+      ready_rate = round == 0 ? 100 : 40;
       done_delay_max = round == 2 ? 6 : 60;
-      run(1);
-      flush_active = 1;
-      flush_edge = cycle + 1;
-      flush_busy_seen = 0;
-      flush_tag_set.delete();
-      for (int s = 0; s < SLOTS; s++) if (slot[s].valid && slot[s].dirty) flush_tag_set.push_back(slot[s].tag);
-      control_flush_valid = 1;
-      control_flush_all = 1;
-      control_flush_tag = '0;
+      flush_now(0, 1);
       drain(4000);
       for (int s = 0; s < SLOTS; s++) if (slot[s].valid && rng.chance(70)) force_update(slot[s].tag, rng.range(0, 1023), rng.next());
       wait_updates(3000);
@@ -1312,10 +1358,10 @@ module l2pc_bank_tb;
     phase("traffic on a full bank");
     resident_limit = 15;
     traffic_on = 1;
-    p_lookup = 50;
-    p_update = 30;
-    p_open = 3;
-    p_flush = 1;
+    lookup_rate = 50;
+    update_rate = 30;
+    open_rate = 3;
+    flush_rate = 1;
     run(3000);
     traffic_on = 0;
   endtask
