@@ -577,7 +577,8 @@ module l2pc_bank_tb;
     stream_word.push_back(writeback_data[63:0]);
     stream_word.push_back(writeback_data[127:64]);
     if (writeback_last != (stream_beat == (stream_count + 1) / 2))
-      fail($sformatf("writeback_last %0d on beat %0d of a segment of %0d extents", writeback_last, stream_beat, stream_count));
+      fail($sformatf("writeback_last %0d on beat %0d of a segment of %0d extents", writeback_last, stream_beat,
+                     stream_count));
     if (!writeback_last) return;
     stream_active = 0;
     ready_pause_until = n + rng.range(1, 4);
@@ -596,8 +597,8 @@ module l2pc_bank_tb;
         if (matched < 0) fail($sformatf("write-back of tag %h matches no version of the segment", stream_tag));
       end
       note($sformatf("write-back last beat, version %0d", matched));
-      done_plan.push_back('{at: n + 1 + rng.range(done_delay_min, done_delay_max), slot_index: stream_slot, tag: stream_tag,
-                            version: matched});
+      done_plan.push_back('{at: n + 1 + rng.range(done_delay_min, done_delay_max), slot_index: stream_slot,
+                            tag: stream_tag, version: matched});
     end
   endfunction
 
@@ -714,7 +715,8 @@ module l2pc_bank_tb;
           plan.count = fill.abort ? 64 : fill.list.count();
           plan.data = group_words(fill.list, fill.next_group);
           group_plan.push_back(plan);
-          note($sformatf("reserve group %0d of tag %h abort %0d last %0d", plan.index, fill.tag, plan.abort, plan.last));
+          note($sformatf("reserve group %0d of tag %h abort %0d last %0d", plan.index, fill.tag, plan.abort,
+                         plan.last));
           fill.next_group++;
           group_owner = !plan.abort;
           if (closing) begin
@@ -953,7 +955,8 @@ module l2pc_bank_tb;
   endtask
 
   function automatic void finish_run();
-    $display("summary: %0d lookups (%0d hit), %0d updates (%0d applied, %0d overflow), %0d fills, %0d aborts, %0d write-backs, %0d flushes, %0d resets",
+    $display({"summary: %0d lookups (%0d hit), %0d updates (%0d applied, %0d overflow), %0d fills, %0d aborts, ",
+              "%0d write-backs, %0d flushes, %0d resets"},
              count_lookup, count_hit, count_update, count_applied, count_overflow, count_fill, count_abort,
              count_writeback, count_flush, count_reset);
     if (errors == 0) $display("BENCH PASS");
@@ -986,7 +989,8 @@ module l2pc_bank_tb;
     end
     if (waited >= limit)
       fail($sformatf("bank not idle after %0d cycles: %0d lookups, %0d updates, %0d fills, write-back %0d, flush %0d",
-                     limit, lookup_wait.size(), update_wait.size() + update_answered.size(), fills.size(), stream_active,
+                     limit, lookup_wait.size(), update_wait.size() + update_answered.size(), fills.size(),
+                     stream_active,
                      flush_active));
     traffic_on = saved;
   endtask
@@ -1350,7 +1354,8 @@ module l2pc_bank_tb;
       done_delay_max = round == 2 ? 6 : 60;
       flush_now(0, 1);
       drain(4000);
-      for (int s = 0; s < SLOTS; s++) if (slot[s].valid && rng.chance(70)) force_update(slot[s].tag, rng.range(0, 1023), rng.next());
+      for (int s = 0; s < SLOTS; s++)
+        if (slot[s].valid && rng.chance(70)) force_update(slot[s].tag, rng.range(0, 1023), rng.next());
       wait_updates(3000);
     end
 
