@@ -39,6 +39,10 @@ and a lookup accepted in between gets the new outcome:
      - 25 of 30
      - 18 of 20
      - FAIL
+   * - 22d5bdb (with the bank's own testbench)
+     - 28 of 30
+     - 18 of 20
+     - PASS
 
 With the new check, ``signoff run signoff/l2pc_bank.toml --only bench,coverage,mutants`` passes bench and coverage
 and fails only the whole draw at 25 of 30 (83.3 %, at least 85 % needed). At the top, the same options pass all three
@@ -146,4 +150,51 @@ These runs support the reasons in the table above but do not prove them.
 The bank's mutation check stays at 25 of 30 with the default draw, one short of its bar, so the bank's sign-off
 fails on it. Mutants 14 and 19 change bank outputs while their valid bit is 0, and 9 changes the cycle in which the
 bank enters reset, so a bench at the bank's own ports could see them only with a rule on those outputs that the
-interface does not state. The project has no such bench; this miss is open.
+interface does not state. The project had no such bench.
+
+Testbench at the bank's own ports
+---------------------------------
+
+The interface now states what every bank output holds in reset and outside a response (Bank partition ports), as the
+bank's output registers already made it, and ``tb/l2pc_bank_tb.sv`` checks the bank against it at its own ports. The
+bank's sign-off configuration runs it as an extra bench beside the top's, in three runs that take about 0.35 s
+together:
+
+- ``test=traffic`` sends random lookups, updates, fills with aborts, hold grants, write-backs with random
+  ``writeback_ready`` and flushes, and ends each of five rounds with a core reset at a random point.
+- ``test=reset`` first measures when the bank forms its MISS and OVERFLOW answers, then places resets so that their
+  third edge falls on a forming answer or on a write-back beat that waits for ``writeback_ready``.
+- ``test=slots`` overflows slot 3 dirty, clean and behind a flush whose last beat or ``writeback_done`` is still
+  owed, fills a bank whose slots are all dirty, and runs traffic on a full bank.
+
+Every run checks each output in every cycle against a model of the slots (``l2pc_ref_pkg``'s extent lists): all
+outputs 0 from the third edge after the reset falls, response and beat fields 0 without their valid bit, lookup answers
+and their cycle, update answers with their ids and order, open answers, ``group_done`` order, write-back beats, the
+flush status and the victim status. ``signoff run signoff/l2pc_bank.toml --only bench,coverage,mutants -j 4`` on
+22d5bdb (default draw) passes all three checks:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 598 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 11 (all): rtl/l2pc_bank_directory.sv:126: u_directory.g_slot[3].evict_here stuck at 0 ...
+           note: survivor 20 (all): rtl/l2pc_bank_writeback.sv:248: u_writeback.state[1] stuck at 1 in 'state == WAIT_DONE' ...
+
+Mutants 9, 14 and 19 are now caught, all three by ``test=reset``: 9 leaves ``status_victim_ready`` and the update
+response set at the third edge of the reset, 14 raises ``writeback_first`` without a beat from power-up, and 19
+leaves an update status of 1 with the valid bit 0 in reset. Directed cases for 11 (slot 3 overflowed in each of the
+ways above) and 20 (write-backs back to back with ``writeback_done`` up to 60 cycles late) did not show them at the
+bank's ports; they are judged invisible under the interface's rules, which is not proved. A second draw
+(``--seed 7``) caught 27 of 30 and 16 of 20; its survivors were not followed up.
+
+Open points of this bench:
+
+- An extra bench does not count at a release. The top's testbench alone catches 25 of 30 of the bank's mutants, so a
+  release run of the bank would fail on mutants.
+- Each check was seen to fail on a mutant or on an output spoiled by a scratch wrapper (not kept), except these,
+  which never fired: a write-back header without ``writeback_request``, an open answered before the earlier fill of
+  its tag ended, OVERFLOW before the write-back was done, a write-back of a tag that is not resident, no victim in the
+  model, and the reset checks of ``lookup_hold``, ``group_done``, ``scan_out`` and ``status_flush_busy``.
+- Not exercised: the victim choice by reference bit with HIT lookups around a retag, aborts and last groups sent
+  before the previous fill's ``group_done`` (the bench waits for it, the top does not), resets shorter than four
+  cycles or falling on a clock edge. The bench has not yet run in gate-level simulation.
