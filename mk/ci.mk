@@ -8,7 +8,7 @@ CI_TOP      = $(CI_FLOW)/l2pc_top
 CI_STEPS    = top_function bank_function bank_flow check_placed check_placed_faults check_floorplan \
               check_floorplan_faults bank_early top_flow top_early vt_swap view_merge
 CI_TOP_CHECKS  = lock,design,bench,coverage,mutants
-CI_BANK_CHECKS = lock,design,bench,coverage
+CI_BANK_CHECKS = lock,design,bench,coverage,mutants
 CI_OPENROAD = LEVEL=l2pc_bank RESULTS=$(CI_BANK) timeout 1800 openroad -threads $(CI_THREADS) -no_init -no_splash -exit
 
 # Find in a damaged copy's log every failure that check_faults.tcl planted

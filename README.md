@@ -125,7 +125,7 @@ Open:
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks (`.ci/run` calls it): lock, design, bench, coverage and mutants at the top, bench and coverage of the bank, the bank's flow through placement with its own checks, early sign-off of both levels, the check of the top's threshold-voltage swap (`scripts/vt_swap_check.tcl`, with its damaged case) and of the views' merge (`scripts/view_merge_check.tcl`, with its damaged case) |
+| `make test` | the CI checks (`.ci/run` calls it): lock, design, bench, coverage and mutants at both levels, the bank's flow through placement with its own checks, early sign-off of both levels, the check of the top's threshold-voltage swap (`scripts/vt_swap_check.tcl`, with its damaged case) and of the views' merge (`scripts/view_merge_check.tcl`, with its damaged case) |
 | `make bank`, `make top` | one level through its stages, each saved as a database in `build/LEVEL/` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on both levels and the project's own checks |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, and the SDC of each mode) in `build/views/` |
