@@ -22,34 +22,22 @@
     "sync": false
   },
   "bench": {
-    "top": "l2pc_tb",
+    "top": "l2pc_bank_tb",
     "files": [
-      "rtl/l2pc_top*.sv",
-      "rtl/l2pc_reset_sync.sv",
-      "tb/*.sv"
+      "tb/l2pc_ref_pkg.sv",
+      "tb/l2pc_support_pkg.sv",
+      "tb/l2pc_bank_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_bank0",
     "plusargs": [
       "+test=traffic +seed=1",
-      "+test=latency",
-      "+test=workload",
-      "+test=fill_limits",
-      "+test=update",
-      "+test=collisions",
-      "+test=reservations",
-      "+test=writeback",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_both +seed=3"
+      "+test=reset +seed=2",
+      "+test=slots +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,11 +57,3 @@ reason = "the bank's only asynchronous clear is in its reset synchronizer, whose
 scheme = "reset"
 from = ["core_rst_n"]
 reason = "the top asserts the bank reset without a clock, so that the bank is in reset from power-up, into the bank's reset synchronizer; it releases it from its bank reset register, and the release is timed at the synchronizer"
-
-# The top's bench ignores bank outputs outside a response, so this bench checks the bank at its own ports
-[[extra_bench]]
-top = "l2pc_bank_tb"
-files = ["tb/l2pc_ref_pkg.sv", "tb/l2pc_support_pkg.sv", "tb/l2pc_bank_tb.sv"]
-inc = ["tb"]
-timescale = "1ns/1ps"
-plusargs = ["+test=traffic +seed=1", "+test=reset +seed=2", "+test=slots +seed=3"]
