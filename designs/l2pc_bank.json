@@ -37,7 +37,9 @@
     "plusargs": [
       "+test=traffic +seed=1",
       "+test=reset +seed=2",
-      "+test=slots +seed=3"
+      "+test=slots +seed=3",
+      "+test=groups +seed=4",
+      "+test=victims +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -99,6 +99,7 @@ module l2pc_bank_tb;
     bit referenced;
     extent_list version[$];
     longint writeback_done_edge = -1;
+    longint valid_edge = -1;
   endclass
 
   slot_record slot[SLOTS];
@@ -116,6 +117,7 @@ module l2pc_bank_tb;
     bit resident;
     bit expect_resident;
     bit wait_previous;
+    bit victim_at_open;
     int slot_index = -1;
     int next_group;
     bit ended;
@@ -341,6 +343,18 @@ module l2pc_bank_tb;
     return -1;
   endfunction
 
+  // A victim that the bank can retag at once: an invalid slot, or a clean slot that no update, write-back or fill
+  // has changed in the last few cycles
+  function automatic bit victim_settled(longint c);
+    for (int s = 0; s < SLOTS; s++) if (!slot[s].valid && !slot[s].filling) return 1;
+    for (int s = 0; s < SLOTS; s++)
+      if (slot[s].valid && !slot[s].dirty && !update_unanswered(slot[s].tag) && !writeback_owed(slot[s].tag)
+          && !(stream_active && stream_tag == slot[s].tag) && slot[s].writeback_done_edge < c - 4
+          && slot[s].valid_edge < c - 4)
+        return 1;
+    return 0;
+  endfunction
+
   // Group words of an extent list
   function automatic logic [511:0] group_words(extent_list list, int index);
     logic [511:0] data = '0;
@@ -493,6 +507,10 @@ module l2pc_bank_tb;
       return;
     end
     if (n < fill.open_edge + 3) fail($sformatf("open captured at %0d retagged by %0d", fill.open_edge, n));
+    // The bank holds an open only while it has no victim, so with one ready the answer comes at its earliest edge
+    if (fill.victim_at_open && n != fill.open_edge + 3)
+      fail($sformatf("open of tag %h captured at %0d with a victim ready answered at %0d, not t + 3", fill.tag,
+                     fill.open_edge, n));
     begin
       int s = choose_victim(1);
       if (s < 0) begin
@@ -534,6 +552,7 @@ module l2pc_bank_tb;
       slot_record record = slot[fill.slot_index];
       record.filling = 0;
       record.valid = 1;
+      record.valid_edge = n;
       record.version.delete();
       record.version.push_back(fill.list);
       count_fill++;
@@ -808,6 +827,15 @@ module l2pc_bank_tb;
           check.allow_hit = 1;
           check.ppa = fill.list.ppa_at(item.offset);
         end
+
+        // An open that waits for an earlier fill of its tag leaves that fill's slot to answer
+        foreach (fills[k]) begin
+          fill_record earlier = fills[k];
+          if (earlier != fill && earlier.tag == item.tag && !earlier.resident && earlier.ended && !earlier.abort) begin
+            check.allow_hit = 1;
+            check.ppa = earlier.list.ppa_at(item.offset);
+          end
+        end
       end else begin
         check.allow_miss = 1;
       end
@@ -837,6 +865,7 @@ module l2pc_bank_tb;
         fill.open_edge = c;
         fill.wait_previous = !absent(earlier);
         fill.expect_resident = resident_slot(tag) >= 0 || !absent(earlier);
+        fill.victim_at_open = !fill.expect_resident && victim_settled(c);
         fill.abort = rng.chance(abort_rate);
         fill.list = new();
         begin
@@ -955,9 +984,9 @@ module l2pc_bank_tb;
   endtask
 
   function automatic void finish_run();
-    $display({"summary: %0d lookups (%0d hit), %0d updates (%0d applied, %0d overflow), %0d fills, %0d aborts, ",
-              "%0d write-backs, %0d flushes, %0d resets"},
-             count_lookup, count_hit, count_update, count_applied, count_overflow, count_fill, count_abort,
+    $display("summary: %0d lookups (%0d hit), %0d updates (%0d applied, %0d overflow)", count_lookup, count_hit,
+             count_update, count_applied, count_overflow);
+    $display("summary: %0d fills, %0d aborts, %0d write-backs, %0d flushes, %0d resets", count_fill, count_abort,
              count_writeback, count_flush, count_reset);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
@@ -1010,10 +1039,11 @@ module l2pc_bank_tb;
     fill.groups = (fill.list.count() - 1) / 8 + 1;
     fill.abort_after = rng.range(0, 8);
     fill.wait_previous = 0;
-    fill.expect_resident = resident_slot(tag) >= 0;
     while (!absent(open_wait) || fills.size() >= 2) run(1);
     run(1);
+    fill.expect_resident = resident_slot(tag) >= 0;
     fill.open_edge = cycle + 1;
+    fill.victim_at_open = !fill.expect_resident && victim_settled(cycle + 1);
     fills.push_back(fill);
     open_wait = fill;
     group_open_valid = 1;
@@ -1371,6 +1401,188 @@ module l2pc_bank_tb;
     traffic_on = 0;
   endtask
 
+  // Wait until every update is answered and its answer taken
+  task automatic settle_updates(int limit);
+    int waited = 0;
+    while ((update_forced.size() > 0 || update_wait.size() > 0 || update_answered.size() > 0) && waited < limit) begin
+      run(1);
+      waited++;
+    end
+    if (waited >= limit) fail("updates not answered and taken in time");
+  endtask
+
+  // Random tag that is neither resident nor in the pool
+  function automatic int fresh_tag();
+    int tag;
+    do tag = int'(rng.next() & 32'h7FFFF);
+    while (resident_slot(tag) >= 0 || tag inside {tag_pool});
+    tag_pool.push_back(tag);
+    return tag;
+  endfunction
+
+  // Update one page and look up the pages around it
+  task automatic update_and_check(int tag, int offset, logic [31:0] ppa);
+    force_update(tag, offset, ppa);
+    settle_updates(800);
+    for (int o = offset - 2; o <= offset + 2; o++) if (o >= 0 && o < ENTRIES) force_lookup(tag, o);
+    run(16);
+  endtask
+
+  // Rules 2 and 3 and edge splits on the extents at index 8g - 1 and 8g, which sit in different groups
+  task automatic rewrite_boundary(int tag, int g);
+    int s;
+    extent_list list;
+    extent_t left;
+    extent_t right;
+
+    // Grow the last extent of group g - 1 by the first page of group g
+    s = resident_slot(tag);
+    list = slot[s].version[$];
+    if (8 * g >= list.count()) return;
+    left = list.item[8*g - 1];
+    right = list.item[8*g];
+    update_and_check(tag, int'(right.start), left.ppa + 32'(left.length));
+
+    // Grow the first extent of group g by the last page of group g - 1
+    list = slot[s].version[$];
+    if (8 * g >= list.count()) return;
+    left = list.item[8*g - 1];
+    right = list.item[8*g];
+    update_and_check(tag, int'(left.start) + int'(left.length) - 1, right.ppa - 32'd1);
+
+    // Split both extents at their edges
+    list = slot[s].version[$];
+    if (8 * g >= list.count() || list.count() > 62) return;
+    left = list.item[8*g - 1];
+    right = list.item[8*g];
+    update_and_check(tag, int'(right.start), rng.next());
+    list = slot[s].version[$];
+    if (list.count() > 63) return;
+    update_and_check(tag, int'(left.start) + int'(left.length) - 1, rng.next());
+  endtask
+
+  // Extent rewrites across the group boundaries of long segments
+  task automatic test_groups();
+    lookup_rate = 0;
+    update_rate = 0;
+    open_rate = 0;
+    flush_rate = 0;
+    taken_rate = 100;
+
+    // Walk every boundary, then flush the segment and check its write-back
+    for (int round = 0; round < 6; round++) begin
+      int tag = fresh_tag();
+      phase($sformatf("group boundaries, round %0d", round));
+      fill_tag(tag, rng.range(56, 62), 0);
+      wait_fills(400);
+      for (int g = 1; g < 8; g++) rewrite_boundary(tag, g);
+      for (int g = 7; g > 0; g--) rewrite_boundary(tag, g);
+      flush_now(tag, 0);
+      drain(1000);
+    end
+
+    // Random rewrites of long segments, flushed from time to time
+    phase("random rewrites of long segments");
+    begin
+      int tag = fresh_tag();
+      int segments = 0;
+      for (int k = 0; k < 160; k++) begin
+        int offset;
+        if (resident_slot(tag) < 0) begin
+          tag = fresh_tag();
+          fill_tag(tag, rng.range(40, 60), 0);
+          wait_fills(400);
+          segments++;
+        end
+        offset = pick_offset(tag);
+        update_and_check(tag, offset, pick_ppa(tag, offset));
+        if (k % 10 == 9) begin
+          flush_now(tag, 0);
+          drain(1000);
+        end
+        if (k % 40 == 39) $display("%0d random rewrites on %0d segments, %0d overflows", k + 1, segments, count_overflow);
+      end
+    end
+  endtask
+
+  // Every slot flushed, overflowed and taken as a victim
+  task automatic test_victims();
+    lookup_rate = 0;
+    update_rate = 0;
+    open_rate = 0;
+    flush_rate = 0;
+    taken_rate = 100;
+
+    // Fill every slot with a segment one split away from an overflow
+    phase("fill every slot");
+    for (int s = 0; s < SLOTS; s++) fill_tag(fresh_tag(), 63, 0);
+    wait_fills(4000);
+
+    // Dirty every slot and flush it, one tag at a time and then all together
+    phase("flush every slot");
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        int offset = rng.range(0, 1023);
+        force_update(slot[s].tag, offset, same_ppa(slot[s].tag, offset));
+      end
+      settle_updates(4000);
+      if (round == 0) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          flush_now(slot[s].tag, 0);
+          drain(1000);
+        end
+      end else begin
+        flush_now(0, 1);
+        drain(4000);
+      end
+    end
+
+    // Overflow each slot clean and dirty, and refill it while updates of the evicted segment are answered MISS
+    phase("overflow every slot");
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int dirty = 0; dirty < 2; dirty++) begin
+        int tag = slot[s].tag;
+        if (dirty) update_and_check(tag, 11, same_ppa(tag, 11));
+        force_update(tag, split_offset(tag), split_ppa(tag, split_offset(tag)));
+        settle_updates(800);
+        if (resident_slot(tag) >= 0) fail($sformatf("tag %h in slot %0d not evicted by an overflow", tag, s));
+        for (int k = 0; k < 12; k++) force_update(tag, rng.range(0, 1023), rng.next());
+        run(rng.range(0, 6));
+        fill_tag(fresh_tag(), 63, 0);
+        wait_fills(800);
+        settle_updates(800);
+      end
+      $display("slot %0d overflowed clean and dirty and refilled", s);
+    end
+
+    // Take each slot as the victim while updates search tags one bit away from its own
+    phase("near tags of every victim");
+    for (int k = 0; k < SLOTS; k++) begin
+      int tag;
+      int taken = 0;
+
+      // Clear the reference bits with a fill that finds every slot referenced, then reference all but slot k
+      for (int s = 0; s < SLOTS; s++) force_lookup(slot[s].tag, rng.range(0, 1023));
+      run(30);
+      fill_tag(fresh_tag(), 1, 0);
+      wait_fills(300);
+      for (int s = 0; s < SLOTS; s++) if (s != k) force_lookup(slot[s].tag, rng.range(0, 1023));
+      run(30);
+      for (int b = 0; b < 19; b++) begin
+        int near = slot[k].tag ^ (1 << b);
+        if (resident_slot(near) < 0)
+          for (int j = 0; j < 8; j++) force_update(near, rng.range(0, 1023), rng.next());
+        run(rng.range(0, 4));
+        tag = fresh_tag();
+        fill_tag(tag, rng.range(1, 8), 0);
+        wait_fills(300);
+        settle_updates(300);
+        if (resident_slot(tag) == k) taken++;
+      end
+      $display("slot %0d taken as the victim by %0d of 19 fills", k, taken);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1395,6 +1607,8 @@ module l2pc_bank_tb;
       "traffic": test_traffic();
       "reset": test_reset();
       "slots": test_slots();
+      "groups": test_groups();
+      "victims": test_victims();
       default: fail({"unknown test ", test_name});
     endcase
     drain(3000);
