@@ -798,8 +798,9 @@ driven by one. In the timing rules below, cycle ``t`` is the rising edge at whic
      - 1
      - a victim slot is available for the next fill (the top leaves it unused)
 
-Every output is 0 from the third rising edge of ``core_clk`` after ``core_rst_n`` falls until the bank's logic leaves
-reset. Outside reset, the fields of a response or beat are 0 in every cycle in which it is not driven:
+Every output but ``scan_out`` is 0 from the third rising edge of ``core_clk`` after ``core_rst_n`` falls until the
+bank's logic leaves reset. In the netlist ``scan_out`` is the output of the last flop of its scan chain, which need not
+have a reset, so it is undefined until the chain is shifted. Outside reset, the fields of a response or beat are 0 in every cycle in which it is not driven:
 ``lookup_rsp_status`` and ``lookup_rsp_ppa`` while ``lookup_rsp_valid`` is 0, ``update_rsp_id`` and
 ``update_rsp_status`` while ``update_rsp_valid`` is 0, ``group_open_resident`` while ``group_open_ack`` is 0, and
 ``writeback_first``, ``writeback_last`` and ``writeback_data`` while ``writeback_valid`` is 0.

@@ -377,7 +377,6 @@ module l2pc_bank_tb;
       fail("write-back beat not 0 in reset");
     if (status_flush_busy) fail("status_flush_busy not 0 in reset");
     if (status_victim_ready) fail("status_victim_ready not 0 in reset");
-    if (scan_out != 0) fail("scan_out not 0 in reset");
   endfunction
 
   // Check the fields of responses and beats that are not driven
