@@ -1,9 +1,11 @@
 Bank mutation run
 =================
 
-The bank's mutants are placed in ``dut.u_bank0`` and judged by the top's testbench, so a mutant is caught only when
-bank 0 shows the change at one of the top's ports. The figures come from
-``signoff run signoff/l2pc_bank.toml --only bench,mutants`` (sign-off 1.6d, default draw) on the RTL of df6fcd1.
+Up to 74ff185 the bank's design bench was the top's testbench, with the bank's mutants placed in ``dut.u_bank0``, so
+a mutant was caught only when bank 0 showed the change at one of the top's ports. Since 6badfc6 the bank's design
+bench is its own testbench at the bank's ports (last section). The sections before it describe the earlier
+arrangement. Their figures come from ``signoff run signoff/l2pc_bank.toml --only bench,mutants`` (sign-off 1.6d,
+default draw) on the RTL of df6fcd1 and on the commits named.
 
 Cause and fix
 -------------
@@ -39,7 +41,7 @@ and a lookup accepted in between gets the new outcome:
      - 25 of 30
      - 18 of 20
      - FAIL
-   * - 22d5bdb (with the bank's own testbench)
+   * - 22d5bdb (the bank's own testbench as an extra bench)
      - 28 of 30
      - 18 of 20
      - PASS
@@ -155,10 +157,10 @@ interface does not state. The project had no such bench.
 Testbench at the bank's own ports
 ---------------------------------
 
-The interface now states what every bank output holds in reset and outside a response (Bank partition ports), as the
-bank's output registers already made it, and ``tb/l2pc_bank_tb.sv`` checks the bank against it at its own ports. The
-bank's sign-off configuration runs it as an extra bench beside the top's, in three runs that take about 0.35 s
-together:
+The interface states what every bank output holds in reset and outside a response (Bank partition ports), and
+``tb/l2pc_bank_tb.sv`` checks the bank against it at its own ports. Since 6badfc6 it is the bank's design bench
+(``designs/l2pc_bank.json``), so it counts at a release, and the top's testbench no longer runs at the bank's
+sign-off. It has five runs that take under 1 s together:
 
 - ``test=traffic`` sends random lookups, updates, fills with aborts, hold grants, write-backs with random
   ``writeback_ready`` and flushes, and ends each of five rounds with a core reset at a random point.
@@ -166,35 +168,69 @@ together:
   third edge falls on a forming answer or on a write-back beat that waits for ``writeback_ready``.
 - ``test=slots`` overflows slot 3 dirty, clean and behind a flush whose last beat or ``writeback_done`` is still
   owed, fills a bank whose slots are all dirty, and runs traffic on a full bank.
+- ``test=groups`` rewrites the extents on each side of every group boundary of 56 to 62-extent segments, looks up
+  the pages around each update, flushes the segment, and then runs random rewrites of long segments.
+- ``test=victims`` fills, dirties and flushes every slot, overflows each slot clean and dirty and refills it, and
+  takes each slot as the victim while updates search tags one bit away from its own.
 
 Every run checks each output in every cycle against a model of the slots (``l2pc_ref_pkg``'s extent lists): all
-outputs 0 from the third edge after the reset falls, response and beat fields 0 without their valid bit, lookup answers
-and their cycle, update answers with their ids and order, open answers, ``group_done`` order, write-back beats, the
-flush status and the victim status. ``signoff run signoff/l2pc_bank.toml --only bench,coverage,mutants -j 4`` on
-22d5bdb (default draw) passes all three checks:
+outputs but ``scan_out`` 0 from the third edge after the reset falls, response and beat fields 0 without their valid
+bit, lookup answers and their cycle, update answers with their ids and order, open answers and their cycle,
+``group_done`` order, write-back beats, the flush status and the victim status.
+
+The first whole sign-off run with this bench (on 6badfc6) failed gatesim, power and ir: every gate-level run stopped
+at edge 4 on ``scan_out not 0 in reset``. In the routed netlist ``scan_out`` is the last flop of its scan chain, which
+need not have a reset, so the rule and the check now leave ``scan_out`` out (60a7d73). The whole run with
+``--record`` on make's build of 74ff185 (RTL and flow as at 60a7d73) then passed:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 598 s
-           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   PASS  gatesim      10 of 10 items passed, 615 s
+   PASS  mutants      2 of 2 items passed, 788 s
            note: survivor 11 (all): rtl/l2pc_bank_directory.sv:126: u_directory.g_slot[3].evict_here stuck at 0 ...
            note: survivor 20 (all): rtl/l2pc_bank_writeback.sv:248: u_writeback.state[1] stuck at 1 in 'state == WAIT_DONE' ...
+           note: survivor 105 (control): rtl/l2pc_bank_update.sv:669: 'state == NEIGHBOR_WAIT' stuck at 1 ...
+           note: survivor 109 (control): rtl/l2pc_bank_update.sv:614: '(state == IDLE) && entry_valid[head]' stuck at 1 ...
+   SIGNOFF PASS l2pc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Mutants 9, 14 and 19 are now caught, all three by ``test=reset``: 9 leaves ``status_victim_ready`` and the update
-response set at the third edge of the reset, 14 raises ``writeback_first`` without a beat from power-up, and 19
-leaves an update status of 1 with the valid bit 0 in reset. Directed cases for 11 (slot 3 overflowed in each of the
-ways above) and 20 (write-backs back to back with ``writeback_done`` up to 60 cycles late) did not show them at the
-bank's ports; they are judged invisible under the interface's rules, which is not proved. A second draw
-(``--seed 7``) caught 27 of 30 and 16 of 20; its survivors were not followed up.
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all (26 of 30 needed)
+     - control (14 of 20 needed)
+     - coverage, lines and branches
+   * - top's testbench at ``dut.u_bank0`` (9e828f9)
+     - 25 of 30
+     - 18 of 20
+     - passed
+   * - bank's testbench, three runs (e471b53)
+     - 23 of 30
+     - 16 of 20
+     - 98.0%, 98.0%
+   * - bank's testbench, five runs (0cdf81d, 60a7d73)
+     - 28 of 30
+     - 18 of 20
+     - 98.0%, 98.0%
+
+Mutants 0, 15, 16, 22 and 28, which the three runs missed, are caught by ``test=groups`` and ``test=victims``.
+Directed cases for 11 (slot 3 overflowed in each of the ways above) and 20 (write-backs back to back with
+``writeback_done`` up to 60 cycles late) did not show them at the bank's ports. They are judged invisible under the
+interface's rules, which is not proved.
 
 Open points of this bench:
 
-- An extra bench does not count at a release. The top's testbench alone catches 25 of 30 of the bank's mutants, so a
-  release run of the bank would fail on mutants.
-- Each check was seen to fail on a mutant or on an output spoiled by a scratch wrapper (not kept), except these,
-  which never fired: a write-back header without ``writeback_request``, an open answered before the earlier fill of
-  its tag ended, OVERFLOW before the write-back was done, a write-back of a tag that is not resident, no victim in the
-  model, and the reset checks of ``lookup_hold``, ``group_done``, ``scan_out`` and ``status_flush_busy``.
+- A second draw (``--seed 7``) on 0cdf81d caught 25 of 30 of the whole draw, below the bar of 26; its survivors were
+  not followed up.
+- The bank's power is now taken from ``test=traffic`` of this bench (37.57 mW at the typical corner), not from the
+  top's workload (35.91 mW in the run of 57baeb1's build), so it is not the activity of the stated throughput.
+- The bench's model accepts a HIT from an earlier fill of the same tag that has ended while a second open of that tag
+  waits. Seeds 27 and 32 of ``test=reset`` failed on it before this was added; those seeds are not among the
+  sign-off runs.
+- Checks that never fired on a mutant or a spoiled output: a write-back header without ``writeback_request``, an open
+  answered before the earlier fill of its tag ended, OVERFLOW before the write-back was done, a write-back of a tag
+  that is not resident, no victim in the model, and the reset checks of ``lookup_hold``, ``group_done`` and
+  ``status_flush_busy``. The checks added in 0cdf81d were seen to fail only through the mutants they catch.
 - Not exercised: the victim choice by reference bit with HIT lookups around a retag, aborts and last groups sent
   before the previous fill's ``group_done`` (the bench waits for it, the top does not), resets shorter than four
-  cycles or falling on a clock edge. The bench has not yet run in gate-level simulation.
+  cycles or falling on a clock edge.

@@ -100,3 +100,9 @@ bank_build_57baeb1,l2pc_bank,synthesis to routed views (make's build from an emp
 top_build_57baeb1_place,l2pc_top,placement (make's build with the routed bank views of 57baeb1; figures equal to those of 9fc6b0b's build),-0.0508,-0.5572,0.0115,,,153526,57baeb1
 top_build_57baeb1_cts,l2pc_top,clock tree (figures equal to those of 9fc6b0b's build; one setup endpoint at the slow corner; 33 hold endpoints short at the fast corner),-0.0082,-0.0082,-0.0084,,,154361,57baeb1
 bank_signoff_57baeb1,l2pc_bank,whole sign-off run without --record on make's build of 57baeb1: SIGNOFF FAIL (26 checks passed; mutants 25 of 30 against 26; record failed on runs/signoff.csv holding 61162b5's figures); setup +16.9 ps slow and hold +9.9 ps fast; 35.91 mW,0.0169,0.0,0.0099,,0,,57baeb1
+bank_build_74ff185,l2pc_bank,synthesis to routed views (make's build from an empty build folder on a new machine with AMD EPYC cores; every stage's figures equal to those of the builds of 9fc6b0b and 57baeb1; detailed route clean in 58 min on 8 threads; ECO rounds of 86 and 21 cells; met; 56% utilization; 2 h 40 min in all),0.0227,0.0,0.0099,0,0,10124,74ff185
+bank_signoff_6badfc6,l2pc_bank,whole sign-off run with --record on make's build of 74ff185 with the bank's own testbench as design bench: SIGNOFF FAIL (24 checks passed; gatesim and with it power and ir failed as every gate-level run stopped on scan_out not 0 in reset; mutants 28 of 30 and 18 of 20; figures not kept),0.0169,0.0,0.0099,,0,,6badfc6
+bank_signoff_60a7d73,l2pc_bank,whole sign-off run with --record on make's build of 74ff185 with the bench of 60a7d73: SIGNOFF PASS (27 checks; mutants 28 of 30 and 18 of 20 by the bank's own testbench; IR drop 0.92%; 37.57 mW on the bench's traffic run),0.0169,0.0,0.0099,,0,,60a7d73
+top_build_74ff185_place,l2pc_top,placement (make's build with the routed bank views of 74ff185; figures equal to those of the builds of 9fc6b0b and 57baeb1),-0.0508,-0.5572,0.0115,,,153526,74ff185
+top_build_74ff185_cts,l2pc_top,clock tree (figures equal to those of the earlier builds; one setup endpoint at the slow corner; 33 hold endpoints short at the fast corner),-0.0082,-0.0082,-0.0084,,,154361,74ff185
+top_build_74ff185_route,l2pc_top,detailed route with the open-bank global route of 57baeb1 (no overflow at a track reserve of 0.15; 172 nets cross a bank on M7; no marker after 54 min on 8 threads); flow's extraction: slow setup -34.9 ps; hold +17.3 ps slow and +1.6 ps fast; slew slack -91.1 ps at 922 nets on weak drivers,-0.0349,,0.0016,0,0,,74ff185

@@ -7,7 +7,7 @@ cycles, an update port changes single pages, and dirty segments leave on a 128-b
 sit on an AHB-Lite slave. The block is built in ASAP7 at 1.0 GHz as the top level `l2pc_top` with eight placed copies
 of the hardened partition `l2pc_bank`, 48 SRAM macros in all.
 
-![routed bank partition, 110 x 168 um, make's build of 9fc6b0b with the repaired RTL](runs/bank_final.png)
+![routed bank partition, 110 x 168 um, make's build of 74ff185 with the repaired RTL](runs/bank_final.png)
 
 ![routed top, 478 x 404 um, eight banks, make's build of 61162b5, before the repairs](runs/top_final.png)
 
@@ -18,18 +18,19 @@ its reason). The changes of b50b146, 9218b5b and 14fd929 repair faults that benc
 MISS before its page's update answer had left the update port, a back-to-back fill of one bank that took more than
 128 cycles, AHB transfers taken after `hresetn` fell, core register read data reloaded in a core reset, and the banks'
 reset input falling into a plain flop. The bank grows with them (25,822 cells in synthesis) while its outline stays
-frozen. **The top's layout figures in the table are of make's build of 61162b5**, the last design that was signed off,
-and the bank's of make's build of 9fc6b0b, whose RTL is that of HEAD, unless a row names another build (make's build
-of 57baeb1 repeated every bank figure); the top's build of the repaired RTL is under way (see Status). Runs are recorded in `runs/`
-(`runs.csv` and a record for each run that decided something).
+frozen. **The bank's layout figures in the table are of make's build of 74ff185**, whose RTL and flow are those of
+HEAD, signed off with `--record` (`bank_signoff_60a7d73`). **The top's layout figures are of make's build of
+61162b5**, the last top that was signed off, before the repairs, unless a row names another build; the top's build
+of the repaired RTL has not finished (see Status). Runs are recorded in `runs/` (`runs.csv` and a record for each
+run that decided something).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +16.9 ps in sign-off (+22.7 ps in the flow's extraction); +10.6 ps on the bank of 61162b5's build | whole sign-off runs on make's builds of 9fc6b0b and 57baeb1 (`bank_signoff_9fc6b0b`, `bank_signoff_57baeb1`), `bank_fourth_clock_eco` |
-| hold, fast corner (bank) | >= 0 | +9.9 ps in sign-off (+9.4 ps on the bank of 61162b5's build) | `bank_signoff_9fc6b0b`, `bank_fourth_clock_eco` |
+| core clock, setup, slow corner (bank) | 1.0 GHz, WNS >= 0 | +16.9 ps in sign-off (+22.7 ps in the flow's extraction); +10.6 ps on the bank of 61162b5's build | whole sign-off run with `--record` on make's build of 74ff185 (`bank_signoff_60a7d73`), `bank_fourth_clock_eco` |
+| hold, fast corner (bank) | >= 0 | +9.9 ps in sign-off (+9.4 ps on the bank of 61162b5's build) | `bank_signoff_60a7d73`, `bank_fourth_clock_eco` |
 | core clock, setup (top) | 1.0 GHz, WNS >= 0 | +15.2 ps at the slow corner (+119.3 typical, +169.1 fast) in the whole sign-off run on make's build of 61162b5 (two ECO rounds of ac36272, threshold-voltage swap at finishing); +23.0 ps in the flow's extraction; -17.4 ps on make's build of 021184b, -247.4 ps on that of 224c87d | `top_signoff_61162b5`, `top_signoff_021184b`, `top_signoff_224c87d` |
 | hold, fast corner (top) | >= 0 | +3.8 ps in the whole sign-off run on make's build of 61162b5 (+5.3 ps on that of 021184b); -10.1 ps after the clock tree (33 lookup input flops) | `top_signoff_61162b5`, `top_signoff_021184b`, `top_west_edge_hold` |
-| lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | bench `latency`, RTL, in the whole bank sign-off run |
+| lookup latency, every bank | <= 13 cycles | 11 at banks 0 to 7 | top's bench `latency`, RTL, in the whole top sign-off run of 61162b5 and in `make test` at HEAD |
 | lookups per cycle, uncontended | >= 1.0 | 1.0 | bench `workload`, RTL |
 | fill of a clean segment | <= 128 cycles | 128, also right after a fill of the same bank | bench `workload` and `fill_limits`, RTL of b50b146 |
 | cells per bank (estimate) | about 22,000 | 25,822 at SLOTS = 16 (24,877 at 4fe1519; 29,742 at 32) | synthesis in make's build of 9406f20 |
@@ -38,10 +39,10 @@ of 57baeb1 repeated every bank figure); the top's build of the repaired RTL is u
 | channels between banks | <= 12 um | 11.664 um | top floorplan of 6fde356 |
 | die outline | rectangle, aspect <= 1.3 | 478.224 x 403.650 um (193,035 um2), 1.18 | top floorplan of 6fde356 |
 | SLVT share | <= 32% of cells | 7.6% of all cells in make's build of 61162b5 (21,904 of 289,564; top 1,080 of 36,484, bank 2,603 of 31,635); synthesis: bank 15.8%, top 7.8% | `make targets` on make's build of 61162b5 (`top_signoff_61162b5`); synthesis of c9cad61 |
-| static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS), on both builds | `bank_signoff_9fc6b0b`, `bank_fourth_clock_eco` |
+| static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS), at 37.57 mW on the bank bench's `traffic` run | `bank_signoff_60a7d73` (the same on `bank_fourth_clock_eco` at 35.7 mW on the top's workload) |
 | static IR drop, flat | <= 3% per rail (1% bank, 2% top) | flat (`make ir-flat`): 2.41% (VDD, `u_bank3`), 2.38% (VSS, `u_bank7`); top alone 1.56% and 1.47% against its 2%; bank 0.85% and 0.92% | `make ir-flat` on make's build of 61162b5 (`top_signoff_61162b5`), `top_power_grid` |
-| clock-pin slew, typical corner | <= 60 ps | bank 43.2 ps on make's build of 9fc6b0b (`bank_signoff_9fc6b0b`), 44.7 ps on that of 61162b5 after the clock split ECO (61.0 ps at 8 pins before it); top 38.5 ps at the worst pin (`u_writeback.chain[128]`) on make's build of 61162b5 (70.43 ps at `bank_open_valid[4]` on that of 02a6d0e, whose ECO split its leaf at the sinks' median) | whole sign-off runs on `bank_fourth_clock_eco`, `bank_fourth_finish`, `top_eco_round1` and `top_signoff_61162b5` |
-| sign-off at both levels and corners | SIGNOFF PASS | bank: SIGNOFF FAIL on make's build of 9fc6b0b with the repaired RTL (26 checks passed, mutants 24 of 30 caught against 26; 25 of 30 with the bench at HEAD, also on make's build of 57baeb1), SIGNOFF PASS (28 checks) before the repairs on make's builds of 60b7306 and c9cad61; top: SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, faults and record not applicable) on make's build of 61162b5, whole run with drc and `--record`; figures of both in `runs/signoff.csv` | `bank_signoff_9fc6b0b`, `bank_signoff_57baeb1`, `bank_assertion_rewrite`, `bank_rebuild_c9cad61`, `top_signoff_61162b5` |
+| clock-pin slew, typical corner | <= 60 ps | bank 43.2 ps on make's build of 74ff185 (`bank_signoff_60a7d73`), 44.7 ps on that of 61162b5 after the clock split ECO (61.0 ps at 8 pins before it); top 38.5 ps at the worst pin (`u_writeback.chain[128]`) on make's build of 61162b5 (70.43 ps at `bank_open_valid[4]` on that of 02a6d0e, whose ECO split its leaf at the sinks' median) | whole sign-off runs on `bank_fourth_clock_eco`, `bank_fourth_finish`, `top_eco_round1` and `top_signoff_61162b5` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: **SIGNOFF PASS** (27 checks passed; frozen, antenna, rebuilt, levels, goals, faults and record not applicable) on make's build of 74ff185 with the RTL and bench of 60a7d73, whole run with drc and `--record`; mutants 28 of 30 and 18 of 20 by the bank's own testbench. Top: not yet run on the repaired RTL (layout unfinished); SIGNOFF PASS (29 checks) on make's build of 61162b5, before the repairs, whole run with drc and `--record`. Figures of both in `runs/signoff.csv` | `bank_signoff_60a7d73`, `top_signoff_61162b5` |
 
 The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
 of its own; the flat timing script would read it at every clock pin if one were set.
@@ -49,28 +50,28 @@ of its own; the flat timing script would read it at every clock pin if one were 
 
 ## Status
 
-**The design at the current commit is not signed off.** The RTL changed after the last sign-off (make's build of
-61162b5, whole runs with `SIGNOFF PASS` at both levels, figures in `runs/signoff.csv`), so both levels are being
-built again by make, and each must pass its whole sign-off run before the design is signed off again. Make's
-build of 57baeb1 from an empty build folder (RTL of b50b146 and HEAD; `runs/rtl_repairs.rst`) reached the top's
-routing stage:
+**The design at the current commit is not signed off.** The bank is signed off at HEAD's RTL, and the top is not:
+its layout of the repaired RTL has not finished. The last design signed off at both levels is make's build of
+61162b5 (whole runs with `SIGNOFF PASS`), which is before the repairs of b50b146, 14fd929 and 9218b5b and still has
+the faults that they mend. Make's build of 74ff185 from an empty build folder (RTL and flow of HEAD;
+`runs/rtl_repairs.rst`) gave:
 
-- Bank: every figure equals that of make's build of 9fc6b0b. Synthesis 25,822 cells (4,175 flops), the frozen core
-  at 52.3%, routing clean, and two ECO rounds met timing (flow's extraction: slow setup +22.7 ps, fast hold +9.9 ps,
-  slew slack +5.1 ps). Its whole sign-off run (`bank_signoff_57baeb1`, without `--record`) ended in **SIGNOFF
-  FAIL**: 26 checks passed (slack +16.9 ps setup and +9.9 ps hold, drc, lvs, equivalence, gate-level simulation, IR
-  drop 0.92%), and mutants failed at 25 of 30 caught against a bar of 26 (record failed as well, since
-  `runs/signoff.csv` holds the signed-off figures of 61162b5). The five survivors were judged from the RTL to change
-  bank 0 only where the top's ports, through which the bank is tested, do not show it, and probe runs that traced
-  every port with and without each survivor found no difference (`runs/bank_mutants.rst`); this is not a proof.
+- Bank: every figure equals those of the builds of 9fc6b0b and 57baeb1. Synthesis 25,822 cells (4,175 flops), the
+  frozen core at 52.3%, routing clean, two ECO rounds met (flow's extraction: slow setup +22.7 ps, fast hold +9.9
+  ps, slew slack +5.1 ps), 10,124 um2 of cells at finishing. Its whole sign-off run with `--record`, with the bench of
+  60a7d73, ended in **SIGNOFF PASS** (`bank_signoff_60a7d73`): setup +16.9 ps, hold +9.9 ps, IR drop 0.92%, worst
+  slew 314.9 ps against 320. The bank's design bench is now its own testbench at the bank's ports (five runs), which
+  catches 28 of 30 mutants of the whole draw and 18 of 20 of control, where the top's testbench caught 25 of 30
+  (`runs/bank_mutants.rst`).
 - Top: synthesis, placement (-50.8 ps) and clock tree (-8.2 ps setup, -8.4 ps hold at 33 endpoints) equal those of
-  9fc6b0b's build. Its routing stage, with the open-bank global route of 57baeb1 before detailed routing, was
-  running when this README was written (global route after repair: slow setup -2.6 ps, fast hold +10.0 ps on the
-  routes' estimate). On 9fc6b0b's build, routing from the channel routes had read -132.1 ps setup and -286.3 ps
-  slew slack, and the first ECO round, which buffered 911 weak drivers (mostly spine buffers), ended at -59.4 ps
-  setup; the ECO now sizes such buffers and inverters up instead (9e828f9).
-- At HEAD the bench (twelve runs), coverage and the top's mutants (30 of 30, control 20 of 20) pass, and CI
-  (`make test`) passes on a clean clone of the commit before this README's.
+  the earlier builds. Detailed routing with the open-bank global route of 57baeb1 ended with no marker (flow's
+  extraction: slow setup -34.9 ps, hold +17.3 ps slow and +1.6 ps fast, slew slack -91.1 ps at 922 nets on weak
+  drivers). The first ECO round, which sizes such drivers up (9e828f9), was running when this README was written.
+- Missing for the top: the rest of the ECO rounds, finishing, the hand-off views (`make views`), the whole sign-off
+  run with `--record`, and the own checks on that build (flat timing across both levels at both corners with the
+  bank's SRAM derate, scan shift simulation, four-state reset, targets, flat IR drop).
+- At HEAD the bench, coverage and mutants pass at both levels, and CI (`make test`) passes on a clean clone of the
+  commit before this README's.
 
 Closed:
 
@@ -80,14 +81,16 @@ Closed:
 - RTL of both levels at full size, eight banks of 16 slots and 48 SRAM macros; the die outline and the bank's core
   are fixed from the frozen bank (`flow/config_bank.mk`).
 - Murphi models of the slot protocol and of the bank pipeline (`make model`, outside CI).
-- Self-checking testbench: twelve runs, all passing on the RTL at HEAD, each repaired fault with a case that fails
-  on the RTL before its repair; coverage of lines and branches passes at both levels and runs in CI; mutants at the
-  top 30 of 30 (control 20 of 20) at HEAD.
+- Self-checking testbenches: the top's twelve runs and the bank's five at its own ports, all passing on the RTL at
+  HEAD, each repaired fault with a case that fails on the RTL before its repair; coverage of lines and branches
+  passes at both levels and runs in CI; mutants at the top 30 of 30 (control 20 of 20), at the bank 28 of 30
+  (control 18 of 20).
+- The bank at HEAD's RTL, from synthesis to GDS and views, signed off with `--record` (`bank_signoff_60a7d73`).
 - Constraints of both levels in modes `func` and `shift`, sign-off configurations, CI (`make test`); `make views`
   hands off each level's committed SDC for both modes, and flat timing applies the bank's SRAM derate.
 - On make's build of 61162b5 (before the repairs): both levels from synthesis to GDS and views, each with a whole
-  sign-off run ending in SIGNOFF PASS (bank 28 checks, top 29), recorded in `runs/signoff.csv`
-  (`runs/bank_rebuild.rst`, `runs/top_edge_columns.rst`).
+  sign-off run ending in SIGNOFF PASS (bank 28 checks, top 29) (`runs/bank_rebuild.rst`,
+  `runs/top_edge_columns.rst`).
 - Own checks: scan shift simulation through all 20 chains, four-state reset simulation, the targets script, placement
   and floorplan checks, flat IR drop (`make ir-flat`), the threshold-voltage swap check, the merge of the timing
   views into tables (CI step `view_merge`), and flat timing's refusal of a bank SDC without the SRAM derate (`make
@@ -96,22 +99,20 @@ Closed:
 
 Open:
 
-- The layout of the repaired RTL at the top: its detailed routing, ECO rounds, finishing and views, its whole
-  sign-off run, and the own checks (flat timing, scan simulation, four-state reset, targets, flat IR drop) on
-  make's build of 57baeb1. The effect of the two flow changes of 9e828f9 and 57baeb1 on the top is not yet known.
-  Until then no layout figure of the top at HEAD is signed off.
-- The bank's mutation check: 25 of 30 of the whole draw caught (26 needed; control 18 of 20 passes), so the bank's
-  sign-off fails. The five survivors (the second stage of the bank's reset synchronizer, slot 3's eviction state,
-  `writeback_first` and `update_rsp_status` while their valid bit is 0, and the write-back finish in state LOAD)
-  were judged from the RTL, not proved, to change nothing that the top's ports show, and probe runs in reset,
-  stopped-clock, overflow and write-back cases found no port difference; the bank has no bench at its own ports
-  (`runs/bank_mutants.rst`).
+- The top's layout of the repaired RTL: ECO rounds, finishing, views, its whole sign-off run with `--record`, and the
+  own checks on that build. Until then the design at HEAD is not signed off, and no top figure in the table is of
+  HEAD's RTL.
 - Flat timing last ran on make's build of 61162b5 and failed at the slow corner (-22.4 ps into `u_bank7`), because
   the views then gave scalar setup and hold at an ideal edge; they are tables of the input transition since bf5c91c
   (`runs/view_tables.rst`), and flat timing now also applies the bank's SRAM derate, which its earlier runs left out.
-- `make signoff` has not run end to end in one go from a clean checkout.
-- Thin margins at the top of 61162b5's build: the worst slew is 315.1 ps against 320, hold +3.8 ps at the fast
-  corner, core_clk port skew 40.5 ps against 50.
+- The bank's power (37.57 mW) is taken from the `traffic` run of its own testbench, not from the top's workload, so
+  it is not the activity of the stated throughput. A second mutant draw (`--seed 7`) of the bank caught 25 of 30,
+  below the bar; its survivors were not followed up (`runs/bank_mutants.rst`).
+- `make signoff` has not run end to end in one go from a clean checkout; in make's build of 74ff185 on 8 threads the bank
+  took about 2 h 40 min from an empty build folder, and the top's placement and clock tree 40 min and its detailed
+  routing 55 min after it.
+- Thin margins: the bank's worst slew is 314.9 ps against 320; at the top of 61162b5's build the worst slew is 315.1
+  ps against 320, hold +3.8 ps at the fast corner, core_clk port skew 40.5 ps against 50.
 - The flow's SDC gives the scan inputs and outputs no outside delay outside sign-off; the top's ECO and finishing
   add the scan inputs' budget with `flow/scan_budget.tcl`.
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
