@@ -1196,7 +1196,7 @@ Figures from the plan rest on estimates until a run replaces them. The SRAM view
 power figure that includes an SRAM is an estimate as well. The measured figures below come from the first bank run (32
 slots, through placement), the bank runs at 16 slots (the fourth of them routed to GDS and judged by a whole sign-off
 run on its extracted layout), and the top's runs (placement, clock tree and global route, with the routed bank's
-views). The bench figures come from the testbench on the RTL in the whole sign-off run of the bank.
+views). The bench figures come from the top's testbench on the RTL in the whole sign-off run of the fourth bank build.
 
 .. list-table::
    :header-rows: 1
