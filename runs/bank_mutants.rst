@@ -227,6 +227,9 @@ Open points of this bench:
 - The bench's model accepts a HIT from an earlier fill of the same tag that has ended while a second open of that tag
   waits. Seeds 27 and 32 of ``test=reset`` failed on it before this was added; those seeds are not among the
   sign-off runs.
+- The check that an open is answered at ``t + 3`` applies only when the bank holds an invalid slot or a clean slot
+  that has settled, and the time at which the bench takes a slot as settled comes from the bank's pipeline, not from
+  a rule of the interface.
 - Checks that never fired on a mutant or a spoiled output: a write-back header without ``writeback_request``, an open
   answered before the earlier fill of its tag ended, OVERFLOW before the write-back was done, a write-back of a tag
   that is not resident, no victim in the model, and the reset checks of ``lookup_hold``, ``group_done`` and
