@@ -211,7 +211,9 @@ top, after routing  flow's extraction: slow setup -34.9 ps, hold +17.3 ps (slow)
 Against the routing of 9fc6b0b's build from the channel routes (-132.1 ps setup, -286.3 ps slew slack), the
 open-bank global route leaves a third of the setup miss and a third of the slew miss. The first ECO round sized up
 or added 1,212 cells (the drivers' sizing of 9e828f9 among them), split six clock leaves, and removed every signal
-wire for a new open-bank global route and detailed route. It was running when these records were written.
+wire for a new open-bank global route and detailed route, which ended with no marker after 63 min. It did not meet
+timing (flow's extraction: slow setup -22.3 ps, fast hold -5.9 ps, slew slack -32.9 ps), and the second round was
+running when these records were written.
 
 The bank's design bench became its own testbench at its ports (``runs/bank_mutants.rst``). Its whole sign-off run
 with ``--record`` on 6badfc6 failed gatesim, power and ir, all on a check of ``scan_out`` in reset that the routed
@@ -227,7 +229,7 @@ netlist does not meet. With that check removed (60a7d73) the run passed and wrot
 Not run or not checked
 ----------------------
 
-The top's ECO rounds, finishing and views on make's build of 74ff185, its whole sign-off run, and flat timing, scan
+The top's second and later ECO rounds, finishing and views on make's build of 74ff185, its whole sign-off run, and flat timing, scan
 simulation, four-state reset simulation, targets and flat IR drop on that build. The bank's whole sign-off runs of
 f321b52 and 57baeb1 were made without ``--record``. The bank's sign-off record now holds the figures of 60a7d73, while
 the top's still holds those of 61162b5.

@@ -106,3 +106,4 @@ bank_signoff_60a7d73,l2pc_bank,whole sign-off run with --record on make's build 
 top_build_74ff185_place,l2pc_top,placement (make's build with the routed bank views of 74ff185; figures equal to those of the builds of 9fc6b0b and 57baeb1),-0.0508,-0.5572,0.0115,,,153526,74ff185
 top_build_74ff185_cts,l2pc_top,clock tree (figures equal to those of the earlier builds; one setup endpoint at the slow corner; 33 hold endpoints short at the fast corner),-0.0082,-0.0082,-0.0084,,,154361,74ff185
 top_build_74ff185_route,l2pc_top,detailed route with the open-bank global route of 57baeb1 (no overflow at a track reserve of 0.15; 172 nets cross a bank on M7; no marker after 54 min on 8 threads); flow's extraction: slow setup -34.9 ps; hold +17.3 ps slow and +1.6 ps fast; slew slack -91.1 ps at 922 nets on weak drivers,-0.0349,,0.0016,0,0,,74ff185
+top_build_74ff185_eco1,l2pc_top,ECO round 1 (1212 cells new or resized; six clock leaves split; every signal net routed again with the open-bank global route; no marker after 63 min on 8 threads): slow setup -22.3 ps; fast hold -5.9 ps; slew slack -32.9 ps; not met,-0.0223,,-0.0059,0,0,,74ff185

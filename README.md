@@ -66,8 +66,10 @@ the faults that they mend. Make's build of 74ff185 from an empty build folder (R
 - Top: synthesis, placement (-50.8 ps) and clock tree (-8.2 ps setup, -8.4 ps hold at 33 endpoints) equal those of
   the earlier builds. Detailed routing with the open-bank global route of 57baeb1 ended with no marker (flow's
   extraction: slow setup -34.9 ps, hold +17.3 ps slow and +1.6 ps fast, slew slack -91.1 ps at 922 nets on weak
-  drivers). The first ECO round, which sizes such drivers up (9e828f9), was running when this README was written.
-- Missing for the top: the rest of the ECO rounds, finishing, the hand-off views (`make views`), the whole sign-off
+  drivers). The first ECO round (1,212 cells new or resized, six clock leaves split, every
+  signal net routed again) ended with no marker and not met: slow setup -22.3 ps, fast hold -5.9 ps, slew slack -32.9
+  ps. The second round was started but did not finish.
+- Missing for the top: further ECO rounds until timing and slew are met, finishing, the hand-off views (`make views`), the whole sign-off
   run with `--record`, and the own checks on that build (flat timing across both levels at both corners with the
   bank's SRAM derate, scan shift simulation, four-state reset, targets, flat IR drop).
 - At HEAD the bench, coverage and mutants pass at both levels, and CI (`make test`) passes on a clean clone of the
