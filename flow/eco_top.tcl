@@ -77,82 +77,16 @@ proc detailed_route {args} {
 # scan_in[18] (-164.2 ps at the slow corner), which the flow's timing did not see (+73.6 ps). The ECO adds that delay
 # after the shared script reads the SDC.
 source flow/scan_budget.tcl
-# Repair may leave new buffers over a bank or in a channel's blockage, where no row can take them. Moved to the
-# nearest free edge (flow/legalize.tcl), a repeater meant for the middle of a wire across a bank ended beside its own
-# driver: in make's first round on the routed top of 5f3581d, a BUFx2 (wire20521) drove the whole 168 um crossing over
-# u_bank1, 971 ps of slew at its far end, and setup fell from -161.5 to -350.3 ps after routing. So each new buffer
-# that repair_design or setup repair leaves over a bank or a blockage is removed, and each buffer that drives such a
-# net is sized up to BUFx16f of its threshold voltage. Hold buffers are left to the shared script.
-proc eco_block_boxes {} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend boxes [$inst getBBox]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    lappend boxes [$blockage getBBox]
-  }
-  return $boxes
-}
-proc eco_over_blocks {inst boxes} {
-  lassign [$inst getLocation] x y
-  foreach box $boxes {
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
+# Repair may leave new buffers over a bank or a blockage: flow/crossing_repair.tcl removes them and sizes up their
+# drivers after repair_design and setup repair. Hold buffers are left to the shared script.
+source flow/crossing_repair.tcl
 foreach command {repair_design repair_timing} {
   rename $command ${command}_shared
   proc $command {args} [string map [list CMD $command] {
     if {"-hold" in $args} {
       return [uplevel 1 [list CMD_shared {*}$args]]
     }
-    set block [ord::get_db_block]
-    set before {}
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] 1
-    }
-    uplevel 1 [list CMD_shared {*}$args]
-    set boxes [eco_block_boxes]
-    set over {}
-    set input_nets {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $before [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      if {[eco_over_blocks $inst $boxes]} {
-        lappend over [$inst getName]
-        lappend input_nets [[[$inst findITerm A] getNet] getName]
-      }
-    }
-    # remove_buffers with no argument would remove every buffer, the clock tree's too
-    if {[llength $over]} {
-      remove_buffers {*}$over
-    }
-    set sized 0
-    foreach name [lsort -unique $input_nets] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} $master -> vt] && ![string match BUFx16f* $master] &&
-            ![string match BUFx24* $master]} {
-          replace_cell [$inst getName] BUFx16f_ASAP7_75t_$vt
-          incr sized
-        }
-      }
-    }
-    puts "eco: CMD left [llength $over] new buffers over banks or blockages, removed; $sized buffer drivers sized up"
+    uplevel 1 [list crossing_repair eco CMD_shared {*}$args]
   }]
 }
 

@@ -108,13 +108,13 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts.md5
 	@$(call openroad_stage,l2pc_top,cts,$(TOP_SDC),$(TOP_BACK_ENV))
 	@cat $(TOP_DIR)/reports/5_cts_summary.rpt
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/6_route.md5,$(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/route.tcl flow/route_top.tcl flow/global_route_top.tcl $(TOP_BACK)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/6_route.md5,$(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/route.tcl flow/route_top.tcl flow/global_route_top.tcl flow/crossing_repair.tcl flow/scan_budget.tcl $(TOP_BACK)))
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/stamps/6_route.md5
 	@echo "l2pc_top: routing"
 	@$(call openroad_stage,l2pc_top,route_top,$(TOP_SDC),$(TOP_BACK_ENV),,$(TOP_ROUTE_THREADS))
 	@cat $(TOP_DIR)/reports/6_route_summary.rpt
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/6_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl flow/eco_top.tcl flow/global_route_top.tcl flow/scan_budget.tcl flow/legalize.tcl $(TOP_BACK)))
+$(eval $(call stamp,$(TOP_DIR)/stamps/6_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl flow/eco_top.tcl flow/global_route_top.tcl flow/crossing_repair.tcl flow/scan_budget.tcl flow/legalize.tcl $(TOP_BACK)))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/stamps/6_eco.md5
 	$(call eco_rounds,l2pc_top,$(TOP_SDC),$(TOP_BACK_ENV),$(TOP_ROUTE_THREADS),eco_top)
 
