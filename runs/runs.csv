@@ -107,3 +107,9 @@ top_build_74ff185_place,l2pc_top,placement (make's build with the routed bank vi
 top_build_74ff185_cts,l2pc_top,clock tree (figures equal to those of the earlier builds; one setup endpoint at the slow corner; 33 hold endpoints short at the fast corner),-0.0082,-0.0082,-0.0084,,,154361,74ff185
 top_build_74ff185_route,l2pc_top,detailed route with the open-bank global route of 57baeb1 (no overflow at a track reserve of 0.15; 172 nets cross a bank on M7; no marker after 54 min on 8 threads); flow's extraction: slow setup -34.9 ps; hold +17.3 ps slow and +1.6 ps fast; slew slack -91.1 ps at 922 nets on weak drivers,-0.0349,,0.0016,0,0,,74ff185
 top_build_74ff185_eco1,l2pc_top,ECO round 1 (1212 cells new or resized; six clock leaves split; every signal net routed again with the open-bank global route; no marker after 63 min on 8 threads): slow setup -22.3 ps; fast hold -5.9 ps; slew slack -32.9 ps; not met,-0.0223,,-0.0059,0,0,,74ff185
+bank_build_bf8b6cd,l2pc_bank,synthesis to routed views (make's build from an empty build folder on a new machine; every stage's figures equal to those of the build of 74ff185; ECO rounds of 86 and 21 cells; met; 2 h 1 min in all on 8 threads),0.0227,0.0,0.0099,0,0,10124,bf8b6cd
+bank_signoff_bf8b6cd,l2pc_bank,whole sign-off run with --record on make's build of bf8b6cd (SIGNOFF PASS; 27 checks; figures equal to those of bank_signoff_60a7d73; 33 min at -j 4),0.016938,,0.009853,,,4293.42,bf8b6cd
+top_build_bf8b6cd_cts,l2pc_top,clock tree (figures equal to those of the build of 74ff185),-0.0082,-0.0082,-0.0084,,,154361,bf8b6cd
+top_build_bf8b6cd_route,l2pc_top,routing with a second repair on the open banks' global routes (before it: -42.9 ps setup and -47.5 ps slew slack on those routes; after it and a new open-bank global route: -20.9 ps and +19.1 ps); detailed route clean in 68 min on 12 threads; flow's extraction: slow setup -4.7 ps; fast hold +4.1 ps; slew slack -25.4 ps at 752 nets on weak drivers; seven clock nets over 52 ps,-0.0047,,0.0041,0,0,,bf8b6cd
+top_build_bf8b6cd_eco1,l2pc_top,ECO round 1 (966 cells new or resized; seven clock leaves split; every signal net routed again; 69 min): slow setup -11.6 ps; fast hold +5.2 ps; slew slack -5.8 ps; two clock nets over 52 ps; not met,-0.0116,,0.0052,0,0,,bf8b6cd
+top_build_bf8b6cd_eco2,l2pc_top,ECO round 2 (244 cells new or resized; every signal net routed again; 73 min): slow setup -15.2 ps; fast hold +3.2 ps; slew slack +0.5 ps; no clock net over 52 ps; not met (setup only),-0.0152,,0.0032,0,0,,bf8b6cd

@@ -18,8 +18,9 @@ its reason). The changes of b50b146, 9218b5b and 14fd929 repair faults that benc
 MISS before its page's update answer had left the update port, a back-to-back fill of one bank that took more than
 128 cycles, AHB transfers taken after `hresetn` fell, core register read data reloaded in a core reset, and the banks'
 reset input falling into a plain flop. The bank grows with them (25,822 cells in synthesis) while its outline stays
-frozen. **The bank's layout figures in the table are of make's build of 74ff185**, whose RTL and flow are those of
-HEAD, signed off with `--record` (`bank_signoff_60a7d73`). **The top's layout figures are of make's build of
+frozen. **The bank's layout figures in the table are of make's build of 74ff185**, equal in every figure to those
+of make's build of bf8b6cd, whose RTL and bank flow are those of HEAD; both were signed off with `--record`
+(`bank_signoff_60a7d73`, `bank_signoff_bf8b6cd`). **The top's layout figures are of make's build of
 61162b5**, the last top that was signed off, before the repairs, unless a row names another build; the top's build
 of the repaired RTL has not finished (see Status). Runs are recorded in `runs/` (`runs.csv` and a record for each
 run that decided something).
@@ -53,23 +54,25 @@ of its own; the flat timing script would read it at every clock pin if one were 
 **The design at the current commit is not signed off.** The bank is signed off at HEAD's RTL, and the top is not:
 its layout of the repaired RTL has not finished. The last design signed off at both levels is make's build of
 61162b5 (whole runs with `SIGNOFF PASS`), which is before the repairs of b50b146, 14fd929 and 9218b5b and still has
-the faults that they mend. Make's build of 74ff185 from an empty build folder (RTL and flow of HEAD;
-`runs/rtl_repairs.rst`) gave:
+the faults that they mend. Make's build of bf8b6cd from an empty build folder (RTL of HEAD; flow of HEAD, whose
+top routing since bf8b6cd repairs again on the global routes that cross the banks; `runs/rtl_repairs.rst`,
+`runs/top_route_open_bank_repair.rst`) gave:
 
-- Bank: every figure equals those of the builds of 9fc6b0b and 57baeb1. Synthesis 25,822 cells (4,175 flops), the
-  frozen core at 52.3%, routing clean, two ECO rounds met (flow's extraction: slow setup +22.7 ps, fast hold +9.9
-  ps, slew slack +5.1 ps), 10,124 um2 of cells at finishing. Its whole sign-off run with `--record`, with the bench of
-  60a7d73, ended in **SIGNOFF PASS** (`bank_signoff_60a7d73`): setup +16.9 ps, hold +9.9 ps, IR drop 0.92%, worst
-  slew 314.9 ps against 320. The bank's design bench is now its own testbench at the bank's ports (five runs), which
-  catches 28 of 30 mutants of the whole draw and 18 of 20 of control, where the top's testbench caught 25 of 30
-  (`runs/bank_mutants.rst`).
+- Bank: every figure equals those of the builds of 74ff185, 9fc6b0b and 57baeb1. Synthesis 25,822 cells (4,175
+  flops), the frozen core at 52.3%, routing clean, two ECO rounds met (flow's extraction: slow setup +22.7 ps, fast
+  hold +9.9 ps, slew slack +5.1 ps), 10,124 um2 of cells at finishing, 2 h 1 min on 8 threads. Its whole sign-off
+  run with `--record` ended in **SIGNOFF PASS** with the figures of `bank_signoff_60a7d73` (`bank_signoff_bf8b6cd`):
+  setup +16.9 ps, hold +9.9 ps, IR drop 0.92%, worst slew 314.9 ps against 320. The bank's design bench is its own
+  testbench at the bank's ports (five runs), which catches 28 of 30 mutants of the whole draw and 18 of 20 of
+  control, where the top's testbench caught 25 of 30 (`runs/bank_mutants.rst`).
 - Top: synthesis, placement (-50.8 ps) and clock tree (-8.2 ps setup, -8.4 ps hold at 33 endpoints) equal those of
-  the earlier builds. Detailed routing with the open-bank global route of 57baeb1 ended with no marker (flow's
-  extraction: slow setup -34.9 ps, hold +17.3 ps slow and +1.6 ps fast, slew slack -91.1 ps at 922 nets on weak
-  drivers). The first ECO round (1,212 cells new or resized, six clock leaves split, every
-  signal net routed again) ended with no marker and not met: slow setup -22.3 ps, fast hold -5.9 ps, slew slack -32.9
-  ps. The second round was started but did not finish.
-- Missing for the top: further ECO rounds until timing and slew are met, finishing, the hand-off views (`make views`), the whole sign-off
+  the earlier builds. Routing with the second repair ended with no marker (flow's extraction: slow setup -4.7 ps,
+  fast hold +4.1 ps, slew slack -25.4 ps; the build of 74ff185 read -34.9 ps, +1.6 ps and -91.1 ps). The first ECO
+  round (966 cells, seven clock leaves split) read -11.6 ps setup, +5.2 ps hold and -5.8 ps slew slack; the second
+  (244 cells) -15.2 ps setup, +3.2 ps hold and +0.5 ps slew slack, so only setup was missed. The third round was
+  under way when the work stopped, and its result was not read.
+- Missing for the top: further ECO rounds until setup is met (or the finishing stage's threshold-voltage swap closes
+  it), finishing, the hand-off views (`make views`), the whole sign-off
   run with `--record`, and the own checks on that build (flat timing across both levels at both corners with the
   bank's SRAM derate, scan shift simulation, four-state reset, targets, flat IR drop).
 - At HEAD the bench, coverage and mutants pass at both levels, and CI (`make test`) passes on a clean clone of the
@@ -110,13 +113,13 @@ Open:
 - The bank's power (37.57 mW) is taken from the `traffic` run of its own testbench, not from the top's workload, so
   it is not the activity of the stated throughput. A second mutant draw (`--seed 7`) of the bank caught 25 of 30,
   below the bar; its survivors were not followed up (`runs/bank_mutants.rst`).
-- `make signoff` has not run end to end in one go from a clean checkout; in make's build of 74ff185 on 8 threads the bank
-  took about 2 h 40 min from an empty build folder, and the top's placement and clock tree 40 min and its detailed
-  routing 55 min after it.
+- `make signoff` has not run end to end in one go from a clean checkout; in make's build of bf8b6cd the bank took 2 h
+  1 min from an empty build folder on 8 threads, the top's synthesis to clock tree 32 min, its routing stage 80 min
+  and each ECO round 69 to 73 min on 12 threads, since every round routes all signal nets again.
 - Thin margins: the bank's worst slew is 314.9 ps against 320; at the top of 61162b5's build the worst slew is 315.1
   ps against 320, hold +3.8 ps at the fast corner, core_clk port skew 40.5 ps against 50.
-- The flow's SDC gives the scan inputs and outputs no outside delay outside sign-off; the top's ECO and finishing
-  add the scan inputs' budget with `flow/scan_budget.tcl`.
+- The flow's SDC gives the scan inputs and outputs no outside delay outside sign-off; the top's routing, ECO and
+  finishing add the scan inputs' budget with `flow/scan_budget.tcl`.
 - Cell counts exceed the estimates at both levels (see the table); the sizing parameter is at its smallest legal value.
 - The locked limits give `cells = 44000` for the bank and `34000` for the top, twice the planned sizes of the
   specification (22,000 and 17,000), so the size check allows twice what the plan does; this is listed in
