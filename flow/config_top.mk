@@ -40,3 +40,10 @@ export TOP_SCAN_CHAINS    = core_clk {16 17 18} hclk {19}
 # The top's detailed routing takes most of its build, so its routing and ECO stages run on more threads than the
 # rest. The count is fixed here, whatever THREADS says, since the router's result depends on it.
 TOP_ROUTE_THREADS := 12
+
+# Timing ECO rounds of the top. Each round removes every signal wire and routes the top again (flow/eco_top.tcl), so a
+# round's setup repair is judged on wires that the next routing replaces: on make's build of bf8b6cd the first round
+# took hold from +4.1 to +5.2 ps and slew slack from -25.4 to -5.8 ps, and setup went from -4.7 to -11.6 ps, then to
+# -15.2 ps in the second. One round mends hold, slew and the slow clock leaves; the threshold-voltage swap at finishing
+# (flow/finish_top.tcl), which changes no wire, takes setup and the last slew misses from there.
+TOP_ECO_ROUNDS := 1

@@ -26,8 +26,9 @@ top-eco:     $(TOP_DIR)/6_eco.odb
 top-finish:  $(TOP_DIR)/final.gds
 top-views:   $(TOP_ROUTED_DIR)/abstract/l2pc_top.lef
 
-# Timing ECO in rounds, one a session, each on the last one's result, until a round meets timing or ECO_ROUNDS have
-# run; the last round's database is 6_eco.odb: level, SDC, environment, thread count (THREADS if empty), stage script.
+# Timing ECO in rounds, one a session, each on the last one's result, until a round meets timing or the level's number
+# of rounds have run; the last round's database is 6_eco.odb: level, SDC, environment, thread count (THREADS if
+# empty), stage script, number of rounds (ECO_ROUNDS if empty).
 # A round that ended (database, SPEF and its verdict in its log) under the same stamp is kept, so that a build that was
 # stopped goes on from the next round; 6_eco_rounds.md5 holds the stamp that the kept rounds were made under.
 define eco_rounds
@@ -36,13 +37,13 @@ if ! cmp -s $$stamp $$made; then \
   rm -f $(BUILD)/$(1)/6_eco_*.odb $(BUILD)/$(1)/6_eco_*.spef $(BUILD)/$(1)/logs/$(5)_*.log; cp $$stamp $$made; \
 fi
 @input=6_route; \
-for round in $$(seq 1 $(ECO_ROUNDS)); do \
+for round in $$(seq 1 $(or $(6),$(ECO_ROUNDS))); do \
   log=$(BUILD)/$(1)/logs/$(5)_$$round.log; \
   if [ -f $(BUILD)/$(1)/6_eco_$$round.odb ] && [ -f $(BUILD)/$(1)/6_eco_$$round.spef ] && \
      grep -q -E "^eco: (met|not met)" $$log 2>/dev/null; then \
     echo "$(1): timing ECO, round $$round, kept from an earlier build under the same stamp"; \
   else \
-    for later in $$(seq $$round $(ECO_ROUNDS)); do \
+    for later in $$(seq $$round $(or $(6),$(ECO_ROUNDS))); do \
       rm -f $(BUILD)/$(1)/6_eco_$$later.odb $(BUILD)/$(1)/6_eco_$$later.spef $(BUILD)/$(1)/logs/$(5)_$$later.log; \
     done; \
     echo "$(1): timing ECO, round $$round"; \
@@ -116,7 +117,7 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/stamps/6_route.md5
 
 $(eval $(call stamp,$(TOP_DIR)/stamps/6_eco.md5,$(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl flow/eco_top.tcl flow/global_route_top.tcl flow/crossing_repair.tcl flow/scan_budget.tcl flow/legalize.tcl $(TOP_BACK)))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/stamps/6_eco.md5
-	$(call eco_rounds,l2pc_top,$(TOP_SDC),$(TOP_BACK_ENV),$(TOP_ROUTE_THREADS),eco_top)
+	$(call eco_rounds,l2pc_top,$(TOP_SDC),$(TOP_BACK_ENV),$(TOP_ROUTE_THREADS),eco_top,$(TOP_ECO_ROUNDS))
 
 # The top's finishing, after a threshold-voltage swap on the last misses (flow/finish_top.tcl, which sources
 # flow/finish.tcl)

@@ -1,6 +1,7 @@
 # Check of the top's threshold-voltage swap (flow/vt_swap.tcl): every cell that the swap can reach has a faster twin
-# with the same outline and pins, and the layout comparison refuses cells that differ (a BUFx3 for a BUFx2, an
-# inverter for a buffer). Prints VT SWAP CHECK PASS or FAIL; exits non-zero on FAIL.
+# with the same outline and pins (the swap to a slower flavour uses the same pairs the other way), the names step
+# one flavour either way, and the layout comparison refuses cells that differ (a BUFx3 for a BUFx2, an inverter for
+# a buffer). Prints VT SWAP CHECK PASS or FAIL; exits non-zero on FAIL.
 source flow/vt_swap.tcl
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -13,10 +14,15 @@ proc fail {message} {
   puts "vt swap check: FAIL: $message"
 }
 
-# The names: RVT to LVT to SLVT, and nothing beyond
+# The names: RVT to LVT to SLVT, and nothing beyond; back down, SLVT to LVT to RVT
 foreach {from to} {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL ""} {
   if {[vt_swap_next $from] ne $to} {
     fail "the next flavour of $from is '[vt_swap_next $from]', not '$to'"
+  }
+}
+foreach {from to} {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R ""} {
+  if {[vt_swap_prev $from] ne $to} {
+    fail "the slower flavour of $from is '[vt_swap_prev $from]', not '$to'"
   }
 }
 
