@@ -2,17 +2,19 @@
 # cells to a faster flavour of the same cell (RVT to LVT to SLVT), and the last thin hold slacks at the fast corner by
 # swapping cells to a slower one (SLVT to LVT to RVT). The flavours of a cell have the same layout, so no wire changes.
 #
-# vt_swap_repair margin_ps iterations hold_margin_ps slew_margin_pct clock_slew_ps: each setup iteration swaps one
-# flavour up every cell on the worst path to each endpoint whose setup slack at the slow corner is below margin_ps (the
-# combinational cells and the register that launches the path; never a clock gate or a bank), and the driver of each pin
-# over its slew limit lowered by slew_margin_pct (set back afterwards), and the driver of each clock net whose register
-# clock pins see more than clock_slew_ps at the slow corner (0: none), leaving out a data cell through which hold at the
-# fast corner has less than hold_margin_ps. An iteration that leaves hold at the fast corner below hold_margin_ps / 2
-# (or below where it was, if it was already lower) is undone and ends the setup phase. Each hold iteration then swaps
-# one flavour down every combinational cell on the worst hold path to each endpoint whose hold slack at the fast corner
-# is below hold_margin_ps, leaving out a cell through which setup at the slow corner has less than margin_ps + 40 ps; an
-# iteration that takes setup below min(margin_ps, its value before) or adds a slew miss is undone and ends the repair.
-# Each swap is checked to keep the cell's outline and pins; a swap that would change them stops the stage.
+# vt_swap_repair margin_ps iterations hold_margin_ps slew_margin_pct clock_slew_ps runs four phases. Clock: the driver
+# of each clock net whose register clock pins see more than clock_slew_ps at the slow corner (0: none) goes one flavour
+# up, kept only if neither setup at the slow corner nor hold at the fast corner falls below min(its aim, its value
+# before). Hold: each iteration swaps one flavour down every combinational cell on the worst hold path to each endpoint
+# whose hold slack at the fast corner is below hold_margin_ps, leaving out a cell through which setup at the slow corner
+# has less than margin_ps + 40 ps; an iteration that takes setup below min(margin_ps, its value before) or adds a slew
+# miss is undone and ends the phase. Setup: each iteration swaps one flavour up every cell on the worst path to each
+# endpoint whose setup slack at the slow corner is below margin_ps (the combinational cells and the register that
+# launches the path; never a clock gate or a bank), and the driver of each pin over its slew limit lowered by
+# slew_margin_pct (set back afterwards), leaving out a cell through which hold at the fast corner has less than
+# hold_margin_ps; an iteration that leaves hold below hold_margin_ps / 2 (or below where it was, if it was already
+# lower) is undone and tried once more with that guard doubled, then ends the phase. Hold again, as before. Each swap is
+# checked to keep the cell's outline and pins; a swap that would change them stops the stage.
 proc vt_swap_next {master_name} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $master_name]} {
@@ -250,12 +252,78 @@ proc vt_swap_clock_cells {cells limit_ps} {
   return [list $cells $slow]
 }
 
+# One phase of hold repair: swap one flavour down the combinational cells on the worst hold path to each endpoint
+# below hold_margin_ps at the fast corner, where setup through them keeps setup_guard_ps; an iteration that takes
+# setup below min(margin_ps, its value before) or adds a slew miss is undone and ends the phase. Returns the swaps.
+proc vt_swap_hold_phase {label margin_ps iterations hold_margin_ps} {
+  set total 0
+  for {set iteration 1} {$iteration <= $iterations} {incr iteration} {
+    set setup_before [vt_swap_scene_slack slow max]
+    set slew_before [vt_swap_slew_slack]
+    set cells [vt_swap_path_cells min fast $hold_margin_ps]
+    if {![dict size $cells]} {
+      puts "vt swap: $label iteration $iteration: no endpoint below $hold_margin_ps ps"
+      break
+    }
+    lassign [vt_swap_choose $cells down slack_max [expr {$margin_ps + 40.0}]] swaps guarded
+    if {![dict size $swaps]} {
+      puts "vt swap: $label iteration $iteration: no cell left to swap ($guarded left out for setup)"
+      break
+    }
+    vt_swap_apply $swaps 1
+    set setup [vt_swap_scene_slack slow max]
+    set hold [vt_swap_scene_slack fast min]
+    set slew [vt_swap_slew_slack]
+    if {$setup < min($margin_ps, $setup_before) || $slew < min(0.0, $slew_before)} {
+      vt_swap_apply $swaps 0
+      puts [format "vt swap: %s iteration %d: %d swaps undone, since setup fell to %.1f ps or slew slack to %.1f ps" \
+        $label $iteration [dict size $swaps] $setup $slew]
+      break
+    }
+    incr total [dict size $swaps]
+    puts [format "vt swap: %s iteration %d: %d cells swapped down, %d left out for setup: setup %.1f ps, hold %.1f ps, slew slack %.1f ps" \
+      $label $iteration [dict size $swaps] $guarded $setup $hold $slew]
+  }
+  return $total
+}
+
+# The repair, in four phases: the drivers of slow clock leaves one flavour up, kept only if neither hold nor setup
+# falls below min(its aim, its value before); hold, one flavour down; setup and slew, one flavour up, with the slew
+# limit lowered by the slew margin for the while; hold again.
 proc vt_swap_repair {margin_ps iterations hold_margin_ps {slew_margin_pct 0} {clock_slew_ps 0}} {
   set total 0
-  set hold_floor [expr {min($hold_margin_ps / 2.0, [vt_swap_scene_slack fast min])}]
   puts [format "vt swap: before: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner, slew slack %.1f ps" \
     [vt_swap_scene_slack slow max] [vt_swap_scene_slack fast min] [vt_swap_slew_slack]]
-  # Setup and slew: one flavour up, with the design's slew limit lowered by the slew margin for the while
+  # Clock leaves over clock_slew_ps at their register clock pins
+  if {$clock_slew_ps > 0} {
+    for {set iteration 1} {$iteration <= 2} {incr iteration} {
+      set setup_before [vt_swap_scene_slack slow max]
+      set hold_before [vt_swap_scene_slack fast min]
+      lassign [vt_swap_clock_cells {} $clock_slew_ps] cells slow_clocks
+      lassign [vt_swap_choose $cells up slack_min 0.0] swaps guarded
+      if {![dict size $swaps]} {
+        puts "vt swap: clock iteration $iteration: $slow_clocks clock nets over $clock_slew_ps ps, no driver left to swap"
+        break
+      }
+      vt_swap_apply $swaps 1
+      set setup [vt_swap_scene_slack slow max]
+      set hold [vt_swap_scene_slack fast min]
+      if {$setup < min($margin_ps, $setup_before) || $hold < min($hold_margin_ps, $hold_before)} {
+        vt_swap_apply $swaps 0
+        puts [format "vt swap: clock iteration %d: %d swaps undone, since setup went to %.1f ps or hold to %.1f ps" \
+          $iteration [dict size $swaps] $setup $hold]
+        break
+      }
+      incr total [dict size $swaps]
+      puts [format "vt swap: clock iteration %d: %d drivers of %d clock nets over %.1f ps swapped up: setup %.1f ps, hold %.1f ps" \
+        $iteration [dict size $swaps] $slow_clocks $clock_slew_ps $setup $hold]
+    }
+  }
+  # Hold first, so that the setup phase has room
+  incr total [vt_swap_hold_phase hold $margin_ps $iterations $hold_margin_ps]
+  # Setup and slew: one flavour up; an iteration that takes hold below its floor is tried once more with the hold
+  # guard doubled before the phase ends
+  set hold_floor [expr {min($hold_margin_ps / 2.0, [vt_swap_scene_slack fast min])}]
   set slew_limit [sta::max_slew_check_limit]
   if {![string is double -strict $slew_limit] || $slew_limit <= 0 || $slew_limit > 1e6} {
     error "vt swap: the slew limit reads '$slew_limit'"
@@ -263,13 +331,10 @@ proc vt_swap_repair {margin_ps iterations hold_margin_ps {slew_margin_pct 0} {cl
   set_max_transition [expr {$slew_limit * (1.0 - $slew_margin_pct / 100.0)}] [current_design]
   puts [format "vt swap: slew limit %.1f ps, taken as %.1f ps while swapping for setup and slew" $slew_limit \
     [sta::max_slew_check_limit]]
+  set guard $hold_margin_ps
   for {set iteration 1} {$iteration <= $iterations} {incr iteration} {
     lassign [vt_swap_slew_cells [vt_swap_path_cells max slow $margin_ps]] cells slew_misses
-    set slow_clocks 0
-    if {$clock_slew_ps > 0} {
-      lassign [vt_swap_clock_cells $cells $clock_slew_ps] cells slow_clocks
-    }
-    lassign [vt_swap_choose $cells up slack_min $hold_margin_ps] swaps guarded
+    lassign [vt_swap_choose $cells up slack_min $guard] swaps guarded
     if {![dict size $swaps]} {
       puts "vt swap: setup iteration $iteration: no cell left to swap ($guarded left out for hold)"
       break
@@ -279,46 +344,24 @@ proc vt_swap_repair {margin_ps iterations hold_margin_ps {slew_margin_pct 0} {cl
     set hold [vt_swap_scene_slack fast min]
     if {$hold < $hold_floor} {
       vt_swap_apply $swaps 0
-      puts [format "vt swap: setup iteration %d: %d swaps undone, since hold at the fast corner fell to %.1f ps" \
-        $iteration [dict size $swaps] $hold]
-      break
+      puts [format "vt swap: setup iteration %d: %d swaps undone, since hold at the fast corner fell to %.1f ps (hold guard %.1f ps)" \
+        $iteration [dict size $swaps] $hold $guard]
+      if {$guard > $hold_margin_ps} {
+        break
+      }
+      set guard [expr {2.0 * $hold_margin_ps}]
+      incr iteration -1
+      continue
     }
     incr total [dict size $swaps]
-    puts [format "vt swap: setup iteration %d: %d cells swapped up, %d left out for hold (%d slew pins over the limit and %d clock nets over %.1f ps before): setup %.1f ps, hold %.1f ps, slew slack %.1f ps" \
-      $iteration [dict size $swaps] $guarded $slew_misses $slow_clocks $clock_slew_ps $setup $hold [vt_swap_slew_slack]]
+    puts [format "vt swap: setup iteration %d: %d cells swapped up, %d left out for hold (%d slew pins over the limit before): setup %.1f ps, hold %.1f ps, slew slack %.1f ps" \
+      $iteration [dict size $swaps] $guarded $slew_misses $setup $hold [vt_swap_slew_slack]]
   }
   set_max_transition $slew_limit [current_design]
   if {abs([sta::max_slew_check_limit] - $slew_limit) > 0.01} {
     error "vt swap: the slew limit reads [sta::max_slew_check_limit] after it was set back to $slew_limit"
   }
-  # Hold: one flavour down
-  for {set iteration 1} {$iteration <= $iterations} {incr iteration} {
-    set setup_before [vt_swap_scene_slack slow max]
-    set slew_before [vt_swap_slew_slack]
-    set cells [vt_swap_path_cells min fast $hold_margin_ps]
-    if {![dict size $cells]} {
-      puts "vt swap: hold iteration $iteration: no endpoint below $hold_margin_ps ps"
-      break
-    }
-    lassign [vt_swap_choose $cells down slack_max [expr {$margin_ps + 40.0}]] swaps guarded
-    if {![dict size $swaps]} {
-      puts "vt swap: hold iteration $iteration: no cell left to swap ($guarded left out for setup)"
-      break
-    }
-    vt_swap_apply $swaps 1
-    set setup [vt_swap_scene_slack slow max]
-    set hold [vt_swap_scene_slack fast min]
-    set slew [vt_swap_slew_slack]
-    if {$setup < min($margin_ps, $setup_before) || $slew < min(0.0, $slew_before)} {
-      vt_swap_apply $swaps 0
-      puts [format "vt swap: hold iteration %d: %d swaps undone, since setup fell to %.1f ps or slew slack to %.1f ps" \
-        $iteration [dict size $swaps] $setup $slew]
-      break
-    }
-    incr total [dict size $swaps]
-    puts [format "vt swap: hold iteration %d: %d cells swapped down, %d left out for setup: setup %.1f ps, hold %.1f ps, slew slack %.1f ps" \
-      $iteration [dict size $swaps] $guarded $setup $hold $slew]
-  }
+  incr total [vt_swap_hold_phase "hold again" $margin_ps $iterations $hold_margin_ps]
   set slow_clocks 0
   if {$clock_slew_ps > 0} {
     set slow_clocks [lindex [vt_swap_clock_cells {} $clock_slew_ps] 1]

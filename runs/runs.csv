@@ -113,3 +113,7 @@ top_build_bf8b6cd_cts,l2pc_top,clock tree (figures equal to those of the build o
 top_build_bf8b6cd_route,l2pc_top,routing with a second repair on the open banks' global routes (before it: -42.9 ps setup and -47.5 ps slew slack on those routes; after it and a new open-bank global route: -20.9 ps and +19.1 ps); detailed route clean in 68 min on 12 threads; flow's extraction: slow setup -4.7 ps; fast hold +4.1 ps; slew slack -25.4 ps at 752 nets on weak drivers; seven clock nets over 52 ps,-0.0047,,0.0041,0,0,,bf8b6cd
 top_build_bf8b6cd_eco1,l2pc_top,ECO round 1 (966 cells new or resized; seven clock leaves split; every signal net routed again; 69 min): slow setup -11.6 ps; fast hold +5.2 ps; slew slack -5.8 ps; two clock nets over 52 ps; not met,-0.0116,,0.0052,0,0,,bf8b6cd
 top_build_bf8b6cd_eco2,l2pc_top,ECO round 2 (244 cells new or resized; every signal net routed again; 73 min): slow setup -15.2 ps; fast hold +3.2 ps; slew slack +0.5 ps; no clock net over 52 ps; not met (setup only),-0.0152,,0.0032,0,0,,bf8b6cd
+top_signoff_04b80e2,l2pc_top,make signoff from a clean checkout of 04b80e2 (up to three ECO rounds then the threshold-voltage swap of 6d8f7d7): the top not signed off; figures from the run's failure lines (its logs are not here): slow setup -14.6 ps from u_encoder.final_pending to the enable of u_request.g_queue[1].u_queue_gate.u_icg; fast hold -0.288 ps in func and shift from lookup_req_lpa[31]; record: 288 excepted endpoints against 280 and 307.47 mW against 292.6,-0.014582,,-0.000288,,,,04b80e2
+bank_build_30552cb,l2pc_bank,synthesis to routed views (make's build from an empty build folder on a new machine; every stage's figures equal to those of the builds of 74ff185 and bf8b6cd; ECO rounds of 86 and 21 cells; met; 3 h 52 min in all on 8 threads with other runs beside it),0.0227,0.0,0.0099,0,0,10124,30552cb
+bank_signoff_30552cb,l2pc_bank,whole sign-off run with --record on make's build of 30552cb (SIGNOFF PASS; 27 checks; figures equal to those of bank_signoff_60a7d73; 27 min at -j 4),0.016938,,0.009853,,,4293.42,30552cb
+top_build_30552cb_cts,l2pc_top,clock tree (synthesis 25555 cells; placement -50.8 ps; figures equal to those of the builds of 74ff185 and bf8b6cd),-0.0082,-0.0082,-0.0084,,,154361,30552cb
