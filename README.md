@@ -90,12 +90,13 @@ Make's build of 30552cb from an empty build folder on a new machine gave:
   run with `--record` ended in **SIGNOFF PASS** (27 checks) with the figures of `bank_signoff_60a7d73`
   (`bank_signoff_30552cb`, 27 min at `-j 4`): setup +16.9 ps, hold +9.9 ps, 37.57 mW.
 - Top: synthesis (25,555 cells), placement (-50.8 ps) and clock tree (-8.2 ps setup, -8.4 ps hold at 33 endpoints)
-  equal those of the earlier builds. Routing started; the work stopped before it ended.
+  equal those of the earlier builds. Routing reached detailed routing (its second repair on the open banks' global
+  routes ended at slew slack +19.1 ps, as in the build of bf8b6cd); the work stopped before it ended.
 - Missing for the top: routing, the one ECO round, finishing with the swap, the hand-off views (`make views`), the
   whole sign-off run with `--record`, and the own checks on that build (flat timing across both levels at both
   corners with the bank's SRAM derate, scan shift simulation, four-state reset, targets, flat IR drop).
 - At HEAD the bench, coverage and mutants pass at both levels, and CI (`make test`) passes on a clean clone of
-  30552cb.
+  64c7203, the commit before this README's (12 passed, 0 failed).
 
 Closed:
 
