@@ -39,11 +39,10 @@ set_clock_latency -source 0 [all_clocks]
 
 # The timing view's setup and hold constraints, as tables of the data input's transition. write_timing_model gives
 # each input a scalar constraint at the transition that the SDC sets there, which without a driving cell is an ideal
-# edge: the top then timed every bank input as if its net arrived with no slew, and flat timing of make's build of
-# 61162b5, with the top's net reaching bank 7's lookup_req_offset[6] slowly, missed setup by 22.4 ps where sign-off
-# on the views met it. So the view is written once for each transition in view_slews (ps) on every input that is not
-# a clock, and the runs' constraints are merged into one table per arc, which the top reads at the transition that
-# its own net gives. Every other line of the runs must agree, or the stage fails.
+# edge, and the top would then time a slow net into the bank as if it had no slew. The view is written once for each
+# transition in view_slews (ps) on every input that is not a clock, and the runs' constraints are merged into one
+# table per arc, which the top reads at the transition that its own net gives. Every other line of the runs must
+# agree, or the stage fails.
 set view_slews {5 20 40 80 160 240 320}
 source flow/view_merge.tcl
 set data_inputs [all_inputs -no_clocks]

@@ -1,9 +1,8 @@
 # Repair at the top around the banks, which the top's routing and ECO stages source
 #
 # Repair may leave new buffers over a bank or in a channel's blockage, where no row can take them. Moved to the
-# nearest free edge (flow/legalize.tcl), a repeater meant for the middle of a wire across a bank ended beside its own
-# driver: in make's first ECO round on the routed top of 5f3581d, a BUFx2 (wire20521) drove the whole 168 um crossing
-# over u_bank1, 971 ps of slew at its far end, and setup fell from -161.5 to -350.3 ps after routing. So
+# nearest free edge (flow/legalize.tcl), a repeater meant for the middle of a wire across a bank ends beside its own
+# driver and drives the whole 168 um crossing alone. So
 # crossing_repair runs a repair command and then removes each new buffer that it left over a bank or a blockage, and
 # sizes each buffer that drives such a buffer's input net up to BUFx16f of its threshold voltage. Hold repair is left
 # as it is, since its buffers stand beside their loads.

@@ -174,8 +174,8 @@ check_placement -verbose
 global_connect
 
 # Open the channels between the banks again for the routing stage's repeaters: the logic has kept out of them through
-# placement and the clock tree, and the routing stage's legalization does not know their blockages, so that its
-# long-wire repeaters there could not be placed (DPL-0036 on 66 of them in a trial)
+# placement and the clock tree, and the routing stage's legalization does not know their blockages, so its long-wire
+# repeaters there could not be placed (DPL-0036)
 if {$level eq "l2pc_top"} {
   foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage

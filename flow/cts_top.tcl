@@ -12,11 +12,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $bank_pins] bank clock pins held out of the register tree"
 
 # Take the north port flops off the net as well, to reach them by a branch of their own. They stand in the north
-# strip, beyond the north row of banks, and the tree builder reached them from the spine with unrepeated wires of 170
-# to 220 um across the banks, which global routing ran round a bank's west edge. Those wires' delay does not scale
-# with the corner as the buffers' does: at global route, as timed with derates, a lookup port flop's clock came 33 ps
-# before the reference register's at the slow corner and 132 ps after it at the fast one, and hold repair could not
-# meet the lookup inputs' hold at the fast corner (-61.5 ps) without breaking their setup at the slow one.
+# strip beyond the north row of banks, and the tree builder reaches them with unrepeated wires across the banks,
+# whose delay does not scale with the corner as the buffers' does. The lookup inputs' hold at the fast corner then
+# cannot be met without breaking their setup at the slow one.
 # The placement stage lifts the fences and leaves each of their cells the name of its fence as the property "fence".
 set north_pins {}
 foreach inst [$block getInsts] {
@@ -42,11 +40,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Relay each tree net whose loads lie far from its driver through a buffer at the loads' centre, so that the long wire
-# drives one pin and not a cluster. Cause: the tree builder drove the 16 leaf buffers of the fill flops (x 4 to 18 um)
-# from a buffer at x 79.6 um. That stage took 68 ps at the fast corner against about 15 ps for a leaf stage elsewhere,
-# mostly wire, whose delay does not shrink with the corner as the buffers' does; the tree is balanced at the slow
-# corner, so at the fast one the fill flops were clocked 74 ps after the register from whose arrival the SDC times the
-# ports, and hold repair put up to nine BUFx2 in front of each fill flop (run top_west_edge_hold).
+# drives one pin and not a cluster. The tree builder drives the fill flops' leaf buffers at the west edge from far
+# inside the spine, and that wire's delay does not shrink with the corner as the buffers' does. The tree is balanced
+# at the slow corner, so at the fast one the fill flops would be clocked late, with hold buffers in front of each.
 proc centre_x {inst} {
   set box [$inst getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -276,9 +272,7 @@ if {$lanes != 1} {
 # channel's north end, with an even number of INVx13 stages TOP_TRUNK_SPACING apart at most. Inverters, since a buffer
 # that drives only a fence's cells joins that fence, and the chain would follow it into the north strip. From there
 # the branch splits in halves by x down to clusters of at most twelve flops, each node a buffer at its sinks' centre,
-# so that every north flop lies at the same depth. Trials at global route: with this branch the lookup inputs missed
-# hold at the fast corner by 19.2 ps at worst after repair (-61.5 ps with the tree builder's own branches); with stages
-# 30 um apart and the balance centred over both corners, by 27.3 ps.
+# so that every north flop lies at the same depth.
 proc add_inverter_branch {name from_x from_y to_x to_y input_net} {
   set across [expr {abs($to_x - $from_x)}]
   set length [expr {$across + abs($to_y - $from_y)}]
@@ -454,10 +448,8 @@ close $report
 # Repair hold in two passes: with the hold delay cells (HB1xp67 to HB4xp67, which DONT_USE bars with every *xp* cell)
 # first, then with them barred again for what they could not mend. The repair takes one buffer for a whole pass, the
 # one of most delay per area: HB4xp67 (about 34 ps at the fast corner for 0.102 um2) where the cells are free, BUFx2
-# (about 13 ps for 0.073 um2) where not. With BUFx2 alone, the hold repair after the tree of db64cd7 put 8,370 buffers
-# into a placement of 29,304 cells, 1,988 of them in the 20 um tiles at the west pin edge, which global routing could
-# not route at a track reserve of 0.15 (run top_west_edge_hold). With HB4xp67 alone, a trial left 36 endpoints at up
-# to -73 ps, on inputs whose setup slack at the slow corner takes no HB4xp67. The bank keeps the shared DONT_USE.
+# (about 13 ps for 0.073 um2) where not. BUFx2 alone crowds the west pin edge past what global routing can route, and
+# HB4xp67 alone cannot mend inputs whose setup slack takes no HB4xp67. The bank keeps the shared DONT_USE.
 rename repair_timing repair_timing_shared
 proc repair_timing {args} {
   if {"-hold" ni $args} {

@@ -116,10 +116,9 @@ proc slow_clock_nets {limit} {
   return $found
 }
 # Find the signal nets that extraction puts over the slew limit at a cell pin and whose driver is weaker than the
-# slew buffer. Their global routes read low, so repair_design, which estimates from them, leaves such a net as it is
-# (make's build of the bank at b50b146: a scan flop's QN on a long two-load net read 404 ps against 320 after its
-# round). A buffer beside a stronger driver only weakens the net (the scan-enable trees, whose drivers are BUFx12f
-# and larger, went from 329 to 439 ps when every net over the limit was so buffered): those stay with repair_design.
+# slew buffer. Their global routes read low, so repair_design, which estimates from them, leaves such a net as it is.
+# A buffer beside a stronger driver only weakens the net (the scan-enable trees, whose drivers are BUFx12f and
+# larger), so those stay with repair_design.
 set slew_buffer BUFx4_ASAP7_75t_L
 proc drive_strength {master} {
   if {![regexp {x(\d*)(?:p(\d+))?f?_ASAP7} $master -> whole fraction] || "$whole$fraction" eq ""} {
@@ -207,11 +206,8 @@ if {$worst < 0} {
 
   # Drive each such net from a new buffer beside its weak driver. A weak buffer or inverter is sized up instead, to
   # the size of its kind and threshold voltage that is at least the slew buffer's and carries its slew times 1.25
-  # below the limit at a drive inversely proportional to size, since a buffer beside it would add a stage. Cause: on
-  # make's routed top of 9fc6b0b the first round found 911 such nets, most of them driven by the spine's BUFx2 and
-  # BUFx3 buffers into three or four banks (over 320 ps in extraction), and buffered each beside its driver; its slow
-  # setup slack was -59.4 ps, against -9.3 ps for the first round of 560b375, whose ECO added no such buffers (the RTL
-  # differs between the two as well). The bank's net (a scan flop's QN) keeps its buffer.
+  # below the limit at a drive inversely proportional to size, since a buffer beside it would add a stage on the
+  # top's spine nets into several banks, which are most of these nets.
   set slew_limit [sta::max_slew_check_limit]
   foreach entry $weak_nets {
     lassign $entry net driver loads slew
@@ -260,7 +256,7 @@ if {$worst < 0} {
   }
   join_fences
   if {$level eq "l2pc_top"} {
-    # Repair at the top leaves buffers over the banks, whose rows the legalizer can't reach (DPL-0036 in a trial):
+    # Repair at the top leaves buffers over the banks, whose rows the legalizer can't reach (DPL-0036):
     # move them out first, and let the legalizer carry a cell up to 100 um, as the routing stage does
     source flow/legalize.tcl
     clear_blocks eco

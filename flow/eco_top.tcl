@@ -4,16 +4,11 @@
 # or a blockage removed and their drivers sized up; and with a slow clock leaf split at the widest gap between its
 # sinks.
 #
-# Cause: make's ECO of the routed top of 5f3581d kept the routes of the untouched nets and routed only the changed
-# ones. Its detailed routing stopped in its third pass on a pin of a cell that the ECO had not touched, in each of the
-# first three attempts (u_encoder.g1[350]$_SDFF_PP1_/SI twice, then u_writeback.u_fifo.entry[544]$_DFF_P_/SE), each
-# about 40 minutes in; removing the named pins' wires and routing again moved the stop to another pin, and the markers
-# after the first pass grew from 13,818 to 14,910 and 15,821 from attempt to attempt, so the fourth attempt was
-# stopped. The routing stage, which routes every net from its guides, has not stopped so. The top's ECO therefore
-# removes every signal wire and routes the whole top again from guides, which a new global route makes for every net
-# (see flow/global_route_top.tcl). A stop that still comes is handled as before: each names its pin only
-# in the log, so the pins are read from this stage's own log, the wires of their nets are removed, and the routing
-# starts again, three attempts in all. The bank's ECO runs the shared script unchanged.
+# An ECO that keeps the untouched nets' routes and routes only the changed ones stops in detailed routing on pins of
+# untouched cells, again after each retry, so the top's ECO removes every signal wire and routes the whole top again
+# from guides, which a new global route makes for every net (see flow/global_route_top.tcl). A stop that still comes
+# names its pin only in the log, so the pins are read from this stage's own log, the wires of their nets are removed,
+# and the routing starts again, three attempts in all. The bank's ECO runs the shared script unchanged.
 set eco_log $::env(RESULTS)/logs/eco_top_[string range $::env(ECO_OUT) [string length 6_eco_] end].log
 if {![file exists $eco_log]} {
   error "eco: no log $eco_log to read the router's stops from"
@@ -73,9 +68,8 @@ proc detailed_route {args} {
 }
 # Time the scan inputs as sign-off's functional mode does (flow/scan_budget.tcl). The SDC gives them a quarter of the
 # period in either sign-off mode, but no outside delay in the flow (they switch only in shift); sign-off's functional
-# mode still times scan_in to each chain's first register, and on the routed top of 5f3581d its worst setup path was
-# scan_in[18] (-164.2 ps at the slow corner), which the flow's timing did not see (+73.6 ps). The ECO adds that delay
-# after the shared script reads the SDC.
+# mode still times scan_in to each chain's first register. The ECO adds that delay after the shared script reads the
+# SDC.
 source flow/scan_budget.tcl
 # Repair may leave new buffers over a bank or a blockage: flow/crossing_repair.tcl removes them and sizes up their
 # drivers after repair_design and setup repair. Hold buffers are left to the shared script.
@@ -90,10 +84,10 @@ foreach command {repair_design repair_timing} {
   }]
 }
 
-# The shared script splits a slow clock leaf at its sinks' median in x. On the routed top of 5f3581d that put
-# bank_open_valid[4] (x 128.5 um) under a buffer at x 48.3 um with two fill-port registers at x 7, and its clock pin
-# went from 60.47 to 70.43 ps at the typical corner in sign-off. The top splits at the widest gap between sinks in x:
-# the shared script's two calls for one net are held until both are in, and then made with the new halves.
+# The shared script splits a slow clock leaf at its sinks' median in x, which at the top can put a spine register
+# under a buffer at the west fill-port registers and slow its clock pin further. The top splits at the widest gap
+# between sinks in x: the shared script's two calls for one net are held until both are in, and then made with the
+# new halves.
 set ::eco_split_first {}
 rename insert_buffer insert_buffer_shared
 proc insert_buffer {args} {
@@ -141,12 +135,8 @@ proc insert_buffer {args} {
     puts [format "eco: clock split of %s at the widest gap: %d sinks, buffer at %.1f %.1f um" $net [llength $part] $x $y]
   }
 }
-# The top's repair keeps 20% of slew and capacitance margin, where the bank's keeps ECO_SLEW_MARGIN (10%). Cause: in
-# make's second round of 021184b, 49 of the 75 nets over the slew limit in sign-off were nets in the spine that one
-# buffer (BUFx2 to BUFx5) drives to an input of three or four banks; sign-off's extraction read those drivers' output slew 7
-# to 11% above the flow's (place11129/Y 354.4 against 318.8 ps, place11494/Y 359.0 against 335.5 ps at the slow
-# corner). In a repair_design of that round's database on the flow's extraction, a margin of 10% left place11129
-# a BUFx2 (318.8 ps) and resized 4 cells; one of 20% made it a BUFx3 (267.5 ps) and resized 51 cells and inserted 114
-# buffers.
+# The top's repair keeps 20% of slew and capacitance margin, where the bank's keeps ECO_SLEW_MARGIN (10%). Sign-off's
+# extraction reads the output slew of the spine buffers (BUFx2 to BUFx5) that drive inputs of three or four banks 7
+# to 11% above the flow's.
 set ::env(ECO_SLEW_MARGIN) 20
 source flow/eco.tcl

@@ -3,10 +3,8 @@
 # repair in two passes, with the scan inputs' sign-off budget, and with a second repair on the global routes that
 # cross the banks on M7, which detailed routing follows.
 #
-# Cause: at global route the top's worst paths ran from the north port flops to the request unit's credit registers
-# in the spine, and their nets crossed the north bank row on M3 down a channel, 157 um of wire and 120 ps of delay at
-# the slow corner. A trial on make's clock tree of c9cad61 read, after repair, +10.8 ps setup (slow) and +10.0 ps hold
-# (fast), against -33.6 ps and -11.5 ps without it (run ``top_route_resistance_aware``).
+# Without it the nets from the north port flops to the request unit's credit registers in the spine cross the north
+# bank row on M3 down a channel, and those are the top's worst paths.
 #
 # The bank's routing runs the shared script unchanged, so that its signed-off routes stay as they are.
 rename global_route global_route_plain
@@ -42,19 +40,12 @@ proc repair_timing {args} {
 source flow/scan_budget.tcl
 # Route every signal net globally again with the banks open on M7 just before detailed routing, as the ECO does. The
 # first repairs (flow/route.tcl) are estimated on the first global route, whose crossings run down the channels.
-# Cause: make's build of 9fc6b0b routed in detail from that first route and read -132.1 ps setup and -286.3 ps slew
-# slack at the slow corner after routing, and its first ECO round then removed every wire and routed the top again
-# from the open banks' global route.
 #
-# Repair again on the open banks' global routes, then route them globally anew for detailed routing. Cause: make's
-# build of 74ff185 routed in detail from the open banks' global routes without repairing on them and read, in the
-# flow's extraction, -34.9 ps setup and -91.1 ps slew slack at the slow corner, the slew misses at 922 nets on
-# drivers weaker than a BUFx4 (the spine's small buffers into several banks, whose routes were no longer those that
-# repair had seen); its first ECO round (1,212 cells new or resized) left -22.3 ps setup, -5.9 ps hold at the fast
-# corner and -32.9 ps slew slack. The repair here takes the top ECO's 20% slew and capacitance margin
-# (flow/eco_top.tcl gives its cause) and the routing stage's setup margin, keeps new buffers off the banks
-# (flow/crossing_repair.tcl), and repairs hold after legalizing, as flow/route.tcl does. The repaired database is
-# saved as 6_global_route_open.odb.
+# Repair again on the open banks' global routes, then route them globally anew for detailed routing, since the spine's
+# small buffers into several banks otherwise reach detailed routing on routes that no repair has seen. The repair
+# takes the top ECO's 20% slew and capacitance margin and the routing stage's setup margin, keeps new buffers off the
+# banks (flow/crossing_repair.tcl), and repairs hold after legalizing, as flow/route.tcl does. The repaired database
+# is saved as 6_global_route_open.odb.
 source flow/global_route_top.tcl
 source flow/crossing_repair.tcl
 proc route_slew_summary {label} {
