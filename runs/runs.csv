@@ -117,3 +117,9 @@ top_signoff_04b80e2,l2pc_top,make signoff from a clean checkout of 04b80e2 (up t
 bank_build_30552cb,l2pc_bank,synthesis to routed views (make's build from an empty build folder on a new machine; every stage's figures equal to those of the builds of 74ff185 and bf8b6cd; ECO rounds of 86 and 21 cells; met; 3 h 52 min in all on 8 threads with other runs beside it),0.0227,0.0,0.0099,0,0,10124,30552cb
 bank_signoff_30552cb,l2pc_bank,whole sign-off run with --record on make's build of 30552cb (SIGNOFF PASS; 27 checks; figures equal to those of bank_signoff_60a7d73; 27 min at -j 4),0.016938,,0.009853,,,4293.42,30552cb
 top_build_30552cb_cts,l2pc_top,clock tree (synthesis 25555 cells; placement -50.8 ps; figures equal to those of the builds of 74ff185 and bf8b6cd),-0.0082,-0.0082,-0.0084,,,154361,30552cb
+bank_vt_swap4_trial,l2pc_bank,scratch trial of the four-phase threshold-voltage swap of 64c7203 with the top's settings on the bank's routed database of make's build of 30552cb and its extraction: 5 swaps; setup and hold unchanged; slew slack +5.1 to +7.3 ps,0.0227,,0.0099,,,,64c7203
+bank_vt_swap4_forced_trial,l2pc_bank,the same trial with the setup aim forced to 60 ps and the hold margin to 30 ps: 708 swaps; setup +60.3 ps; hold unchanged; clock phase undone (hold would have gone to +9.1 ps),0.0603,,0.0099,,,,64c7203
+bank_build_6055599,l2pc_bank,synthesis to routed views (make's build from an empty build folder on a new machine; every stage's figures equal to those of the builds of 74ff185 and bf8b6cd and 30552cb; ECO rounds of 86 and 21 cells; met; 3 h 56 min in all on 8 threads),0.0227,0.0,0.0099,0,0,10124,6055599
+bank_signoff_6055599,l2pc_bank,whole sign-off run with --record on make's build of 6055599 (SIGNOFF PASS; 27 checks; figures equal to those of bank_signoff_60a7d73; 28 min at -j 4),0.016938,,0.009853,,,4293.42,6055599
+top_build_6055599_cts,l2pc_top,clock tree (synthesis 25555 cells; placement -50.8 ps; figures equal to those of the builds of 74ff185 and bf8b6cd and 30552cb; floorplan to clock tree 37 min),-0.0082,-0.0082,-0.0084,,,154361,6055599
+top_build_6055599_route,l2pc_top,routing (stopped in detailed routing when the work stopped; the second repair on the open banks' global routes ended at slew slack +19.1 ps and capacitance slack 7.85 fF with 166 nets crossing a bank on M7; as in the builds of bf8b6cd and 30552cb),,,,,,,6055599

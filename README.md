@@ -19,8 +19,9 @@ MISS before its page's update answer had left the update port, a back-to-back fi
 128 cycles, AHB transfers taken after `hresetn` fell, core register read data reloaded in a core reset, and the banks'
 reset input falling into a plain flop. The bank grows with them (25,822 cells in synthesis) while its outline stays
 frozen. **The bank's layout figures in the table are of make's build of 74ff185**, equal in every figure to those
-of make's builds of bf8b6cd and 30552cb, whose RTL and bank flow are those of HEAD; all three were signed off with
-`--record` (`bank_signoff_60a7d73`, `bank_signoff_bf8b6cd`, `bank_signoff_30552cb`). **The top's layout figures are of make's build of
+of make's builds of bf8b6cd, 30552cb and 6055599, whose RTL and bank flow are those of HEAD; all four were signed
+off with `--record` (`bank_signoff_60a7d73`, `bank_signoff_bf8b6cd`, `bank_signoff_30552cb`,
+`bank_signoff_6055599`). **The top's layout figures are of make's build of
 61162b5**, the last top that was signed off, before the repairs, unless a row names another build; the top's build
 of the repaired RTL has not finished (see Status). Runs are recorded in `runs/` (`runs.csv` and a record for each
 run that decided something).
@@ -43,7 +44,7 @@ run that decided something).
 | static IR drop, bank | <= 1% per rail | 0.85% (VDD), 0.92% (VSS), at 37.57 mW on the bank bench's `traffic` run | `bank_signoff_60a7d73` (the same on `bank_fourth_clock_eco` at 35.7 mW on the top's workload) |
 | static IR drop, flat | <= 3% per rail (1% bank, 2% top) | flat (`make ir-flat`): 2.41% (VDD, `u_bank3`), 2.38% (VSS, `u_bank7`); top alone 1.56% and 1.47% against its 2%; bank 0.85% and 0.92% | `make ir-flat` on make's build of 61162b5 (`top_signoff_61162b5`), `top_power_grid` |
 | clock-pin slew, typical corner | <= 60 ps | bank 43.2 ps on make's build of 74ff185 (`bank_signoff_60a7d73`), 44.7 ps on that of 61162b5 after the clock split ECO (61.0 ps at 8 pins before it); top 38.5 ps at the worst pin (`u_writeback.chain[128]`) on make's build of 61162b5 (70.43 ps at `bank_open_valid[4]` on that of 02a6d0e, whose ECO split its leaf at the sinks' median) | whole sign-off runs on `bank_fourth_clock_eco`, `bank_fourth_finish`, `top_eco_round1` and `top_signoff_61162b5` |
-| sign-off at both levels and corners | SIGNOFF PASS | bank: **SIGNOFF PASS** (27 checks passed; frozen, antenna, rebuilt, levels, goals, faults and record not applicable) on make's build of 74ff185 with the RTL and bench of 60a7d73, whole run with drc and `--record`; mutants 28 of 30 and 18 of 20 by the bank's own testbench. Top: not signed off on the repaired RTL; `make signoff` of 04b80e2 failed at the top (setup -14.6 ps, hold -0.3 ps, record), and make's build of HEAD's flow has not reached it; SIGNOFF PASS (29 checks) on make's build of 61162b5, before the repairs, whole run with drc and `--record`. Figures of both in `runs/signoff.csv` | `bank_signoff_60a7d73`, `bank_signoff_30552cb`, `top_signoff_04b80e2`, `top_signoff_61162b5` |
+| sign-off at both levels and corners | SIGNOFF PASS | bank: **SIGNOFF PASS** (27 checks passed; frozen, antenna, rebuilt, levels, goals, faults and record not applicable) on make's build of 74ff185 with the RTL and bench of 60a7d73, whole run with drc and `--record`; mutants 28 of 30 and 18 of 20 by the bank's own testbench. Top: not signed off on the repaired RTL; `make signoff` of 04b80e2 failed at the top (setup -14.6 ps, hold -0.3 ps, record), and make's build of HEAD's flow has not reached it; SIGNOFF PASS (29 checks) on make's build of 61162b5, before the repairs, whole run with drc and `--record`. Figures of both in `runs/signoff.csv` | `bank_signoff_60a7d73`, `bank_signoff_6055599`, `top_signoff_04b80e2`, `top_signoff_61162b5` |
 
 The SDC sets no clock-path transition limit (`set_max_transition -clock_path`), so the project measures no clock slew
 of its own; the flat timing script would read it at every clock pin if one were set.
@@ -68,35 +69,31 @@ failure lines, its logs are not in this repository):
   slack against +15.2 ps. These are the figures of 61162b5's recorded run; they are recorded again only by a whole
   run that passes.
 
-The swap then took only combinational cells, so a path from a register to a clock gate kept the slack that the ECO
-left, and it let hold at the fast corner fall as far as zero; each ECO round routes every signal net again, and in
-make's build of bf8b6cd setup went from -4.7 ps after routing to -11.6 and -15.2 ps in rounds 1 and 2. Since 30552cb
-the top runs one ECO round (`TOP_ECO_ROUNDS` in `flow/config_top.mk`), and the swap (`flow/vt_swap.tcl` via
-`flow/finish_top.tcl`) also takes the register that launches a path, leaves out a cell through which fast hold is
-thinner than 10 ps, undoes an iteration that takes hold below 5 ps, swaps the cells of the thinnest hold paths one
-flavour down (before and after the setup swaps) where setup through them keeps 55 ps, judges slew 10% below its
-limit and takes the drivers of clock leaves over 52 ps at the slow corner one flavour up where timing allows. The
-new swap ran in scratch trials on the placed bank (forced margins) and on the bank's routed database of make's build
-of 30552cb with its extraction: with the top's settings 5 swaps, slew slack +5.1 to +7.3 ps, setup (+22.7 ps) and
-hold (+9.9 ps) unchanged; with the setup aim forced to 60 ps and the hold margin to 30 ps, 708 swaps, setup +60.3 ps,
-hold unchanged, and the clock phase undone (hold would have gone to +9.1 ps). It has not run on the top's routed
-database.
+The top's flow now runs one ECO round (`TOP_ECO_ROUNDS` in `flow/config_top.mk`) and then, at finishing, the
+threshold-voltage swap of `flow/vt_swap.tcl`. The swap may also take the register that launches a path (never a
+clock gate), leaves out a cell through which fast hold is thinner than 10 ps, undoes an iteration that takes hold
+below 5 ps, swaps the cells of the thinnest hold paths one flavour down where setup through them keeps 55 ps, judges
+slew 10% below its limit, and takes the drivers of clock leaves over 52 ps at the slow corner one flavour up where
+timing allows. It has run only in scratch trials on the bank's databases (`runs.csv`), never on the top's routed
+database, so whether it closes the failures above is not known.
 
-Make's build of 30552cb from an empty build folder on a new machine gave:
+Make's build of 6055599 from an empty build folder on a new machine (the flow of 64c7203; 6055599 changes only
+comments) gave:
 
-- Bank: every figure equals those of the builds of 74ff185 and bf8b6cd (synthesis 25,822 cells, the frozen core at
-  52.3%, routing clean, two ECO rounds met with slow setup +22.7 ps, fast hold +9.9 ps and slew slack +5.1 ps in the
-  flow's extraction, 10,124 um2 of cells), 3 h 52 min on 8 threads with other runs beside it. Its whole sign-off
-  run with `--record` ended in **SIGNOFF PASS** (27 checks) with the figures of `bank_signoff_60a7d73`
-  (`bank_signoff_30552cb`, 27 min at `-j 4`): setup +16.9 ps, hold +9.9 ps, 37.57 mW.
+- Bank: every figure equals those of the builds of 74ff185, bf8b6cd and 30552cb (synthesis 25,822 cells, the frozen
+  core at 52.3%, routing clean, two ECO rounds met with slow setup +22.7 ps, fast hold +9.9 ps and slew slack
+  +5.1 ps in the flow's extraction, 10,124 um2 of cells), 3 h 56 min on 8 threads. Its whole sign-off run with
+  `--record` ended in **SIGNOFF PASS** (27 checks) with the figures of `bank_signoff_60a7d73`
+  (`bank_signoff_6055599`, 28 min at `-j 4`): setup +16.9 ps, hold +9.9 ps, 37.57 mW.
 - Top: synthesis (25,555 cells), placement (-50.8 ps) and clock tree (-8.2 ps setup, -8.4 ps hold at 33 endpoints)
   equal those of the earlier builds. Routing reached detailed routing (its second repair on the open banks' global
-  routes ended at slew slack +19.1 ps, as in the build of bf8b6cd); the work stopped before it ended.
+  routes ended at slew slack +19.1 ps, as in the builds of bf8b6cd and 30552cb); the work stopped before it ended
+  (`top_build_6055599_route`).
 - Missing for the top: routing, the one ECO round, finishing with the swap, the hand-off views (`make views`), the
   whole sign-off run with `--record`, and the own checks on that build (flat timing across both levels at both
   corners with the bank's SRAM derate, scan shift simulation, four-state reset, targets, flat IR drop).
 - At HEAD the bench, coverage and mutants pass at both levels, and CI (`make test`) passes on a clean clone of
-  64c7203, the commit before this README's (12 passed, 0 failed).
+  6055599, the commit before this README's (12 passed, 0 failed, 14 min).
 
 Closed:
 
@@ -137,8 +134,9 @@ Open:
 - `make signoff` has run end to end from a clean checkout only on 04b80e2, where it failed at the top (see Status).
   In make's build of bf8b6cd the bank took 2 h 1 min from an empty build folder on 8 threads, the top's synthesis to
   clock tree 32 min, its routing stage 80 min and each ECO round 69 to 73 min on 12 threads, since every round routes
-  all signal nets again; in make's build of 30552cb, on a slower machine with other runs beside it, the bank took
-  3 h 52 min and the top's floorplan to clock tree 38 min.
+  all signal nets again; in make's builds of 30552cb and 6055599, on slower machines, the bank took 3 h 52 min and
+  3 h 56 min and the top's floorplan to clock tree 38 and 37 min, so the whole chain from an empty build folder does
+  not fit in one working session there.
 - Thin margins: the bank's worst slew is 314.9 ps against 320; at the top of 61162b5's build the worst slew is 315.1
   ps against 320, hold +3.8 ps at the fast corner, core_clk port skew 40.5 ps against 50.
 - The flow's SDC gives the scan inputs and outputs no outside delay outside sign-off; the top's routing, ECO and
